@@ -1,0 +1,51 @@
+# Madrone-TRF build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+PYTHON ?= python3
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 8
+
+-include model/cases.mk
+-include model/murphi/murphi.mk
+-include flow/flow.mk
+
+.PHONY: help ci function early floorplan-check signoff signoff-lane signoff-top unit
+
+help:
+	@echo "make ci          the checks that run on every landing"
+	@echo "make function    testbenches of both levels through signoff (lock, design, bench)"
+	@echo "make cases       regenerate tests/cases from the reference model"
+	@echo "make model       protocol models (rumur, outside CI)"
+	@echo "make lane-place  lane through global placement; top-place, top-groute likewise"
+	@echo "make signoff     every level from RTL to GDS, then the sign-off runs"
+
+# Function checks of both levels
+function:
+	$(SIGNOFF) run signoff/trf_lane.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/trf_lane.function
+	$(SIGNOFF) run signoff/trf_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/trf_top.function
+
+# Own unit tests of the test logic
+unit:
+	tests/unit/run_mbist.sh
+	tests/unit/run_tap.sh
+
+# Constraints and taps before routing
+early: lane-place top-synth
+	$(SIGNOFF) run signoff/trf_lane.toml --early $(LANE_PLACED_ODB) --out build/signoff/trf_lane.early
+	$(SIGNOFF) run signoff/trf_top.toml --early $(TOP_SYNTH_NETLIST) --out build/signoff/trf_top.early
+
+# Floorplan and scan targets on the placed lane
+floorplan-check: lane-place
+	openroad -exit -no_init scripts/check_floorplan.tcl -db $(LANE_PLACED_ODB) -level trf_lane
+
+ci: model-test function lane-place floorplan-check early
+
+# Whole sign-off, every level
+signoff-lane: lane-final
+	$(SIGNOFF) run signoff/trf_lane.toml -j $(SIGNOFF_CORES)
+
+signoff-top: top-final signoff-lane
+	$(SIGNOFF) run signoff/trf_top.toml -j $(SIGNOFF_CORES)
+
+signoff: signoff-lane signoff-top

@@ -1,0 +1,99 @@
+# ORFS stages of the lane and the top
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_WORK ?= build/flow
+FLOW_VARIANT ?= base
+FLOW_STAMPS = $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
+TRF_RTL ?= rtl
+
+# The platform assigns DONT_USE_CELLS after the design's settings, so the
+# whole list goes on the command line. DFFHQx4 has no scan twin.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+    WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) TRF_ROOT=. TRF_RTL=$(TRF_RTL) \
+    NUM_CORES=8 DONT_USE_CELLS='$(FLOW_DONT_USE)'
+LANE_ORFS = $(ORFS) DESIGN_CONFIG=flow/lane/config.mk
+TOP_ORFS = $(ORFS) DESIGN_CONFIG=flow/top/config.mk
+LANE_RESULTS = $(FLOW_WORK)/results/asap7/trf_lane/$(FLOW_VARIANT)
+
+# Inputs whose content decides each stage
+FLOW_RTL = $(sort $(wildcard $(TRF_RTL)/*.sv))
+LANE_SYNTH_INPUTS = $(FLOW_RTL) flow/flow.mk flow/lane/config.mk flow/sdc/trf_lane.sdc
+LANE_FLOORPLAN_INPUTS = flow/lane/floorplan.tcl flow/lane/pdn.tcl flow/common/scan_swap.tcl
+LANE_PLACE_INPUTS = flow/lane/config.mk
+LANE_ABSTRACT_INPUTS = flow/lane/abstract.tcl flow/sdc/trf_lane.sdc
+TOP_SYNTH_INPUTS = $(FLOW_RTL) flow/flow.mk flow/top/config.mk flow/sdc/trf_top.sdc
+TOP_FLOORPLAN_INPUTS = flow/top/floorplan.tcl flow/top/pdn.tcl flow/common/scan_swap.tcl flow/top/config.mk
+TOP_GROUTE_INPUTS = flow/common/post_cts.tcl flow/top/config.mk
+
+# Rewrite a checksum file only when the listed files or settings change, so
+# that stages follow content, not dates.
+define flow_checksum
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(2); echo '$(TRF_RTL) $(FLOW_DONT_USE)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: $(1) inputs changed"; fi
+endef
+
+.PHONY: lane-synth lane-floorplan lane-place lane-abstract top-synth top-place top-groute flow-force
+flow-force:
+
+$(FLOW_STAMPS)/%.sum: flow-force
+	$(call flow_checksum,$*,$(FLOW_$(subst -,_,$*)_FILES))
+
+FLOW_lane_synth_FILES = $(LANE_SYNTH_INPUTS)
+FLOW_lane_floorplan_FILES = $(LANE_FLOORPLAN_INPUTS)
+FLOW_lane_place_FILES = $(LANE_PLACE_INPUTS)
+FLOW_lane_abstract_FILES = $(LANE_ABSTRACT_INPUTS)
+FLOW_top_synth_FILES = $(TOP_SYNTH_INPUTS)
+FLOW_top_place_FILES = $(TOP_FLOORPLAN_INPUTS)
+FLOW_top_groute_FILES = $(TOP_GROUTE_INPUTS)
+
+# Lane partition
+lane-synth: $(FLOW_STAMPS)/lane-synth.done
+$(FLOW_STAMPS)/lane-synth.done: $(FLOW_STAMPS)/lane-synth.sum
+	@echo "flow: synthesizing trf_lane"
+	$(LANE_ORFS) clean_synth
+	$(LANE_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	touch $@
+
+lane-floorplan: $(FLOW_STAMPS)/lane-floorplan.done
+$(FLOW_STAMPS)/lane-floorplan.done: $(FLOW_STAMPS)/lane-synth.done $(FLOW_STAMPS)/lane-floorplan.sum
+	@echo "flow: floorplanning trf_lane"
+	$(LANE_ORFS) clean_floorplan do-floorplan
+	touch $@
+
+lane-place: $(FLOW_STAMPS)/lane-place.done
+$(FLOW_STAMPS)/lane-place.done: $(FLOW_STAMPS)/lane-floorplan.done $(FLOW_STAMPS)/lane-place.sum
+	@echo "flow: placing trf_lane"
+	$(LANE_ORFS) clean_place do-place
+	touch $@
+
+# Write each corner's view in a session of its own, since a session with
+# both corners gives the fast view the slow clock-to-output.
+lane-abstract: $(FLOW_STAMPS)/lane-abstract.done
+$(FLOW_STAMPS)/lane-abstract.done: $(FLOW_STAMPS)/lane-place.done $(FLOW_STAMPS)/lane-abstract.sum
+	@echo "flow: writing the trf_lane abstract"
+	$(LANE_ORFS) run RUN_SCRIPT=flow/lane/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow CORNERS=slow
+	$(LANE_ORFS) run RUN_SCRIPT=flow/lane/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast CORNERS=fast
+	touch $@
+
+# Top level
+top-synth: $(FLOW_STAMPS)/top-synth.done
+$(FLOW_STAMPS)/top-synth.done: $(FLOW_STAMPS)/lane-abstract.done $(FLOW_STAMPS)/top-synth.sum
+	@echo "flow: synthesizing trf_top"
+	$(TOP_ORFS) clean_synth
+	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	touch $@
+
+top-place: $(FLOW_STAMPS)/top-place.done
+$(FLOW_STAMPS)/top-place.done: $(FLOW_STAMPS)/top-synth.done $(FLOW_STAMPS)/top-place.sum
+	@echo "flow: floorplanning and placing trf_top"
+	$(TOP_ORFS) clean_floorplan clean_place do-floorplan do-place
+	touch $@
+
+top-groute: $(FLOW_STAMPS)/top-groute.done
+$(FLOW_STAMPS)/top-groute.done: $(FLOW_STAMPS)/top-place.done $(FLOW_STAMPS)/top-groute.sum
+	@echo "flow: clock tree and global route of trf_top"
+	$(TOP_ORFS) clean_cts clean_route do-cts do-5_1_grt
+	touch $@

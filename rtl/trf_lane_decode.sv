@@ -1,0 +1,423 @@
+// Lane record decoder
+
+module trf_lane_decode #(
+  parameter int CONTEXTS = 16
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                scan_en,
+
+  input  logic                start_valid,
+  input  logic                stop_valid,
+  input  logic [3:0]          ctl_id,
+  input  logic [CONTEXTS-1:0] running,
+
+  output logic [CONTEXTS-1:0] room,
+  output logic [1:0]          stop_words,
+  input  logic                read_valid,
+  input  logic [3:0]          read_ctx,
+  input  logic [CONTEXTS-1:0] read_select,
+  input  logic [CONTEXTS-1:0] fill_select,
+  input  logic [127:0]        fill_data,
+  output logic                free_valid,
+  output logic [3:0]          free_ctx,
+
+  input  logic                sent_valid,
+  input  logic [3:0]          sent_ctx,
+  input  logic                sent_epoch,
+  input  logic [CONTEXTS-1:0] epoch,
+
+  output logic                l4_valid,
+  output logic [3:0]          l4_ctx,
+  output logic [127:0]        l4_bytes,
+  output logic [15:4]         l4_reach,
+  output logic                l4_last_sign,
+  output logic                l4_same,
+  output logic [47:0]         l4_pc_base,
+  output logic [47:0]         l4_addr_base,
+  output logic [15:0]         l4_seq_last,
+
+  input  logic                dec_valid,
+  input  logic [3:0]          dec_ctx,
+  input  logic [15:0]         dec_seq,
+  input  logic [47:0]         dec_pc,
+  input  logic [47:0]         dec_addr,
+  output logic                decode_busy
+);
+
+  // Per-context state, read side
+  logic [127:0]        window       [CONTEXTS][2];
+  logic [3:0]          offset       [CONTEXTS];
+  logic [3:0]          length_field [CONTEXTS];
+  logic [1:0]          first_slot   [CONTEXTS];
+  logic [1:0]          held         [CONTEXTS];
+  logic [47:0]         pc_base      [CONTEXTS];
+  logic [47:0]         addr_base    [CONTEXTS];
+  logic [15:0]         seq_last     [CONTEXTS];
+  logic [CONTEXTS-1:0] fresh;
+  logic [CONTEXTS-1:0] owner;
+  logic [CONTEXTS-1:0] to_extra;
+  logic [CONTEXTS-1:0] ready;
+  logic [CONTEXTS-1:0] pending_work;
+
+  // Shared third window slot, lent to one context at a time
+  logic         extra_valid;
+  logic [3:0]   extra_owner;
+  logic [127:0] extra_data;
+  logic         extra_take;
+  logic         extra_release;
+
+  // L3 stage registers
+  logic                l3_valid;
+  logic [3:0]          l3_ctx;
+  logic [CONTEXTS-1:0] l3_select;
+
+  // L3 results used by the context banks
+  logic [4:0] next_offset;
+  logic [3:0] next_field;
+  logic       l3_pad;
+  logic       l3_live;
+  logic       l3_pop;
+
+  // Context banks
+  for (genvar c = 0; c < CONTEXTS; c++) begin : g_ctx
+    logic       start_here;
+    logic       stop_here;
+    logic       fill_here;
+    logic       read_here;
+    logic       l3_here;
+    logic       pop_here;
+    logic       sent_here;
+    logic       dec_here;
+    logic       release_here;
+    logic       in_l3;
+    logic [2:0] fill_total;
+    logic [1:0] fill_slot;
+    logic [1:0] first_next;
+    logic [1:0] words_left;
+    logic [4:0] span;
+    logic [1:0] usable;
+    logic [1:0] after;
+    logic       crosses;
+    logic       ends_word;
+    logic       complete;
+    logic       again;
+
+    logic       bank_clk;
+    logic [3:0] offset_q;
+    logic [3:0] field_q;
+    logic [1:0] first_q;
+    logic [1:0] words_q;
+    logic [1:0] held_q;
+    logic [3:0] budget_q;
+    logic       fresh_q;
+
+    assign start_here = start_valid && ctl_id == c;
+    assign stop_here = stop_valid && ctl_id == c;
+    assign fill_here = fill_select[c];
+    assign read_here = read_select[c];
+    assign in_l3 = l3_valid && l3_ctx == c;
+    assign l3_here = l3_live && l3_ctx == c;
+    assign pop_here = l3_here && l3_pop;
+    assign sent_here = sent_valid && sent_ctx == c && sent_epoch == epoch[c] && budget_q != '0;
+    assign dec_here = dec_valid && dec_ctx == c;
+    assign release_here = extra_release && extra_owner == c;
+
+    // Own slots, then the shared slot while this context holds it
+    assign owner[c] = extra_valid && extra_owner == c;
+    assign fill_total = 3'(first_q) + 3'(words_q);
+    assign fill_slot = !owner[c] ? {1'b0, fill_total[0]} : (fill_total >= 3'd3) ? 2'(fill_total - 3'd3) : 2'(fill_total);
+    assign first_next = !owner[c] ? {1'b0, ~first_q[0]} : (first_q == 2'd2) ? 2'd0 : first_q + 2'd1;
+    assign to_extra[c] = fill_here && fill_slot == 2'd2;
+
+    for (genvar s = 0; s < 2; s++) begin : g_slot
+      logic         slot_clk;
+      logic [127:0] slot_q;
+
+      trf_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (!rst_n || (fill_here && fill_slot == s)),
+        .test_enable (scan_en),
+        .gated_clk   (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        slot_q <= fill_data;
+      end
+
+      assign window[c][s] = slot_q;
+    end
+
+    // Readiness of the record at the offset
+    assign span = {1'b0, offset_q} + {1'b0, field_q};
+    assign crosses = span[4];
+    assign ends_word = span == 5'd15;
+    assign usable = words_q + 2'(fill_here);
+    assign complete = usable >= 2'd2 || (usable == 2'd1 && (words_q == '0 || !crosses));
+
+    // The record in L3 must leave at least 16 bytes for the one after it
+    assign after = usable - 2'(crosses || ends_word);
+    assign again = after >= 2'd2 || (after == 2'd1 && ends_word);
+
+    assign ready[c] = running[c] && (in_l3 ? again && budget_q < 4'd7 : complete && budget_q < 4'd8);
+    assign pending_work[c] = running[c] && (complete || held_q != words_q);
+
+    // Window and budget state
+    assign words_left = words_q - 2'(pop_here);
+
+    trf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (!rst_n || start_here || stop_here || fill_here || read_here || l3_here || sent_here || dec_here || release_here),
+      .test_enable (scan_en),
+      .gated_clk   (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
+      if (!rst_n || start_here) begin
+        offset_q <= '0;
+        field_q <= '0;
+        first_q <= '0;
+        words_q <= '0;
+        held_q <= '0;
+        budget_q <= '0;
+        fresh_q <= 1'b1;
+      end else if (stop_here) begin
+        words_q <= '0;
+        held_q <= '0;
+        budget_q <= '0;
+      end else begin
+        if (l3_here) begin
+          offset_q <= next_offset[3:0];
+        end
+        if (fill_here && words_left == '0) begin
+          field_q <= fill_data[3:0];
+        end else if (l3_here) begin
+          field_q <= next_field;
+        end
+        if (pop_here) begin
+          first_q <= first_next;
+        end else if (release_here && held_q == '0) begin
+          first_q <= 2'd0;
+        end
+        words_q <= words_left + 2'(fill_here);
+        held_q <= held_q + 2'(read_here) - 2'(pop_here);
+        budget_q <= budget_q + 4'(l3_here && !l3_pad) - 4'(sent_here);
+        if (dec_here) begin
+          fresh_q <= 1'b0;
+        end
+      end
+    end
+
+    // PC, address and sequence bases, taken as 0, 0 and -1 while fresh
+    logic        base_clk;
+    logic [47:0] pc_q;
+    logic [47:0] addr_q;
+    logic [15:0] seq_q;
+
+    trf_clock_gate u_base_gate (
+      .clk         (clk),
+      .enable      (!rst_n || dec_here),
+      .test_enable (scan_en),
+      .gated_clk   (base_clk)
+    );
+
+    always_ff @(posedge base_clk) begin
+      pc_q <= dec_pc;
+      addr_q <= dec_addr;
+      seq_q <= dec_seq;
+    end
+
+    assign offset[c] = offset_q;
+    assign length_field[c] = field_q;
+    assign first_slot[c] = first_q;
+    assign held[c] = held_q;
+    assign pc_base[c] = pc_q;
+    assign addr_base[c] = addr_q;
+    assign seq_last[c] = seq_q;
+    assign fresh[c] = fresh_q;
+
+    // A context may take the shared slot when its own two are in use from slot 0
+    assign room[c] = held_q < 2'd2 || (owner[c] && held_q != 2'd3) || (!extra_valid && held_q == 2'd2 && first_q == '0);
+  end
+
+  assign stop_words = held[ctl_id];
+
+  // Lend the shared slot to a context that reads a third word
+  logic [1:0] read_held;
+  logic [1:0] owner_first;
+  logic [1:0] owner_held;
+  logic       owner_clear;
+  logic       owner_busy;
+
+  always_comb begin
+    read_held = '0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      read_held = read_held | (held[c] & {2{read_select[c]}});
+    end
+  end
+
+  assign extra_take = read_valid && !extra_valid && read_held == 2'd2;
+
+  // Take it back once the owner holds nothing in it and is not being decoded
+  assign owner_first = first_slot[extra_owner];
+  assign owner_held = held[extra_owner];
+  assign owner_clear = owner_held == '0 || (owner_first == 2'd0 && owner_held != 2'd3) || (owner_first == 2'd1 && owner_held == 2'd1);
+  assign owner_busy = (l3_valid && l3_ctx == extra_owner) || (read_valid && read_ctx == extra_owner);
+  assign extra_release = extra_valid && ((owner_clear && !owner_busy) || !running[extra_owner]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      extra_valid <= 1'b0;
+      extra_owner <= '0;
+    end else if (extra_take) begin
+      extra_valid <= 1'b1;
+      extra_owner <= read_ctx;
+    end else if (extra_release) begin
+      extra_valid <= 1'b0;
+    end
+  end
+
+  logic extra_clk;
+
+  trf_clock_gate u_extra_gate (
+    .clk         (clk),
+    .enable      (!rst_n || |to_extra),
+    .test_enable (scan_en),
+    .gated_clk   (extra_clk)
+  );
+
+  always_ff @(posedge extra_clk) begin
+    extra_data <= fill_data;
+  end
+
+  // Pick the context for L3
+  logic [CONTEXTS-1:0] grant;
+  logic [3:0]          grant_id;
+  logic                grant_valid;
+
+  trf_lane_rr #(.N(CONTEXTS)) u_arbiter (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .request     (ready),
+    .advance     (1'b1),
+    .grant       (grant),
+    .grant_id    (grant_id),
+    .grant_valid (grant_valid)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      l3_valid <= 1'b0;
+    end else begin
+      l3_valid <= grant_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    l3_ctx <= grant_id;
+    l3_select <= grant;
+  end
+
+  // L3 context state, the window through the one-hot copy of the context
+  logic [127:0] slot_data [3];
+  logic [3:0]   l3_offset;
+  logic [3:0]   l3_field;
+  logic [1:0]   l3_first;
+  logic         l3_fresh;
+  logic [47:0]  bank_pc;
+  logic [47:0]  bank_addr;
+  logic [15:0]  bank_seq;
+  logic         l3_owner;
+
+  always_comb begin
+    slot_data[0] = '0;
+    slot_data[1] = '0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      slot_data[0] = slot_data[0] | (window[c][0] & {128{l3_select[c]}});
+      slot_data[1] = slot_data[1] | (window[c][1] & {128{l3_select[c]}});
+    end
+  end
+
+  assign slot_data[2] = extra_data;
+  assign l3_offset = offset[l3_ctx];
+  assign l3_field = length_field[l3_ctx];
+  assign l3_first = first_slot[l3_ctx];
+  assign l3_fresh = fresh[l3_ctx];
+  assign l3_owner = owner[l3_ctx];
+  assign bank_pc = pc_base[l3_ctx];
+  assign bank_addr = addr_base[l3_ctx];
+  assign bank_seq = seq_last[l3_ctx];
+
+  // L3 record select
+  logic [255:0] view;
+  logic [127:0] rotated;
+  logic [127:0] record;
+  logic [4:0]   last_byte;
+
+  always_comb begin
+    case (l3_first)
+      2'd1: view = l3_owner ? {slot_data[2], slot_data[1]} : {slot_data[0], slot_data[1]};
+      2'd2: view = {slot_data[0], slot_data[2]};
+      default: view = {slot_data[1], slot_data[0]};
+    endcase
+  end
+
+  assign rotated = 128'(view >> {l3_offset, 3'd0});
+
+  // Bytes at or beyond the record length read as zero
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      record[8*j +: 8] = (4'(j) <= l3_field) ? rotated[8*j +: 8] : 8'd0;
+    end
+  end
+
+  // Offset and header of the next record
+  assign last_byte = {1'b0, l3_offset} + {1'b0, l3_field};
+  assign next_offset = last_byte + 5'd1;
+  assign l3_pop = next_offset[4];
+  assign next_field = view[{next_offset, 3'd0} +: 4];
+
+  assign l3_pad = record[7:6] == 2'd2;
+  assign l3_live = l3_valid && running[l3_ctx] && !(stop_valid && ctl_id == l3_ctx);
+  assign free_valid = l3_live && l3_pop;
+  assign free_ctx = l3_ctx;
+
+  // Take the bases from the L5 record when it belongs to this context, since the bank has not seen it yet
+  logic dec_match;
+
+  assign dec_match = dec_valid && dec_ctx == l3_ctx;
+
+  // L3 to L4
+  logic l4_data_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      l4_valid <= 1'b0;
+    end else begin
+      l4_valid <= l3_live && !l3_pad;
+    end
+  end
+
+  trf_clock_gate u_l4_gate (
+    .clk         (clk),
+    .enable      (!rst_n || l3_valid),
+    .test_enable (scan_en),
+    .gated_clk   (l4_data_clk)
+  );
+
+  always_ff @(posedge l4_data_clk) begin
+    l4_ctx <= l3_ctx;
+    l4_bytes <= record;
+    for (int t = 4; t < 16; t++) begin
+      l4_reach[t] <= l3_field >= 4'(t);
+    end
+    l4_last_sign <= view[{last_byte, 3'd7}];
+    l4_same <= l4_valid && l4_ctx == l3_ctx;
+    l4_pc_base <= dec_match ? dec_pc : l3_fresh ? '0 : bank_pc;
+    l4_addr_base <= dec_match ? dec_addr : l3_fresh ? '0 : bank_addr;
+    l4_seq_last <= dec_match ? dec_seq : l3_fresh ? '1 : bank_seq;
+  end
+
+  assign decode_busy = l3_valid || l4_valid || dec_valid || |pending_work;
+
+endmodule

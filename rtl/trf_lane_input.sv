@@ -1,0 +1,146 @@
+// Lane link input and context control
+
+module trf_lane_input #(
+  parameter int CONTEXTS = 16
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                scan_en,
+  input  logic                hold,
+
+  input  logic                lk_valid,
+  input  logic [3:0]          lk_ctx,
+  input  logic [127:0]        lk_data,
+
+  input  logic                ctl_valid,
+  input  logic                ctl_start,
+  input  logic [3:0]          ctl_ctx,
+  input  logic [5:0]          ctl_base,
+  input  logic [5:0]          ctl_size,
+
+  output logic                head_valid,
+  output logic [3:0]          head_ctx,
+  output logic [127:0]        head_data,
+  output logic                fifo_high,
+  input  logic                head_take,
+  output logic                link_busy,
+
+  output logic                start_valid,
+  output logic                stop_valid,
+  output logic [3:0]          ctl_id,
+  output logic [5:0]          region_base,
+  output logic [5:0]          region_size,
+  output logic [CONTEXTS-1:0] running,
+  output logic [CONTEXTS-1:0] epoch
+);
+
+  // L0 link register
+  logic         link_valid;
+  logic [3:0]   link_ctx;
+  logic [127:0] link_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      link_valid <= 1'b0;
+    end else begin
+      link_valid <= lk_valid & ~hold;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    link_ctx <= lk_ctx;
+    link_data <= lk_data;
+  end
+
+  // Input FIFO, four entries
+  logic [1:0]   write_slot;
+  logic [1:0]   read_slot;
+  logic [2:0]   count;
+  logic [3:0]   entry_ctx  [4];
+  logic [127:0] entry_data [4];
+  logic         pop;
+
+  assign pop = head_take & head_valid;
+
+  for (genvar e = 0; e < 4; e++) begin : g_entry
+    logic entry_clk;
+
+    trf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (!rst_n || (link_valid && write_slot == e)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    logic [3:0]   ctx_q;
+    logic [127:0] data_q;
+
+    always_ff @(posedge entry_clk) begin
+      ctx_q <= link_ctx;
+      data_q <= link_data;
+    end
+
+    assign entry_ctx[e] = ctx_q;
+    assign entry_data[e] = data_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_slot <= '0;
+      read_slot <= '0;
+      count <= '0;
+    end else begin
+      write_slot <= write_slot + 2'(link_valid);
+      read_slot <= read_slot + 2'(pop);
+      count <= count + 3'(link_valid) - 3'(pop);
+    end
+  end
+
+  assign head_valid = count != '0;
+  assign head_ctx = entry_ctx[read_slot];
+  assign head_data = entry_data[read_slot];
+  assign fifo_high = count >= 3'd3;
+  assign link_busy = link_valid | head_valid;
+
+  // Control register
+  logic       request_valid;
+  logic       request_start;
+  logic [3:0] request_ctx;
+  logic       request_known;
+  logic       request_running;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_valid <= 1'b0;
+    end else begin
+      request_valid <= ctl_valid & ~hold;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    request_start <= ctl_start;
+    request_ctx <= ctl_ctx;
+    region_base <= ctl_base;
+    region_size <= ctl_size;
+  end
+
+  // Ignore a start of a running context and a stop of a stopped one
+  assign request_known = 32'(request_ctx) < CONTEXTS;
+  assign request_running = request_known && running[request_ctx];
+  assign start_valid = request_valid & request_start & request_known & ~request_running;
+  assign stop_valid = request_valid & ~request_start & request_running;
+  assign ctl_id = request_ctx;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      running <= '0;
+      epoch <= '0;
+    end else if (start_valid) begin
+      running[request_ctx] <= 1'b1;
+      epoch[request_ctx] <= ~epoch[request_ctx];
+    end else if (stop_valid) begin
+      running[request_ctx] <= 1'b0;
+    end
+  end
+
+endmodule

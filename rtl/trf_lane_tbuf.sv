@@ -1,0 +1,278 @@
+// Lane trace buffer
+
+module trf_lane_tbuf #(
+  parameter int CONTEXTS = 16
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                scan_en,
+  input  logic                hold,
+
+  input  logic                head_valid,
+  input  logic [3:0]          head_ctx,
+  input  logic [127:0]        head_data,
+  input  logic                fifo_high,
+  output logic                head_take,
+
+  input  logic                start_valid,
+  input  logic                stop_valid,
+  input  logic [3:0]          ctl_id,
+  input  logic [5:0]          region_base,
+  input  logic [5:0]          region_size,
+  input  logic [CONTEXTS-1:0] running,
+
+  input  logic [CONTEXTS-1:0] room,
+  input  logic [1:0]          stop_words,
+  output logic                read_valid,
+  output logic [3:0]          read_ctx,
+  output logic [CONTEXTS-1:0] read_select,
+  output logic [CONTEXTS-1:0] fill_select,
+  output logic [127:0]        fill_data,
+  input  logic                free_valid,
+  input  logic [3:0]          free_ctx,
+  output logic                buffer_busy,
+
+  output logic                lk_free_valid,
+  output logic [3:0]          lk_free_ctx,
+
+  input  logic                bist_en,
+  input  logic                bist_rd,
+  input  logic                bist_wr,
+  input  logic [7:0]          bist_addr,
+  input  logic [127:0]        bist_wdata,
+  output logic [127:0]        bist_rdata
+);
+
+  // Per-context region and pointers, read side
+  logic [5:0]          base      [CONTEXTS];
+  logic [5:0]          last      [CONTEXTS];
+  logic [7:0]          read_ptr  [CONTEXTS];
+  logic [7:0]          write_ptr [CONTEXTS];
+  logic [8:0]          unread    [CONTEXTS];
+  logic [CONTEXTS-1:0] unread_any;
+  logic [CONTEXTS-1:0] owed_any;
+  logic [CONTEXTS-1:0] sweep;
+
+  // Step a count by one, as bit flips worked out ahead of the late up and down requests
+  function automatic logic [8:0] count_step(input logic [8:0] count, input logic up, input logic down);
+    logic [8:0] flip_up;
+    logic [8:0] flip_down;
+    for (int i = 0; i < 9; i++) begin
+      flip_up[i] = &(count | ~((9'd1 << i) - 9'd1));
+      flip_down[i] = ~|(count & ((9'd1 << i) - 9'd1));
+    end
+    return count ^ ({9{up}} & flip_up) ^ ({9{down}} & flip_down);
+  endfunction
+
+  // Write the head flit of a running context, else drop it
+  logic head_known;
+  logic head_live;
+  logic write_wanted;
+  logic drop;
+
+  assign head_known = 32'(head_ctx) < CONTEXTS;
+  assign head_live = head_known && running[head_ctx];
+  assign write_wanted = head_valid & head_live;
+  assign drop = head_valid & ~head_live;
+
+  // Pick a context for a decoder read
+  logic [CONTEXTS-1:0] read_request;
+  logic [CONTEXTS-1:0] read_grant;
+  logic [3:0]          read_id;
+  logic                read_any;
+  logic                write_go;
+
+  assign read_request = running & room & unread_any;
+
+  trf_lane_rr #(.N(CONTEXTS)) u_read_arbiter (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .request     (read_request),
+    .advance     (read_valid),
+    .grant       (read_grant),
+    .grant_id    (read_id),
+    .grant_valid (read_any)
+  );
+
+  // Reads go first unless the FIFO is filling
+  assign read_valid = read_any & ~(fifo_high & write_wanted);
+  assign read_ctx = read_id;
+  assign read_select = read_grant & {CONTEXTS{read_valid}};
+  assign write_go = write_wanted & ~read_valid;
+  assign head_take = drop | write_go;
+
+  // Step the write pointer of the head flit round its region
+  logic [7:0] write_at;
+  logic [7:0] write_next;
+
+  assign write_at = write_ptr[head_ctx];
+  assign write_next = (write_at[1:0] == 2'd3 && write_at[7:2] == last[head_ctx]) ? {base[head_ctx], 2'd0} : write_at + 8'd1;
+
+  // Trace buffer macro
+  trf_sram_sp256x128 u_sram (
+    .clk        (clk),
+    .ce         (read_valid | write_go),
+    .we         (write_go),
+    .addr       (write_go ? write_at : read_ptr[read_id]),
+    .wdata      (head_data),
+    .rdata      (fill_data),
+    .bist_en    (bist_en),
+    .bist_rd    (bist_rd),
+    .bist_wr    (bist_wr),
+    .bist_addr  (bist_addr),
+    .bist_wdata (bist_wdata)
+  );
+
+  assign bist_rdata = fill_data;
+
+  // L2 read data tag
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_select <= '0;
+    end else begin
+      fill_select <= read_select;
+    end
+  end
+
+  // Return one freed word per cycle
+  logic [CONTEXTS-1:0] free_request;
+  logic [CONTEXTS-1:0] free_grant;
+  logic [3:0]          free_id;
+  logic                free_any;
+
+  assign free_request = owed_any | sweep;
+
+  trf_lane_rr #(.N(CONTEXTS)) u_free_arbiter (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .request     (free_request),
+    .advance     (1'b1),
+    .grant       (free_grant),
+    .grant_id    (free_id),
+    .grant_valid (free_any)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lk_free_valid <= 1'b0;
+    end else begin
+      lk_free_valid <= free_any & ~hold;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lk_free_ctx <= free_id;
+  end
+
+  // A stop moves the words in the window and any flit written now into the unread count, to sweep them all out
+  logic [8:0] stop_count;
+
+  assign stop_count = unread[ctl_id] + 9'(stop_words) + 9'(write_go && head_ctx == ctl_id);
+
+  // Context banks
+  for (genvar c = 0; c < CONTEXTS; c++) begin : g_ctx
+    logic start_here;
+    logic stop_here;
+    logic write_here;
+    logic read_here;
+    logic owed_here;
+    logic send_here;
+    logic send_owed;
+    logic send_swept;
+
+    assign start_here = start_valid && ctl_id == c;
+    assign stop_here = stop_valid && ctl_id == c;
+    assign write_here = write_go && head_ctx == c;
+    assign read_here = read_select[c];
+    assign owed_here = (drop && head_ctx == c) || (free_valid && free_ctx == c);
+    assign send_here = free_grant[c] & ~hold;
+    assign send_owed = send_here & owed_any[c];
+    assign send_swept = send_here & ~owed_any[c];
+
+    // Region, loaded at start
+    logic       region_clk;
+    logic [5:0] base_q;
+    logic [5:0] last_q;
+
+    trf_clock_gate u_region_gate (
+      .clk         (clk),
+      .enable      (!rst_n || start_here),
+      .test_enable (scan_en),
+      .gated_clk   (region_clk)
+    );
+
+    always_ff @(posedge region_clk) begin
+      base_q <= region_base;
+      last_q <= region_base + region_size - 6'd1;
+    end
+
+    // Pointers, the read side stepped here since the read arbiter settles late
+    logic       pointer_clk;
+    logic [7:0] read_q;
+    logic [7:0] write_q;
+    logic [7:0] read_next;
+
+    assign read_next = (read_q[1:0] == 2'd3 && read_q[7:2] == last_q) ? {base_q, 2'd0} : read_q + 8'd1;
+
+    trf_clock_gate u_pointer_gate (
+      .clk         (clk),
+      .enable      (!rst_n || start_here || write_here || read_here),
+      .test_enable (scan_en),
+      .gated_clk   (pointer_clk)
+    );
+
+    always_ff @(posedge pointer_clk) begin
+      if (start_here) begin
+        read_q <= {region_base, 2'd0};
+        write_q <= {region_base, 2'd0};
+      end else begin
+        if (read_here) begin
+          read_q <= read_next;
+        end
+        if (write_here) begin
+          write_q <= write_next;
+        end
+      end
+    end
+
+    // Word counts
+    logic       count_clk;
+    logic [8:0] unread_q;
+    logic [8:0] owed_q;
+
+    trf_clock_gate u_count_gate (
+      .clk         (clk),
+      .enable      (!rst_n || start_here || stop_here || write_here || read_here || owed_here || send_here),
+      .test_enable (scan_en),
+      .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
+      if (!rst_n) begin
+        unread_q <= '0;
+        owed_q <= '0;
+      end else begin
+        owed_q <= count_step(owed_q, owed_here && !send_owed, send_owed && !owed_here);
+        if (start_here) begin
+          unread_q <= '0;
+        end else if (stop_here) begin
+          unread_q <= stop_count;
+        end else begin
+          unread_q <= count_step(unread_q, write_here, read_here || send_swept);
+        end
+      end
+    end
+
+    assign base[c] = base_q;
+    assign last[c] = last_q;
+    assign read_ptr[c] = read_q;
+    assign write_ptr[c] = write_q;
+    assign unread[c] = unread_q;
+    assign unread_any[c] = unread_q != '0;
+    assign owed_any[c] = owed_q != '0;
+    assign sweep[c] = unread_any[c] & ~running[c];
+  end
+
+  assign buffer_busy = |fill_select || |(unread_any & running);
+
+endmodule

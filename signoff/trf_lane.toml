@@ -1,0 +1,34 @@
+# Lane partition sign-off
+include = "signoff/trf_lane.limits.toml"
+design = "designs/trf_lane.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/asap7/trf_lane/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/trf_lane/base/6_final.odb"
+gds = "build/flow/results/asap7/trf_lane/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/trf_lane.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/trf_lane.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched after synthesis"
+
+[power]
+workload = "test=workload"

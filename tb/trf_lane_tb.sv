@@ -1,0 +1,467 @@
+// Lane partition testbench
+
+module trf_lane_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int ERROR_LIMIT = 20;
+
+  // Clock, reset and plusargs
+  real   period_ns = 1.0;
+  string test = "workload";
+  string directory;
+  int    watchdog = 40000;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic active = 1'b0;
+  logic bist_start = 1'b0;
+  logic scan_en = 1'b0;
+  logic [3:0] scan_in = '0;
+
+  // Lane ports
+  logic         lk_valid;
+  logic [3:0]   lk_ctx;
+  logic [127:0] lk_data;
+  logic         lk_free_valid;
+  logic [3:0]   lk_free_ctx;
+  logic         ctl_valid;
+  logic         ctl_start;
+  logic [3:0]   ctl_ctx;
+  logic [5:0]   ctl_base;
+  logic [5:0]   ctl_size;
+  logic         idle;
+  logic         bist_done;
+  logic [6:0]   bist_fail;
+  logic [3:0]   scan_out;
+  logic         rec_valid;
+  logic [3:0]   rec_ctx;
+  logic [127:0] rec_data;
+  logic [47:0]  crd_count;
+  logic         crd_valid;
+  logic [3:0]   crd_ctx;
+
+  // Bench state
+  int  cycle = 0;
+  bit  started = 1'b0;
+  bit  bist_running = 1'b0;
+  int  reset_age = 0;
+  int  errors = 0;
+  int  records = 0;
+  int  quiet = 0;
+  int  emitted [16];
+  int  idle_checks = 0;
+  int  busy_checks = 0;
+  logic pipeline_hold = 1'b0;
+  bit   stop_run = 1'b0;
+
+  // Stop plan of the stop run
+  int  stops_left [16];
+  int  stop_at [16];
+  bit  stop_pending [16];
+
+  // Steady-window figure
+  int window_low = 0;
+  int window_high = 0;
+  int window_start = -1;
+  int window_end = -1;
+  int window_start_count = 0;
+  int window_end_count = 0;
+
+  trf_lane dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .lk_valid      (lk_valid),
+    .lk_ctx        (lk_ctx),
+    .lk_data       (lk_data),
+    .lk_free_valid (lk_free_valid),
+    .lk_free_ctx   (lk_free_ctx),
+    .ctl_valid     (ctl_valid),
+    .ctl_start     (ctl_start),
+    .ctl_ctx       (ctl_ctx),
+    .ctl_base      (ctl_base),
+    .ctl_size      (ctl_size),
+    .idle          (idle),
+    .bist_start    (bist_start),
+    .bist_done     (bist_done),
+    .bist_fail     (bist_fail),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .rec_valid     (rec_valid),
+    .rec_ctx       (rec_ctx),
+    .rec_data      (rec_data),
+    .crd_count     (crd_count)
+  );
+
+  trf_lane_feeder feeder (
+    .clk           (clk),
+    .active        (active),
+    .checking      (started && rst_n),
+    .lk_valid      (lk_valid),
+    .lk_ctx        (lk_ctx),
+    .lk_data       (lk_data),
+    .lk_free_valid (lk_free_valid),
+    .lk_free_ctx   (lk_free_ctx),
+    .ctl_valid     (ctl_valid),
+    .ctl_start     (ctl_start),
+    .ctl_ctx       (ctl_ctx),
+    .ctl_base      (ctl_base),
+    .ctl_size      (ctl_size)
+  );
+
+  trf_timing_pipeline pipeline (
+    .clk       (clk),
+    .clear     (!started),
+    .checking  (started),
+    .hold      (pipeline_hold),
+    .lane      (0),
+    .rec_valid (rec_valid),
+    .rec_ctx   (rec_ctx),
+    .crd_valid (crd_valid),
+    .crd_ctx   (crd_ctx)
+  );
+
+  trf_credit_counters counters (
+    .clk       (clk),
+    .clear     (!started),
+    .rec_valid (rec_valid),
+    .rec_ctx   (rec_ctx),
+    .crd_valid (crd_valid),
+    .crd_ctx   (crd_ctx),
+    .crd_count (crd_count)
+  );
+
+  trf_record_checker streams (
+    .clk       (clk),
+    .checking  (started),
+    .rec_valid ({3'b000, rec_valid}),
+    .rec_ctx   ({12'h000, rec_ctx}),
+    .rec_data  ({384'd0, rec_data})
+  );
+
+  // Generate the clock
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  function automatic int error_total();
+    return errors + feeder.errors + pipeline.errors + counters.errors + streams.errors;
+  endfunction
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 10)
+      $display("ERROR cycle %0d: %s", cycle, message);
+  endtask
+
+  task automatic finish();
+    int total;
+    total = error_total();
+    $display("cycle %0d: %0d records, %0d flits, %0d words freed, %0d idle and %0d busy checks, %0d errors",
+             cycle, records, feeder.flit_count, feeder.free_count, idle_checks, busy_checks, total);
+    if (total == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  task automatic phase(input string name);
+    $display("cycle %0d: %s", cycle, name);
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count)
+      @(posedge clk);
+  endtask
+
+  // Hold rst_n low, and let the link run again one edge before the release
+  task automatic lane_reset(input int cycles);
+    @(posedge clk);
+    rst_n <= 1'b0;
+    active <= 1'b0;
+    @(posedge clk);
+    feeder.clear();
+    wait_cycles(cycles - 2);
+    active <= 1'b1;
+    @(posedge clk);
+    rst_n <= 1'b1;
+  endtask
+
+  task automatic wait_for_end(input string name);
+    while (!(streams.incomplete() == 0 && feeder.settled() && quiet >= 200))
+      @(posedge clk);
+    phase($sformatf("%s: every stream complete, %0d cycles quiet", name, quiet));
+    streams.check_complete(name);
+    if (feeder.words_held() != 0)
+      fail($sformatf("%0d trace-buffer words never freed", feeder.words_held()));
+    if (!idle)
+      fail("lane not idle at the end");
+  endtask
+
+  task automatic run_plain();
+    feeder.start_all();
+    wait_for_end(test);
+  endtask
+
+  task automatic run_reset();
+    feeder.start_all();
+    while (!(streams.total_received >= streams.total_expected / 3))
+      @(posedge clk);
+
+    // Queue the starts in reset, so that the first reaches the lane with the release
+    phase("rst_n asserted in mid-traffic");
+    @(posedge clk);
+    rst_n <= 1'b0;
+    active <= 1'b0;
+    @(posedge clk);
+    feeder.clear();
+    streams.restart();
+    feeder.start_all();
+    wait_cycles(14);
+    active <= 1'b1;
+    @(posedge clk);
+    rst_n <= 1'b1;
+    @(posedge clk);
+    if (!(ctl_valid && ctl_start))
+      fail("no start in the first cycle after the reset");
+    phase("rst_n released, start in the first cycle");
+    wait_for_end("after reset");
+  endtask
+
+  task automatic run_stop();
+    for (int c = 0; c < 16; c++) begin
+      stops_left[c] = feeder.used[c] ? 1 + c % 2 : 0;
+      stop_at[c] = int'($urandom_range(streams.length[c] * 3 / 4));
+    end
+    feeder.start_all();
+    wait_for_end(test);
+    phase($sformatf("%0d stops, %0d with a flit in the same cycle", feeder.stops,
+                    feeder.stops_with_flit));
+    if (feeder.stops_with_flit == 0)
+      fail("no stop met a flit of its context");
+  endtask
+
+  task automatic run_bist();
+    int start_cycle;
+
+    // Test from reset
+    phase("memory test");
+    @(posedge clk);
+    bist_start <= 1'b1;
+    bist_running = 1'b1;
+    @(posedge clk);
+    bist_start <= 1'b0;
+    start_cycle = cycle;
+    while (!bist_done && cycle - start_cycle < 20000)
+      @(posedge clk);
+    bist_running = 1'b0;
+    phase($sformatf("memory test done %b after %0d cycles, fail %b", bist_done,
+                    cycle - start_cycle, bist_fail));
+    if (!bist_done || bist_fail != '0)
+      fail("memory test did not pass");
+
+    // Done and fail hold until the next start
+    wait_cycles(100);
+    if (!bist_done || bist_fail != '0)
+      fail("bist_done did not hold");
+    @(posedge clk);
+    bist_start <= 1'b1;
+    bist_running = 1'b1;
+    @(posedge clk);
+    bist_start <= 1'b0;
+    wait_cycles(4);
+    if (bist_done)
+      fail("bist_done held through a new start");
+    start_cycle = cycle;
+    while (!bist_done && cycle - start_cycle < 20000)
+      @(posedge clk);
+    bist_running = 1'b0;
+    if (!bist_done || bist_fail != '0)
+      fail("second memory test did not pass");
+
+    // Reset clears done, then the lane must run a case
+    lane_reset(16);
+    @(posedge clk);
+    if (bist_done)
+      fail("bist_done held through a reset");
+    phase("case after the memory test");
+    run_plain();
+  endtask
+
+  // Per-cycle checks
+  always @(posedge clk) begin
+    if (reset_age >= 1 && !rst_n && (rec_valid || lk_free_valid))
+      fail($sformatf("in reset: rec_valid %b, lk_free_valid %b", rec_valid, lk_free_valid));
+    if (!rst_n)
+      reset_age++;
+    else
+      reset_age = 0;
+
+    if (started) begin
+      if (!scan_en && scan_out != '0)
+        fail($sformatf("scan_out %h while scan_en is 0", scan_out));
+      if (bist_running && (rec_valid || lk_free_valid))
+        fail("record or freed word while the memory test runs");
+
+      // Count records of each run
+      if (ctl_valid && ctl_start)
+        emitted[ctl_ctx] = 0;
+      if (rec_valid) begin
+        records++;
+        emitted[rec_ctx]++;
+      end
+      if (rec_valid || lk_valid || lk_free_valid || ctl_valid || !rst_n || bist_running)
+        quiet = 0;
+      else
+        quiet++;
+
+      // Idle must follow the complete records that the lane holds
+      if (quiet >= 64) begin
+        bit busy;
+        busy = 1'b0;
+        for (int c = 0; c < 16; c++)
+          if (feeder.running[c] && feeder.complete_records[c] > emitted[c])
+            busy = 1'b1;
+        if (busy) begin
+          busy_checks++;
+          if (idle)
+            fail("idle while the lane holds a complete record");
+        end else begin
+          idle_checks++;
+          if (!idle)
+            fail("not idle with no complete record in the lane");
+        end
+      end
+
+      // Stop and restart contexts in the stop run
+      if (stop_run) begin
+        if (ctl_valid && ctl_start)
+          stop_pending[ctl_ctx] = 1'b0;
+        for (int c = 0; c < 16; c++) begin
+          if (stops_left[c] > 0 && !stop_pending[c] && feeder.running[c]
+              && emitted[c] >= stop_at[c]) begin
+            feeder.stop(c, 1'b1, stops_left[c] > 1 || c % 2 == 0);
+            stop_pending[c] = 1'b1;
+            stops_left[c]--;
+            stop_at[c] = c % 4 == 1 ? 0 : int'($urandom_range(streams.length[c] / 2));
+          end
+        end
+      end
+
+      // Steady window between 10% and 90% of the expected records
+      if (window_start < 0 && records >= window_low) begin
+        window_start = cycle;
+        window_start_count = records;
+      end
+      if (window_end < 0 && records >= window_high) begin
+        window_end = cycle;
+        window_end_count = records;
+      end
+
+      if (cycle % 5000 == 0)
+        $display("cycle %0d: %0d records, %0d flits, %0d streams incomplete", cycle, records,
+                 feeder.flit_count, streams.incomplete());
+    end
+
+    if (error_total() > ERROR_LIMIT) begin
+      $display("ERROR cycle %0d: too many errors", cycle);
+      finish();
+    end
+    if (cycle >= watchdog) begin
+      fail($sformatf("watchdog: %0d cycles, %0d streams incomplete, %0d quiet cycles", cycle,
+                     streams.incomplete(), quiet));
+      streams.check_complete("watchdog");
+      finish();
+    end
+    cycle++;
+  end
+
+  initial begin
+    foreach (emitted[c]) begin
+      emitted[c] = 0;
+      stops_left[c] = 0;
+      stop_at[c] = 0;
+      stop_pending[c] = 1'b0;
+    end
+    void'($value$plusargs("test=%s", test));
+    stop_run = test == "stop";
+    case (test)
+      "reset":   directory = "tests/cases/lane_workload";
+      "bist":    directory = "tests/cases/lane_neighbours";
+      default:   directory = {"tests/cases/lane_", test};
+    endcase
+    $display("test %s, case %s, clk period %0.3f ns", test, directory, period_ns);
+
+    feeder.load(directory);
+    streams.load(directory, 16);
+    window_low = streams.total_expected / 10;
+    window_high = streams.total_expected - streams.total_expected / 10;
+    $display("%0d expected records", streams.total_expected);
+
+    // Settings of each run
+    if (test == "long")
+      watchdog = 150000;
+    case (test)
+      "workload", "neighbours", "long", "stop", "reset", "bist": feeder.configure(30, 100);
+      "single": feeder.configure(110, 100);
+      "stalls": begin
+        feeder.configure(40, 70);
+        pipeline.configure(4, 60, 50);
+      end
+      default: begin
+        fail($sformatf("unknown test %s", test));
+        finish();
+      end
+    endcase
+
+    // Reset the lane and the counters together
+    @(posedge clk);
+    rst_n <= 1'b0;
+    wait_cycles(19);
+    active <= 1'b1;
+    @(posedge clk);
+    rst_n <= 1'b1;
+    started = 1'b1;
+
+    case (test)
+      "reset": run_reset();
+      "stop":  run_stop();
+      "bist":  run_bist();
+      default: run_plain();
+    endcase
+
+    // Figures
+    if (test == "workload" || test == "single" || test == "neighbours" || test == "long") begin
+      if (window_end - window_start < 2000) begin
+        fail($sformatf("steady window of %0d cycles is shorter than 2000",
+                       window_end - window_start));
+      end else begin
+        $display("steady window: cycles %0d to %0d, %0d records", window_start, window_end,
+                 window_end_count - window_start_count);
+        $display("FIGURE records_per_kcycle %0d",
+                 ((window_end_count - window_start_count) * 1000
+                  + (window_end - window_start) / 2) / (window_end - window_start));
+      end
+    end
+    finish();
+  end
+
+  // Pause credit returns now and then in the stall run
+  initial begin
+    while (!started)
+      @(posedge clk);
+    if (test == "stalls") begin
+      forever begin
+        wait_cycles(400);
+        pipeline_hold = 1'b1;
+        wait_cycles(250);
+        pipeline_hold = 1'b0;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,862 @@
+// Block testbench
+
+module trf_top_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam logic [7:0] OP_START = 8'h02;
+  localparam logic [7:0] OP_STOP = 8'h03;
+  localparam logic [7:0] OP_POWER_OFF = 8'h04;
+  localparam logic [7:0] OP_POWER_ON = 8'h05;
+  localparam logic [7:0] OP_WAIT = 8'h06;
+  localparam logic [7:0] OP_END = 8'h07;
+
+  localparam logic [3:0] IR_MBIST_CTRL = 4'h2;
+  localparam logic [3:0] IR_MBIST_STATUS = 4'h3;
+  localparam logic [3:0] IR_CTRL_BASE = 4'h4;
+  localparam logic [3:0] IR_TEST_MODE = 4'h5;
+
+  localparam logic [39:0] MOVED_BASE = 40'h1F_0000;
+  localparam logic [39:0] OFF_BASE = 40'h1F_8000;
+
+  localparam int ERROR_LIMIT = 20;
+
+  // Clock, reset and plusargs
+  real   period_ns = 1.0;
+  string test = "workload";
+  string directory;
+  int    watchdog = 30000;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic scan_en = 1'b0;
+  logic [19:0] scan_in = '0;
+
+  // Block ports
+  logic         axi_arvalid;
+  logic         axi_arready;
+  logic [39:0]  axi_araddr;
+  logic [6:0]   axi_arid;
+  logic [7:0]   axi_arlen;
+  logic         axi_rvalid;
+  logic         axi_rready;
+  logic [255:0] axi_rdata;
+  logic [6:0]   axi_rid;
+  logic [1:0]   axi_rresp;
+  logic         axi_rlast;
+  logic [3:0]   rec_valid;
+  logic [15:0]  rec_ctx;
+  logic [511:0] rec_data;
+  logic [3:0]   crd_valid;
+  logic [15:0]  crd_ctx;
+  logic         pwr_off_req;
+  logic         pwr_good;
+  logic         tck;
+  logic         tms;
+  logic         tdi;
+  logic         tdo;
+  logic         trst_n;
+  logic [19:0]  scan_out;
+
+  // Model outputs, replaced by random values while the block is scrambled
+  logic         scramble = 1'b0;
+  logic         memory_arready;
+  logic         memory_rvalid;
+  logic [255:0] memory_rdata;
+  logic [6:0]   memory_rid;
+  logic [1:0]   memory_rresp;
+  logic         memory_rlast;
+  logic [3:0]   pipeline_crd_valid;
+  logic [15:0]  pipeline_crd_ctx;
+  logic         regulator_good;
+  logic         random_arready = 1'b0;
+  logic         random_rvalid = 1'b0;
+  logic [255:0] random_rdata = '0;
+  logic [6:0]   random_rid = '0;
+  logic [1:0]   random_rresp = '0;
+  logic         random_rlast = 1'b0;
+  logic [3:0]   random_crd_valid = '0;
+  logic [15:0]  random_crd_ctx = '0;
+  logic         random_good = 1'b0;
+
+  assign axi_arready = scramble ? random_arready : memory_arready;
+  assign axi_rvalid = scramble ? random_rvalid : memory_rvalid;
+  assign axi_rdata = scramble ? random_rdata : memory_rdata;
+  assign axi_rid = scramble ? random_rid : memory_rid;
+  assign axi_rresp = scramble ? random_rresp : memory_rresp;
+  assign axi_rlast = scramble ? random_rlast : memory_rlast;
+  assign crd_valid = scramble || !rst_n ? random_crd_valid : pipeline_crd_valid;
+  assign crd_ctx = scramble || !rst_n ? random_crd_ctx : pipeline_crd_ctx;
+  assign pwr_good = scramble ? random_good : regulator_good;
+
+  // Bench state
+  int  cycle = 0;
+  bit  started = 1'b0;
+  int  reset_age = 0;
+  int  since_release = 0;
+  bit  check_start_up = 1'b0;
+  int  errors = 0;
+  int  records = 0;
+  int  quiet = 0;
+  bit  end_delivered = 1'b0;
+  int  control_reads_after_end = 0;
+  int  bist_quiet_until = -1;
+  logic [3:0] pipeline_hold = '0;
+  logic power_hold = 1'b0;
+  bit   watch_scan = 1'b0;
+  bit   measure_latency = 1'b0;
+
+  // Control stream as the parser will see it
+  int natural_mode [64];
+  int max_wait = 0;
+  int power_offs = 0;
+  int control_beats = 0;
+
+  // Steady-window figure
+  int window_low = 0;
+  int window_high = 0;
+  int window_start = -1;
+  int window_end = -1;
+  int window_start_count = 0;
+  int window_end_count = 0;
+
+  // Power sequence tracking
+  logic off_request_seen = 1'b0;
+  logic good_seen = 1'b0;
+  int   off_rise = -1;
+  int   good_low_since = -1;
+  int   good_rise = -1;
+  int   drain_returns = 0;
+  int   off_returns = 0;
+  int   reset_returns = 0;
+  int   recent_returns [256];
+
+  trf_top dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .axi_arvalid (axi_arvalid),
+    .axi_arready (axi_arready),
+    .axi_araddr  (axi_araddr),
+    .axi_arid    (axi_arid),
+    .axi_arlen   (axi_arlen),
+    .axi_rvalid  (axi_rvalid),
+    .axi_rready  (axi_rready),
+    .axi_rdata   (axi_rdata),
+    .axi_rid     (axi_rid),
+    .axi_rresp   (axi_rresp),
+    .axi_rlast   (axi_rlast),
+    .rec_valid   (rec_valid),
+    .rec_ctx     (rec_ctx),
+    .rec_data    (rec_data),
+    .crd_valid   (crd_valid),
+    .crd_ctx     (crd_ctx),
+    .pwr_off_req (pwr_off_req),
+    .pwr_good    (pwr_good),
+    .tck         (tck),
+    .tms         (tms),
+    .tdi         (tdi),
+    .tdo         (tdo),
+    .trst_n      (trst_n),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  trf_axi_memory memory (
+    .clk         (clk),
+    .connected   (!scramble),
+    .checking    (started && rst_n),
+    .axi_arvalid (axi_arvalid),
+    .axi_arready (memory_arready),
+    .axi_araddr  (axi_araddr),
+    .axi_arid    (axi_arid),
+    .axi_arlen   (axi_arlen),
+    .axi_rvalid  (memory_rvalid),
+    .axi_rready  (axi_rready),
+    .axi_rdata   (memory_rdata),
+    .axi_rid     (memory_rid),
+    .axi_rresp   (memory_rresp),
+    .axi_rlast   (memory_rlast),
+    .outstanding ()
+  );
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_pipeline
+    trf_timing_pipeline pipeline (
+      .clk       (clk),
+      .clear     (!rst_n),
+      .checking  (started),
+      .hold      (pipeline_hold[lane] || (power_hold && lane >= 2)),
+      .lane      (lane),
+      .rec_valid (rec_valid[lane]),
+      .rec_ctx   (rec_ctx[4*lane +: 4]),
+      .crd_valid (pipeline_crd_valid[lane]),
+      .crd_ctx   (pipeline_crd_ctx[4*lane +: 4])
+    );
+  end
+
+  trf_record_checker streams (
+    .clk       (clk),
+    .checking  (started),
+    .rec_valid (rec_valid),
+    .rec_ctx   (rec_ctx),
+    .rec_data  (rec_data)
+  );
+
+  trf_latency_monitor latency (
+    .clk       (clk),
+    .enable    (started && measure_latency),
+    .r_taken   (axi_rvalid && axi_rready),
+    .r_id      (axi_rid),
+    .r_resp    (axi_rresp),
+    .r_data    (axi_rdata),
+    .rec_valid (rec_valid),
+    .rec_ctx   (rec_ctx)
+  );
+
+  trf_tap_driver tap (
+    .tck    (tck),
+    .tms    (tms),
+    .tdi    (tdi),
+    .trst_n (trst_n),
+    .tdo    (tdo)
+  );
+
+  trf_regulator regulator (
+    .clk         (clk),
+    .pwr_off_req (pwr_off_req),
+    .pwr_good    (regulator_good)
+  );
+
+  // Generate the block clock
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  function automatic int error_total();
+    return errors + memory.errors + streams.errors + latency.errors + tap.errors
+           + g_pipeline[0].pipeline.errors + g_pipeline[1].pipeline.errors
+           + g_pipeline[2].pipeline.errors + g_pipeline[3].pipeline.errors;
+  endfunction
+
+  task automatic grant_extra(input int lane);
+    case (lane)
+      0: g_pipeline[0].pipeline.grant(0, 10);
+      1: g_pipeline[1].pipeline.grant(0, 10);
+      2: g_pipeline[2].pipeline.grant(0, 10);
+      default: g_pipeline[3].pipeline.grant(0, 10);
+    endcase
+  endtask
+
+  function automatic int outstanding();
+    return memory.reads.size();
+  endfunction
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 10)
+      $display("ERROR cycle %0d: %s", cycle, message);
+  endtask
+
+  task automatic finish();
+    int total;
+    total = error_total();
+    $display("cycle %0d: %0d records, %0d reads, %0d beats, %0d errors", cycle, records,
+             memory.read_count, memory.beat_count, total);
+    if (memory.close_reads > 0)
+      $display("%0d reads accepted in the cycle after another", memory.close_reads);
+    if (total == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  task automatic phase(input string name);
+    $display("cycle %0d: %s", cycle, name);
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count)
+      @(posedge clk);
+  endtask
+
+  // Walk the control stream from CTRL_BASE as the parser will
+  task automatic parse_control();
+    bit   lanes_on;
+    bit   running [64];
+    int   runs [64];
+    int   index;
+    lanes_on = 1'b1;
+    foreach (runs[c]) begin
+      running[c] = 1'b0;
+      runs[c] = 0;
+    end
+    index = 0;
+    for (int n = 0; n < 65536; n++) begin
+      logic [255:0] beat;
+      int c;
+      beat = memory.error_beat[index] ? '0 : memory.beats[index];
+      c = int'(beat[13:8]);
+      index++;
+      case (beat[7:0])
+        OP_START:
+          if (lanes_on && !running[c]) begin
+            running[c] = 1'b1;
+            runs[c]++;
+          end
+        OP_STOP:
+          running[c] = 1'b0;
+        OP_POWER_OFF:
+          if (lanes_on) begin
+            foreach (running[k])
+              running[k] = 1'b0;
+            lanes_on = 1'b0;
+            power_offs++;
+          end
+        OP_POWER_ON:
+          lanes_on = 1'b1;
+        OP_WAIT:
+          if (int'(beat[95:64]) > max_wait)
+            max_wait = int'(beat[95:64]);
+        default: ;
+      endcase
+      if (beat[7:0] == OP_END)
+        break;
+    end
+    control_beats = index;
+    foreach (runs[c]) begin
+      if (runs[c] == 0)
+        natural_mode[c] = 0;
+      else if (!running[c])
+        natural_mode[c] = 3;
+      else
+        natural_mode[c] = runs[c] == 1 ? 1 : 2;
+      if (streams.mode[c] != 3 && streams.mode[c] != natural_mode[c])
+        fail($sformatf("ctxmode.hex gives context %0d mode %0d, the control stream %0d", c,
+                       streams.mode[c], natural_mode[c]));
+    end
+  endtask
+
+  // Move the control stream to MOVED_BASE, and clear it at address 0
+  task automatic move_control();
+    int target;
+    target = int'(MOVED_BASE >> 5);
+    for (int i = 0; i < control_beats; i++) begin
+      if (memory.beats[target + i] != '0 || memory.error_beat[i])
+        fail("no free room to move the control stream");
+      memory.beats[target + i] = memory.beats[i];
+      memory.beats[i] = '0;
+    end
+  endtask
+
+  // Expect every stream that the control stream starts to run once more, in full
+  task automatic expect_full_rerun();
+    streams.restart();
+    foreach (natural_mode[c])
+      streams.set_mode(c, natural_mode[c]);
+    end_delivered = 1'b0;
+    control_reads_after_end = 0;
+  endtask
+
+  // Assert rst_n for the given cycles, from just after a clock edge
+  task automatic block_reset(input int cycles);
+    @(posedge clk);
+    rst_n <= 1'b0;
+    wait_cycles(cycles);
+    rst_n <= 1'b1;
+  endtask
+
+  task automatic start_up();
+    fork
+      tap.reset(5);
+      block_reset(10);
+    join
+    started = 1'b1;
+    check_start_up = 1'b1;
+    watch_scan = 1'b1;
+  endtask
+
+  task automatic wait_for_end(input string name);
+    int needed;
+    needed = 1000 + max_wait;
+    while (!(end_delivered && streams.incomplete() == 0 && quiet >= needed))
+      @(posedge clk);
+    phase($sformatf("%s: every stream complete, %0d cycles quiet", name, quiet));
+    streams.check_complete(name);
+    if (outstanding() != 0)
+      fail($sformatf("%0d reads still outstanding", outstanding()));
+  endtask
+
+  // Read MBIST_STATUS: bit 0 done, 30:1 fail, 31 lanes off, 32 refused
+  task automatic bist_status(output logic [32:0] status);
+    logic [63:0] value;
+    tap.read(IR_MBIST_STATUS, 33, value);
+    status = value[32:0];
+    phase($sformatf("MBIST_STATUS done %b, fail %h, lanes off %b, refused %b", status[0],
+                    status[30:1], status[31], status[32]));
+  endtask
+
+  task automatic bist_request();
+    tap.write(IR_MBIST_CTRL, 64'd0, 1);
+    tap.write(IR_MBIST_CTRL, 64'd1, 1);
+  endtask
+
+  // Run the case to its end with the plain settings
+  task automatic run_plain();
+    start_up();
+    wait_for_end(test);
+  endtask
+
+  // Fetch the control stream from a written CTRL_BASE, and keep it through a trst_n in traffic
+  task automatic run_stop();
+    move_control();
+    fork
+      tap.reset(5);
+      @(posedge clk) rst_n <= 1'b0;
+    join
+    tap.write(IR_CTRL_BASE, 64'(MOVED_BASE), 40);
+    phase($sformatf("CTRL_BASE written with %h", MOVED_BASE));
+    @(posedge clk);
+    rst_n <= 1'b1;
+    started = 1'b1;
+    check_start_up = 1'b1;
+    watch_scan = 1'b1;
+    while (!(records >= streams.total_expected / 4))
+      @(posedge clk);
+    phase("trst_n alone in traffic");
+    tap.reset(3);
+    wait_for_end(test);
+  endtask
+
+  // Return ten credits too many on context 0 of each lane, which the counters cap at 15
+  task automatic run_stalls();
+    start_up();
+    wait_cycles(100);
+    for (int lane = 0; lane < 4; lane++)
+      grant_extra(lane);
+    phase("10 extra credits returned on context 0 of each lane");
+    wait_for_end(test);
+  endtask
+
+  task automatic run_reset();
+    int records_before;
+    start_up();
+    while (!(streams.total_received >= streams.total_expected / 3))
+      @(posedge clk);
+    phase("rst_n asserted in mid-traffic");
+    block_reset(12);
+    phase($sformatf("rst_n released with %0d reads outstanding, beat offered %b",
+                    outstanding(), memory_rvalid));
+    expect_full_rerun();
+
+    // Hold credits after the reset: a counter that took a return in reset shows as an overrun
+    pipeline_hold = 4'hF;
+    records_before = records;
+    while (!(records > records_before))
+      @(posedge clk);
+    wait_cycles(1000);
+    pipeline_hold = 4'h0;
+    phase("credits returned again");
+    wait_for_end("after reset");
+  endtask
+
+  task automatic scramble_inputs(input int cycles);
+    scramble = 1'b1;
+    started = 1'b0;
+    check_start_up = 1'b0;
+    watch_scan = 1'b0;
+    wait_cycles(cycles);
+  endtask
+
+  task automatic run_resetmin();
+    // Both resets at their minimum after random inputs
+    phase("random inputs, then rst_n and trst_n together at their minimum");
+    fork
+      scramble_inputs(300);
+      tap.wander(15, 1'b1);
+    join
+    fork
+      tap.reset(3);
+      begin
+        wait_cycles(7);
+        @(posedge clk);
+        scramble <= 1'b0;
+        rst_n <= 1'b0;
+        wait_cycles(4);
+        rst_n <= 1'b1;
+      end
+    join
+    started = 1'b1;
+    check_start_up = 1'b1;
+    watch_scan = 1'b1;
+
+    // trst_n alone at its minimum while the block starts
+    phase("random tms, then trst_n alone at its minimum");
+    tap.wander(25, 1'b0);
+    tap.reset(3);
+    tap.check_idcode();
+    wait_for_end("after both resets");
+
+    // rst_n alone at its minimum after random inputs
+    phase("random inputs, then rst_n alone at its minimum");
+    scramble_inputs(300);
+    @(posedge clk);
+    scramble <= 1'b0;
+    rst_n <= 1'b0;
+    wait_cycles(4);
+    rst_n <= 1'b1;
+    started = 1'b1;
+    check_start_up = 1'b1;
+    expect_full_rerun();
+    tap.check_idcode();
+    wait_for_end("after rst_n alone");
+  endtask
+
+  task automatic run_power();
+    g_pipeline[0].pipeline.configure(1, 200, 100);
+    g_pipeline[1].pipeline.configure(1, 200, 100);
+    g_pipeline[2].pipeline.configure(1, 200, 100);
+    g_pipeline[3].pipeline.configure(1, 200, 100);
+    start_up();
+
+    // Keep lane 0 from going idle, so that the drain runs to its time limit
+    while (!(records >= 200))
+      @(posedge clk);
+    pipeline_hold[0] = 1'b1;
+    phase("lane 0 credits held");
+    while (!(off_rise >= 0))
+      @(posedge clk);
+    pipeline_hold[0] = 1'b0;
+    wait_for_end(test);
+    phase($sformatf("credits returned in drain %0d, off %0d, lane reset %0d", drain_returns,
+                    off_returns, reset_returns));
+    if (power_offs > 0 && (drain_returns == 0 || off_returns == 0 || reset_returns == 0))
+      fail("no credit returned in one of drain, off and lane reset");
+
+    // Restart on a control stream that only powers the lanes off
+    phase("restart on a POWER_OFF packet alone");
+    started = 1'b0;
+    check_start_up = 1'b0;
+    if (memory.beats[OFF_BASE >> 5] != '0 || memory.beats[(OFF_BASE >> 5) + 1] != '0)
+      fail("no free room for the power-off control stream");
+    memory.beats[OFF_BASE >> 5] = 256'(OP_POWER_OFF);
+    memory.beats[(OFF_BASE >> 5) + 1] = 256'(OP_END);
+    @(posedge clk);
+    rst_n <= 1'b0;
+    tap.write(IR_CTRL_BASE, 64'(OFF_BASE), 40);
+    @(posedge clk);
+    rst_n <= 1'b1;
+    while (!(axi_rvalid && axi_rready && axi_rid == 7'h40 && axi_rdata[7:0] == OP_POWER_OFF))
+      @(posedge clk);
+
+    // Shift scan chains while the sequencer raises its request, then reset, since the flops
+    // no longer hold a state
+    phase("scan_en across the power-off request");
+    @(posedge clk);
+    scan_en <= 1'b1;
+    repeat (100) begin
+      @(posedge clk);
+      scan_in <= 20'($urandom);
+    end
+    scan_en <= 1'b0;
+    scan_in <= '0;
+    wait_cycles(10);
+    phase($sformatf("scan_en low again, pwr_off_req %b", pwr_off_req));
+    block_reset(8);
+    wait_cycles(20);
+  endtask
+
+  task automatic run_mbist();
+    logic [32:0] status;
+    int request_cycle;
+    start_up();
+    tap.check_idcode();
+
+    // Refused while contexts run
+    while (!(records >= 20))
+      @(posedge clk);
+    phase("MBIST request in traffic");
+    bist_request();
+    tap.idle(8);
+    bist_status(status);
+    if (status[0] || status[30:1] != '0 || status[31] || !status[32])
+      fail("MBIST request in traffic was not refused");
+
+    // Refused while the control stream holds the lanes off
+    tap.write(IR_MBIST_CTRL, 64'd0, 1);
+    while (!(pwr_off_req && !pwr_good && cycle - good_low_since >= 8))
+      @(posedge clk);
+    phase("MBIST request with the lanes off");
+    tap.write(IR_MBIST_CTRL, 64'd1, 1);
+    if (!(pwr_off_req && !pwr_good))
+      fail("lanes came back on before the MBIST request");
+
+    // TEST_MODE forces the power request low while the lanes are off
+    tap.write(IR_TEST_MODE, 64'd1, 1);
+    phase("TEST_MODE set with the lanes off");
+    repeat (100) begin
+      @(posedge clk);
+      if (pwr_off_req)
+        fail("pwr_off_req high while TEST_MODE is set");
+    end
+    tap.write(IR_TEST_MODE, 64'd0, 1);
+    wait_cycles(20);
+    if (!pwr_off_req)
+      fail("pwr_off_req did not return after TEST_MODE was cleared");
+    tap.idle(8);
+    bist_status(status);
+    if (status[0] || status[30:1] != '0 || !status[31] || !status[32])
+      fail("MBIST request with the lanes off was not refused as lanes off");
+    wait_for_end("before the memory test");
+
+    // Accepted with every context ended and no read outstanding
+    phase("MBIST request with the block idle");
+    expect_full_rerun();
+    bist_request();
+    request_cycle = cycle;
+    bist_quiet_until = cycle + 3000;
+    status = '0;
+    for (int poll = 0; poll < 40 && !status[0]; poll++) begin
+      tap.idle(20);
+      bist_status(status);
+    end
+    if (!status[0] || status[30:1] != '0 || status[32])
+      fail("memory test did not finish clean");
+    phase($sformatf("memory test done within %0d cycles of the request", cycle - request_cycle));
+    tap.write(IR_MBIST_CTRL, 64'd0, 1);
+    wait_for_end("after the memory test");
+    tap.check_idcode();
+  endtask
+
+  // Drive random inputs while scrambled, and random credit returns in reset
+  always @(posedge clk) begin
+    if (scramble || !rst_n) begin
+      random_crd_valid <= 4'($urandom);
+      random_crd_ctx <= 16'($urandom);
+    end
+    if (scramble) begin
+      random_arready <= 1'($urandom);
+      random_rvalid <= 1'($urandom);
+      random_rdata <= {8{$urandom}};
+      random_rid <= 7'($urandom);
+      random_rresp <= 2'($urandom);
+      random_rlast <= 1'($urandom);
+      random_good <= 1'($urandom);
+    end
+  end
+
+  // Per-cycle checks
+  always @(posedge clk) begin
+    int count;
+    count = $countones(rec_valid);
+
+    // Reset and the start-up interval
+    if (reset_age >= 1 && !rst_n) begin
+      if (axi_arvalid || axi_rready || rec_valid != '0 || pwr_off_req)
+        fail($sformatf("in reset: arvalid %b, rready %b, rec_valid %b, pwr_off_req %b",
+                       axi_arvalid, axi_rready, rec_valid, pwr_off_req));
+    end
+    if (check_start_up && rst_n && since_release <= 1023 && axi_arvalid)
+      fail($sformatf("read request %0d cycles after rst_n release", since_release));
+    if (check_start_up && rst_n && since_release >= 8 && since_release <= 1016 && !axi_rready)
+      fail($sformatf("rready low %0d cycles after rst_n release", since_release));
+    if (!rst_n) begin
+      reset_age++;
+      since_release = 0;
+    end else begin
+      reset_age = 0;
+      since_release++;
+    end
+
+    // Scan and power request pins
+    if (watch_scan) begin
+      if (!scan_en && scan_out != '0)
+        fail($sformatf("scan_out %h while scan_en is 0", scan_out));
+      if (scan_en && pwr_off_req && !off_request_seen)
+        fail("pwr_off_req rose while scan_en is 1");
+    end
+
+    if (started) begin
+      records += count;
+      if (power_offs == 0 && pwr_off_req)
+        fail("pwr_off_req without a POWER_OFF packet");
+
+      // Quiet time, the end of the control stream and reads after it
+      if (count > 0 || (axi_arvalid && axi_arready) || (axi_rvalid && axi_rready))
+        quiet = 0;
+      else
+        quiet++;
+      if (axi_arvalid && axi_arready && axi_arid[6] && end_delivered) begin
+        control_reads_after_end++;
+        if (control_reads_after_end == 8)
+          fail("control-stream reads go on after END");
+      end
+      if (axi_rvalid && axi_rready && axi_rid == 7'h40 && axi_rresp == 2'b00
+          && axi_rdata[7:0] == OP_END)
+        end_delivered = 1'b1;
+
+      // Memory test holds fetch and the lanes
+      if (cycle <= bist_quiet_until && (axi_arvalid || rec_valid != '0))
+        fail("read request or record while the memory test runs");
+
+      // Power sequence
+      if (pwr_off_req && !off_request_seen) begin
+        off_rise = cycle;
+        power_hold = 1'b1;
+        phase("pwr_off_req rose");
+        for (int k = 0; k < 256; k++)
+          drain_returns += recent_returns[k];
+      end
+      if (!pwr_off_req && off_request_seen) begin
+        phase("pwr_off_req fell");
+        if (good_low_since < 0 || cycle - good_low_since < 2)
+          fail("pwr_off_req fell before pwr_good was low");
+      end
+      if (!pwr_good && good_seen)
+        good_low_since = cycle;
+      if (pwr_good && !good_seen) begin
+        good_low_since = -1;
+        if (off_rise >= 0) begin
+          good_rise = cycle;
+          power_hold = 1'b0;
+        end
+      end
+      if (pwr_off_req && (rec_valid != '0 || (axi_arvalid && !axi_arid[6])))
+        fail("record or trace read while pwr_off_req is high");
+      if (pwr_off_req)
+        off_returns += $countones(crd_valid);
+      if (good_rise >= 0 && cycle - good_rise <= 16) begin
+        reset_returns += $countones(crd_valid);
+        if (rec_valid != '0)
+          fail("record while the lanes are held in reset");
+      end
+      recent_returns[cycle % 256] = $countones(crd_valid);
+
+      // Steady window between 10% and 90% of the expected records
+      if (window_start < 0 && records >= window_low) begin
+        window_start = cycle;
+        window_start_count = records;
+      end
+      if (window_end < 0 && records >= window_high) begin
+        window_end = cycle;
+        window_end_count = records;
+      end
+
+      if (cycle % 5000 == 0)
+        $display("cycle %0d: %0d records, %0d reads, %0d outstanding, %0d streams incomplete",
+                 cycle, records, memory.read_count, outstanding(), streams.incomplete());
+    end
+    off_request_seen = pwr_off_req;
+    good_seen = pwr_good;
+
+    if (error_total() > ERROR_LIMIT) begin
+      $display("ERROR cycle %0d: too many errors", cycle);
+      finish();
+    end
+    if (cycle >= watchdog) begin
+      fail($sformatf("watchdog: %0d cycles, %0d streams incomplete, %0d quiet cycles", cycle,
+                     streams.incomplete(), quiet));
+      streams.check_complete("watchdog");
+      finish();
+    end
+    cycle++;
+  end
+
+  initial begin
+    foreach (recent_returns[k])
+      recent_returns[k] = 0;
+    void'($value$plusargs("test=%s", test));
+    measure_latency = test == "latency";
+    directory = {"tests/cases/top_", test == "resetmin" ? "latency" : test};
+    $display("test %s, case %s, clk period %0.3f ns", test, directory, period_ns);
+
+    memory.load(directory);
+    streams.load(directory, 64);
+    parse_control();
+    window_low = streams.total_expected / 10;
+    window_high = streams.total_expected - streams.total_expected / 10;
+    $display("%0d expected records, %0d error beats, %0d POWER_OFF packets, longest WAIT %0d",
+             streams.total_expected, memory.error_count, power_offs, max_wait);
+
+    // Settings of each run
+    case (test)
+      "workload": memory.configure(40, 80, 100, 100, 1'b0);
+      "single":   memory.configure(110, 130, 100, 100, 1'b0);
+      "latency":  memory.configure(20, 20, 100, 100, 1'b0);
+      "stalls":   memory.configure(30, 90, 100, 100, 1'b0);
+      "axi":      memory.configure(10, 120, 60, 80, 1'b1);
+      "stop":     memory.configure(30, 90, 100, 100, 1'b0);
+      "reset":    memory.configure(50, 70, 100, 100, 1'b0);
+      "resetmin": memory.configure(20, 40, 100, 100, 1'b0);
+      "power":    memory.configure(30, 60, 100, 100, 1'b0);
+      "mbist":    memory.configure(30, 50, 100, 100, 1'b0);
+      default: begin
+        fail($sformatf("unknown test %s", test));
+        finish();
+      end
+    endcase
+    if (test == "power")
+      watchdog = 40000;
+    if (test == "mbist")
+      watchdog = 60000;
+    if (test == "latency")
+      memory.space_reads(64);
+    if (test == "stalls") begin
+      g_pipeline[0].pipeline.configure(4, 120, 35);
+      g_pipeline[1].pipeline.configure(4, 120, 35);
+      g_pipeline[2].pipeline.configure(4, 120, 35);
+      g_pipeline[3].pipeline.configure(4, 120, 35);
+    end
+    regulator.configure(40, 60);
+
+    case (test)
+      "stalls":   run_stalls();
+      "stop":     run_stop();
+      "reset":    run_reset();
+      "resetmin": run_resetmin();
+      "power":    run_power();
+      "mbist":    run_mbist();
+      default:    run_plain();
+    endcase
+
+    // Figures
+    if (test == "workload" || test == "single") begin
+      if (window_end - window_start < 2000) begin
+        fail($sformatf("steady window of %0d cycles is shorter than 2000",
+                       window_end - window_start));
+      end else begin
+        $display("steady window: cycles %0d to %0d, %0d records", window_start, window_end,
+                 window_end_count - window_start_count);
+        $display("FIGURE records_per_kcycle %0d",
+                 ((window_end_count - window_start_count) * 1000
+                  + (window_end - window_start) / 2) / (window_end - window_start));
+      end
+    end
+    if (test == "latency") begin
+      $display("%0d records measured", latency.measured);
+      if (latency.measured == 0)
+        fail("no latency measured");
+      $display("FIGURE latency_cycles %0d", latency.worst);
+    end
+    finish();
+  end
+
+  // Pause credit returns of one lane at a time in the stall run
+  initial begin
+    while (!(started))
+      @(posedge clk);
+    if (test == "stalls") begin
+      forever begin
+        int lane;
+        wait_cycles(400);
+        lane = int'($urandom_range(3));
+        pipeline_hold[lane] = 1'b1;
+        wait_cycles(250);
+        pipeline_hold[lane] = 1'b0;
+      end
+    end
+  end
+
+endmodule
