@@ -176,7 +176,12 @@ replaced: a control-stream beat reads as a NOP packet, and a trace beat reads
 as 32 bytes of ``0x8F`` (two 16-byte pad records).
 
 The order in which reads of different contexts are issued is free. At most
-one read is issued every two cycles.
+one read is issued every two cycles. A read counts as outstanding, and has
+taken its four word credits, from the cycle in which its AR is first
+presented. A read that the fetch engine picked before a STOP of its context
+can still be presented after the STOP. It is counted like any other read, so
+the STOP completes only after its beats have returned. A START writes the
+context's fetch state before the context can be picked for a read.
 
 Configuration packets
 ---------------------
@@ -261,6 +266,10 @@ word credits have returned. Only then can it start again. This rule also
 covers flits that are still on their way to the lane when the last read
 completes: each of them must reach the lane and return its credit before the
 count is whole.
+
+The top sends a lane its starts and stops in the order in which the parser
+executes them, and a START reaches the lane before the first flit of any read
+issued after it.
 
 The records of a context that appear between its START and its STOP are
 therefore a prefix of the records that the reference model gives for its
@@ -372,8 +381,12 @@ Power-off half (POWER_OFF packet):
 2. Isolate: every lane output is clamped to 0 from the next cycle.
 3. Two cycles later ``pwr_off_req`` rises.
 4. The lanes are off once ``pwr_good`` is seen low after the synchronizer.
-   Every lane context has then ended, its fetch state is cleared, and R beats
-   of lane contexts are discarded.
+   Every lane context has then ended, and the top discards every flit and
+   ``ctl`` command that it still holds for the lanes. Each context keeps its
+   count of outstanding reads. R beats of an ended context are discarded and
+   still counted, and a START of that context waits until its count is zero,
+   so that a read left over from a drain that timed out is never taken as the
+   head of a new trace.
 
 Power-on half (POWER_ON packet, and after every block reset):
 

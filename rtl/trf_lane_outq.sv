@@ -233,7 +233,12 @@ module trf_lane_outq (
       data_record <= record;
     end
 
-    if (data_valid) begin
+    // Clear the north register at reset, since it passes the open clamps while rec_valid is 0
+    if (!rst_n) begin
+      rec_ctx <= '0;
+      rec_epoch <= 1'b0;
+      rec_data <= '0;
+    end else if (data_valid) begin
       rec_ctx <= data_ctx;
       rec_epoch <= data_epoch;
       rec_data <= data_held ? data_record : {queue_data[1], queue_data[0]};
@@ -292,7 +297,20 @@ module trf_lane_outq (
 
   // Check credits against pending records
   // The comparison is registered in place of crd_count itself. The count is then one cycle old
-  // when used, exactly as from an input register, and the scheduler starts from a flop.
+  // when used, exactly as from an input register, and the scheduler starts from a flop. All three
+  // outcomes are compared before the late send and retire decisions select one.
+  logic [15:0] credit_if_send;
+  logic [15:0] credit_if_retire;
+  logic [15:0] credit_if_hold;
+
+  always_comb begin
+    for (int c = 0; c < 16; c++) begin
+      credit_if_send[c] = {1'b0, crd_count[3*c +: 3]} > {1'b0, pending[c]} + 4'd1;
+      credit_if_retire[c] = {1'b0, crd_count[3*c +: 3]} + 4'd1 > {1'b0, pending[c]};
+      credit_if_hold[c] = crd_count[3*c +: 3] > pending[c];
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int c = 0; c < 16; c++) begin
       if (!rst_n) begin
@@ -300,12 +318,12 @@ module trf_lane_outq (
         credit_ok[c] <= 1'b0;
       end else if (send_hit[c] && !retire_hit[c]) begin
         pending[c] <= pending[c] + 3'd1;
-        credit_ok[c] <= {1'b0, crd_count[3*c +: 3]} > {1'b0, pending[c]} + 4'd1;
+        credit_ok[c] <= credit_if_send[c];
       end else if (retire_hit[c] && !send_hit[c]) begin
         pending[c] <= pending[c] - 3'd1;
-        credit_ok[c] <= {1'b0, crd_count[3*c +: 3]} + 4'd1 > {1'b0, pending[c]};
+        credit_ok[c] <= credit_if_retire[c];
       end else begin
-        credit_ok[c] <= crd_count[3*c +: 3] > pending[c];
+        credit_ok[c] <= credit_if_hold[c];
       end
     end
   end

@@ -205,10 +205,14 @@ module trf_lane_rename (
   logic        override5    [2];
   logic [15:0] override_seq5 [2];
 
+  logic [63:0] valid_row;
+
+  assign valid_row = flag_valid[dec_ctx];
+
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       bypass[s] = commit && ctx6 == dec_ctx && dst6 == src[s];
-      found5[s] = src_valid[s] && (bypass[s] || flag_valid[dec_ctx][src[s]]);
+      found5[s] = src_valid[s] && (bypass[s] || valid_row[src[s]]);
       override5[s] = bypass[s] || overlay_hit[2*s + src[s][5]];
       override_seq5[s] = bypass[s] ? seq6 : overlay_seq[2*s + src[s][5]];
     end

@@ -1,0 +1,6 @@
+# Murphi protocol models
+
+.PHONY: model
+
+model:
+	bash model/murphi/check_models.sh
