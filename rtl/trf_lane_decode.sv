@@ -136,7 +136,7 @@ module trf_lane_decode #(
 
       trf_clock_gate u_gate (
         .clk         (clk),
-        .enable      (!rst_n || (fill_here && fill_slot == s)),
+        .enable      (!rst_n || (fill_here && fill_slot == 2'(s))),
         .test_enable (scan_en),
         .gated_clk   (slot_clk)
       );
@@ -318,7 +318,7 @@ module trf_lane_decode #(
     l3_select <= grant;
   end
 
-  // L3 context state, the window through the one-hot copy of the context
+  // Select the L3 context state, the window through the one-hot copy
   logic [127:0] slot_data [3];
   logic [3:0]   l3_offset;
   logic [3:0]   l3_field;
@@ -382,7 +382,7 @@ module trf_lane_decode #(
   assign free_valid = l3_live && l3_pop;
   assign free_ctx = l3_ctx;
 
-  // Take the bases from the L5 record when it belongs to this context, since the bank has not seen it yet
+  // Take the bases from the L5 record of the same context, since the bank gets them a cycle later
   logic dec_match;
 
   assign dec_match = dec_valid && dec_ctx == l3_ctx;

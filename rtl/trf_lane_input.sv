@@ -67,7 +67,7 @@ module trf_lane_input #(
 
     trf_clock_gate u_gate (
       .clk         (clk),
-      .enable      (!rst_n || (link_valid && write_slot == e)),
+      .enable      (!rst_n || (link_valid && write_slot == 2'(e))),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
