@@ -178,9 +178,9 @@ module trf_distributor (
     );
 
     // Bound the FIFO fill for one more beat
-    // The beats in the repeater, in the R register and on the port this cycle can all
-    // still land, and the beat after them lands three cycles on. A FIFO drains at least
-    // one beat in two cycles, so up to two of the beats it holds now will be gone by then.
+    // The beats in the repeater, in the R register and on the port this cycle can all still
+    // land, and the next beat lands three cycles on. A busy FIFO sends a beat at least every
+    // two cycles, so two of the beats it holds now are gone by then.
     assign backlog = occupancy > 3'd2 ? 2'(occupancy - 3'd2) : 2'd0;
     assign from_repeater = repeat_valid & (repeat_lane == 2'(lane));
     assign from_register = beat_valid & ~beat_id[6] & (beat_id[5:4] == 2'(lane));

@@ -468,10 +468,15 @@ module trf_fetch (
     end
   end
 
+  // Load an entry only from a filled read, so that axi_araddr never shows an unwritten fetch-state word
   always_ff @(posedge clk) begin
-    if (ar_pop || !ar_valid[0]) begin
-      ar_entry[0] <= ar_valid[1] ? ar_entry[1] : ar_push;
-      ar_entry[1] <= ar_push;
+    if (!rst_n) begin
+      ar_entry <= '0;
+    end else if (ar_pop || !ar_valid[0]) begin
+      if (ar_valid[1] || fill_valid)
+        ar_entry[0] <= ar_valid[1] ? ar_entry[1] : ar_push;
+      if (fill_valid)
+        ar_entry[1] <= ar_push;
     end else if (fill_valid) begin
       ar_entry[1] <= ar_push;
     end

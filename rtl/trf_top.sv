@@ -144,8 +144,8 @@ module trf_top (
   );
 
   // Reset the functional logic after a memory test as well
-  // A single cycle of test_reset is enough, because the sequencer then holds the lanes in reset
-  // for its own 16 cycles and every top register has a synchronous reset.
+  // A single cycle of test_reset is enough, because the top's resets are synchronous and the
+  // sequencer then holds the lanes in reset for its own 16 cycles.
   assign func_rst_n = block_rst_n & ~test_reset;
 
   // Time the post-reset interval
