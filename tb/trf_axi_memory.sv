@@ -14,8 +14,7 @@ module trf_axi_memory (
   output logic [255:0] axi_rdata,
   output logic [6:0]   axi_rid,
   output logic [1:0]   axi_rresp,
-  output logic         axi_rlast,
-  output int           outstanding
+  output logic         axi_rlast
 );
 
   timeunit 1ns;
@@ -61,7 +60,6 @@ module trf_axi_memory (
     axi_rid = '0;
     axi_rresp = '0;
     axi_rlast = 1'b0;
-    outstanding = 0;
   end
 
   // Load the trace memory and the error list of a case
@@ -109,7 +107,7 @@ module trf_axi_memory (
     return latency_min + int'($urandom_range(latency_max - latency_min));
   endfunction
 
-  // Pick the next beat: the oldest ready read of each ID is eligible
+  // Pick the next beat among the oldest ready read of each ID
   function automatic int pick();
     bit [127:0] seen = '0;
     int choices [$];
@@ -203,7 +201,6 @@ module trf_axi_memory (
     end
 
     axi_arready <= int'($urandom_range(99)) < arready_percent && cycle + 1 - last_accept >= spacing;
-    outstanding <= reads.size();
   end
 
 endmodule

@@ -18,7 +18,6 @@ module trf_credit_counters (
   logic [3:0] returned_ctx;
   int   cycle = 0;
   int   errors = 0;
-  int   lost = 0;
 
   initial begin
     foreach (count[c])
@@ -46,10 +45,8 @@ module trf_credit_counters (
           next--;
         if (returned && returned_ctx == 4'(c))
           next++;
-        if (next > 15) begin
+        if (next > 15)
           next = 15;
-          lost++;
-        end
         if (next < 0) begin
           errors++;
           if (errors <= 10)

@@ -70,7 +70,6 @@ module trf_lane_feeder (
   int stops = 0;
   int stops_with_flit = 0;
   int stop_wait = 0;
-  int last_activity = 0;
 
   initial begin
     lk_valid = 1'b0;
@@ -203,7 +202,6 @@ module trf_lane_feeder (
       int c;
       c = int'(lk_free_ctx);
       free_count++;
-      last_activity = cycle;
       if (held[c] == 0) begin
         fail($sformatf("context %0d freed a word that it does not hold", c));
       end else begin
@@ -227,7 +225,7 @@ module trf_lane_feeder (
     end
 
     if (active) begin
-      // Issue a start or a stop; a stop can wait for a flit of its context
+      // Issue a start or a stop, where a stop can wait for a flit of its context
       issue_ready = commands.size() > 0;
       if (issue_ready && !commands[0].start && commands[0].with_flit) begin
         issue_ready = (link.size() > 0 && link[0].ctx == commands[0].ctx) || stop_wait >= 64;
@@ -241,7 +239,6 @@ module trf_lane_feeder (
         command = commands.pop_front();
         c = command.ctx;
         stop_wait = 0;
-        last_activity = cycle;
         ctl_valid <= 1'b1;
         ctl_start <= command.start;
         ctl_ctx <= 4'(c);
@@ -300,7 +297,6 @@ module trf_lane_feeder (
         reserved[c]--;
         held[c]++;
         flit_count++;
-        last_activity = cycle;
         link[0].flits--;
         if (link[0].flits == 0)
           void'(link.pop_front());

@@ -230,6 +230,16 @@ module trf_lane_tb;
       fail("no start in the first cycle after the reset");
     phase("rst_n released, start in the first cycle");
     wait_for_end("after reset");
+
+    // Stop and start every context again, which must clear its state as a reset does, and
+    // return credits slowly so that every output queue fills
+    phase("every context stopped and started again, credits slow");
+    pipeline.configure(4, 60, 50);
+    streams.restart();
+    for (int c = 0; c < 16; c++)
+      if (feeder.used[c])
+        feeder.stop(c, 1'b1, 1'b0);
+    wait_for_end("after the restart");
   endtask
 
   task automatic run_stop();
@@ -381,6 +391,7 @@ module trf_lane_tb;
   end
 
   initial begin
+    int rate;
     foreach (emitted[c]) begin
       emitted[c] = 0;
       stops_left[c] = 0;
@@ -442,9 +453,13 @@ module trf_lane_tb;
       end else begin
         $display("steady window: cycles %0d to %0d, %0d records", window_start, window_end,
                  window_end_count - window_start_count);
-        $display("FIGURE records_per_kcycle %0d",
-                 ((window_end_count - window_start_count) * 1000
-                  + (window_end - window_start) / 2) / (window_end - window_start));
+        rate = ((window_end_count - window_start_count) * 1000 + (window_end - window_start) / 2)
+               / (window_end - window_start);
+        $display("FIGURE records_per_kcycle %0d", rate);
+
+        // A lone context with prompt credits must present a record in every cycle
+        if (test != "workload" && rate < 1000)
+          fail("one context does not present a record in every cycle");
       end
     end
     finish();

@@ -109,14 +109,6 @@ module trf_record_checker (
     return count;
   endfunction
 
-  function automatic int started();
-    int count = 0;
-    for (int c = 0; c < CONTEXTS; c++)
-      if (received[c] > 0)
-        count++;
-    return count;
-  endfunction
-
   // Report every stream that has not finished
   task automatic check_complete(input string phase);
     for (int c = 0; c < CONTEXTS; c++) begin

@@ -12,8 +12,6 @@ module trf_regulator (
   int off_delay = 40;
   int on_delay = 60;
   int count = 0;
-  int rises = 0;
-  int falls = 0;
   logic target = 1'b1;
 
   initial
@@ -36,15 +34,10 @@ module trf_regulator (
 
   always @(negedge clk) begin
     if (pwr_good != target) begin
-      if (count > 0) begin
+      if (count > 0)
         count--;
-      end else begin
+      else
         pwr_good = target;
-        if (target)
-          rises++;
-        else
-          falls++;
-      end
     end
   end
 

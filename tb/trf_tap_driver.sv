@@ -60,14 +60,6 @@ module trf_tap_driver (
     step(1'b0, 1'b0, ignored);
   endtask
 
-  // Return to Run-Test/Idle through Test-Logic-Reset
-  task automatic logic_reset();
-    logic ignored;
-    repeat (5)
-      step(1'b1, 1'b0, ignored);
-    step(1'b0, 1'b0, ignored);
-  endtask
-
   // Shift the instruction register from Run-Test/Idle and back
   task automatic shift_ir(input logic [3:0] code, output logic [3:0] captured);
     logic ignored;

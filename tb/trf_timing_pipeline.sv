@@ -34,8 +34,6 @@ module trf_timing_pipeline (
 
   int cycle = 0;
   int errors = 0;
-  int records = 0;
-  int returned = 0;
 
   initial begin
     crd_valid = 1'b0;
@@ -78,7 +76,6 @@ module trf_timing_pipeline (
     end else begin
       // Take a credit for each record
       if (rec_valid && checking) begin
-        records++;
         if (credits[rec_ctx] == 0) begin
           errors++;
           if (errors <= 10)
@@ -92,12 +89,9 @@ module trf_timing_pipeline (
                                  + int'($urandom_range(delay_max - delay_min))});
       end
 
-      // Count the credit returned in this cycle; the counter loses what passes 15
-      if (crd_valid) begin
-        returned++;
-        if (credits[crd_ctx] < MAX_CREDITS)
-          credits[crd_ctx]++;
-      end
+      // Count the credit returned in this cycle, which the counter loses above 15
+      if (crd_valid && credits[crd_ctx] < MAX_CREDITS)
+        credits[crd_ctx]++;
       for (int c = 0; c < 16; c++)
         if (withheld[c] && credits[c] == 0 && extra[c] == 0)
           withheld[c] = 1'b0;

@@ -177,8 +177,7 @@ module trf_top_tb;
     .axi_rdata   (memory_rdata),
     .axi_rid     (memory_rid),
     .axi_rresp   (memory_rresp),
-    .axi_rlast   (memory_rlast),
-    .outstanding ()
+    .axi_rlast   (memory_rlast)
   );
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_pipeline
@@ -282,7 +281,7 @@ module trf_top_tb;
       @(posedge clk);
   endtask
 
-  // Walk the control stream from CTRL_BASE as the parser will
+  // Walk the control stream at address 0 as the parser will
   task automatic parse_control();
     bit   lanes_on;
     bit   running [64];
@@ -368,11 +367,14 @@ module trf_top_tb;
     rst_n <= 1'b1;
   endtask
 
+  // Release rst_n only after trst_n has cleared CTRL_BASE, since the base is taken at the release
   task automatic start_up();
     fork
       tap.reset(5);
-      block_reset(10);
+      @(posedge clk) rst_n <= 1'b0;
     join
+    wait_cycles(10);
+    rst_n <= 1'b1;
     started = 1'b1;
     check_start_up = 1'b1;
     watch_scan = 1'b1;
@@ -451,7 +453,7 @@ module trf_top_tb;
                     outstanding(), memory_rvalid));
     expect_full_rerun();
 
-    // Hold credits after the reset: a counter that took a return in reset shows as an overrun
+    // Hold credits after the reset, so that a counter that took a return in reset shows as an overrun
     pipeline_hold = 4'hF;
     records_before = records;
     while (!(records > records_before))
@@ -471,7 +473,8 @@ module trf_top_tb;
   endtask
 
   task automatic run_resetmin();
-    // Both resets at their minimum after random inputs
+    // Both resets at their minimum after random inputs, rst_n late in the trst_n pulse so that
+    // CTRL_BASE is back at 0 when the block takes it
     phase("random inputs, then rst_n and trst_n together at their minimum");
     fork
       scramble_inputs(300);
@@ -480,7 +483,8 @@ module trf_top_tb;
     fork
       tap.reset(3);
       begin
-        wait_cycles(7);
+        @(negedge trst_n);
+        #40ns;
         @(posedge clk);
         scramble <= 1'b0;
         rst_n <= 1'b0;
@@ -783,7 +787,7 @@ module trf_top_tb;
     // Settings of each run
     case (test)
       "workload": memory.configure(40, 80, 100, 100, 1'b0);
-      "single":   memory.configure(110, 130, 100, 100, 1'b0);
+      "single":   memory.configure(120, 120, 100, 100, 1'b0);
       "latency":  memory.configure(20, 20, 100, 100, 1'b0);
       "stalls":   memory.configure(30, 90, 100, 100, 1'b0);
       "axi":      memory.configure(10, 120, 60, 80, 1'b1);
