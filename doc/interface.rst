@@ -402,8 +402,8 @@ drain with the credits that the timing pipeline gives. Queued records, partial
 records and trace data still in a lane at isolation are lost, and a context
 restarted after power-on begins its trace again.
 
-While TEST_MODE is set, isolation is off and ``pwr_off_req`` is 0, whatever
-the sequencer state.
+``pwr_off_req`` is 0 while ``scan_en`` is 1. While TEST_MODE is set,
+isolation is off and ``pwr_off_req`` is 0, whatever the sequencer state.
 
 Test access port
 ----------------
@@ -460,8 +460,8 @@ Memory test
 
 A start request is accepted only when no context runs, no read is outstanding
 and the lanes are on. Otherwise it sets refused (and lanes off, when that is
-the cause) and nothing else happens. An accepted request clears done, fail and
-refused, holds fetch, the parser and the lanes' functional logic, and runs
+the cause) and nothing else happens. An accepted request clears done, fail,
+refused and lanes off, holds fetch, the parser and the lanes' functional logic, and runs
 March 9N on all nine macros at once: ``any(w0); up(r0,w1); up(r1,w0);
 down(r0,w1); down(r1,w0)``, where 0 is a checkerboard background (``0x5``
 nibbles at even addresses and ``0xA`` nibbles at odd ones) and 1 its
