@@ -27,6 +27,7 @@ module trf_axi_memory (
     logic [6:0] id;
     int       ready;
     int       sent;
+    int       accepted;
   } read_t;
 
   logic [255:0] beats [0:BEATS-1];
@@ -39,6 +40,8 @@ module trf_axi_memory (
   int rvalid_percent = 100;
   bit interleave = 0;
   int spacing = 0;
+  bit [127:0] held_ids = '0;
+  bit blocked = 0;
 
   int cycle = 0;
   int errors = 0;
@@ -107,12 +110,33 @@ module trf_axi_memory (
     return latency_min + int'($urandom_range(latency_max - latency_min));
   endfunction
 
+  // Keep back the beats of one ID until it is released
+  task automatic hold_id(input logic [6:0] id, input bit held);
+    held_ids[id] = held;
+  endtask
+
+  task automatic block_reads(input bit value);
+    blocked = value;
+  endtask
+
+  task automatic release_all();
+    held_ids = '0;
+  endtask
+
+  function automatic int reads_of(input logic [6:0] id, input int cutoff);
+    int count = 0;
+    for (int i = 0; i < reads.size(); i++)
+      if (reads[i].id == id && reads[i].accepted < cutoff)
+        count++;
+    return count;
+  endfunction
+
   // Pick the next beat among the oldest ready read of each ID
   function automatic int pick();
     bit [127:0] seen = '0;
     int choices [$];
     for (int i = 0; i < reads.size(); i++) begin
-      if (!seen[reads[i].id]) begin
+      if (!seen[reads[i].id] && !held_ids[reads[i].id]) begin
         seen[reads[i].id] = 1'b1;
         if (reads[i].ready <= cycle) begin
           if (!interleave)
@@ -161,7 +185,7 @@ module trf_axi_memory (
       last_accept = cycle;
       read_count++;
       reads.push_back('{beat: int'(axi_araddr[20:5]), id: axi_arid, ready: cycle + latency(),
-                        sent: 0});
+                        sent: 0, accepted: cycle});
     end
 
     // Retire an accepted beat
@@ -200,7 +224,8 @@ module trf_axi_memory (
       end
     end
 
-    axi_arready <= int'($urandom_range(99)) < arready_percent && cycle + 1 - last_accept >= spacing;
+    axi_arready <= int'($urandom_range(99)) < arready_percent && cycle + 1 - last_accept >= spacing
+                   && !blocked;
   end
 
 endmodule

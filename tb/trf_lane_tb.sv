@@ -255,8 +255,69 @@ module trf_lane_tb;
       fail("no stop met a flit of its context");
   endtask
 
+  // Take the steady-window figure of the records so far
+  task automatic report_figure();
+    int rate;
+    if (window_end - window_start < 2000) begin
+      fail($sformatf("steady window of %0d cycles is shorter than 2000", window_end - window_start));
+    end else begin
+      $display("steady window: cycles %0d to %0d, %0d records", window_start, window_end,
+               window_end_count - window_start_count);
+      rate = ((window_end_count - window_start_count) * 1000 + (window_end - window_start) / 2)
+             / (window_end - window_start);
+      $display("FIGURE records_per_kcycle %0d", rate);
+
+      // A lone context with prompt credits must present a record in every cycle
+      if (test != "workload" && rate < 1000)
+        fail("one context does not present a record in every cycle");
+    end
+  endtask
+
+  // Run the long trace in context 9, then again in context 0, so that a second copy of the
+  // rename half flags passes 32,768 and 65,536 records
+  task automatic run_long();
+    run_plain();
+    report_figure();
+    phase("long trace again in context 0");
+    feeder.stop(9, 1'b0, 1'b0);
+    wait_cycles(200);
+    feeder.used[0] = 1'b1;
+    feeder.first[0] = feeder.first[9];
+    feeder.length[0] = feeder.length[9];
+    feeder.base[0] = 0;
+    feeder.size[0] = 0;
+    feeder.words[0] = 256;
+    streams.first[0] = streams.first[9];
+    streams.length[0] = streams.length[9];
+    streams.set_mode(0, 1);
+    feeder.start(0);
+    wait_for_end("context 0");
+  endtask
+
   task automatic run_bist();
     int start_cycle;
+
+    // Test with records waiting to leave, which must not appear while it runs
+    feeder.start_all();
+    while (!(streams.total_received >= 500))
+      @(posedge clk);
+    phase("memory test in traffic");
+    @(posedge clk);
+    active <= 1'b0;
+    bist_start <= 1'b1;
+    @(posedge clk);
+    bist_start <= 1'b0;
+    @(posedge clk);
+    bist_running = 1'b1;
+    start_cycle = cycle;
+    while (!bist_done && cycle - start_cycle < 20000)
+      @(posedge clk);
+    bist_running = 1'b0;
+    phase($sformatf("memory test in traffic done %b, fail %b", bist_done, bist_fail));
+    if (!bist_done || bist_fail != '0)
+      fail("memory test in traffic did not pass");
+    lane_reset(16);
+    streams.restart();
 
     // Test from reset
     phase("memory test");
@@ -315,7 +376,8 @@ module trf_lane_tb;
       if (!scan_en && scan_out != '0)
         fail($sformatf("scan_out %h while scan_en is 0", scan_out));
       if (bist_running && (rec_valid || lk_free_valid))
-        fail("record or freed word while the memory test runs");
+        fail($sformatf("rec_valid %b, lk_free_valid %b while the memory test runs", rec_valid,
+                       lk_free_valid));
 
       // Count records of each run
       if (ctl_valid && ctl_start)
@@ -391,7 +453,6 @@ module trf_lane_tb;
   end
 
   initial begin
-    int rate;
     foreach (emitted[c]) begin
       emitted[c] = 0;
       stops_left[c] = 0;
@@ -415,7 +476,7 @@ module trf_lane_tb;
 
     // Settings of each run
     if (test == "long")
-      watchdog = 150000;
+      watchdog = 300000;
     case (test)
       "workload", "neighbours", "long", "stop", "reset", "bist": feeder.configure(30, 100);
       "single": feeder.configure(110, 100);
@@ -442,26 +503,12 @@ module trf_lane_tb;
       "reset": run_reset();
       "stop":  run_stop();
       "bist":  run_bist();
+      "long":  run_long();
       default: run_plain();
     endcase
 
-    // Figures
-    if (test == "workload" || test == "single" || test == "neighbours" || test == "long") begin
-      if (window_end - window_start < 2000) begin
-        fail($sformatf("steady window of %0d cycles is shorter than 2000",
-                       window_end - window_start));
-      end else begin
-        $display("steady window: cycles %0d to %0d, %0d records", window_start, window_end,
-                 window_end_count - window_start_count);
-        rate = ((window_end_count - window_start_count) * 1000 + (window_end - window_start) / 2)
-               / (window_end - window_start);
-        $display("FIGURE records_per_kcycle %0d", rate);
-
-        // A lone context with prompt credits must present a record in every cycle
-        if (test != "workload" && rate < 1000)
-          fail("one context does not present a record in every cycle");
-      end
-    end
+    if (test == "workload" || test == "single" || test == "neighbours")
+      report_figure();
     finish();
   end
 

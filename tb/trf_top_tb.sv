@@ -5,6 +5,7 @@ module trf_top_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
+  localparam logic [7:0] OP_DESC = 8'h01;
   localparam logic [7:0] OP_START = 8'h02;
   localparam logic [7:0] OP_STOP = 8'h03;
   localparam logic [7:0] OP_POWER_OFF = 8'h04;
@@ -131,6 +132,31 @@ module trf_top_tb;
   int   off_returns = 0;
   int   reset_returns = 0;
   int   recent_returns [256];
+
+  // Fetch order model, fed by the control beats that the parser takes
+  logic [255:0] case_desc [64];
+  logic [33:0]  desc_block [64];
+  int           desc_blocks [64];
+  bit           model_running [64];
+  bit           model_lanes_on = 1'b1;
+  bit           model_finished = 1'b0;
+  logic [33:0]  next_block [64];
+  int           blocks_left [64];
+  logic [33:0]  pending_block [64][$];
+  int           pending_blocks [64][$];
+  int           trace_reads = 0;
+  int           new_runs = 0;
+
+  // Bench-built control streams and trace copies
+  logic [255:0] script [$];
+  int           free_beat = -1;
+  int           free_end = -1;
+  int           block_ctx = -1;
+  int           block_step = 0;
+  int           blocked_waits = 0;
+  int           release_delay = -1;
+  bit           rready_watch = 1'b0;
+  int           rready_low = 0;
 
   trf_top dut (
     .clk         (clk),
@@ -281,8 +307,8 @@ module trf_top_tb;
       @(posedge clk);
   endtask
 
-  // Walk the control stream at address 0 as the parser will
-  task automatic parse_control();
+  // Walk a control stream from a beat index as the parser will
+  task automatic walk_control(input int start, output int modes [64]);
     bit   lanes_on;
     bit   running [64];
     int   runs [64];
@@ -292,7 +318,9 @@ module trf_top_tb;
       running[c] = 1'b0;
       runs[c] = 0;
     end
-    index = 0;
+    max_wait = 0;
+    power_offs = 0;
+    index = start;
     for (int n = 0; n < 65536; n++) begin
       logic [255:0] beat;
       int c;
@@ -300,6 +328,8 @@ module trf_top_tb;
       c = int'(beat[13:8]);
       index++;
       case (beat[7:0])
+        OP_DESC:
+          case_desc[c] = beat;
         OP_START:
           if (lanes_on && !running[c]) begin
             running[c] = 1'b1;
@@ -324,14 +354,20 @@ module trf_top_tb;
       if (beat[7:0] == OP_END)
         break;
     end
-    control_beats = index;
+    control_beats = index - start;
     foreach (runs[c]) begin
       if (runs[c] == 0)
-        natural_mode[c] = 0;
+        modes[c] = 0;
       else if (!running[c])
-        natural_mode[c] = 3;
+        modes[c] = 3;
       else
-        natural_mode[c] = runs[c] == 1 ? 1 : 2;
+        modes[c] = runs[c] == 1 ? 1 : 2;
+    end
+  endtask
+
+  task automatic parse_control();
+    walk_control(0, natural_mode);
+    foreach (natural_mode[c]) begin
       if (streams.mode[c] != 3 && streams.mode[c] != natural_mode[c])
         fail($sformatf("ctxmode.hex gives context %0d mode %0d, the control stream %0d", c,
                        streams.mode[c], natural_mode[c]));
@@ -405,6 +441,158 @@ module trf_top_tb;
     tap.write(IR_MBIST_CTRL, 64'd1, 1);
   endtask
 
+  task automatic clear_fetch_model();
+    foreach (model_running[c]) begin
+      model_running[c] = 1'b0;
+      blocks_left[c] = 0;
+      next_block[c] = '0;
+      desc_block[c] = '0;
+      desc_blocks[c] = 0;
+      pending_block[c].delete();
+      pending_blocks[c].delete();
+    end
+    model_lanes_on = 1'b1;
+    model_finished = 1'b0;
+  endtask
+
+  // Follow a control packet that the parser takes
+  task automatic take_control(input logic [255:0] beat);
+    int c;
+    c = int'(beat[13:8]);
+    case (beat[7:0])
+      OP_DESC: begin
+        desc_block[c] = beat[103:70];
+        desc_blocks[c] = int'(beat[151:128]);
+      end
+      OP_START:
+        if (model_lanes_on && !model_running[c]) begin
+          model_running[c] = 1'b1;
+          pending_block[c].push_back(desc_block[c]);
+          pending_blocks[c].push_back(desc_blocks[c]);
+        end
+      OP_STOP:
+        model_running[c] = 1'b0;
+      OP_POWER_OFF:
+        if (model_lanes_on) begin
+          foreach (model_running[k])
+            model_running[k] = 1'b0;
+          model_lanes_on = 1'b0;
+        end
+      OP_POWER_ON:
+        model_lanes_on = 1'b1;
+      OP_END:
+        model_finished = 1'b1;
+      default: ;
+    endcase
+  endtask
+
+  // Check that a trace read asks for the next block of its run, or starts a run of a START
+  task automatic check_read(input int c, input logic [33:0] block);
+    trace_reads++;
+    if (blocks_left[c] > 0 && block == next_block[c]) begin
+      next_block[c] = block + 1'b1;
+      blocks_left[c]--;
+      return;
+    end
+    while (pending_blocks[c].size() > 0 && pending_blocks[c][0] == 0) begin
+      void'(pending_block[c].pop_front());
+      void'(pending_blocks[c].pop_front());
+    end
+    if (pending_blocks[c].size() > 0 && block == pending_block[c][0]) begin
+      new_runs++;
+      if (memory.reads_of(7'(c), memory.cycle) != 0)
+        fail($sformatf("context %0d starts a run with %0d reads of the last run outstanding", c,
+                       memory.reads_of(7'(c), memory.cycle)));
+      next_block[c] = block + 1'b1;
+      blocks_left[c] = pending_blocks[c].pop_front() - 1;
+      void'(pending_block[c].pop_front());
+      return;
+    end
+    fail($sformatf("context %0d reads block %h, expected %h (%0d left) or the start of a new run",
+                   c, block, next_block[c], blocks_left[c]));
+  endtask
+
+  // Take a free stretch of trace memory, 64-byte aligned, away from the case's beats
+  task automatic allocate(input int count, output int start);
+    if (free_beat < 0) begin
+      int run;
+      run = 0;
+      for (int i = 2048; i < 65536 && free_beat < 0; i++) begin
+        run = memory.beats[i] == '0 && !memory.error_beat[i] ? run + 1 : 0;
+        if (run == 4096) begin
+          free_beat = i - 4095;
+          free_end = i + 1;
+        end
+      end
+    end
+    start = free_beat + free_beat % 2;
+    free_beat = start + count;
+    if (free_beat > free_end) begin
+      fail("no free room in the trace memory");
+      start = -1;
+    end
+  endtask
+
+  // Copy the trace of a context elsewhere and return its beat index
+  task automatic copy_trace(input int c, output int to);
+    int from;
+    int count;
+    from = int'(case_desc[c][103:70]) * 2;
+    count = int'(case_desc[c][151:128]) * 2;
+    allocate(count, to);
+    if (to >= 0)
+      for (int i = 0; i < count; i++)
+        memory.beats[to + i] = memory.beats[from + i];
+  endtask
+
+  task automatic add(input logic [7:0] opcode, input int c, input int value);
+    logic [255:0] beat;
+    beat = '0;
+    beat[7:0] = opcode;
+    beat[13:8] = 6'(c);
+    beat[95:64] = 32'(value);
+    script.push_back(beat);
+  endtask
+
+  // Add a DESC of a context, from the case or pointing at a beat index
+  task automatic add_desc(input int c, input int beat_index);
+    logic [255:0] beat;
+    beat = case_desc[c];
+    if (beat[7:0] != OP_DESC)
+      fail($sformatf("context %0d has no descriptor in the case", c));
+    if (beat_index >= 0)
+      beat[103:64] = 40'(beat_index) << 5;
+    script.push_back(beat);
+  endtask
+
+  // Place the script in memory, then reset the block and fetch it from there
+  task automatic play(input string name);
+    int base;
+    int modes [64];
+    add(OP_END, 0, 0);
+    allocate(script.size(), base);
+    foreach (script[i])
+      memory.beats[base + i] = script[i];
+    script.delete();
+    walk_control(base, modes);
+    phase($sformatf("%s: %0d control packets at %h", name, control_beats, 40'(base) << 5));
+    started = 1'b0;
+    check_start_up = 1'b0;
+    @(posedge clk);
+    rst_n <= 1'b0;
+    tap.write(IR_CTRL_BASE, 64'(base) << 5, 40);
+    @(posedge clk);
+    rst_n <= 1'b1;
+    streams.restart();
+    foreach (modes[c])
+      streams.set_mode(c, modes[c]);
+    end_delivered = 1'b0;
+    control_reads_after_end = 0;
+    started = 1'b1;
+    check_start_up = 1'b1;
+    watch_scan = 1'b1;
+  endtask
+
   // Run the case to its end with the plain settings
   task automatic run_plain();
     start_up();
@@ -430,6 +618,92 @@ module trf_top_tb;
     phase("trst_n alone in traffic");
     tap.reset(3);
     wait_for_end(test);
+    race_phases();
+  endtask
+
+  // Restart every context with its first read answered at once
+  task automatic ctl_race();
+    memory.configure(0, 0, 100, 100, 1'b0);
+    foreach (natural_mode[c])
+      if (natural_mode[c] != 0) begin
+        add_desc(c, -1);
+        add(OP_START, c, 0);
+      end
+    foreach (natural_mode[c])
+      if (natural_mode[c] != 0) begin
+        add(OP_STOP, c, 0);
+        add(OP_START, c, 0);
+      end
+    play("ctl_race");
+    wait_for_end("ctl_race");
+  endtask
+
+  // Stop a context at every offset from its first entry reads
+  task automatic stop_rmw();
+    memory.configure(20, 20, 100, 100, 1'b0);
+    add_desc(0, -1);
+    for (int offset = 0; offset < 10; offset++) begin
+      add(OP_START, 0, 0);
+      add(OP_WAIT, 0, offset);
+      add(OP_STOP, 0, 0);
+    end
+    add(OP_START, 0, 0);
+    play("stop_rmw");
+    wait_for_end("stop_rmw");
+  endtask
+
+  // Switch a context between its trace and a copy while three others keep the scheduler busy
+  task automatic start_rmw();
+    int copy;
+    memory.configure(20, 40, 100, 100, 1'b0);
+    copy_trace(5, copy);
+    for (int lane = 1; lane < 4; lane++) begin
+      add_desc(16 * lane, -1);
+      add(OP_START, 16 * lane, 0);
+    end
+    for (int n = 0; n < 6; n++) begin
+      add_desc(5, n % 2 == 0 ? copy : -1);
+      add(OP_START, 5, 0);
+      add(OP_WAIT, 0, 4 + 7 * n);
+      add(OP_STOP, 5, 0);
+    end
+    add_desc(5, copy);
+    add(OP_START, 5, 0);
+    play("start_rmw");
+    wait_for_end("start_rmw");
+  endtask
+
+  // Hold axi_arready low while a STOP and a START of the context with a queued read are taken
+  task automatic stop_ar_stall();
+    int copy;
+    memory.configure(20, 20, 100, 100, 1'b0);
+    copy_trace(10, copy);
+    add_desc(10, -1);
+    add(OP_START, 10, 0);
+    add(OP_WAIT, 0, 150);
+    add(OP_STOP, 10, 0);
+    add_desc(10, copy);
+    add(OP_START, 10, 0);
+    play("stop_ar_stall");
+    block_ctx = 10;
+    block_step = 1;
+    blocked_waits = 0;
+    wait_for_end("stop_ar_stall");
+    phase($sformatf("stop_ar_stall: %0d cycles with a read of the context waiting", blocked_waits));
+    if (blocked_waits == 0)
+      fail("stop_ar_stall: no read of the context waited while axi_arready was held low");
+  endtask
+
+  task automatic race_phases();
+    int runs_before;
+    runs_before = new_runs;
+    watchdog = cycle + 60000;
+    ctl_race();
+    stop_rmw();
+    start_rmw();
+    stop_ar_stall();
+    phase($sformatf("%0d runs started in the directed phases, %0d trace reads in all",
+                    new_runs - runs_before, trace_reads));
   endtask
 
   // Return ten credits too many on context 0 of each lane, which the counters cap at 15
@@ -523,6 +797,17 @@ module trf_top_tb;
     g_pipeline[1].pipeline.configure(1, 200, 100);
     g_pipeline[2].pipeline.configure(1, 200, 100);
     g_pipeline[3].pipeline.configure(1, 200, 100);
+    memory.hold_id(7'h12, 1'b1);
+    phase("power_slow_read: beats of context 1:2 held");
+    fork
+      begin
+        while (!(good_rise >= 0))
+          @(posedge clk);
+        wait_cycles(300);
+        memory.hold_id(7'h12, 1'b0);
+        phase("power_slow_read: beats of context 1:2 released");
+      end
+    join_none
     start_up();
 
     // Keep lane 0 from going idle, so that the drain runs to its time limit
@@ -533,6 +818,10 @@ module trf_top_tb;
     while (!(off_rise >= 0))
       @(posedge clk);
     pipeline_hold[0] = 1'b0;
+    if (memory.reads_of(7'h12, memory.cycle) == 0)
+      fail("power_slow_read: no read of context 1:2 outstanding at the power-off request");
+    phase($sformatf("power_slow_read: %0d reads of context 1:2 held across the power-off",
+                    memory.reads_of(7'h12, memory.cycle)));
     wait_for_end(test);
     phase($sformatf("credits returned in drain %0d, off %0d, lane reset %0d", drain_returns,
                     off_returns, reset_returns));
@@ -570,6 +859,43 @@ module trf_top_tb;
     phase($sformatf("scan_en low again, pwr_off_req %b", pwr_off_req));
     block_reset(8);
     wait_cycles(20);
+    power_busy_link();
+  endtask
+
+  // Stop a context and power off while its lane's beats pour in, with lane 0 keeping the drain busy
+  task automatic power_busy_link();
+    int off_before;
+    watchdog = cycle + 30000;
+    memory.configure(30, 30, 100, 100, 1'b0);
+    add_desc(2, -1);
+    add_desc(18, -1);
+    add_desc(25, -1);
+    add(OP_START, 2, 0);
+    add(OP_START, 18, 0);
+    add(OP_START, 25, 0);
+    add(OP_WAIT, 0, 300);
+    if (script.size() % 2 != 0)
+      add(8'h00, 0, 0);
+    add(OP_STOP, 18, 0);
+    add(OP_POWER_OFF, 0, 0);
+    add(OP_POWER_ON, 0, 0);
+    add(OP_START, 18, 0);
+    memory.hold_id(7'h12, 1'b1);
+    memory.hold_id(7'h19, 1'b1);
+    pipeline_hold[0] = 1'b1;
+    off_before = off_rise;
+    play("power_busy_link");
+    release_delay = 285;
+    rready_low = 0;
+    while (!(off_rise != off_before))
+      @(posedge clk);
+    rready_watch = 1'b0;
+    pipeline_hold[0] = 1'b0;
+    phase($sformatf("power_busy_link: axi_rready low in %0d cycles between the release and the power-off",
+                    rready_low));
+    if (rready_low == 0)
+      fail("power_busy_link: the beat FIFO of lane 1 never filled");
+    wait_for_end("power_busy_link");
   endtask
 
   task automatic run_mbist();
@@ -619,6 +945,7 @@ module trf_top_tb;
     phase("MBIST request with the block idle");
     expect_full_rerun();
     bist_request();
+    clear_fetch_model();
     request_cycle = cycle;
     bist_quiet_until = cycle + 3000;
     status = '0;
@@ -648,6 +975,52 @@ module trf_top_tb;
       random_rresp <= 2'($urandom);
       random_rlast <= 1'($urandom);
       random_good <= 1'($urandom);
+    end
+  end
+
+  // Follow the control stream and check the order of trace reads
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      clear_fetch_model();
+    end else if (started && !scramble) begin
+      if (axi_rvalid && axi_rready && axi_rid == 7'h40 && since_release > 1024 && !model_finished)
+      begin
+        take_control(axi_rresp == 2'b00 ? axi_rdata : '0);
+
+        // Release held beats shortly before a WAIT ends
+        if (axi_rresp == 2'b00 && axi_rdata[7:0] == OP_WAIT && release_delay >= 0) begin
+          fork
+            begin
+              wait_cycles(release_delay);
+              memory.release_all();
+              rready_watch = 1'b1;
+            end
+          join_none
+          release_delay = -1;
+        end
+
+        // Hold axi_arready low from the START that follows the context's STOP
+        if (axi_rresp == 2'b00 && int'(axi_rdata[13:8]) == block_ctx) begin
+          if (block_step == 1 && axi_rdata[7:0] == OP_STOP)
+            block_step = 2;
+          if (block_step == 2 && axi_rdata[7:0] == OP_START) begin
+            block_step = 0;
+            memory.block_reads(1'b1);
+            fork
+              begin
+                wait_cycles(300);
+                memory.block_reads(1'b0);
+              end
+            join_none
+          end
+        end
+      end
+      if (axi_arvalid && axi_arready && !axi_arid[6])
+        check_read(int'(axi_arid[5:0]), axi_araddr[39:6]);
+      if (memory.blocked && axi_arvalid && axi_arid == 7'(block_ctx))
+        blocked_waits++;
+      if (rready_watch && !axi_rready)
+        rready_low++;
     end
   end
 
