@@ -32,12 +32,12 @@ unit:
 
 # Constraints and taps before routing
 early: lane-place top-synth
-	$(SIGNOFF) run signoff/trf_lane.toml --early $(LANE_PLACED_ODB) --out build/signoff/trf_lane.early
-	$(SIGNOFF) run signoff/trf_top.toml --early $(TOP_SYNTH_NETLIST) --out build/signoff/trf_top.early
+	$(SIGNOFF) run signoff/trf_lane.toml -j $(SIGNOFF_CORES) --early $(LANE_RESULTS)/3_place.odb --out build/signoff/trf_lane.early
+	$(SIGNOFF) run signoff/trf_top.toml -j $(SIGNOFF_CORES) --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/trf_top.early
 
 # Floorplan and scan targets on the placed lane
 floorplan-check: lane-place
-	openroad -exit -no_init scripts/check_floorplan.tcl -db $(LANE_PLACED_ODB) -level trf_lane
+	FLOORPLAN_DB=$(LANE_RESULTS)/3_place.odb openroad -exit -no_splash scripts/check_floorplan.tcl
 
 ci: model-test function lane-place floorplan-check early
 

@@ -18,6 +18,7 @@
     "rtl/trf_sync.sv",
     "rtl/trf_reset_sync.sv",
     "rtl/trf_iso_and.sv",
+    "rtl/trf_iso_enable.sv",
     "rtl/trf_tap.sv",
     "rtl/trf_test_ctrl.sv",
     "rtl/trf_fetch.sv",

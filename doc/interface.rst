@@ -378,8 +378,8 @@ Power-off half (POWER_OFF packet):
 1. Drain: fetch issues no new reads. The drain ends when no read is
    outstanding and every lane reports idle, or 1,024 cycles after it began,
    whichever is first.
-2. Isolate: every lane output is clamped to 0 from the next cycle.
-3. Two cycles later ``pwr_off_req`` rises.
+2. Isolate: every lane output is clamped to 0 from the second cycle on.
+3. ``pwr_off_req`` rises once the clamps are in place.
 4. The lanes are off once ``pwr_good`` is seen low after the synchronizer.
    Every lane context has then ended, and the top discards every flit and
    ``ctl`` command that it still holds for the lanes. Each context keeps its

@@ -363,11 +363,28 @@ module trf_top (
 
   // Clamp every lane output
   for (genvar lane = 0; lane < 4; lane++) begin : g_clamp
+    logic north_enable;
+    logic south_enable;
+
+    trf_iso_enable u_north_enable (
+      .clk      (clk),
+      .rst_n    (block_rst_n),
+      .enable_d (isolation_enable),
+      .enable   (north_enable)
+    );
+
+    trf_iso_enable u_south_enable (
+      .clk      (clk),
+      .rst_n    (block_rst_n),
+      .enable_d (isolation_enable),
+      .enable   (south_enable)
+    );
+
     trf_iso_and #(
       .WIDTH (133)
     ) u_north (
       .d      ({raw_rec_valid[lane], raw_rec_ctx[lane], raw_rec_data[lane]}),
-      .enable (isolation_enable),
+      .enable (north_enable),
       .q      ({lane_rec_valid[lane], lane_rec_ctx[lane], lane_rec_data[lane]})
     );
 
@@ -375,7 +392,7 @@ module trf_top (
       .WIDTH (18)
     ) u_south (
       .d      ({raw_free_valid[lane], raw_free_ctx[lane], raw_idle[lane], raw_bist_done[lane], raw_bist_fail[lane], raw_scan_out[lane]}),
-      .enable (isolation_enable),
+      .enable (south_enable),
       .q      ({lane_free_valid[lane], lane_free_ctx[lane], lane_idle[lane], lane_bist_done[lane], lane_bist_fail[lane], lane_scan_out[lane]})
     );
   end

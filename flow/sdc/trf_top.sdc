@@ -33,6 +33,14 @@ if {$mode eq "func"} {
     set_case_analysis 1 [get_ports scan_en]
 }
 
+# Time scan_en in the flow against the shift period
+# scan_en changes only between shift and capture, which run at 100 MHz, and it
+# reaches every scan flop of the die. Sign-off sets it by case analysis in both
+# modes, so this bound applies to the flow's own runs alone.
+if {$mode eq "flow"} {
+    set_max_delay 9000 -from [get_ports scan_en]
+}
+
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
