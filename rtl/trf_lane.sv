@@ -173,8 +173,6 @@ module trf_lane #(
   // L1 and L2 trace buffer
   logic [CONTEXTS-1:0] room;
   logic [1:0]          stop_words;
-  logic                read_valid;
-  logic [3:0]          read_ctx;
   logic [CONTEXTS-1:0] read_select;
   logic [CONTEXTS-1:0] fill_select;
   logic [127:0]        fill_data;
@@ -200,8 +198,6 @@ module trf_lane #(
     .running       (running),
     .room          (room),
     .stop_words    (stop_words),
-    .read_valid    (read_valid),
-    .read_ctx      (read_ctx),
     .read_select   (read_select),
     .fill_select   (fill_select),
     .fill_data     (fill_data),
@@ -256,8 +252,6 @@ module trf_lane #(
     .running      (running),
     .room         (room),
     .stop_words   (stop_words),
-    .read_valid   (read_valid),
-    .read_ctx     (read_ctx),
     .read_select  (read_select),
     .fill_select  (fill_select),
     .fill_data    (fill_data),

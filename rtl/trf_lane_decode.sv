@@ -14,8 +14,6 @@ module trf_lane_decode #(
 
   output logic [CONTEXTS-1:0] room,
   output logic [1:0]          stop_words,
-  input  logic                read_valid,
-  input  logic [3:0]          read_ctx,
   input  logic [CONTEXTS-1:0] read_select,
   input  logic [CONTEXTS-1:0] fill_select,
   input  logic [127:0]        fill_data,
@@ -61,11 +59,12 @@ module trf_lane_decode #(
   logic [CONTEXTS-1:0] pending_work;
 
   // Shared third window slot, lent to one context at a time
-  logic         extra_valid;
-  logic [3:0]   extra_owner;
-  logic [127:0] extra_data;
-  logic         extra_take;
-  logic         extra_release;
+  logic                extra_valid;
+  logic [127:0]        extra_data;
+  logic [CONTEXTS-1:0] lent;
+  logic [CONTEXTS-1:0] third;
+  logic [CONTEXTS-1:0] unused;
+  logic [CONTEXTS-1:0] stopped;
 
   // L3 stage registers
   logic                l3_valid;
@@ -89,7 +88,9 @@ module trf_lane_decode #(
     logic       pop_here;
     logic       sent_here;
     logic       dec_here;
+    logic       take_here;
     logic       release_here;
+    logic       owner_clear;
     logic       in_l3;
     logic [2:0] fill_total;
     logic [1:0] fill_slot;
@@ -121,10 +122,33 @@ module trf_lane_decode #(
     assign pop_here = l3_here && l3_pop;
     assign sent_here = sent_valid && sent_ctx == c && sent_epoch == epoch[c] && budget_q != '0;
     assign dec_here = dec_valid && dec_ctx == c;
-    assign release_here = extra_release && extra_owner == c;
+
+    // Lend the shared slot on a third word, and take it back once the owner holds nothing in it
+    // The owner is kept one-hot, since a compare with the encoded read grant came too late for
+    // the window state and its clock gate.
+    logic lent_q;
+
+    assign take_here = read_here && !extra_valid && held_q == 2'd2;
+    assign owner_clear = held_q == '0 || (first_q == 2'd0 && held_q != 2'd3) || (first_q == 2'd1 && held_q == 2'd1);
+    assign release_here = lent_q && ((owner_clear && !in_l3 && !read_here) || !running[c]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        lent_q <= 1'b0;
+      end else if (take_here) begin
+        lent_q <= 1'b1;
+      end else if (release_here) begin
+        lent_q <= 1'b0;
+      end
+    end
+
+    assign lent[c] = lent_q;
+    assign third[c] = held_q == 2'd2;
+    assign unused[c] = owner_clear && !in_l3;
+    assign stopped[c] = !running[c];
 
     // Own slots, then the shared slot while this context holds it
-    assign owner[c] = extra_valid && extra_owner == c;
+    assign owner[c] = lent_q;
     assign fill_total = 3'(first_q) + 3'(words_q);
     assign fill_slot = !owner[c] ? {1'b0, fill_total[0]} : (fill_total >= 3'd3) ? 2'(fill_total - 3'd3) : 2'(fill_total);
     assign first_next = !owner[c] ? {1'b0, ~first_q[0]} : (first_q == 2'd2) ? 2'd0 : first_q + 2'd1;
@@ -242,36 +266,20 @@ module trf_lane_decode #(
 
   assign stop_words = held[ctl_id];
 
-  // Lend the shared slot to a context that reads a third word
-  logic [1:0] read_held;
-  logic [1:0] owner_first;
-  logic [1:0] owner_held;
-  logic       owner_clear;
-  logic       owner_busy;
+  // Track the shared slot
+  // This repeats the take and release of the banks on whole vectors, which is exact because at
+  // most one context holds the slot. The late read select then meets a single OR tree.
+  logic extra_take;
+  logic extra_release;
 
-  always_comb begin
-    read_held = '0;
-    for (int c = 0; c < CONTEXTS; c++) begin
-      read_held = read_held | (held[c] & {2{read_select[c]}});
-    end
-  end
-
-  assign extra_take = read_valid && !extra_valid && read_held == 2'd2;
-
-  // Take it back once the owner holds nothing in it and is not being decoded
-  assign owner_first = first_slot[extra_owner];
-  assign owner_held = held[extra_owner];
-  assign owner_clear = owner_held == '0 || (owner_first == 2'd0 && owner_held != 2'd3) || (owner_first == 2'd1 && owner_held == 2'd1);
-  assign owner_busy = (l3_valid && l3_ctx == extra_owner) || (read_valid && read_ctx == extra_owner);
-  assign extra_release = extra_valid && ((owner_clear && !owner_busy) || !running[extra_owner]);
+  assign extra_take = !extra_valid && |(read_select & third);
+  assign extra_release = |(lent & stopped) || (|(lent & unused) && !(|(lent & read_select)));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       extra_valid <= 1'b0;
-      extra_owner <= '0;
     end else if (extra_take) begin
       extra_valid <= 1'b1;
-      extra_owner <= read_ctx;
     end else if (extra_release) begin
       extra_valid <= 1'b0;
     end

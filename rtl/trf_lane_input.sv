@@ -124,9 +124,28 @@ module trf_lane_input #(
     region_size <= ctl_size;
   end
 
+  // Register the run state of the requested context as it will be when the request is taken
+  // Reading it behind the request register put a 16-way mux ahead of every start and stop.
+  logic capture_known;
+  logic capture_hit;
+
+  assign capture_known = 32'(ctl_ctx) < CONTEXTS;
+  assign capture_hit = request_ctx == ctl_ctx;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_running <= 1'b0;
+    end else if (capture_known && capture_hit && start_valid) begin
+      request_running <= 1'b1;
+    end else if (capture_known && capture_hit && stop_valid) begin
+      request_running <= 1'b0;
+    end else begin
+      request_running <= capture_known && running[ctl_ctx];
+    end
+  end
+
   // Ignore a start of a running context and a stop of a stopped one
   assign request_known = 32'(request_ctx) < CONTEXTS;
-  assign request_running = request_known && running[request_ctx];
   assign start_valid = request_valid & request_start & request_known & ~request_running;
   assign stop_valid = request_valid & ~request_start & request_running;
   assign ctl_id = request_ctx;

@@ -12,30 +12,26 @@ module trf_lane_rr #(
   output logic         grant_valid
 );
 
-  logic [N-1:0] after_last;
-  logic [N-1:0] late;
-  logic [N-1:0] first_late;
-  logic [N-1:0] first_any;
-  logic         late_valid;
+  logic [N-1:0]   after_last;
+  logic [2*N-1:0] doubled;
+  logic [2*N-1:0] seen;
+  logic [2*N-1:0] first;
 
   // Prefer requests after the last grant, then wrap round
-  assign late = request & after_last;
-  assign late_valid = |late;
+  // The requests after the last grant sit below a second copy of all requests, so that one
+  // prefix OR of logarithmic depth finds the winner. A ripple scan is too slow for the read pick.
+  // Five doubling steps cover the 32 bits, since the 4-bit grant_id limits N to 16.
+  assign doubled = {request, request & after_last};
 
   always_comb begin
-    logic seen_late;
-    logic seen_any;
-    seen_late = 1'b0;
-    seen_any = 1'b0;
-    for (int i = 0; i < N; i++) begin
-      first_late[i] = late[i] & ~seen_late;
-      first_any[i] = request[i] & ~seen_any;
-      seen_late = seen_late | late[i];
-      seen_any = seen_any | request[i];
+    seen = doubled;
+    for (int level = 0; level < 5; level++) begin
+      seen = seen | (seen << (1 << level));
     end
   end
 
-  assign grant = late_valid ? first_late : first_any;
+  assign first = doubled & ~(seen << 1);
+  assign grant = first[N-1:0] | first[2*N-1:N];
   assign grant_valid = |request;
 
   always_comb begin

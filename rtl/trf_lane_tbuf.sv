@@ -23,8 +23,6 @@ module trf_lane_tbuf #(
 
   input  logic [CONTEXTS-1:0] room,
   input  logic [1:0]          stop_words,
-  output logic                read_valid,
-  output logic [3:0]          read_ctx,
   output logic [CONTEXTS-1:0] read_select,
   output logic [CONTEXTS-1:0] fill_select,
   output logic [127:0]        fill_data,
@@ -53,7 +51,7 @@ module trf_lane_tbuf #(
   logic [CONTEXTS-1:0] owed_any;
   logic [CONTEXTS-1:0] sweep;
 
-  // Step a count by one, as bit flips worked out ahead of the late up and down requests
+  // Count up or down by one with the bit flips worked out early, since the requests settle late
   function automatic logic [8:0] count_step(input logic [8:0] count, input logic up, input logic down);
     logic [8:0] flip_up;
     logic [8:0] flip_down;
@@ -78,8 +76,8 @@ module trf_lane_tbuf #(
   // Pick a context for a decoder read
   logic [CONTEXTS-1:0] read_request;
   logic [CONTEXTS-1:0] read_grant;
-  logic [3:0]          read_id;
   logic                read_any;
+  logic                read_valid;
   logic                write_go;
 
   assign read_request = running & room & unread_any;
@@ -90,13 +88,12 @@ module trf_lane_tbuf #(
     .request     (read_request),
     .advance     (read_valid),
     .grant       (read_grant),
-    .grant_id    (read_id),
+    .grant_id    (),
     .grant_valid (read_any)
   );
 
   // Reads go first unless the FIFO is filling
   assign read_valid = read_any & ~(fifo_high & write_wanted);
-  assign read_ctx = read_id;
   assign read_select = read_grant & {CONTEXTS{read_valid}};
   assign write_go = write_wanted & ~read_valid;
   assign head_take = drop | write_go;
@@ -108,12 +105,23 @@ module trf_lane_tbuf #(
   assign write_at = write_ptr[head_ctx];
   assign write_next = (write_at[1:0] == 2'd3 && write_at[7:2] == last[head_ctx]) ? {base[head_ctx], 2'd0} : write_at + 8'd1;
 
+  // Select the read pointer with the one-hot grant
+  // An encoded grant and a pointer mux behind it are too slow for the macro address setup.
+  logic [7:0] read_at;
+
+  always_comb begin
+    read_at = '0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      read_at = read_at | (read_ptr[c] & {8{read_grant[c]}});
+    end
+  end
+
   // Trace buffer macro
   trf_sram_sp256x128 u_sram (
     .clk        (clk),
     .ce         (read_valid | write_go),
     .we         (write_go),
-    .addr       (write_go ? write_at : read_ptr[read_id]),
+    .addr       (read_valid ? read_at : write_at),
     .wdata      (head_data),
     .rdata      (fill_data),
     .bist_en    (bist_en),
@@ -164,7 +172,7 @@ module trf_lane_tbuf #(
     lk_free_ctx <= free_id;
   end
 
-  // A stop moves the words in the window and any flit written now into the unread count, to sweep them all out
+  // Add the window words and a flit written now to the unread count at a stop, so that the sweep frees them all
   logic [8:0] stop_count;
 
   assign stop_count = unread[ctl_id] + 9'(stop_words) + 9'(write_go && head_ctx == ctl_id);
@@ -235,10 +243,21 @@ module trf_lane_tbuf #(
       end
     end
 
-    // Word counts
+    // Word counts, each with a flag that it is not zero
+    // The flags are registered because a zero test on the count came out as a gate chain at the
+    // head of the read and free picks. Reads and sweeps take only from a count that is not zero.
     logic       count_clk;
     logic [8:0] unread_q;
     logic [8:0] owed_q;
+    logic       unread_any_q;
+    logic       owed_any_q;
+    logic       owed_up;
+    logic       owed_down;
+    logic       unread_down;
+
+    assign owed_up = owed_here && !send_owed;
+    assign owed_down = send_owed && !owed_here;
+    assign unread_down = read_here || send_swept;
 
     trf_clock_gate u_count_gate (
       .clk         (clk),
@@ -251,14 +270,20 @@ module trf_lane_tbuf #(
       if (!rst_n) begin
         unread_q <= '0;
         owed_q <= '0;
+        unread_any_q <= 1'b0;
+        owed_any_q <= 1'b0;
       end else begin
-        owed_q <= count_step(owed_q, owed_here && !send_owed, send_owed && !owed_here);
+        owed_q <= count_step(owed_q, owed_up, owed_down);
+        owed_any_q <= owed_up || (owed_down ? |owed_q[8:1] : owed_any_q);
         if (start_here) begin
           unread_q <= '0;
+          unread_any_q <= 1'b0;
         end else if (stop_here) begin
           unread_q <= stop_count;
+          unread_any_q <= unread_any_q || stop_words != '0 || write_here;
         end else begin
-          unread_q <= count_step(unread_q, write_here, read_here || send_swept);
+          unread_q <= count_step(unread_q, write_here, unread_down);
+          unread_any_q <= write_here || (unread_down ? |unread_q[8:1] : unread_any_q);
         end
       end
     end
@@ -268,8 +293,8 @@ module trf_lane_tbuf #(
     assign read_ptr[c] = read_q;
     assign write_ptr[c] = write_q;
     assign unread[c] = unread_q;
-    assign unread_any[c] = unread_q != '0;
-    assign owed_any[c] = owed_q != '0;
+    assign unread_any[c] = unread_any_q;
+    assign owed_any[c] = owed_any_q;
     assign sweep[c] = unread_any[c] & ~running[c];
   end
 
