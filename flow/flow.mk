@@ -19,12 +19,13 @@ LANE_RESULTS = $(FLOW_WORK)/results/asap7/trf_lane/$(FLOW_VARIANT)
 
 # Inputs whose content decides each stage
 FLOW_RTL = $(sort $(wildcard $(TRF_RTL)/*.sv))
-LANE_SYNTH_INPUTS = $(FLOW_RTL) flow/flow.mk flow/lane/config.mk flow/sdc/trf_lane.sdc
-LANE_FLOORPLAN_INPUTS = flow/lane/floorplan.tcl flow/lane/pdn.tcl flow/common/scan_swap.tcl
+LANE_SYNTH_INPUTS = $(FLOW_RTL) flow/lane/config.mk flow/sdc/trf_lane.sdc
+LANE_FLOORPLAN_INPUTS = flow/lane/floorplan.tcl flow/lane/pdn.tcl flow/common/scan_swap.tcl flow/common/unscanned.tcl
 LANE_PLACE_INPUTS = flow/lane/config.mk
 LANE_ABSTRACT_INPUTS = flow/lane/abstract.tcl flow/sdc/trf_lane.sdc
-TOP_SYNTH_INPUTS = $(FLOW_RTL) flow/flow.mk flow/top/config.mk flow/sdc/trf_top.sdc
-TOP_FLOORPLAN_INPUTS = flow/top/floorplan.tcl flow/top/pdn.tcl flow/common/scan_swap.tcl flow/top/config.mk
+TOP_SYNTH_INPUTS = $(FLOW_RTL) flow/top/config.mk flow/sdc/trf_top.sdc
+TOP_FLOORPLAN_INPUTS = flow/top/floorplan.tcl flow/top/pdn.tcl flow/common/scan_swap.tcl flow/common/unscanned.tcl \
+    flow/top/config.mk
 TOP_GROUTE_INPUTS = flow/common/post_cts.tcl flow/top/config.mk
 
 # Rewrite a checksum file only when the listed files or settings change, so
@@ -97,3 +98,37 @@ $(FLOW_STAMPS)/top-groute.done: $(FLOW_STAMPS)/top-place.done $(FLOW_STAMPS)/top
 	@echo "flow: clock tree and global route of trf_top"
 	$(TOP_ORFS) clean_cts clean_route do-cts do-5_1_grt
 	touch $@
+
+# Reports on the latest databases
+# These run on request and leave the stages alone.
+.PHONY: lane-report top-report top-bumps lane-picture top-picture
+TOP_RESULTS = $(FLOW_WORK)/results/asap7/trf_top/$(FLOW_VARIANT)
+FLOW_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+    asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeregfile_128x64.lef \
+    fakeram7_64x256.lef)
+
+lane-report: $(FLOW_STAMPS)/lane-place.done
+	$(LANE_ORFS) run RUN_SCRIPT=flow/common/report_placed.tcl RUN_LOG_NAME_STEM=report_placed
+	FLOORPLAN_DB=$(LANE_RESULTS)/3_place.odb openroad -exit -no_splash scripts/check_floorplan.tcl
+
+top-report: $(FLOW_STAMPS)/top-place.done
+	$(TOP_ORFS) run RUN_SCRIPT=flow/common/report_placed.tcl RUN_LOG_NAME_STEM=report_placed
+	FLOORPLAN_DB=$(TOP_RESULTS)/3_place.odb openroad -exit -no_splash scripts/check_floorplan.tcl
+
+top-bumps: $(FLOW_STAMPS)/top-place.done
+	rm -f $(TOP_RESULTS)/3_place.odb.def
+	$(TOP_ORFS) 3_place.odb.def
+	python3 scripts/bumps.py $(TOP_RESULTS)/3_place.odb.def $(LANE_RESULTS)/trf_lane.lef > $(TOP_RESULTS)/bumps.toml
+	@echo "flow: bump sources in $(TOP_RESULTS)/bumps.toml"
+
+lane-picture: $(FLOW_STAMPS)/lane-place.done
+	rm -f $(LANE_RESULTS)/3_place.odb.def
+	$(LANE_ORFS) 3_place.odb.def
+	klayout -zz -r flow/common/layout_image.py -rd def=$(LANE_RESULTS)/3_place.odb.def \
+	    -rd lefs="$(FLOW_LEFS)" -rd out=$(LANE_RESULTS)/3_place.png
+
+top-picture: $(FLOW_STAMPS)/top-place.done
+	rm -f $(TOP_RESULTS)/3_place.odb.def
+	$(TOP_ORFS) 3_place.odb.def
+	klayout -zz -r flow/common/layout_image.py -rd def=$(TOP_RESULTS)/3_place.odb.def \
+	    -rd lefs="$(FLOW_LEFS) $(abspath $(LANE_RESULTS))/trf_lane.lef" -rd out=$(TOP_RESULTS)/3_place.png

@@ -1,13 +1,6 @@
 # Scan flop swap
 
-# Flops left off the chains: synchronizer first stages, the test access port,
-# and the power sequencer's isolation and power-request flops
-set unscanned_patterns {
-    *first_stage*
-    *u_tap*
-    *iso_enable*
-    *pwr_off_req*
-}
+source [file join [file dirname [info script]] unscanned.tcl]
 
 set block [ord::get_db_block]
 set db [ord::get_db]

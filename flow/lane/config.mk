@@ -51,7 +51,7 @@ export PDN_TCL = $(TRF_ROOT)/flow/lane/pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.62
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
 
 # Clock tree
