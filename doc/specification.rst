@@ -134,8 +134,10 @@ Lane pipeline
      - Trace buffer, one write or one read per cycle. The decoder reads first
        unless the FIFO holds three or more flits
    * - L2
-     - Read data into the context's window, which keeps at least 40 bytes
-       ahead of the decode point with two reads in flight
+     - Read data into the context's window. Each context has two 16-byte
+       slots, and one third slot per lane is lent to the context that is
+       being decoded back to back, which then has 33 to 48 bytes ahead of its
+       decode point with two reads in flight
    * - L3
      - Record select at the context's byte offset, header decode, offset
        update
@@ -175,9 +177,29 @@ an entry was written at least 32,768 records earlier, so the interface rule
 less than 65,536 records old. No scrub sweep is needed, and the result does
 not depend on free port slots.
 
-Per-context state is held in banks behind one clock gate per context. The
-synchronous reset is ORed into every clock-gate enable, so that reset reaches
-every flop.
+Per-context state is held in banks behind clock gates, several per context
+(decoder state, PC and address bases, each window slot, and the context's
+trace-buffer pointers and counts), 135 in a lane. The synchronous reset is
+ORed into every clock-gate enable, so that reset reaches every flop.
+
+A pad record takes one L3 cycle like any other record but emits nothing. The
+lane therefore loses one output cycle for each pad, and a lane of 16 mixed
+contexts ran at 994 records per 1,000 cycles in the workload case, in which
+pads are 0.6% of the records. Retiring a pad together with the following
+record would need a second byte select and add inside the offset loop, and
+is not built.
+
+Sizes
+-----
+
+The first synthesis at 16 contexts gave 63,534 cells per lane (12,443 flops)
+and 40,867 cells in the top, lanes excluded, against the estimates of 22,000
+and 15,000. The flops alone exceed the lane estimate: the windows take 6,600,
+the rename valid and half flags 2,048, and the output and pointer state the
+rest. At 12 contexts the front end measured 40,633 cells with the back end
+still sized for 16, so 12 would come nearer the estimate. ``CONTEXTS`` is
+still 16 in this design, because the rename and output-queue units are not
+yet parameterized for fewer contexts.
 
 Budgets
 -------

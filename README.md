@@ -1,0 +1,94 @@
+# Madrone-TRF
+
+Madrone-TRF is the four-lane instruction-trace replay frontend of a
+trace-driven performance-simulation accelerator, in ASAP7 at 1.0 GHz. It
+reads compressed traces as 256-bit AXI4 read data, decodes them in four lane
+partitions of 16 interleaved contexts each, annotates every instruction with
+the distances to its source producers, and emits up to four 128-bit records
+per cycle to the timing pipelines north of it. The lanes run on a rail
+(`VDD_RPL`) that the package regulator can remove. The design holds 30 SRAM
+macros.
+
+![trf_top placed, run top-p2](runs/images/trf_top_placed.png)
+
+**Status: not signed off.** Both levels are placed at 1.0 GHz with no setup
+miss at the slow corner (ideal clocks). Clock tree, routing, GDS and the full
+`signoff run` have not been done. The open items are in
+[signoff/pending](signoff/pending) and below.
+
+## Targets
+
+| Target | Specification | Measured | Run or commit |
+|---|---|---|---|
+| Clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | placed WNS 0 ps (lane), 0 ps (top), ideal clocks | lane-p3, top-p2 |
+| Records per 1,000 cycles, block | at least 4,000 in every run without back-pressure | 4,000 (single), 3,926 (workload) | `trf_top_tb`, 9efe495 |
+| Records per 1,000 cycles, lane | at least 1,000 | 1,000 (single, neighbours, long), 994 (workload) | `trf_lane_tb`, 9efe495 |
+| AXI accept to north port | at most 20 cycles | 13 cycles | `trf_top_tb +test=latency` |
+| Lane size | 22,000 instances estimated | 63,831 cells at synthesis, 62,174 placed | lane-p3 |
+| Top size | 15,000 instances estimated | 40,867 cells at synthesis, 50,383 placed with lanes as abstracts | top-p2 |
+| Utilization | 53% to start | lane floorplan at 53%, 61.8% placed with macros | lane-p3 |
+| Outline | about 2:1 | 494.1 x 235.0 um (2.1:1) | top-p2 |
+| Channels between lanes | at most 12 um | about 8 um by floorplan | top-p2 |
+| Clock insertion and skew | 600 ps, 100 ps | not measured (no tree yet) | |
+| SLVT share | at most 32% of cells | not measured | |
+| Static IR drop | 1.2% per level | not run | |
+| Hold at FF, shift mode | met | not run | |
+| Mutants caught | 26 of 30, 14 of 20 in control | lane 21 and 16, top 25 and 12 | sign-off `mutants` |
+
+Run names refer to the table in [runs/README.rst](runs/README.rst).
+
+## Running
+
+The checks that run on every landing:
+
+    .ci/run
+
+which installs what it needs and runs `make ci`: the reference model's
+self-checks and case check, `signoff run --only lock,design,bench,mutants` at
+both levels, the lane through global placement, the floorplan check on the
+placed lane, and `signoff run --early` at both levels. Other targets:
+
+| Target | What it does |
+|---|---|
+| `make cases` | regenerates tests/cases from the reference model |
+| `make model` | runs the two Murphi models with rumur (outside CI; `apt-get install rumur`) |
+| `make lane-place`, `make top-place`, `make top-groute` | the flow stages, rebuilt when their inputs' content changes |
+| `make unit` | unit tests of the March engine and the TAP |
+| `tests/fourstate/run.sh` | four-state Icarus checks of reset and the power cycle |
+| `make signoff` | every level to GDS and the full sign-off (the later stages are not written yet) |
+
+## Required tools
+
+The machine's `signoff` command is the project's sign-off, and only its
+SIGNOFF PASS counts. The project also needs OpenROAD-flow-scripts in
+`$FLOW_HOME` with its ASAP7 platform, Yosys with `read_slang`, OpenROAD,
+Verilator, Icarus Verilog, KLayout, Python 3 (standard library only) and,
+for `make model`, rumur.
+
+## Open items
+
+- Clock tree, routing, GDS, scan stitching and every sign-off check after
+  placement, at both levels.
+- The workload runs miss their throughput goals: each pad record takes a
+  decode cycle and emits nothing (Madrone-TRF specification, Lane pipeline).
+- Mutant bars are missed at both levels. The survivors are listed in
+  signoff/pending.
+- `CONTEXTS` is 16. Twelve would come nearer the size estimates, but the
+  rename and output-queue units are not yet parameterized for fewer
+  contexts.
+- The UPF names the power sequencer's isolation enable, while the clamps now
+  take registered copies of it (`g_clamp[*].u_*_enable`).
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| rtl/ | SystemVerilog, one module per file |
+| macros/ | the project's behavioural models of the three SRAM macros |
+| tb/ | the two testbenches and their models |
+| model/ | Python reference model, case generator, Murphi models |
+| tests/ | generated cases, unit tests, four-state checks |
+| flow/ | constraints, ORFS settings and the floorplan, grid, scan and report scripts |
+| signoff/ | sign-off configurations, locked limits, pending list |
+| doc/ | specification, interface, design review, floorplan, power intent, protocol models |
+| runs/ | the run table, run records and pictures |
