@@ -72,13 +72,25 @@ after it, so they are shown only for comparison.
      - 80.1% with lanes
      - 50,383
 
+   * - top-g1
+     - ``trf_top``
+     - global route, no clock tree
+     - efe1cce
+     - not read
+     - not read
+     - not read
+     - 0 on every layer
+     - 80.1% with lanes
+     - 50,383
+
 Utilization counts cells, taps and macros over the core. The top's figure
 counts the four lane abstracts as macros. The lane's core is 98.5 x 202.0 um
 and the top's 492.1 x 233.0 um (lane-p3 and top-p2).
 
-The records of the runs that decided something are in lane_timing.rst and
-top_clamp_enable.rst. The placed pictures are images/trf_lane_placed.png
-(lane-p3) and images/trf_top_placed.png (top-p2).
+The records of the runs that decided something are in lane_timing.rst,
+top_clamp_enable.rst and top_global_route.rst. The placed pictures are images/trf_lane_placed.png
+(lane-p3) and images/trf_top_placed.png (top-p2), and the congestion map
+images/trf_top_congestion.png (top-g1).
 
-Not run yet: clock tree, routing, GDS and every sign-off check after
-placement, at both levels.
+Not run yet: clock tree, detailed routing, GDS and every sign-off check
+after placement, at both levels.
