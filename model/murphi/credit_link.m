@@ -85,7 +85,7 @@ var
   returns: array [context_t] of word_count_t;
   return_lost: boolean;
 
--- Helpers
+-- Functions
 
 function older(a: age_t): age_t;
 begin

@@ -61,7 +61,7 @@ var
   expect: array [context_t] of block_t;
   trace_length: array [context_t] of block_t;
 
--- Helpers
+-- Functions
 
 function eligible(c: context_t): boolean;
 begin

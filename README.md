@@ -12,8 +12,9 @@ macros.
 ![trf_top placed, run top-p2](runs/images/trf_top_placed.png)
 
 **Status: not signed off.** Both levels are placed at 1.0 GHz with no setup
-miss at the slow corner (ideal clocks). Clock tree, routing, GDS and the full
-`signoff run` have not been done. The open items are in
+miss at the slow corner (ideal clocks), and the top has been through global
+routing once. Clock tree, detailed routing, GDS and the full `signoff run`
+have not been done. The open items are in
 [signoff/pending](signoff/pending) and below.
 
 ## Targets
@@ -33,7 +34,8 @@ miss at the slow corner (ideal clocks). Clock tree, routing, GDS and the full
 | SLVT share | at most 32% of cells | not measured | |
 | Static IR drop | 1.2% per level | not run | |
 | Hold at FF, shift mode | met | not run | |
-| Mutants caught | 26 of 30, 14 of 20 in control | lane 21 and 16, top 25 and 12 | sign-off `mutants` |
+| South strip routing | no overflow | global route: no overflow on M2 to M7 | top-g1 |
+| Mutants caught | 26 of 30, 14 of 20 in control | lane 21 and 16, top 25 and 13 | sign-off `mutants`, 67fc87c |
 
 Run names refer to the table in [runs/README.rst](runs/README.rst).
 
