@@ -22,6 +22,7 @@ FLOW_RTL = $(sort $(wildcard $(TRF_RTL)/*.sv))
 LANE_SYNTH_INPUTS = $(FLOW_RTL) flow/lane/config.mk flow/sdc/trf_lane.sdc
 LANE_FLOORPLAN_INPUTS = flow/lane/floorplan.tcl flow/lane/pdn.tcl flow/common/scan_swap.tcl flow/common/unscanned.tcl
 LANE_PLACE_INPUTS = flow/lane/config.mk
+LANE_CTS_INPUTS = flow/common/post_cts.tcl flow/lane/config.mk
 LANE_ABSTRACT_INPUTS = flow/lane/abstract.tcl flow/sdc/trf_lane.sdc
 TOP_SYNTH_INPUTS = $(FLOW_RTL) flow/top/config.mk flow/sdc/trf_top.sdc
 TOP_FLOORPLAN_INPUTS = flow/top/floorplan.tcl flow/top/pdn.tcl flow/common/scan_swap.tcl flow/common/unscanned.tcl \
@@ -36,7 +37,7 @@ define flow_checksum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: $(1) inputs changed"; fi
 endef
 
-.PHONY: lane-synth lane-floorplan lane-place lane-abstract top-synth top-place top-groute flow-force
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-abstract top-synth top-place top-groute flow-force
 flow-force:
 
 $(FLOW_STAMPS)/%.sum: flow-force
@@ -45,6 +46,7 @@ $(FLOW_STAMPS)/%.sum: flow-force
 FLOW_lane_synth_FILES = $(LANE_SYNTH_INPUTS)
 FLOW_lane_floorplan_FILES = $(LANE_FLOORPLAN_INPUTS)
 FLOW_lane_place_FILES = $(LANE_PLACE_INPUTS)
+FLOW_lane_cts_FILES = $(LANE_CTS_INPUTS)
 FLOW_lane_abstract_FILES = $(LANE_ABSTRACT_INPUTS)
 FLOW_top_synth_FILES = $(TOP_SYNTH_INPUTS)
 FLOW_top_place_FILES = $(TOP_FLOORPLAN_INPUTS)
@@ -70,13 +72,23 @@ $(FLOW_STAMPS)/lane-place.done: $(FLOW_STAMPS)/lane-floorplan.done $(FLOW_STAMPS
 	$(LANE_ORFS) clean_place do-place
 	touch $@
 
+# The views come from the lane with its clock tree. Before the tree, the clock
+# pin carries every flop's load (1.7 pF), and the top's tree builder then
+# pads its own registers by several nanoseconds to match.
+lane-cts: $(FLOW_STAMPS)/lane-cts.done
+$(FLOW_STAMPS)/lane-cts.done: $(FLOW_STAMPS)/lane-place.done $(FLOW_STAMPS)/lane-cts.sum
+	@echo "flow: clock tree of trf_lane"
+	$(LANE_ORFS) clean_cts do-cts
+	touch $@
+
 # Write each corner's view in a session of its own, since a session with
 # both corners gives the fast view the slow clock-to-output.
 lane-abstract: $(FLOW_STAMPS)/lane-abstract.done
-$(FLOW_STAMPS)/lane-abstract.done: $(FLOW_STAMPS)/lane-place.done $(FLOW_STAMPS)/lane-abstract.sum
+$(FLOW_STAMPS)/lane-abstract.done: $(FLOW_STAMPS)/lane-cts.done $(FLOW_STAMPS)/lane-abstract.sum
 	@echo "flow: writing the trf_lane abstract"
 	$(LANE_ORFS) run RUN_SCRIPT=flow/lane/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow CORNERS=slow
 	$(LANE_ORFS) run RUN_SCRIPT=flow/lane/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast CORNERS=fast
+	$(LANE_ORFS) run RUN_SCRIPT=flow/lane/abstract.tcl RUN_LOG_NAME_STEM=abstract_typical CORNERS=typical
 	touch $@
 
 # Top level

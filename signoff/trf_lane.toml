@@ -24,6 +24,26 @@ model = ["macros/fakeram_256x128.v"]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.v"]
 
+# Lane port budgets, from the top's registers and wires (Madrone-TRF floorplan)
+[[timing.port]]
+name = "rec_*"
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = ["scan_en", "scan_in*"]
+input_pct = [0, 40]
+
+[[timing.port]]
+name = "scan_out*"
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -23,6 +23,8 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TRF_MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TRF_MACRO_LIBS)
+# Typical view, read only when the abstract's typical timing view is written
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TRF_MACRO_LIBS)
 export ASAP7_USE_VT = LVT RVT SLVT
 
 # Synthesis
