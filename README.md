@@ -48,7 +48,11 @@ The checks that run on every landing:
 which installs what it needs and runs `make ci`: the reference model's
 self-checks and case check, `signoff run --only lock,design,bench,mutants` at
 both levels, the lane through global placement, the floorplan check on the
-placed lane, and `signoff run --early` at both levels. Other targets:
+placed lane, and `signoff run --early` at both levels. A run from an empty
+build folder took 36 minutes on 8 cores (mutants 6 minutes a level, the lane's
+synthesis and placement 15), against an aim of 20; its early step failed on
+missing port budgets, which 5188028 adds, and the early runs alone were
+repeated after that. Other targets:
 
 | Target | What it does |
 |---|---|
