@@ -2,7 +2,7 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 set view_corner $::env(CORNERS)
-set stage [expr {[info exists ::env(ABSTRACT_SOURCE)] ? $::env(ABSTRACT_SOURCE) : "4_cts"}]
+set stage [expr {[info exists ::env(ABSTRACT_SOURCE)] ? $::env(ABSTRACT_SOURCE) : "3_place"}]
 puts "abstract: trf_lane from $stage at the $view_corner corner"
 
 # Load one corner and the placed lane
