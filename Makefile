@@ -9,6 +9,9 @@ SIGNOFF_CORES ?= 8
 -include model/cases.mk
 -include model/murphi/murphi.mk
 -include flow/flow.mk
+-include tests/scan/scan.mk
+-include tests/fourstate/fourstate.mk
+-include scripts/checks/checks.mk
 
 .PHONY: help ci function early floorplan-check signoff signoff-lane signoff-top unit
 
@@ -17,13 +20,15 @@ help:
 	@echo "make function    testbenches of both levels through signoff (lock, design, bench)"
 	@echo "make cases       regenerate tests/cases from the reference model"
 	@echo "make model       protocol models (rumur, outside CI)"
-	@echo "make lane-place  lane through global placement; top-place, top-groute likewise"
-	@echo "make signoff     every level from RTL to GDS, then the sign-off runs"
+	@echo "make lane-place  lane through global placement; lane-cts, lane-route, lane-final likewise"
+	@echo "make top-final   top to GDS, after the lane; top-place, top-cts, top-route likewise"
+	@echo "make signoff     every level from RTL to GDS, the sign-off runs and the own checks"
+	@echo "make handoff     GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff"
 
 # Function checks of both levels
 function:
-	$(SIGNOFF) run signoff/trf_lane.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/trf_lane.function
-	$(SIGNOFF) run signoff/trf_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/trf_top.function
+	$(SIGNOFF) run signoff/trf_lane.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/trf_lane.function
+	$(SIGNOFF) run signoff/trf_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/trf_top.function
 
 # Own unit tests of the test logic
 unit:
@@ -42,6 +47,8 @@ floorplan-check: lane-place
 ci: model-test function lane-place floorplan-check early
 
 # Whole sign-off, every level
+# The top's run needs the lane's whole run, on the same GDS and RTL, in
+# build/signoff/trf_lane.
 signoff-lane: lane-final
 	$(SIGNOFF) run signoff/trf_lane.toml -j $(SIGNOFF_CORES)
 
@@ -49,3 +56,4 @@ signoff-top: top-final signoff-lane
 	$(SIGNOFF) run signoff/trf_top.toml -j $(SIGNOFF_CORES)
 
 signoff: signoff-lane signoff-top
+	$(MAKE) scan-shift own-checks fourstate-netlist handoff

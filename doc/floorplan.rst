@@ -160,7 +160,9 @@ Top level
      - record clamps, record credit counters and ``crd_count`` registers
 
 The south strip is sized from its east-west wires, which run on M4 and M6,
-since no top wire may cross a lane east to west.
+since no top wire may cross a lane east to west. For the same reason the
+channels east of each lane are soft placement blockages: a top cell there
+could reach the rest of the top only across a lane.
 
 .. list-table::
    :header-rows: 1
@@ -264,9 +266,47 @@ Running the flow
 
 ``flow/flow.mk`` runs ORFS with ``WORK_HOME=build/flow``. A stage runs again
 when the content of its inputs changes (RTL, constraints, settings, scripts),
-never because of a date. The targets are ``lane-synth``, ``lane-floorplan``,
-``lane-place``, ``lane-abstract``, ``top-synth``, ``top-place`` and
-``top-groute``, each of which builds what it needs first. ``lane-report`` and
-``top-report`` print the cells, the threshold-voltage share, setup at SS and
-hold at FF, and run the floorplan check, and ``lane-picture`` and
-``top-picture`` write a placement picture next to the database.
+never because of a date. Each target builds what it needs first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``lane-synth``, ``lane-floorplan``, ``lane-place``
+     - the lane through placement, with scan flops swapped at the floorplan
+       and the four chains stitched by location after global placement
+   * - ``lane-cts``
+     - the lane's clock tree and the repair after it
+   * - ``lane-route``, ``lane-final``
+     - the routed lane, its final report, SPEF and GDS
+   * - ``lane-abstract``
+     - the lane's LEF and its slow, fast and typical Liberty views
+   * - ``top-synth``, ``top-place``
+     - the top through placement, with its own four chains
+   * - ``top-cts``, ``top-route``, ``top-final``
+     - the top's tree, routing, final report and GDS with the lanes merged
+   * - ``handoff``
+     - GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in
+       ``build/handoff``
+
+The lane's timing views are written from the routed lane with its extracted
+parasitics, one corner a session, and without port drivers. With several
+corners loaded, the fast view would get the slow clock-to-output and hide hold
+misses at the top. Views written before the tree would put the load of every
+lane flop on the lane's clock pin, and the top's tree builder would pad the
+top's registers to match it. ``LANE_VIEW_SOURCE=4_cts`` writes the views from
+the lane's tree instead, so that the top can be synthesized and placed while
+the lane routes. The top's tree and everything after it are built only on the
+routed lane's views.
+
+Both trees are estimated with the clock wires on M5 (19 ohm/um, against the
+platform's 51) and built from SLVT ``BUFx12``. The SRAM clock pins are taken
+off the clock nets before the tree and each is then joined to the nearest leaf
+of the register tree, because the tree builder would otherwise give the SRAMs
+a macro tree of their own, clocked earlier than the flops.
+
+``lane-report`` and ``top-report`` print the cells, the threshold-voltage
+share, setup at SS and hold at FF, and run the floorplan check, and
+``lane-picture`` and ``top-picture`` write a placement picture next to the
+database.

@@ -21,13 +21,23 @@ LANE_RESULTS = $(FLOW_WORK)/results/asap7/trf_lane/$(FLOW_VARIANT)
 FLOW_RTL = $(sort $(wildcard $(TRF_RTL)/*.sv))
 LANE_SYNTH_INPUTS = $(FLOW_RTL) flow/lane/config.mk flow/sdc/trf_lane.sdc
 LANE_FLOORPLAN_INPUTS = flow/lane/floorplan.tcl flow/lane/pdn.tcl flow/common/scan_swap.tcl flow/common/unscanned.tcl
-LANE_PLACE_INPUTS = flow/lane/config.mk
-LANE_CTS_INPUTS = flow/common/post_cts.tcl flow/lane/config.mk
-LANE_ABSTRACT_INPUTS = flow/lane/abstract.tcl flow/sdc/trf_lane.sdc
+LANE_PLACE_INPUTS = flow/lane/config.mk flow/common/scan_stitch.tcl
+LANE_CTS_INPUTS = flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/lane/config.mk
+LANE_ROUTE_INPUTS = flow/lane/config.mk
+LANE_FINAL_INPUTS = flow/lane/config.mk
+LANE_ABSTRACT_INPUTS = flow/common/abstract.tcl flow/sdc/trf_lane.sdc
 TOP_SYNTH_INPUTS = $(FLOW_RTL) flow/top/config.mk flow/sdc/trf_top.sdc
 TOP_FLOORPLAN_INPUTS = flow/top/floorplan.tcl flow/top/pdn.tcl flow/common/scan_swap.tcl flow/common/unscanned.tcl \
     flow/top/config.mk
-TOP_GROUTE_INPUTS = flow/common/post_cts.tcl flow/top/config.mk
+TOP_PLACE_INPUTS = $(TOP_FLOORPLAN_INPUTS) flow/common/scan_stitch.tcl
+TOP_CTS_INPUTS = flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/top/config.mk
+TOP_ROUTE_INPUTS = flow/top/config.mk
+TOP_FINAL_INPUTS = flow/top/config.mk flow/top/pre_final.tcl
+# The lane's views for the top: from the routed lane (6_final, with its
+# extracted parasitics) for every result. 4_cts lets the top be synthesized
+# and placed while the lane routes; its clock latency differs from the routed
+# lane's, so the top's tree is built only on views from 6_final.
+LANE_VIEW_SOURCE ?= 6_final
 
 # Rewrite a checksum file only when the listed files or settings change, so
 # that stages follow content, not dates.
@@ -37,7 +47,8 @@ define flow_checksum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: $(1) inputs changed"; fi
 endef
 
-.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-abstract top-synth top-place top-groute flow-force
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-abstract top-synth top-place top-cts \
+    top-groute top-route top-final flow-force
 flow-force:
 
 $(FLOW_STAMPS)/%.sum: flow-force
@@ -47,10 +58,14 @@ FLOW_lane_synth_FILES = $(LANE_SYNTH_INPUTS)
 FLOW_lane_floorplan_FILES = $(LANE_FLOORPLAN_INPUTS)
 FLOW_lane_place_FILES = $(LANE_PLACE_INPUTS)
 FLOW_lane_cts_FILES = $(LANE_CTS_INPUTS)
-FLOW_lane_abstract_FILES = $(LANE_ABSTRACT_INPUTS)
+FLOW_lane_route_FILES = $(LANE_ROUTE_INPUTS)
+FLOW_lane_final_FILES = $(LANE_FINAL_INPUTS)
+FLOW_lane_abstract_FILES = $(LANE_ABSTRACT_INPUTS) $(LANE_RESULTS)/$(LANE_VIEW_SOURCE).odb
 FLOW_top_synth_FILES = $(TOP_SYNTH_INPUTS)
-FLOW_top_place_FILES = $(TOP_FLOORPLAN_INPUTS)
-FLOW_top_groute_FILES = $(TOP_GROUTE_INPUTS)
+FLOW_top_place_FILES = $(TOP_PLACE_INPUTS)
+FLOW_top_cts_FILES = $(TOP_CTS_INPUTS) $(addprefix $(LANE_RESULTS)/,trf_lane_slow.lib trf_lane_fast.lib trf_lane.lef)
+FLOW_top_route_FILES = $(TOP_ROUTE_INPUTS)
+FLOW_top_final_FILES = $(TOP_FINAL_INPUTS) $(LANE_RESULTS)/6_final.gds
 
 # Lane partition
 lane-synth: $(FLOW_STAMPS)/lane-synth.done
@@ -81,19 +96,36 @@ $(FLOW_STAMPS)/lane-cts.done: $(FLOW_STAMPS)/lane-place.done $(FLOW_STAMPS)/lane
 	$(LANE_ORFS) clean_cts do-cts
 	touch $@
 
+lane-route: $(FLOW_STAMPS)/lane-route.done
+$(FLOW_STAMPS)/lane-route.done: $(FLOW_STAMPS)/lane-cts.done $(FLOW_STAMPS)/lane-route.sum
+	@echo "flow: routing trf_lane"
+	$(LANE_ORFS) clean_route do-route
+	touch $@
+
+lane-final: $(FLOW_STAMPS)/lane-final.done
+$(FLOW_STAMPS)/lane-final.done: $(FLOW_STAMPS)/lane-route.done $(FLOW_STAMPS)/lane-final.sum
+	@echo "flow: final report and GDS of trf_lane"
+	$(LANE_ORFS) clean_finish do-finish do-gds
+	touch $@
+
 # Write each corner's view in a session of its own, since a session with
 # both corners gives the fast view the slow clock-to-output.
+LANE_VIEW_STAGE_4_cts = lane-cts
+LANE_VIEW_STAGE_6_final = lane-final
 lane-abstract: $(FLOW_STAMPS)/lane-abstract.done
-$(FLOW_STAMPS)/lane-abstract.done: $(FLOW_STAMPS)/lane-cts.done $(FLOW_STAMPS)/lane-abstract.sum
-	@echo "flow: writing the trf_lane abstract"
-	$(LANE_ORFS) run RUN_SCRIPT=flow/lane/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow CORNERS=slow
-	$(LANE_ORFS) run RUN_SCRIPT=flow/lane/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast CORNERS=fast
-	$(LANE_ORFS) run RUN_SCRIPT=flow/lane/abstract.tcl RUN_LOG_NAME_STEM=abstract_typical CORNERS=typical
+$(FLOW_STAMPS)/lane-abstract.done: $(FLOW_STAMPS)/$(LANE_VIEW_STAGE_$(LANE_VIEW_SOURCE)).done $(FLOW_STAMPS)/lane-abstract.sum
+	@echo "flow: writing the trf_lane abstract from $(LANE_VIEW_SOURCE)"
+	$(LANE_ORFS) run RUN_SCRIPT=flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow CORNERS=slow ABSTRACT_SOURCE=$(LANE_VIEW_SOURCE)
+	$(LANE_ORFS) run RUN_SCRIPT=flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast CORNERS=fast ABSTRACT_SOURCE=$(LANE_VIEW_SOURCE)
+	$(LANE_ORFS) run RUN_SCRIPT=flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_typical CORNERS=typical ABSTRACT_SOURCE=$(LANE_VIEW_SOURCE)
 	touch $@
 
 # Top level
+# The top is synthesized and placed against any of the lane's views, whose
+# sizes and pins do not change. Its clock tree and everything after it follow
+# the views' content.
 top-synth: $(FLOW_STAMPS)/top-synth.done
-$(FLOW_STAMPS)/top-synth.done: $(FLOW_STAMPS)/lane-abstract.done $(FLOW_STAMPS)/top-synth.sum
+$(FLOW_STAMPS)/top-synth.done: $(FLOW_STAMPS)/top-synth.sum | $(FLOW_STAMPS)/lane-abstract.done
 	@echo "flow: synthesizing trf_top"
 	$(TOP_ORFS) clean_synth
 	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
@@ -105,11 +137,46 @@ $(FLOW_STAMPS)/top-place.done: $(FLOW_STAMPS)/top-synth.done $(FLOW_STAMPS)/top-
 	$(TOP_ORFS) clean_floorplan clean_place do-floorplan do-place
 	touch $@
 
-top-groute: $(FLOW_STAMPS)/top-groute.done
-$(FLOW_STAMPS)/top-groute.done: $(FLOW_STAMPS)/top-place.done $(FLOW_STAMPS)/top-groute.sum
-	@echo "flow: clock tree and global route of trf_top"
-	$(TOP_ORFS) clean_cts clean_route do-cts do-5_1_grt
+top-cts: $(FLOW_STAMPS)/top-cts.done
+$(FLOW_STAMPS)/top-cts.done: $(FLOW_STAMPS)/top-place.done $(FLOW_STAMPS)/top-cts.sum | $(FLOW_STAMPS)/lane-abstract.done
+	@echo "flow: clock tree of trf_top"
+	$(TOP_ORFS) clean_cts do-cts
 	touch $@
+
+# Global route alone, to judge a top before detailed routing
+top-groute: $(FLOW_STAMPS)/top-cts.done
+	$(TOP_ORFS) clean_route do-5_1_grt
+
+top-route: $(FLOW_STAMPS)/top-route.done
+$(FLOW_STAMPS)/top-route.done: $(FLOW_STAMPS)/top-cts.done $(FLOW_STAMPS)/top-route.sum
+	@echo "flow: routing trf_top"
+	$(TOP_ORFS) clean_route do-route
+	touch $@
+
+top-final: $(FLOW_STAMPS)/top-final.done
+$(FLOW_STAMPS)/top-final.done: $(FLOW_STAMPS)/top-route.done $(FLOW_STAMPS)/lane-final.done $(FLOW_STAMPS)/top-final.sum
+	@echo "flow: final report and GDS of trf_top"
+	$(TOP_ORFS) clean_finish do-finish do-gds
+	touch $@
+
+# Hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF, SDC
+.PHONY: handoff
+HANDOFF = build/handoff
+handoff: $(FLOW_STAMPS)/top-final.done $(FLOW_STAMPS)/lane-abstract.done
+	$(TOP_ORFS) run RUN_SCRIPT=flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow CORNERS=slow
+	$(TOP_ORFS) run RUN_SCRIPT=flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast CORNERS=fast
+	$(TOP_ORFS) run RUN_SCRIPT=flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_typical CORNERS=typical
+	for level in trf_lane trf_top; do \
+	    results=$(FLOW_WORK)/results/asap7/$$level/$(FLOW_VARIANT); \
+	    mkdir -p $(HANDOFF)/$$level; \
+	    cp $$results/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
+	    cp $$results/$$level.lef $$results/$${level}_slow.lib $$results/$${level}_fast.lib \
+	        $$results/$${level}_typical.lib $(HANDOFF)/$$level/; \
+	    cp $$results/6_final.v $(HANDOFF)/$$level/$$level.v; \
+	    cp $$results/6_final.spef $(HANDOFF)/$$level/$$level.spef; \
+	    cp $$results/6_final.sdc $(HANDOFF)/$$level/$$level.sdc; \
+	done
+	@echo "flow: hand-off views in $(HANDOFF)"
 
 # Reports on the latest databases
 # These run on request and leave the stages alone.

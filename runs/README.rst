@@ -82,15 +82,47 @@ after it, so they are shown only for comparison.
      - 0 on every layer
      - 80.1% with lanes
      - 50,383
+   * - lane-c1
+     - ``trf_lane``
+     - clock tree and repair
+     - a43a213
+     - 0 (worst +0.2)
+     - 0
+     - 0 (worst +10.0)
+     - not run
+     - 66% at the tree
+     - not read
+   * - top-c1
+     - ``trf_top``
+     - clock tree, placed-lane views
+     - efe1cce
+     - -7,545 before repair
+     - -2,259,450
+     - worst -3,080
+     - not run
+     - 80.1% with lanes
+     - stopped
+   * - top-c2
+     - ``trf_top``
+     - clock tree and repair, lane-c1 views
+     - efe1cce
+     - -42.5
+     - -83.0
+     - worst -138.0
+     - not run
+     - 80.1% with lanes
+     - not read
 
 Utilization counts cells, taps and macros over the core. The top's figure
 counts the four lane abstracts as macros. The lane's core is 98.5 x 202.0 um
 and the top's 492.1 x 233.0 um (lane-p3 and top-p2).
 
 The records of the runs that decided something are in lane_timing.rst,
-top_clamp_enable.rst and top_global_route.rst. The placed pictures are images/trf_lane_placed.png
+top_clamp_enable.rst, top_global_route.rst and lane_clock_tree.rst, and the
+floorplan check's run on a damaged database in floorplan_check.rst. The placed pictures are images/trf_lane_placed.png
 (lane-p3) and images/trf_top_placed.png (top-p2), and the congestion map
 images/trf_top_congestion.png (top-g1).
 
-Not run yet: clock tree, detailed routing, GDS and every sign-off check
-after placement, at both levels.
+Not run yet: detailed routing, GDS and every sign-off check after
+placement, at both levels. The clock trees were built with the stock
+settings only.

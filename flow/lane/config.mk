@@ -55,8 +55,17 @@ export PDN_TCL = $(TRF_ROOT)/flow/lane/pdn.tcl
 export PLACE_DENSITY = 0.62
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
+# Scan chains, stitched by location after global placement
+export POST_GLOBAL_PLACE_TCL = $(TRF_ROOT)/flow/common/scan_stitch.tcl
+export TRF_SCAN_CHAINS = 4
+export TRF_SCAN_FIRST = 0
+export TRF_SCAN_GATE = 0
 
 # Clock tree
+# SLVT BUFx12 on a clock wire estimated on M5, SRAM clocks on the register
+# tree (pre_cts.tcl, post_cts.tcl)
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
+export PRE_CTS_TCL = $(TRF_ROOT)/flow/common/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TRF_SDC = $(SDC_FILE)
 export POST_CTS_TCL = $(TRF_ROOT)/flow/common/post_cts.tcl

@@ -77,9 +77,11 @@ set_output_delay {*}$outside -max $scan_budget [get_ports scan_out]
 set_output_delay {*}$outside -min 0 [get_ports scan_out]
 
 # Asynchronous inputs and the power handshake
-set_input_delay {*}$outside 0 [get_ports {rst_n pwr_good}]
-set_input_delay {*}$tap_outside 0 [get_ports trst_n]
-set_output_delay {*}$outside 0 [get_ports pwr_off_req]
+# These delays carry no reference pin, so that their bounds below run from
+# the pin itself and not from the registers' mean clock arrival.
+set_input_delay -clock clk 0 [get_ports {rst_n pwr_good}]
+set_input_delay -clock tck 0 [get_ports trst_n]
+set_output_delay -clock clk 0 [get_ports pwr_off_req]
 # Bound rst_n, pwr_good and trst_n to one clk period and drop their hold checks,
 # since each enters through a synchronizer or an asynchronous reset pin.
 set_max_delay -ignore_clock_latency $clk_period -from [get_ports {rst_n pwr_good trst_n}]

@@ -16,12 +16,16 @@ TRF_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(TRF_LANE_VIEWS)/trf_lane.lef
 export ADDITIONAL_LIBS = $(TRF_MACRO_LIBS) $(TRF_LANE_VIEWS)/trf_lane_slow.lib
 export GDS_ALLOW_EMPTY = fake.*
+# The routed lane's layout, merged into the top's GDS
+export ADDITIONAL_GDS = $(TRF_LANE_VIEWS)/6_final.gds
 
 # Corners
 export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TRF_MACRO_LIBS) $(TRF_LANE_VIEWS)/trf_lane_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TRF_MACRO_LIBS) $(TRF_LANE_VIEWS)/trf_lane_fast.lib
+# Typical view, read only when the hand-off timing view is written
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TRF_MACRO_LIBS) $(TRF_LANE_VIEWS)/trf_lane_typical.lib
 export ASAP7_USE_VT = LVT RVT SLVT
 
 # Synthesis
@@ -54,11 +58,22 @@ export PDN_TCL = $(TRF_ROOT)/flow/top/pdn.tcl
 export PLACE_DENSITY = 0.62
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
+# The top's own four scan chains, on scan_in[19:16] and scan_out[19:16],
+# each output ANDed with scan_en
+export POST_GLOBAL_PLACE_TCL = $(TRF_ROOT)/flow/common/scan_stitch.tcl
+export TRF_SCAN_CHAINS = 4
+export TRF_SCAN_FIRST = 16
+export TRF_SCAN_GATE = 1
 
 # Clock tree
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
+export PRE_CTS_TCL = $(TRF_ROOT)/flow/common/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TRF_SDC = $(SDC_FILE)
 export POST_CTS_TCL = $(TRF_ROOT)/flow/common/post_cts.tcl
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(TRF_ROOT)/flow/top/pre_final.tcl
 
 # Routing
 export MIN_ROUTING_LAYER = M2

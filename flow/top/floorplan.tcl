@@ -90,6 +90,18 @@ foreach inst $lanes {
     set lane_x [expr {$lane_x + $lane_width + $channel}]
 }
 
+# Keep top cells out of the channels east of each lane
+# A cell there could reach the rest of the top only across a lane, where no
+# horizontal routing layer is free. The blockages are soft, since the channel
+# rows keep their tap and end cells.
+foreach inst $lanes {
+    set box [$inst getBBox]
+    set channel_x0 [expr {double([$box xMax]) / $dbu}]
+    set channel_x1 [expr {min($channel_x0 + $channel, $core_x1)}]
+    create_blockage -soft -region [list $channel_x0 [expr {double([$box yMin]) / $dbu}] $channel_x1 \
+        [expr {double([$box yMax]) / $dbu}]]
+}
+
 # Place the descriptor and fetch-state macros mid-column, pins west
 # They sit against the column's east side, so that the fetch logic lies between
 # their pins and the AXI pins, and the TAP and MBIST logic below them.
