@@ -6,6 +6,7 @@ if {![info exists ::env(FLOORPLAN_DB)]} {
 }
 set root [file dirname [file dirname [file normalize [info script]]]]
 source [file join $root flow common unscanned.tcl]
+source [file join $root scripts floorplan_measure.tcl]
 
 set failures 0
 proc fail {message} {
@@ -38,14 +39,7 @@ switch -- $design {
 }
 
 # Read the flow settings and the locked limits
-set settings {}
-set config [open [file join $root flow $level config.mk]]
-foreach line [split [read $config] "\n"] {
-    if {[regexp {^export\s+(\w+)\s*=\s*(.*?)\s*$} $line -> name value]} {
-        dict set settings $name $value
-    }
-}
-close $config
+set settings [flow_settings $root $level]
 set limits {}
 set section ""
 set toml [open [file join $root signoff $design.limits.toml]]
@@ -121,24 +115,13 @@ set core_y0 [$core yMin]
 set core_x1 [$core xMax]
 set core_y1 [$core yMax]
 set macros {}
-set cell_area 0.0
-set kept_out 0.0
 foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock]} {
+    if {[[$inst getMaster] isBlock]} {
         lappend macros $inst
-        set box [$inst getBBox]
-        set x0 [expr {max($core_x0, [$box xMin] - $halo_x)}]
-        set y0 [expr {max($core_y0, [$box yMin] - $halo_y)}]
-        set x1 [expr {min($core_x1, [$box xMax] + $halo_x)}]
-        set y1 [expr {min($core_y1, [$box yMax] + $halo_y)}]
-        set kept_out [expr {$kept_out + double($x1 - $x0) * ($y1 - $y0)}]
-    } elseif {![$master isFiller]} {
-        set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
     }
 }
-set free_area [expr {double($core_x1 - $core_x0) * ($core_y1 - $core_y0) - $kept_out}]
-set utilization [expr {$cell_area / $free_area}]
+set free_area [free_area $block $halo_x $halo_y]
+set utilization [expr {[cell_area $block] / $free_area}]
 set density [dict get $settings PLACE_DENSITY]
 set figure [format "%.1f%% of %.0f um2 free" [expr {100 * $utilization}] [expr {$free_area / $dbu / $dbu}]]
 if {$utilization > $density} {
