@@ -81,6 +81,13 @@ if {[info exists ::trf_sram_clocks]} {
     }
 }
 
+# Stitch the chains again by clock leaf, where the level asks for it
+if {[info exists ::env(TRF_SCAN_BY_CLOCK)] && $::env(TRF_SCAN_BY_CLOCK)} {
+    set ::trf_scan_define_only 1
+    source [file join [file dirname [info script]] scan_stitch.tcl]
+    trf_scan::stitch 1
+}
+
 # Read the constraints again with the tree built
 # The port budgets then count from the registers' mean clock arrival, which
 # the stock flow's copy of the constraints cannot follow.
@@ -89,7 +96,14 @@ read_sdc $::env(TRF_SDC)
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+# Free the delay cells for hold repair, where the level asks for it
+# The platform bars every xp cell, the HB delay cells among them, and a
+# buffer then mends only about 15 ps of hold.
+if {[info exists ::env(TRF_HOLD_CELLS)]} {
+    unset_dont_use [get_lib_cells $::env(TRF_HOLD_CELLS)]
+}
+
 # Repair and legalize
-repair_timing_helper
+repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose

@@ -12,10 +12,15 @@
 #
 # The order is written to $REPORTS_DIR/scan_chains.txt, one line a flop:
 # chain, position from scan_in, instance name.
+#
+# After the clock tree, post_cts.tcl can stitch the chains again with the
+# flops grouped by clock leaf (trf_scan::stitch 1). Neighbours on a chain then
+# share a leaf, so the shift paths carry no skew, except at the few joins
+# between leaves, and hold repair needs far fewer buffers.
 
 namespace eval trf_scan {}
 
-proc trf_scan::stitch {} {
+proc trf_scan::stitch {{by_clock 0}} {
     set block [ord::get_db_block]
     set db [ord::get_db]
     set dbu [$block getDefUnits]
@@ -43,7 +48,17 @@ proc trf_scan::stitch {} {
         set row [expr {$y / $band}]
         # Serpentine: even bands west to east, odd bands east to west
         set key [expr {$row % 2 == 0 ? $x : -$x}]
-        lappend flops [list $row $key [$inst getName] $inst]
+        set leaf_row 0
+        set leaf_key 0
+        set leaf_name ""
+        if {$by_clock} {
+            set leaf [[$inst findITerm CLK] getNet]
+            set leaf_name [$leaf getName]
+            set driver [lindex [trf_scan::net_driver_xy $leaf] 0]
+            set leaf_row [expr {[lindex $driver 1] / (4 * $band)}]
+            set leaf_key [expr {$leaf_row % 2 == 0 ? [lindex $driver 0] : -[lindex $driver 0]}]
+        }
+        lappend flops [list $row $key [$inst getName] $inst $leaf_row $leaf_key $leaf_name]
     }
     set count [llength $flops]
     if {$count < $chains} {
@@ -51,6 +66,11 @@ proc trf_scan::stitch {} {
     }
     set flops [lsort -integer -index 1 $flops]
     set flops [lsort -integer -index 0 $flops]
+    if {$by_clock} {
+        set flops [lsort -index 6 $flops]
+        set flops [lsort -integer -index 5 $flops]
+        set flops [lsort -integer -index 4 $flops]
+    }
 
     set report [open [file join $::env(REPORTS_DIR) scan_chains.txt] w]
     puts $report "# chain position instance (written by flow/common/scan_stitch.tcl)"
@@ -91,7 +111,13 @@ proc trf_scan::stitch {} {
         if {$old_net ne "NULL"} {
             $out_term disconnect
         }
-        if {$gate} {
+        set and_inst [$block findInst "scan_out_gate_$port_index"]
+        if {$gate && $and_inst ne "NULL"} {
+            set and_a [$and_inst findITerm A]
+            $and_a disconnect
+            $and_a connect $previous
+            $out_term connect $old_net
+        } elseif {$gate} {
             set and_master [$db findMaster AND2x2_ASAP7_75t_R]
             set and_inst [odb::dbInst_create $block $and_master "scan_out_gate_$port_index"]
             set out_net [odb::dbNet_create $block "scan_out_gated_$port_index"]
@@ -106,7 +132,7 @@ proc trf_scan::stitch {} {
             $out_term connect $previous
         }
         # Drop a tie cell that now drives nothing
-        if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
+        if {!$by_clock && $old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
             set loads 0
             set drivers {}
             foreach iterm [$old_net getITerms] {
@@ -130,6 +156,52 @@ proc trf_scan::stitch {} {
     }
     close $report
     puts "scan_stitch: $count flops on $chains chains"
+    if {$by_clock} {
+        trf_scan::drop_dangling_buffers
+    }
 }
 
-trf_scan::stitch
+# Location of a net's driver
+proc trf_scan::net_driver_xy {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [list [[$iterm getInst] getLocation]]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        return [list [list [$box xMin] [$box yMin]]]
+    }
+    return [list {0 0}]
+}
+
+# Remove buffers left driving nothing by the second stitch
+# Repair before the tree may have buffered a long SI net, and that buffer
+# loses its load when the SI pin moves to another net.
+proc trf_scan::drop_dangling_buffers {} {
+    set block [ord::get_db_block]
+    set dropped 0
+    set found 1
+    while {$found} {
+        set found 0
+        foreach inst [$block getInsts] {
+            set master [[$inst getMaster] getName]
+            if {![string match BUF* $master] && ![string match HB* $master]} continue
+            set output [$inst findITerm Y]
+            if {$output eq "NULL"} continue
+            set net [$output getNet]
+            # A buffer with no output net is a dummy load of the clock tree
+            if {$net eq "NULL"} continue
+            if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} continue
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            incr dropped
+            set found 1
+        }
+    }
+    puts "scan_stitch: $dropped buffers without loads removed"
+}
+
+if {![info exists ::trf_scan_define_only]} {
+    trf_scan::stitch
+}

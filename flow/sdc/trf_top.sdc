@@ -70,7 +70,10 @@ set_output_delay {*}$tap_outside -max 8000 [get_ports tdo]
 set_output_delay {*}$tap_outside -min 0 [get_ports tdo]
 
 # Scan, south edge
-set scan_budget [expr {0.4 * $clk_period}]
+# The flow times the scan ports at the functional period, where they never
+# toggle, so there they keep no outside budget. Sign-off gives them 40% of the
+# shift period.
+set scan_budget [expr {$mode eq "flow" ? 0 : 0.4 * $clk_period}]
 set_input_delay {*}$outside -max $scan_budget [get_ports {scan_en scan_in}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in}]
 set_output_delay {*}$outside -max $scan_budget [get_ports scan_out]

@@ -67,6 +67,10 @@ export TRF_SCAN_GATE = 1
 
 # Clock tree
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
+# After the tree, the top's chains are stitched again by clock leaf, and hold
+# repair may use the HB delay cells
+export TRF_SCAN_BY_CLOCK = 1
+export TRF_HOLD_CELLS = */HB*_ASAP7_75t_*
 export PRE_CTS_TCL = $(TRF_ROOT)/flow/common/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TRF_SDC = $(SDC_FILE)
