@@ -56,4 +56,5 @@ signoff-top: top-final signoff-lane
 	$(SIGNOFF) run signoff/trf_top.toml -j $(SIGNOFF_CORES)
 
 signoff: signoff-lane signoff-top
-	$(MAKE) scan-shift own-checks fourstate-netlist handoff
+	$(MAKE) scan-shift own-checks handoff
+	$(MAKE) fourstate-netlist FOURSTATE_NETLIST_ARGS=--require-flow

@@ -66,7 +66,8 @@ results of those runs are in tb/README.rst and runs/.
      - Record credit counters in the top's north strip on ``VDD``. Lanes
        receive a saturated count per context (see C1).
      - ``trf_top_tb +test=power`` (credits returned during drain, off and
-       reset)
+       reset), four-state ``power_late`` run of the RTL and the netlists
+       (credits returned while the rail is off)
    * - L2
      - During scan shift the sequencer's flops shift through ``pwr_off_req``,
        and the isolation flop clamps the lane ``scan_out`` pins.
@@ -84,7 +85,8 @@ results of those runs are in tb/README.rst and runs/.
      - Lane ``idle`` output, clamped. Drain ends when no read is outstanding
        and every lane is idle, or after 1,024 cycles. The interface document
        states which records leave.
-     - ``trf_top_tb +test=power``
+     - ``trf_top_tb +test=power``, four-state ``power`` and ``power_late``
+       runs (drain ending on idle lanes and on its limit)
    * - L4
      - A memory test started over live traffic overwrites queues and
        descriptors. With the lanes off ``bist_done`` stays 0, and a held start
@@ -103,7 +105,8 @@ results of those runs are in tb/README.rst and runs/.
      - Reset ORed into every clock-gate enable. Map contents are qualified by
        valid flags that START clears.
      - Gate-level runs from random starts (sign-off gatesim), four-state
-       netlist simulation of the power cycle (due with the netlists)
+       netlist runs with the lane netlist (Madrone-TRF power intent,
+       Four-state checks)
    * - B1
      - East-west top wires cannot cross lanes (M7 vertical, M8 and M9
        rails). About 600 link wires need about 23 um of strip against the 10

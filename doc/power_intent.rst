@@ -52,30 +52,45 @@ Isolation
 
 Every lane output passes an AND gate in the top before anything in
 ``PD_TOP`` sees it. The gates are written into the RTL as ``trf_iso_and``
-instances (``AND2x2_ASAP7_75t_R`` cells on ``VDD``), two for each lane. The
-UPF strategy ``iso_lane_outputs`` describes them with ``-location parent``,
-``-clamp_value 0`` and ``-instance``, so that an implementation tool maps onto
-these cells and inserts none of its own.
+instances (``AND2x2_ASAP7_75t_R`` cells on ``VDD``), a north and a south
+group for each lane. Each group takes its enable from a register of its own,
+a ``trf_iso_enable`` instance placed beside the group, so that the enable
+does not cross the die in the cycle in which the clamped records must reach
+the north ports.
 
 .. list-table::
    :header-rows: 1
 
-   * - Clamp instance
+   * - Clamp group
+     - Enable register
      - Bits
      - Lane outputs, highest bit first
    * - ``g_clamp[i].u_north``
+     - ``g_clamp[i].u_north_enable``
      - 133
      - ``rec_valid``, ``rec_ctx``, ``rec_data``
    * - ``g_clamp[i].u_south``
+     - ``g_clamp[i].u_south_enable``
      - 18
      - ``lk_free_valid``, ``lk_free_ctx``, ``idle``, ``bist_done``,
        ``bist_fail``, ``scan_out``
 
-The enable of every clamp is the net ``u_power_seq/isolation_enable``, and the
-clamps close while it is low (``-isolation_sense low``). The sequencer drives
-it as ``(~isolate & block_rst_n) | test_mode``. The clamps are therefore
-closed from the first cycle of ``rst_n``, before any clock edge, and TEST_MODE
-opens them whatever the sequencer state, as the interface requires for scan.
+The UPF has one isolation strategy for each of the eight groups, named
+``iso_lane<i>_north`` and ``iso_lane<i>_south``. Each one lists the group's
+lane ports with ``-elements``, names the group's register output (for
+example ``g_clamp[0]/u_north_enable/enable``) as its isolation signal, and
+names its clamp cells with ``-instance``, with ``-location parent`` and
+``-clamp_value 0``, so that an implementation tool maps onto these cells and
+inserts none of its own. The clamps close while the enable is low
+(``-isolation_sense low``).
+
+Every register loads the sequencer's ``u_power_seq/isolation_enable``, which
+is ``(~isolate & block_rst_n) | test_mode``, and is cleared asynchronously by
+the synchronized block reset. The clamps are therefore closed from the first
+cycle of ``rst_n``, before any clock edge. In operation they follow the
+sequencer one cycle late, which still closes them before ``pwr_off_req``
+rises, and TEST_MODE opens them from the clock edge after it is set, as the
+interface requires for scan.
 
 Power sequence in the RTL
 -------------------------
@@ -124,29 +139,89 @@ input register, which the lane's ``idle`` output does not show yet.
 Four-state checks
 -----------------
 
-You run the checks on the RTL with::
+The four-state checks simulate ``trf_top`` in Icarus Verilog with every flop
+and memory starting at X, and switch ``VDD_RPL`` off and on through the
+sequencer's handshake. You run them on the RTL with::
 
-    tests/fourstate/run.sh
+    make fourstate-rtl
 
-and on gate-level netlists of the top and the lane with::
+and on the top's gate-level netlist with::
 
-    tests/fourstate/run.sh TOP_NETLIST.v LANE_NETLIST.v
+    make fourstate-netlist
 
-The script needs Icarus Verilog, gcc and tclsh. It builds a small VPI library
+The targets call ``tests/fourstate/run.sh`` and
+``tests/fourstate/run_netlist.sh``. Both need Icarus Verilog, gcc and
+tclsh, and the netlist run also needs Yosys with ``read_slang`` and
+``$FLOW_HOME``. Each builds a small VPI library of probes
 (``tests/fourstate/trf_fourstate_vpi.c``) and the testbench
-``trf_top_fourstate_tb``, prints the progress of each run and ends with PASS
-or FAIL. It exits with 0 only on PASS. Scratch files go to
-``build/fourstate/``. The netlists are simulated with the kit's behavioural
-cell models from ``$FLOW_HOME/platforms/asap7/verilog/stdcell``. The kit has
-models for RVT cells only, so the script makes renamed copies of them for any
-other threshold voltage that the netlists use.
+``trf_top_fourstate_tb``, prints the progress of each run, ends with PASS or
+FAIL and exits with 0 only on PASS. Scratch files go to ``build/fourstate/``
+and ``build/fourstate_netlist/``.
 
-Every flop and memory of the design starts at X. The testbench first holds
-``trst_n`` low for 3 ``tck`` cycles, so that CTRL_BASE is 0 before the block
-leaves reset, and then pulses ``rst_n`` low for exactly 4 ``clk`` cycles. Its
-memory answers every read after 24 cycles, each timing pipeline returns a
-credit 6 cycles after the record, and the regulator follows ``pwr_off_req``
-after 40 cycles (off) or 60 cycles (on).
+Netlist runs
+~~~~~~~~~~~~
+
+The netlist script takes the first of these views that exists. Options
+override the choice, and ``FOURSTATE_NETLIST_ARGS`` passes them through
+``make``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Views, in order
+     - Option
+   * - Top
+     - ``6_final.v``, then ``1_2_yosys.v`` of the flow's ``trf_top``, then a
+       stand-in that the script synthesizes itself
+     - ``--top FILE``
+   * - Lanes
+     - ``6_final.v``, then ``1_2_yosys.v`` of the flow's ``trf_lane``, then
+       the lane RTL
+     - ``--lane FILE``, ``--lane rtl``, ``--lane-rtl DIR``
+   * - Runs
+     - ``reset``, ``power`` and ``power_late``
+     - ``--runs 'reset power'``
+
+``--require-flow`` makes the script fail, instead of falling back, when
+either flow netlist is missing. The stand-in top is made by
+``tests/fourstate/synth_top.tcl`` in ``build/fourstate_netlist/`` from the
+top's RTL with the lane as a black box (``read_slang``, the LVT, RVT and SLVT
+libraries at SS, the flow's list of cells not to use) and is made again
+whenever the RTL changes. The lane is a black box in the top netlist, so
+each ``u_lane<i>`` instance is filled with the lane netlist or the lane RTL.
+The lane netlist is preferred, because RTL ``if`` and ``case`` statements
+turn X into a branch and hide most of what an unknown lane state does after
+power-up. From floorplan on the netlists hold scan flops (``SDFH``) in place
+of the plain flops, and the testbench holds ``scan_en`` and ``scan_in`` at 0
+throughout.
+
+The cells are simulated with the kit's behavioural models from
+``$FLOW_HOME/platforms/asap7/verilog/stdcell``, copied at run time to
+``build/fourstate_netlist/cells/`` with two edits:
+
+- The output buffer of every flop and latch gets a 10 ps delay. The models
+  have zero delay, and a clock gate or clock buffer delays the clock of the
+  flops behind it by a few delta steps, so without the delay those flops can
+  capture data launched at the same clock edge.
+- The kit ships models for RVT cells only, so every other threshold voltage
+  that the netlists use is modelled by renamed RVT copies, as the cells
+  differ only in timing.
+
+The script checks that every cell in the netlists has a model before it
+compiles. In a netlist the lane's flops are set to X by toggling the
+notifier of each kit flop, which the model answers with X, and the register
+scan covers the outputs of every kit flop outside the lanes.
+
+Testbench and runs
+~~~~~~~~~~~~~~~~~~
+
+The testbench first holds ``trst_n`` low for 3 ``tck`` cycles, so that
+CTRL_BASE is 0 before the block leaves reset, and then pulses ``rst_n`` low
+for exactly 4 ``clk`` cycles. Its memory answers every read after 24 cycles,
+each timing pipeline returns a credit 6 cycles after the record (60 cycles in
+``power_late``), and the regulator follows ``pwr_off_req`` after 40 cycles
+(off) or 60 cycles (on).
 
 .. list-table::
    :header-rows: 1
@@ -156,15 +231,18 @@ after 40 cycles (off) or 60 cycles (on).
      - Fails when
    * - ``upf`` (RTL only)
      - Reads the UPF with a stub for each command and resolves every design
-       name in it. Then drives random values on every lane output, forces the
-       clamp enable open eight times and closed twice, and compares each
-       listed clamp cell with its lane port or with the clamp value
-     - an unknown command or option, a name missing from the design, a clamp
-       listed twice, a lane output bit without a clamp, or a clamp that reads
-       a value other than its port (open) or 0 (closed)
+       name in it. Then drives random values on every lane output and forces
+       the eight group enables apart in ten passes (one group closed in each
+       of the first eight, all closed, all open), holds the sequencer's enable
+       open, and compares each listed clamp cell with its lane port or with
+       the clamp value, under the enable that its strategy names
+     - an unknown command or option, a name missing from the design, an
+       isolation signal that reads X, a clamp listed twice, a port that is not
+       an element of its strategy, a lane output bit without a clamp, or a
+       clamp that reads a value other than its port (open) or 0 (closed)
    * - ``reset``
-     - Runs 3,000 cycles of ``top_power`` from power-up and reads IDCODE
-       through ``tdo``
+     - Runs ``top_power`` from power-up for 3,000 cycles (RTL) or 1,500
+       cycles (netlist) and reads IDCODE through ``tdo``
      - ``axi_arvalid``, ``axi_rready``, ``rec_valid``, ``pwr_off_req`` or
        ``scan_out`` is X or Z in any cycle from the first clock edge in reset,
        ``tdo`` is X or Z after ``trst_n``, a handshake output is not 0 in
@@ -174,25 +252,51 @@ after 40 cycles (off) or 60 cycles (on).
        stream again (at most 30,000 cycles). From the cycle after
        ``pwr_off_req`` is seen high until ``pwr_good`` is seen high again,
        every output of every lane is forced to X. When ``pwr_good`` returns,
-       every variable and memory word inside the lanes is set to X
-     - any failure of ``reset``, a record that breaks the prefix rule of the
-       test cases, a stream that does not run again in full, a record without
-       a credit, or any top output, clamp output or register outside the lanes
-       that turns X after it was known
+       every variable and memory word inside the lanes is set to X. The drain
+       ends on idle lanes
+     - any failure of ``reset``, a record that differs from the reference
+       model's expected records, a stream that does not run again in full, a
+       record without a credit, or any top output, clamp output or register
+       outside the lanes that turns X after it was known. The run stops early
+       after 1,000 errors
+   * - ``power_late``
+     - ``power`` with credits returned after 60 cycles, so that records wait
+       at zero credit, the drain ends on its 1,024-cycle limit and credits
+       return while the lanes are off
+     - as ``power``
 
-In a netlist the lanes' flops are set to X by toggling the notifier of each
-kit flop, which the cell model answers with X. The register scan there covers
-the outputs of every kit flop outside the lanes.
+The design review findings L1, L3 and L5 are covered as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - What the runs show
+     - Not shown
+   * - L1
+     - In ``power_late`` 50 credits return while ``VDD_RPL`` is off. The
+       counters in the top keep them, no counter turns X, and the restarted
+       contexts present no record without a credit
+     - credits returned while the lanes are held in reset after power-on
+   * - L3
+     - The drain ends on idle lanes in ``power`` (276 cycles in the RTL) and
+       on its limit in ``power_late`` with records held at zero credit. The
+       clamped ``idle`` outputs are X while the rail is off and nothing in the
+       top turns X
+     - a partial record left in the trace buffer at the drain
+   * - L5
+     - With a lane netlist, every lane flop and memory word is X at start-up
+       and after the rail returns, and the records after power-up match the
+       reference model. A lane whose clock-gate enables had the reset removed
+       fails ``reset`` (see below)
+     - With the lane RTL the same change passes, so only runs with a lane
+       netlist cover L5
 
 Results
 -------
 
-``rtl/`` does not compile with Icarus Verilog 13 at present. Three lane
-constructs are refused: a genvar compared with a variable in a port
-connection (``trf_lane_input``, ``trf_lane_decode``) and a packed array
-indexed by two variables (``trf_lane_rename``). The RTL figures below come
-from a copy of ``rtl/`` in which only those three lines are rewritten in an
-equivalent form.
+The figures below are from the runs of this revision. ``run.sh`` and
+``run_netlist.sh`` compile ``rtl/`` unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -204,42 +308,105 @@ equivalent form.
    * - ``upf``
      - RTL
      - pass
-     - 1,213 names, 604 clamp cells, 0 faults in 10 passes
+     - 1,256 names, 8 strategies, 604 clamp cells, 0 faults in 10 passes
    * - ``reset``
      - RTL
      - pass
      - 3,000 cycles, 465 reads, 4,497 records, 0 errors
    * - ``power``
      - RTL
-     - fail
-     - 3,324 cycles, one power cycle, 4,764 records (8 streams run twice in
-       full), 462 top registers watched, 4 signals turn X
-   * - ``reset``, ``power``
+     - pass
+     - 3,324 cycles, 4,764 records, rail off at cycle 1,980, 470 top
+       registers watched, none turns X
+   * - ``power_late``
+     - RTL
+     - pass
+     - 6,257 cycles, 3,780 records, rail off at cycle 2,728, 50 credits
+       returned while off, none turns X
+   * - ``reset``
      - netlists
-     - not run
-     - due with the first netlists
+     - pass
+     - 1,500 cycles, 148 reads, 867 records, 0 errors
+   * - ``power``
+     - netlists
+     - pass
+     - 3,324 cycles, 4,764 records, rail off at cycle 1,980, 9,311 top flops
+       watched, 13,654 variables and memory words set to X in each lane, none
+       turns X
+   * - ``power_late``
+     - netlists
+     - pass
+     - 6,257 cycles, 3,780 records, rail off at cycle 2,728, 50 credits
+       returned while off, none turns X
 
-The four signals of the failing ``power`` run are these.
+The recorded netlist runs used the flow's synthesis netlists of both levels,
+with the lanes as the lane netlist. The flow's synthesis checksums of both
+levels match the present ``rtl/`` and settings. The routed ``6_final.v``
+netlists, with their scan flops, clock gates and clock trees, have not been
+run yet.
 
 .. list-table::
    :header-rows: 1
 
-   * - Signal
-     - Cycle
-     - Cause
-   * - ``u_fetch.ar_entry``, ``axi_araddr``
-     - 1,096, rail on
-     - The AR queue loads ``fstate_rdata`` whenever it is empty, also when no
-       read is filled, so an unwritten fetch-state word reaches the register
-       and ``axi_araddr`` while ``axi_arvalid`` is 0
-   * - ``rec_ctx``, ``rec_data``
-     - 2,338, after power-on
-     - The lane's north registers ``rec_ctx`` and ``rec_data`` have no reset,
-       so after the rail returns they are X until the lane's first record and
-       pass the open clamps while ``rec_valid`` is 0
+   * - Part
+     - Netlist
+     - sha256, first 12 digits
+   * - Top
+     - ``build/flow/results/asap7/trf_top/base/1_2_yosys.v``
+     - ``b9998db47e76``
+   * - Lane
+     - ``build/flow/results/asap7/trf_lane/base/1_2_yosys.v``
+     - ``9ea756269793``
 
-Removing the clamps during the off period (the enable forced to 1 in a scratch
-copy of the testbench) makes ``power`` fail with ``rec_valid is xxxx`` from
-the first off cycle and 36 signals that turn X. A scratch copy of the UPF with
-one clamp offset and the enable misnamed makes ``upf`` fail with 114 errors,
-and a wrong sense or clamp value fails it as well.
+The records, the reads and the cycles at which the rail goes off are the same
+in the RTL and the netlist runs. In the RTL the drain of ``power`` lasts 276
+cycles and ends on idle lanes, and that of ``power_late`` lasts its full 1,024
+cycles. The netlist runs take 13 minutes on two threads and the RTL runs 2
+minutes. Before the flow's netlists existed, the stand-in top with the lane
+RTL passed ``reset`` and ``power`` with the same figures. With the kit's
+models unchanged (no 10 ps delay), ``power`` on the synthesis netlists passes
+as well, so the delay has only been needed in principle so far.
+
+Each check was made to fail on a changed input, with ``FOURSTATE_UPF=FILE
+FOURSTATE_TESTS=upf tests/fourstate/run.sh`` for a UPF copy and the
+``--top`` and ``--lane`` options for a netlist copy. The copies are scratch
+files in ``build/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Changed input
+     - Run
+     - Result
+   * - The previous UPF, one strategy with ``u_power_seq/isolation_enable``
+     - ``upf``
+     - fail, 580 errors (the clamps close where the named enable is open)
+   * - Every strategy names the north group's enable
+     - ``upf``
+     - fail, 65 errors on the south clamps
+   * - The enable register misspelt (``u_north_enabl``)
+     - ``upf``
+     - fail, 80 errors (8 names not in the design in each pass)
+   * - ``rec_ctx`` at offset 129 in the clamp map
+     - ``upf``
+     - fail, 110 errors (a cell listed twice and clamps that differ from
+       their ports)
+   * - Stand-in top with the lane 0 north clamps tied open
+     - ``reset``, ``power``
+     - fail, ``rec_valid is 000x`` in reset from cycle 62, and the lane 0
+       credit counters turn X at cycle 1,981
+   * - Stand-in top with the lane 2 south clamps tied open
+     - ``power``
+     - fail, 45 signals turn X from cycle 1,981, first the lane 2 slice's
+       status registers, then fetch and test control
+   * - Lane netlist synthesized with the same settings from a copy of the lane
+       RTL without ``!rst_n`` in its 11 clock-gate enables
+     - ``reset``
+     - fail, 1,781 errors, ``rec_valid is xxxx`` from cycle 143. The same
+       synthesis of the unchanged lane passes
+   * - The same change in the lane RTL
+     - ``power``, ``power_late``, RTL
+     - pass, not caught
+   * - A top netlist with a cell that has no model
+     - netlist
+     - fail before compiling (``no models for FOOx1_ASAP7_75t_L``)

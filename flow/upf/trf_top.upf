@@ -48,47 +48,58 @@ add_power_state PD_TOP -update \
 # List the clamp cells of every lane output bit
 # Each trf_iso_and instance packs its lane's outputs into one vector, highest bit first.
 set clamp_map {
-  u_north 132 rec_valid     1
-  u_north 128 rec_ctx       4
-  u_north 0   rec_data      128
-  u_south 17  lk_free_valid 1
-  u_south 13  lk_free_ctx   4
-  u_south 12  idle          1
-  u_south 11  bist_done     1
-  u_south 4   bist_fail     7
-  u_south 0   scan_out      4
-}
-
-set clamp_cells {}
-foreach lane {0 1 2 3} {
-  foreach {clamp offset port width} $clamp_map {
-    for {set bit 0} {$bit < $width} {incr bit} {
-      set cell "g_clamp\[$lane\]/$clamp/g_bit\[[expr {$offset + $bit}]\]/u_and"
-      if {$width == 1} {
-        set pin "u_lane$lane/$port"
-      } else {
-        set pin "u_lane$lane/$port\[$bit\]"
-      }
-      lappend clamp_cells [list $cell $pin]
-    }
-  }
+  north 132 rec_valid     1
+  north 128 rec_ctx       4
+  north 0   rec_data      128
+  south 17  lk_free_valid 1
+  south 13  lk_free_ctx   4
+  south 12  idle          1
+  south 11  bist_done     1
+  south 4   bist_fail     7
+  south 0   scan_out      4
 }
 
 # Isolation
-# The clamps are AND2x2 cells already placed in the top's RTL, so the strategy names them
-# with -instance and no tool is to insert a second set. They clamp while the enable is low.
-set_isolation iso_lane_outputs \
-  -domain PD_LANE \
-  -applies_to outputs \
-  -location parent \
-  -clamp_value 0 \
-  -isolation_supply SS_VDD \
-  -isolation_signal u_power_seq/isolation_enable \
-  -isolation_sense low \
-  -instance $clamp_cells
+# The clamps are AND2x2 cells already placed in the top's RTL, so each strategy names them
+# with -instance and no tool is to insert a second set. Every clamp group has its own
+# registered enable, which gives one strategy per group. The clamps close while it is low.
+set strategies {}
+foreach lane {0 1 2 3} {
+  foreach group {north south} {
+    set ports {}
+    set clamp_cells {}
+    foreach {side offset port width} $clamp_map {
+      if {$side ne $group} {
+        continue
+      }
+      lappend ports "u_lane$lane/$port"
+      for {set bit 0} {$bit < $width} {incr bit} {
+        set cell "g_clamp\[$lane\]/u_$group/g_bit\[[expr {$offset + $bit}]\]/u_and"
+        if {$width == 1} {
+          set pin "u_lane$lane/$port"
+        } else {
+          set pin "u_lane$lane/$port\[$bit\]"
+        }
+        lappend clamp_cells [list $cell $pin]
+      }
+    }
+
+    set_isolation iso_lane${lane}_$group \
+      -domain PD_LANE \
+      -elements $ports \
+      -applies_to outputs \
+      -location parent \
+      -clamp_value 0 \
+      -isolation_supply SS_VDD \
+      -isolation_signal "g_clamp\[$lane\]/u_${group}_enable/enable" \
+      -isolation_sense low \
+      -instance $clamp_cells
+    lappend strategies iso_lane${lane}_$group
+  }
+}
 
 use_interface_cell lane_clamp \
-  -strategy iso_lane_outputs \
+  -strategy $strategies \
   -domain PD_LANE \
   -lib_cells {AND2x2_ASAP7_75t_R}
 

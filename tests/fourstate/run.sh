@@ -5,6 +5,7 @@ set -u -o pipefail
 cd "$(dirname "$0")/../.."
 
 out=build/fourstate
+upf=${FOURSTATE_UPF:-flow/upf/trf_top.upf}
 mkdir -p "$out"
 failed=0
 
@@ -13,6 +14,8 @@ fail() {
     echo "fourstate: FAIL"
     exit 1
 }
+
+[ $# -eq 0 ] || fail "netlists are run by tests/fourstate/run_netlist.sh"
 
 # Check the tools
 for tool in iverilog vvp iverilog-vpi gcc tclsh timeout; do
@@ -26,63 +29,43 @@ libraries=$(iverilog-vpi --ldflags)
 gcc -O2 -fPIC -Wall $include -o "$out/trf_fourstate.vpi" tests/fourstate/trf_fourstate_vpi.c \
     $libraries -lvpi || fail "the VPI probes do not build"
 
-# Pick the design sources
-if [ $# -eq 0 ]; then
-    view=rtl
-    sources=(rtl/*.sv macros/*.v tb/models/asap7_cells.v)
-    defines=()
-    tests="upf reset power"
-else
-    view=gate
-    [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
-    cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
-    for netlist in "$@"; do
-        [ -f "$netlist" ] || fail "no netlist $netlist"
-    done
-    ls "$cells"/asap7sc7p5t_*.v > /dev/null 2>&1 || fail "no cell models in $cells"
-    sources=("$@" macros/*.v "$cells"/asap7sc7p5t_*.v "$cells"/empty.v)
-
-    # Rename the RVT models for every other threshold that the netlists use, since the kit
-    # ships behavioural models for RVT only and the cells differ only in timing.
-    for flavour in $(grep -oh '_ASAP7_75t_[A-Z]*\b' "$@" | sort -u | sed 's/_ASAP7_75t_//'); do
-        [ "$flavour" = R ] && continue
-        echo "fourstate: modelling the $flavour cells with the RVT models"
-        for model in "$cells"/asap7sc7p5t_*.v; do
-            sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" -e '/^primitive/,/^endprimitive/d' \
-                "$model" > "$out/$(basename "$model" .v)_$flavour.v"
-            sources+=("$out/$(basename "$model" .v)_$flavour.v")
-        done
-    done
-    defines=(-DGATE_LEVEL)
-    tests="reset power"
-fi
+view=rtl
+sources=(rtl/*.sv macros/*.v tb/models/asap7_cells.v)
+tests=${FOURSTATE_TESTS:-upf reset power power_late}
 
 # List the design names in the UPF
-if [[ $tests == *upf* ]]; then
-    echo "fourstate: reading flow/upf/trf_top.upf"
-    tclsh tests/fourstate/upf_names.tcl flow/upf/trf_top.upf > "$out/upf_names.txt" \
-        || fail "flow/upf/trf_top.upf does not read"
-    echo "fourstate: $(grep -cv '^sense\|^clamp' "$out/upf_names.txt") design names in the UPF"
-fi
+echo "fourstate: reading $upf"
+tclsh tests/fourstate/upf_names.tcl "$upf" > "$out/upf_names.txt" || fail "$upf does not read"
+echo "fourstate: $(grep -cv '^strategy\|^sense\|^clamp' "$out/upf_names.txt") design names in the UPF"
 
 # Compile
 echo "fourstate: compiling the $view view"
-iverilog -g2012 "${defines[@]}" -s trf_top_fourstate_tb -o "$out/$view.vvp" \
+iverilog -g2012 -s trf_top_fourstate_tb -o "$out/$view.vvp" \
     tests/fourstate/trf_*.sv "${sources[@]}" > "$out/$view.compile.log" 2>&1
 status=$?
 grep -v 'sorry:\|simple binary +/-\|timescale' "$out/$view.compile.log" | awk '!seen[$0]++' | head -n 20
 [ $status -eq 0 ] || fail "$view view does not compile (see $out/$view.compile.log)"
 
 # Run each test
-for test in $tests; do
-    echo "fourstate: running $test on the $view view"
-    log=$out/$view.$test.log
-    timeout 120 vvp -n -M "$out" -m trf_fourstate "$out/$view.vvp" +test=$test \
-        +names="$out/upf_names.txt" > "$log" 2>&1
+# The late run returns each credit 60 cycles after its record, so that the drain ends on its
+# 1,024-cycle limit with records held at zero credit, and credits return while the lanes are off.
+for name in $tests; do
+    test=${name%_late}
+    delay=6
+    [ "$name" = "$test" ] || delay=60
+    echo "fourstate: running $name on the $view view"
+    log=$out/$view.$name.log
+    timeout 300 vvp -n -M "$out" -m trf_fourstate "$out/$view.vvp" +test=$test \
+        +credit_delay=$delay +names="$out/upf_names.txt" > "$log" 2>&1
     status=$?
-    grep -v 'Not enough words in the file' "$log" | sed 's/^/  /' | head -n 60
+    grep -v 'Not enough words in the file' "$log" > "$log.shown"
+    if [ "$(wc -l < "$log.shown")" -gt 60 ]; then
+        { head -n 50 "$log.shown"; echo "..."; tail -n 5 "$log.shown"; } | sed 's/^/  /'
+    else
+        sed 's/^/  /' "$log.shown"
+    fi
     if [ $status -ne 0 ]; then
-        echo "fourstate: $test ended with status $status"
+        echo "fourstate: $name ended with status $status"
         failed=1
     elif ! grep -qx "fourstate $test: PASS" "$log"; then
         failed=1

@@ -17,6 +17,7 @@ module trf_fourstate_credits #(
   int pending_ctx [$];
   int pending_due [$];
   int held [16];
+  int delay = DELAY;
   int cycle = 0;
   int errors = 0;
 
@@ -46,7 +47,7 @@ module trf_fourstate_credits #(
         end
         held[rec_ctx]++;
         pending_ctx.push_back(int'(rec_ctx));
-        pending_due.push_back(cycle + DELAY);
+        pending_due.push_back(cycle + delay);
       end
 
       // Return the oldest credit once it is due

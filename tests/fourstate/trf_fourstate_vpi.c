@@ -329,37 +329,49 @@ static int bit_value(vpiHandle object, int bit)
   return (value.value.vector[bit / 32].aval & mask) != 0;
 }
 
+/* Drop a trailing bit select from a UPF port name */
+static void port_base(const char *path, char *base, size_t size)
+{
+  char *open;
+
+  snprintf(base, size, "%s", path);
+  open = strrchr(base, '[');
+  if (open && strchr(base, '/') < open)
+    *open = 0;
+}
+
 /* Check the names of a UPF file against the design, and each clamp against its lane port or
-   its clamp value */
+   its clamp value under the enable that its strategy names */
 static PLI_INT32 upf_call(PLI_BYTE8 *unused)
 {
   vpiHandle call = vpi_handle(vpiSysTfCall, NULL);
   vpiHandle rest = NULL;
   vpiHandle scope = first_argument(&rest);
   vpiHandle file_arg = vpi_scan(rest);
-  vpiHandle enable_arg = vpi_scan(rest);
   s_vpi_value value;
-  int enable;
+  int signal = -1;
   int isolating = 0;
   int clamp = 0;
   char kind[32];
   char path[128];
+  char strategy[128] = "";
   static char listed[4096][128];
   static char cells[4096][128];
+  static char applies[64][128];
   int listed_count = 0;
   int cell_count = 0;
+  int applies_count = 0;
   vpiHandle elements[16];
   int element_count = 0;
   vpiHandle cell = NULL;
+  int strategies = 0;
+  int clamping = 0;
   int faults = 0;
   int names = 0;
   FILE *file;
 
   (void)unused;
   vpi_free_object(rest);
-  value.format = vpiIntVal;
-  vpi_get_value(enable_arg, &value);
-  enable = value.value.integer;
   value.format = vpiStringVal;
   vpi_get_value(file_arg, &value);
   file = fopen(value.value.str, "r");
@@ -372,9 +384,22 @@ static PLI_INT32 upf_call(PLI_BYTE8 *unused)
     int bit;
     vpiHandle object;
 
-    /* Take the sense and the clamp value, which are not names */
+    /* Take the strategy, sense and clamp value, which are not design names */
+    if (strcmp(kind, "strategy") == 0) {
+      snprintf(strategy, sizeof strategy, "%s", path);
+      strategies++;
+      applies_count = 0;
+      signal = -1;
+      isolating = 0;
+      continue;
+    }
     if (strcmp(kind, "sense") == 0) {
-      isolating = enable == (strcmp(path, "high") == 0);
+      if (strcmp(path, "high") != 0 && strcmp(path, "low") != 0) {
+        vpi_printf("ERROR: UPF strategy %s has isolation sense %s\n", strategy, path);
+        faults++;
+      }
+      isolating = signal == (strcmp(path, "high") == 0);
+      clamping += isolating;
       continue;
     }
     if (strcmp(kind, "clamp") == 0) {
@@ -392,10 +417,13 @@ static PLI_INT32 upf_call(PLI_BYTE8 *unused)
     }
     if (strcmp(kind, "element") == 0 && element_count < 16) {
       elements[element_count++] = object;
+    } else if (strcmp(kind, "applies") == 0) {
+      if (applies_count < 64)
+        snprintf(applies[applies_count++], sizeof applies[0], "%s", path);
     } else if (strcmp(kind, "signal") == 0) {
-      if (bit_value(object, bit) != enable) {
-        vpi_printf("ERROR: UPF isolation signal %s reads %d, not %d\n", path,
-                   bit_value(object, bit), enable);
+      signal = bit_value(object, bit);
+      if (signal < 0) {
+        vpi_printf("ERROR: UPF isolation signal %s of %s is unknown\n", path, strategy);
         faults++;
       }
     } else if (strcmp(kind, "cell") == 0) {
@@ -415,6 +443,9 @@ static PLI_INT32 upf_call(PLI_BYTE8 *unused)
     } else if (strcmp(kind, "port") == 0) {
       int clamped = cell ? bit_value(cell, 0) : -2;
       int driven = isolating ? clamp : bit_value(object, bit);
+      char base[128];
+      int member = applies_count == 0;
+
       for (int i = 0; i < listed_count; i++) {
         if (strcmp(listed[i], path) == 0) {
           vpi_printf("ERROR: UPF lists port %s twice\n", path);
@@ -423,8 +454,18 @@ static PLI_INT32 upf_call(PLI_BYTE8 *unused)
       }
       if (listed_count < 4096)
         snprintf(listed[listed_count++], sizeof listed[0], "%s", path);
-      if (clamped != -2 && (clamped < 0 || driven < 0 || clamped != driven)) {
-        vpi_printf("ERROR: UPF clamp of %s reads %d, not %d\n", path, clamped, driven);
+
+      /* The clamped port must be one of the strategy's elements */
+      port_base(path, base, sizeof base);
+      for (int i = 0; i < applies_count && !member; i++)
+        member = strcmp(applies[i], base) == 0;
+      if (!member) {
+        vpi_printf("ERROR: UPF port %s is not an element of %s\n", path, strategy);
+        faults++;
+      }
+      if (clamped != -2 && signal >= 0 && (clamped < 0 || driven < 0 || clamped != driven)) {
+        vpi_printf("ERROR: UPF clamp of %s in %s reads %d, not %d\n", path, strategy, clamped,
+                   driven);
         faults++;
       }
       cell = NULL;
@@ -432,6 +473,10 @@ static PLI_INT32 upf_call(PLI_BYTE8 *unused)
   }
   if (file)
     fclose(file);
+  if (strategies == 0) {
+    vpi_printf("ERROR: the UPF has no isolation strategy\n");
+    faults++;
+  }
 
   /* Every output bit of every lane must have its clamp */
   for (int e = 0; e < element_count; e++) {
@@ -462,8 +507,8 @@ static PLI_INT32 upf_call(PLI_BYTE8 *unused)
     }
   }
 
-  vpi_printf("fourstate: %d UPF names checked with the isolation signal at %d, %d faults\n", names,
-             enable, faults);
+  vpi_printf("fourstate: %d UPF names checked, %d of %d strategies clamping, %d faults\n", names,
+             clamping, strategies, faults);
   value.format = vpiIntVal;
   value.value.integer = faults;
   vpi_put_value(call, &value, NULL, vpiNoDelay);

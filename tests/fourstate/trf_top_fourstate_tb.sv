@@ -33,6 +33,9 @@
   force dut.lane.rec_ctx = bits[131:128]; \
   force dut.lane.rec_data = bits[127:0];
 
+`define GROUP_ENABLE(lane, register, shut) \
+  force dut.g_clamp[lane].register.enable = !(shut);
+
 module trf_top_fourstate_tb;
 
   timeunit 1ns;
@@ -47,6 +50,7 @@ module trf_top_fourstate_tb;
   string names = "build/fourstate/upf_names.txt";
   int    cycles = 3000;
   int    limit = 30000;
+  int    credit_delay = 6;
 
   logic         clk = 1'b0;
   logic         tck = 1'b0;
@@ -90,7 +94,9 @@ module trf_top_fourstate_tb;
   bit rail_back = 1'b0;
   int power_cycles = 0;
   int power_returns = 0;
+  int credits_off = 0;
   logic [3:0][150:0] pattern;
+  bit   [7:0] closed;
 
   always #0.5 clk = ~clk;
   always #10 tck = ~tck;
@@ -267,6 +273,8 @@ module trf_top_fourstate_tb;
         rail_off = 1'b0;
         rail_back = 1'b1;
       end
+      if (rail_off)
+        credits_off += $countones(crd_valid);
     end
   end
 
@@ -330,10 +338,13 @@ module trf_top_fourstate_tb;
     watching = 1'b1;
   endtask
 
+  function automatic int checker_errors();
+    return memory.errors + records.errors + g_credits[0].credits.errors +
+           g_credits[1].credits.errors + g_credits[2].credits.errors + g_credits[3].credits.errors;
+  endfunction
+
   task automatic finish();
-    errors += memory.errors + records.errors;
-    errors += g_credits[0].credits.errors + g_credits[1].credits.errors;
-    errors += g_credits[2].credits.errors + g_credits[3].credits.errors;
+    errors += checker_errors();
     $display("fourstate %s: %0d cycles, %0d reads, %0d records, %0d errors", test, cycle,
              memory.reads, records.received, errors);
     if (errors == 0)
@@ -349,13 +360,29 @@ module trf_top_fourstate_tb;
     void'($value$plusargs("cycles=%d", cycles));
     void'($value$plusargs("limit=%d", limit));
     void'($value$plusargs("names=%s", names));
+    void'($value$plusargs("credit_delay=%d", credit_delay));
+    g_credits[0].credits.delay = credit_delay;
+    g_credits[1].credits.delay = credit_delay;
+    g_credits[2].credits.delay = credit_delay;
+    g_credits[3].credits.delay = credit_delay;
 
 `ifndef GATE_LEVEL
-    // Compare each clamp of the UPF with its lane port, under eight random patterns with the
-    // clamps open and two with them closed
+    // Compare each clamp of the UPF with its lane port or its clamp value
+    // Each pass closes a different set of clamp groups, so that a strategy that names another
+    // group's enable fails. The sequencer's enable is held open to give such a name a value.
     if (test == "upf") begin
+      force dut.isolation_enable = 1'b1;
       for (int pass = 0; pass < 10; pass++) begin
-        force dut.isolation_enable = pass < 8;
+        for (int group = 0; group < 8; group++)
+          closed[group] = pass == 8 || pass == group;
+        `GROUP_ENABLE(0, u_north_enable, closed[0])
+        `GROUP_ENABLE(0, u_south_enable, closed[1])
+        `GROUP_ENABLE(1, u_north_enable, closed[2])
+        `GROUP_ENABLE(1, u_south_enable, closed[3])
+        `GROUP_ENABLE(2, u_north_enable, closed[4])
+        `GROUP_ENABLE(2, u_south_enable, closed[5])
+        `GROUP_ENABLE(3, u_north_enable, closed[6])
+        `GROUP_ENABLE(3, u_south_enable, closed[7])
         for (int lane = 0; lane < 4; lane++)
           pattern[lane] = {$urandom, $urandom, $urandom, $urandom, $urandom};
         `LANE_PATTERN(u_lane0, pattern[0])
@@ -363,7 +390,7 @@ module trf_top_fourstate_tb;
         `LANE_PATTERN(u_lane2, pattern[2])
         `LANE_PATTERN(u_lane3, pattern[3])
         #1;
-        errors += $fourstate_upf(dut, names, pass < 8);
+        errors += $fourstate_upf(dut, names);
       end
       finish();
     end
@@ -371,7 +398,8 @@ module trf_top_fourstate_tb;
 
     memory.load(directory);
     records.load(directory);
-    $display("fourstate %s: case %s", test, directory);
+    $display("fourstate %s: case %s, credits returned after %0d cycles", test, directory,
+             credit_delay);
 
     // Hold TMS high for five tck cycles first, because the TAP releases trst_n through a
     // two-stage synchronizer and ignores TMS on the first two edges after it.
@@ -385,14 +413,19 @@ module trf_top_fourstate_tb;
     end else if (test == "power") begin
       wait (cycle >= 16);
       start_watch();
-      wait ((power_returns > 0 && !rail_off && records.unfinished_since_mark() == 0) || cycle >= limit);
-      if (cycle >= limit)
+      // Stop early once the run has clearly failed, since a netlist run to the limit takes an hour
+      wait ((power_returns > 0 && !rail_off && records.unfinished_since_mark() == 0) ||
+            cycle >= limit || errors + checker_errors() > 1000);
+      if (errors + checker_errors() > 1000)
+        $display("cycle %0d: stopped after more than 1000 errors", cycle);
+      else if (cycle >= limit)
         fail($sformatf("%0d streams have not run again in full after %0d cycles",
                        records.unfinished_since_mark(), limit));
       repeat (200) @(posedge clk);
       records.summary();
       $display("cycle %0d: %0d power cycles, regulator fell %0d and rose %0d times", cycle,
                power_cycles, regulator.falls, regulator.rises);
+      $display("cycle %0d: %0d credits returned while VDD_RPL was off", cycle, credits_off);
       if (power_returns == 0)
         fail("VDD_RPL was never switched off and on");
       $display("cycle %0d: %0d signals of the top went unknown", cycle, $fourstate_offenders());

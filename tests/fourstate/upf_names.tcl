@@ -8,8 +8,8 @@ set commands {
   create_supply_set   {-function 1}
   create_power_domain {-include_scope 0 -elements 1 -supply 1}
   add_power_state     {-state 2 -update 0}
-  set_isolation       {-domain 1 -applies_to 1 -location 1 -clamp_value 1 -isolation_supply 1
-                       -isolation_signal 1 -isolation_sense 1 -instance 1}
+  set_isolation       {-domain 1 -elements 1 -applies_to 1 -location 1 -clamp_value 1
+                       -isolation_supply 1 -isolation_signal 1 -isolation_sense 1 -instance 1}
   use_interface_cell  {-strategy 1 -domain 1 -lib_cells 1}
   set_level_shifter   {-domain 1 -applies_to 1 -no_shift 0}
 }
@@ -47,6 +47,12 @@ proc report {command known} {
     }
   }
   if {$command eq "set_isolation"} {
+    puts "strategy [dict get $options name]"
+    if {[dict exists $options -elements]} {
+      foreach element [lindex [dict get $options -elements] 0 0] {
+        puts "applies $element"
+      }
+    }
     puts "signal [lindex [dict get $options -isolation_signal] 0 0]"
     puts "sense [lindex [dict get $options -isolation_sense] 0 0]"
     puts "clamp [lindex [dict get $options -clamp_value] 0 0]"

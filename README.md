@@ -60,8 +60,14 @@ repeated after that. Other targets:
 | `make model` | runs the two Murphi models with rumur (outside CI; `apt-get install rumur`) |
 | `make lane-place`, `make top-place`, `make top-groute` | the flow stages, rebuilt when their inputs' content changes |
 | `make unit` | unit tests of the March engine and the TAP |
-| `tests/fourstate/run.sh` | four-state Icarus checks of reset and the power cycle |
+| `make fourstate-rtl` | four-state Icarus checks of the UPF names, reset and the power cycle on the RTL (2 minutes) |
+| `make fourstate-netlist` | the reset and power-cycle checks on the top netlist with the lanes filled in (13 minutes with lane netlists) |
 | `make signoff` | every level to GDS and the full sign-off (the later stages are not written yet) |
+
+The recorded four-state netlist run used the flow's synthesis netlists
+(`1_2_yosys.v`) of both the top and the lane, synthesized from the RTL of
+this revision. It has not been run on the routed `6_final.v` netlists yet
+(Madrone-TRF power intent, Results).
 
 ## Required tools
 
@@ -82,8 +88,6 @@ for `make model`, rumur.
 - `CONTEXTS` is 16. Twelve would come nearer the size estimates, but the
   rename and output-queue units are not yet parameterized for fewer
   contexts.
-- The UPF names the power sequencer's isolation enable, while the clamps now
-  take registered copies of it (`g_clamp[*].u_*_enable`).
 
 ## Layout of the repository
 
