@@ -364,17 +364,62 @@ LONG_PLAN = {
 }
 
 
+# Registers 0 to 43 are each written once just before a half starts and read
+# after it with no write in between, so that the half flag of every random
+# register must keep its entry valid across 32,768 and 65,536.
+LONG_SWEEPS = (32_768, 65_536)
+
+
+def sweep_operands(count):
+    for boundary in LONG_SWEEPS:
+        if boundary - 56 <= count < boundary - 12:
+            return (count - boundary + 56, None, None)
+        if boundary - 12 <= count < boundary + 8:
+            return (None, None, None)
+        if boundary + 8 <= count < boundary + 30:
+            pair = 2 * (count - boundary - 8)
+            return (None, pair, pair + 1)
+    return None
+
+
 def long_trace(rng, context):
     trace = TraceBuilder(rng, context, writable=range(44), unwritten=range(57, 64))
     trace.sync(start_pc(context), start_addr(context))
     while trace.count < LONG_RECORDS:
         if trace.count in LONG_PLAN:
             operands = LONG_PLAN[trace.count][0]
+        elif sweep_operands(trace.count) is not None:
+            operands = sweep_operands(trace.count)
         else:
             operands = trace.operands(0.9, rng.choice((1, 2)))
         trace.emit(NORMAL, rng.randrange(4), 4, *operands)
     trace.finish()
     return bytes(trace.data)
+
+
+# A normal record opens the trace, so its PC and address are deltas from the 0
+# of START. Every register is then read many times before any is written, up
+# to record 352. That is past the last record of a lane_workload stream, so a
+# producer left over from such a run gives a distance that the lane would show.
+START_READS = 352
+
+
+def start_trace(rng, context, records):
+    def make():
+        trace = TraceBuilder(rng, context)
+        body = start_pc(context).to_bytes(6, "little") + start_addr(context).to_bytes(6, "little")
+        trace.emit(NORMAL, ALU, 16, pc_size=6, body=body)
+        order = []
+        while trace.count <= START_READS:
+            if not order:
+                order = rng.sample(range(64), 64)
+            trace.emit(NORMAL, rng.randrange(4), 4, None, order.pop(), order.pop())
+        while trace.count < records:
+            trace.mixed()
+        trace.finish()
+        return trace
+
+    return bytes(unique(make).data)
 
 
 # Block cases
@@ -658,6 +703,11 @@ def lane_stalls(case):
         case.add(ctx, mixed_trace(case.rng, ctx, case.rng.randint(350, 450)), (8 * number + 4) % 64, 8)
 
 
+def lane_start(case):
+    for ctx in range(16):
+        case.add(ctx, start_trace(case.rng, ctx, case.rng.randint(380, 420)), 4 * ctx, 4)
+
+
 def lane_stop(case):
     for ctx, base, size in ((0, 0, 16), (2, 16, 8), (5, 24, 8), (7, 32, 16), (11, 48, 8), (14, 56, 8)):
         case.add(ctx, mixed_trace(case.rng, ctx, case.rng.randint(250, 350)), base, size)
@@ -710,12 +760,17 @@ CASES = (
     ("lane_long", lane_long, 204,
      "Context 9 runs 70,000 records of 4 bytes. Registers 48 to 56 are written near the "
      "start and read at distances of 32,766, 32,767 and 32,768 and at records 40,000 and "
-     "65,540, where no producer is expected."),
+     "65,540, where no producer is expected. Registers 0 to 43 are written once in the 56 "
+     "records before 32,768 and 65,536 and read in the 30 records after."),
     ("lane_stalls", lane_stalls, 205,
      "The eight odd contexts run 350 to 450 mixed records in 32-word regions, the last of "
      "which wraps. The testbench throttles crd_count."),
     ("lane_stop", lane_stop, 206,
      "Six contexts run 250 to 350 mixed records, and the testbench stops and restarts them."),
+    ("lane_start", lane_start, 207,
+     "All 16 contexts run 380 to 420 records in 16-word regions. Each trace opens with a normal "
+     "record whose deltas give its PC and address, then reads every register about 11 times in "
+     "352 records that write none, then runs mixed records."),
 )
 
 
@@ -738,6 +793,18 @@ def check_streams(case, streams):
             record = stream[number]
             if (record.src1_distance, record.src2_distance) != distances:
                 raise ValueError(f"lane_long: record {number} gives {record}")
+        for number in range(len(stream)):
+            operands = sweep_operands(number)
+            if operands and operands[1] is not None:
+                record = stream[number]
+                if not (record.src1_distance and record.src2_distance):
+                    raise ValueError(f"lane_long: sweep read at record {number} gives {record}")
+
+    if case.name == "lane_start":
+        for context, stream in streams.items():
+            if any(record.src1_distance or record.src2_distance for record in stream[:START_READS + 1]):
+                raise ValueError(f"lane_start: context {context} finds a producer in its first "
+                                 f"{START_READS + 1} records")
 
 
 def record_lengths(traces):
@@ -845,11 +912,12 @@ field first.
    * - 3
      - Any number of runs, each a prefix of the stream. The last can be partial
 
-Every trace begins with a sync record whose PC is unique among the contexts
-of the case, and record 0 of a stream never appears again later in it. A
-testbench can therefore recognise a restart when record 0 appears again. Every
-trace ends with pad records up to a 64-byte boundary, and descriptor lengths
-count 64-byte blocks.
+Every trace begins with a record whose PC is unique among the contexts of the
+case, a sync record except in ``lane_start``, where a normal record gives the
+PC and address as deltas from 0. Record 0 of a stream never appears again
+later in it, so a testbench can recognise a restart when record 0 appears
+again. Every trace ends with pad records up to a 64-byte boundary, and
+descriptor lengths count 64-byte blocks.
 
 Mixed traces contain ALU records of 4 bytes, loads and stores of 6 to 8 bytes,
 branches of 5 or 6 bytes and sync records of 16 bytes. About 2% of their

@@ -240,6 +240,40 @@ module trf_lane_tb;
       if (feeder.used[c])
         feeder.stop(c, 1'b1, 1'b0);
     wait_for_end("after the restart");
+
+    // Run each context alone with a slow round trip, so that its window fills while the link
+    // delivers a block and runs dry between blocks
+    phase("each context alone, freed words back after 60 cycles");
+    feeder.configure(60, 100);
+    pipeline.configure(1, 1, 100);
+    streams.restart();
+    for (int c = 0; c < 16; c++) begin
+      if (feeder.used[c]) begin
+        feeder.stop(c, 1'b1, 1'b0);
+        while (!(streams.complete(c) && feeder.settled()))
+          @(posedge clk);
+      end
+    end
+    wait_for_end("each context alone");
+
+    // Load lane_start over the state of lane_workload, then run it twice
+    phase("every context stopped, case lane_start");
+    for (int c = 0; c < 16; c++)
+      if (feeder.used[c])
+        feeder.stop(c, 1'b0, 1'b0);
+    while (!feeder.settled())
+      @(posedge clk);
+    feeder.configure(30, 100);
+    feeder.load("tests/cases/lane_start");
+    streams.load("tests/cases/lane_start", 16);
+    feeder.start_all();
+    wait_for_end("lane_start");
+    phase("lane_start stopped and started again");
+    streams.restart();
+    for (int c = 0; c < 16; c++)
+      if (feeder.used[c])
+        feeder.stop(c, 1'b1, 1'b0);
+    wait_for_end("lane_start again");
   endtask
 
   task automatic run_stop();
@@ -477,6 +511,8 @@ module trf_lane_tb;
     // Settings of each run
     if (test == "long")
       watchdog = 300000;
+    if (test == "reset")
+      watchdog = 60000;
     case (test)
       "workload", "neighbours", "long", "stop", "reset", "bist": feeder.configure(30, 100);
       "single": feeder.configure(110, 100);

@@ -101,6 +101,14 @@ module trf_record_checker (
     endcase
   endfunction
 
+  // Every stream has reached its last record in its latest run, whatever its mode
+  function automatic bit delivered();
+    for (int c = 0; c < CONTEXTS; c++)
+      if (mode[c] != NONE && length[c] > 0 && (runs[c] == 0 || position[c] != length[c]))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
   function automatic int incomplete();
     int count = 0;
     for (int c = 0; c < CONTEXTS; c++)

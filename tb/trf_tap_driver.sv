@@ -111,6 +111,63 @@ module trf_tap_driver (
       fail($sformatf("IDCODE reads %h, expected 10a70001", value[31:0]));
   endtask
 
+  // Read IDCODE with both scans paused, after an instruction scan that shifts nothing
+  // An empty instruction scan must load the capture value, which selects IDCODE.
+  task automatic check_idcode_paused();
+    logic       ignored;
+    logic [3:0] captured;
+    logic [31:0] value;
+
+    // Select IDCODE through Pause-IR twice
+    step(1'b1, 1'b0, ignored);
+    step(1'b1, 1'b0, ignored);
+    step(1'b0, 1'b0, ignored);
+    step(1'b0, 1'b0, ignored);
+    step(1'b0, 1'b1, captured[0]);
+    step(1'b0, 1'b0, captured[1]);
+    step(1'b1, 1'b0, captured[2]);
+    step(1'b0, 1'b0, ignored);
+    step(1'b0, 1'b0, ignored);
+    step(1'b1, 1'b0, ignored);
+    step(1'b0, 1'b0, ignored);
+    step(1'b1, 1'b0, captured[3]);
+    step(1'b0, 1'b0, ignored);
+    step(1'b1, 1'b0, ignored);
+    step(1'b1, 1'b0, ignored);
+    step(1'b0, 1'b0, ignored);
+    if (captured != 4'b0001)
+      fail($sformatf("paused instruction scan captured %b, expected 0001", captured));
+
+    // Read IDCODE through Pause-DR
+    step(1'b1, 1'b0, ignored);
+    step(1'b0, 1'b0, ignored);
+    step(1'b0, 1'b0, ignored);
+    for (int i = 0; i < 16; i++)
+      step(i == 15, 1'b0, value[i]);
+    step(1'b0, 1'b0, ignored);
+    step(1'b0, 1'b0, ignored);
+    step(1'b1, 1'b0, ignored);
+    step(1'b0, 1'b0, ignored);
+    for (int i = 16; i < 32; i++)
+      step(i == 31, 1'b0, value[i]);
+    step(1'b1, 1'b0, ignored);
+    step(1'b0, 1'b0, ignored);
+    if (value != 32'h10A7_0001)
+      fail($sformatf("IDCODE read through Pause-DR gives %h, expected 10a70001", value));
+
+    // Select TEST_MODE, then scan the instruction register with no shift
+    instruction(4'h5);
+    step(1'b1, 1'b0, ignored);
+    step(1'b1, 1'b0, ignored);
+    step(1'b0, 1'b0, ignored);
+    step(1'b1, 1'b0, ignored);
+    step(1'b1, 1'b0, ignored);
+    step(1'b0, 1'b0, ignored);
+    shift_dr('0, 32, value);
+    if (value != 32'h10A7_0001)
+      fail($sformatf("IDCODE after an empty instruction scan reads %h, expected 10a70001", value));
+  endtask
+
   // Wander through the controller states with random tms
   task automatic wander(input int cycles, input bit random_tdi);
     logic ignored;

@@ -132,6 +132,11 @@ module trf_top_tb;
   int   off_returns = 0;
   int   reset_returns = 0;
   int   recent_returns [256];
+  int   wait_end = -1;
+  int   drain_from = -1;
+  int   last_busy = 0;
+  int   drains_judged = 0;
+  bit   stall_holds = 1'b1;
 
   // Fetch order model, fed by the control beats that the parser takes
   logic [255:0] case_desc [64];
@@ -265,12 +270,12 @@ module trf_top_tb;
            + g_pipeline[2].pipeline.errors + g_pipeline[3].pipeline.errors;
   endfunction
 
-  task automatic grant_extra(input int lane);
+  task automatic grant_extra(input int lane, input int c);
     case (lane)
-      0: g_pipeline[0].pipeline.grant(0, 10);
-      1: g_pipeline[1].pipeline.grant(0, 10);
-      2: g_pipeline[2].pipeline.grant(0, 10);
-      default: g_pipeline[3].pipeline.grant(0, 10);
+      0: g_pipeline[0].pipeline.grant(c, 10);
+      1: g_pipeline[1].pipeline.grant(c, 10);
+      2: g_pipeline[2].pipeline.grant(c, 10);
+      default: g_pipeline[3].pipeline.grant(c, 10);
     endcase
   endtask
 
@@ -566,11 +571,20 @@ module trf_top_tb;
   endtask
 
   // Place the script in memory, then reset the block and fetch it from there
-  task automatic play(input string name);
+  // A case that fills the trace memory has room for a script only in its control area, at a
+  // beat index that the caller gives.
+  task automatic play(input string name, input int at = -1);
     int base;
     int modes [64];
     add(OP_END, 0, 0);
-    allocate(script.size(), base);
+    if (at < 0) begin
+      allocate(script.size(), base);
+    end else begin
+      base = at;
+      for (int i = 0; i < script.size(); i++)
+        if (memory.beats[base + i] != '0 || memory.error_beat[base + i])
+          fail($sformatf("%s: no free room at beat %0d", name, base + i));
+    end
     foreach (script[i])
       memory.beats[base + i] = script[i];
     script.delete();
@@ -706,14 +720,48 @@ module trf_top_tb;
                     new_runs - runs_before, trace_reads));
   endtask
 
-  // Return ten credits too many on context 0 of each lane, which the counters cap at 15
+  // Return ten credits too many on every context, which the counters cap at 15
   task automatic run_stalls();
     start_up();
     wait_cycles(100);
     for (int lane = 0; lane < 4; lane++)
-      grant_extra(lane);
-    phase("10 extra credits returned on context 0 of each lane");
+      for (int c = 0; c < 16; c++)
+        grant_extra(lane, c);
+    phase("10 extra credits returned on every context");
     wait_for_end(test);
+    power_idle_drain();
+  endtask
+
+  // Start every context, let every stream finish, then power off, which must end the drain on
+  // the lanes' idle outputs
+  task automatic power_idle_drain();
+    int off_before;
+    int judged_before;
+    watchdog = cycle + 30000;
+    stall_holds = 1'b0;
+    wait_cycles(300);
+    pipeline_hold = '0;
+    g_pipeline[0].pipeline.configure(1, 20, 100);
+    g_pipeline[1].pipeline.configure(1, 20, 100);
+    g_pipeline[2].pipeline.configure(1, 20, 100);
+    g_pipeline[3].pipeline.configure(1, 20, 100);
+    foreach (natural_mode[c])
+      if (natural_mode[c] != 0) begin
+        add_desc(c, -1);
+        add(OP_START, c, 0);
+      end
+    add(OP_WAIT, 0, 4000);
+    add(OP_POWER_OFF, 0, 0);
+    off_before = off_rise;
+    judged_before = drains_judged;
+    play("power_idle_drain", 1024);
+    while (!(off_rise != off_before))
+      @(posedge clk);
+    if (drains_judged == judged_before)
+      fail("power_idle_drain: the streams were not delivered before the drain began");
+    wait_for_end("power_idle_drain");
+    if (!streams.delivered())
+      fail("power_idle_drain: a stream ended short of its last record");
   endtask
 
   task automatic run_reset();
@@ -959,6 +1007,8 @@ module trf_top_tb;
     tap.write(IR_MBIST_CTRL, 64'd0, 1);
     wait_for_end("after the memory test");
     tap.check_idcode();
+    phase("IDCODE read through Pause-IR and Pause-DR");
+    tap.check_idcode_paused();
   endtask
 
   // Drive random inputs while scrambled, and random credit returns in reset
@@ -982,9 +1032,16 @@ module trf_top_tb;
   always @(posedge clk) begin
     if (!rst_n) begin
       clear_fetch_model();
+      wait_end = -1;
+      drain_from = -1;
     end else if (started && !scramble) begin
       if (axi_rvalid && axi_rready && axi_rid == 7'h40 && since_release > 1024 && !model_finished)
       begin
+        // Note the earliest cycle at which a POWER_OFF right behind a WAIT can act
+        if (axi_rresp == 2'b00 && axi_rdata[7:0] == OP_POWER_OFF && model_lanes_on)
+          drain_from = wait_end;
+        wait_end = axi_rresp == 2'b00 && axi_rdata[7:0] == OP_WAIT
+                   ? cycle + int'(axi_rdata[95:64]) : -1;
         take_control(axi_rresp == 2'b00 ? axi_rdata : '0);
 
         // Release held beats shortly before a WAIT ends
@@ -1079,10 +1136,27 @@ module trf_top_tb;
         fail("read request or record while the memory test runs");
 
       // Power sequence
+      if (count > 0 || outstanding() > 0)
+        last_busy = cycle;
       if (pwr_off_req && !off_request_seen) begin
         off_rise = cycle;
         power_hold = 1'b1;
         phase("pwr_off_req rose");
+
+        // A drain that starts with every stream delivered and no read outstanding must end on
+        // the lanes' idle outputs, long before its 1,024-cycle limit
+        if (drain_from >= 0) begin
+          phase($sformatf("pwr_off_req rose %0d cycles after the WAIT ahead of POWER_OFF ended",
+                          cycle - drain_from));
+          if (cycle < drain_from)
+            fail("POWER_OFF acted before the WAIT ahead of it ended");
+          else if (last_busy < drain_from && streams.delivered()) begin
+            drains_judged++;
+            if (cycle - drain_from > 256)
+              fail("the drain ran to its limit with every stream delivered");
+          end
+        end
+        drain_from = -1;
         for (int k = 0; k < 256; k++)
           drain_returns += recent_returns[k];
       end
@@ -1220,14 +1294,16 @@ module trf_top_tb;
     finish();
   end
 
-  // Pause credit returns of one lane at a time in the stall run
+  // Pause credit returns of one lane at a time in the stall run, until its directed phase
   initial begin
     while (!(started))
       @(posedge clk);
     if (test == "stalls") begin
-      forever begin
+      while (stall_holds) begin
         int lane;
         wait_cycles(400);
+        if (!stall_holds)
+          break;
         lane = int'($urandom_range(3));
         pipeline_hold[lane] = 1'b1;
         wait_cycles(250);
