@@ -24,20 +24,23 @@ LANE_FLOORPLAN_INPUTS = flow/lane/floorplan.tcl flow/lane/pdn.tcl flow/common/sc
 LANE_PLACE_INPUTS = flow/lane/config.mk flow/common/scan_stitch.tcl
 LANE_CTS_INPUTS = flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/lane/config.mk
 LANE_ROUTE_INPUTS = flow/lane/config.mk
-LANE_FINAL_INPUTS = flow/lane/config.mk
+LANE_FINAL_INPUTS = flow/lane/config.mk flow/common/eco.tcl
 LANE_ABSTRACT_INPUTS = flow/common/abstract.tcl flow/sdc/trf_lane.sdc
 TOP_SYNTH_INPUTS = $(FLOW_RTL) flow/top/config.mk flow/sdc/trf_top.sdc
 TOP_FLOORPLAN_INPUTS = flow/top/floorplan.tcl flow/top/pdn.tcl flow/common/scan_swap.tcl flow/common/unscanned.tcl \
     flow/top/config.mk
 TOP_PLACE_INPUTS = $(TOP_FLOORPLAN_INPUTS) flow/common/scan_stitch.tcl
 TOP_CTS_INPUTS = flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/top/config.mk
-TOP_ROUTE_INPUTS = flow/top/config.mk
-TOP_FINAL_INPUTS = flow/top/config.mk flow/top/pre_final.tcl
-# The lane's views for the top: from the routed lane (6_final, with its
-# extracted parasitics) for every result. 4_cts lets the top be synthesized
-# and placed while the lane routes; its clock latency differs from the routed
-# lane's, so the top's tree is built only on views from 6_final.
-LANE_VIEW_SOURCE ?= 6_final
+TOP_ROUTE_INPUTS = flow/top/config.mk flow/top/pre_grt.tcl
+# The lane's views for the top
+# The top is synthesized, placed, clocked and routed against views written
+# from the lane's tree (early/), so that it needs no routed lane. Its ECO and
+# final report read the routed lane's views, whose clock latency differs from
+# the early ones by some tens of ps.
+LANE_EARLY_VIEWS = $(LANE_RESULTS)/early
+TOP_EARLY_ORFS = $(TOP_ORFS) TRF_LANE_VIEWS=$(abspath $(LANE_EARLY_VIEWS))
+LANE_EARLY_INPUTS = flow/common/abstract.tcl flow/sdc/trf_lane.sdc
+TOP_ECO_INPUTS = flow/common/eco.tcl flow/top/config.mk flow/top/pre_final.tcl
 
 # Rewrite a checksum file only when the listed files or settings change, so
 # that stages follow content, not dates.
@@ -47,7 +50,7 @@ define flow_checksum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: $(1) inputs changed"; fi
 endef
 
-.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-abstract top-synth top-place top-cts \
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-abstract lane-views-early top-synth top-place top-cts \
     top-groute top-route top-final flow-force
 flow-force:
 
@@ -60,12 +63,13 @@ FLOW_lane_place_FILES = $(LANE_PLACE_INPUTS)
 FLOW_lane_cts_FILES = $(LANE_CTS_INPUTS)
 FLOW_lane_route_FILES = $(LANE_ROUTE_INPUTS)
 FLOW_lane_final_FILES = $(LANE_FINAL_INPUTS)
-FLOW_lane_abstract_FILES = $(LANE_ABSTRACT_INPUTS) $(LANE_RESULTS)/$(LANE_VIEW_SOURCE).odb
+FLOW_lane_abstract_FILES = $(LANE_ABSTRACT_INPUTS) $(LANE_RESULTS)/6_final.odb
+FLOW_lane_views_early_FILES = $(LANE_EARLY_INPUTS) $(LANE_RESULTS)/4_cts.odb
 FLOW_top_synth_FILES = $(TOP_SYNTH_INPUTS)
 FLOW_top_place_FILES = $(TOP_PLACE_INPUTS)
-FLOW_top_cts_FILES = $(TOP_CTS_INPUTS) $(addprefix $(LANE_RESULTS)/,trf_lane_slow.lib trf_lane_fast.lib trf_lane.lef)
+FLOW_top_cts_FILES = $(TOP_CTS_INPUTS) $(addprefix $(LANE_EARLY_VIEWS)/,trf_lane_slow.lib trf_lane_fast.lib trf_lane.lef)
 FLOW_top_route_FILES = $(TOP_ROUTE_INPUTS)
-FLOW_top_final_FILES = $(TOP_FINAL_INPUTS) $(LANE_RESULTS)/6_final.gds
+FLOW_top_final_FILES = $(TOP_ECO_INPUTS) $(LANE_RESULTS)/6_final.gds $(addprefix $(LANE_RESULTS)/,trf_lane_slow.lib trf_lane_fast.lib)
 
 # Lane partition
 lane-synth: $(FLOW_STAMPS)/lane-synth.done
@@ -104,65 +108,77 @@ $(FLOW_STAMPS)/lane-route.done: $(FLOW_STAMPS)/lane-cts.done $(FLOW_STAMPS)/lane
 
 lane-final: $(FLOW_STAMPS)/lane-final.done
 $(FLOW_STAMPS)/lane-final.done: $(FLOW_STAMPS)/lane-route.done $(FLOW_STAMPS)/lane-final.sum
-	@echo "flow: final report and GDS of trf_lane"
-	$(LANE_ORFS) clean_finish do-finish do-gds
+	@echo "flow: final report, timing ECO and GDS of trf_lane"
+	$(LANE_ORFS) clean_finish do-finish
+	$(LANE_ORFS) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	cp $(LANE_RESULTS)/6_eco.odb $(LANE_RESULTS)/6_1_fill.odb
+	$(LANE_ORFS) do-6_report do-gds
 	touch $@
 
 # Write each corner's view in a session of its own, since a session with
 # both corners gives the fast view the slow clock-to-output.
-LANE_VIEW_STAGE_4_cts = lane-cts
-LANE_VIEW_STAGE_6_final = lane-final
+lane-views-early: $(FLOW_STAMPS)/lane-views-early.done
+$(FLOW_STAMPS)/lane-views-early.done: $(FLOW_STAMPS)/lane-cts.done $(FLOW_STAMPS)/lane-views-early.sum
+	@echo "flow: writing the trf_lane views from its tree"
+	mkdir -p $(LANE_EARLY_VIEWS)
+	for corner in slow fast typical; do \
+	    $(LANE_ORFS) run RUN_SCRIPT=flow/common/abstract.tcl RUN_LOG_NAME_STEM=early_$$corner CORNERS=$$corner \
+	        ABSTRACT_SOURCE=4_cts TRF_VIEW_DIR=$(abspath $(LANE_EARLY_VIEWS)) || exit 1; \
+	done
+	touch $@
+
 lane-abstract: $(FLOW_STAMPS)/lane-abstract.done
-$(FLOW_STAMPS)/lane-abstract.done: $(FLOW_STAMPS)/$(LANE_VIEW_STAGE_$(LANE_VIEW_SOURCE)).done $(FLOW_STAMPS)/lane-abstract.sum
-	@echo "flow: writing the trf_lane abstract from $(LANE_VIEW_SOURCE)"
-	$(LANE_ORFS) run RUN_SCRIPT=flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow CORNERS=slow ABSTRACT_SOURCE=$(LANE_VIEW_SOURCE)
-	$(LANE_ORFS) run RUN_SCRIPT=flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast CORNERS=fast ABSTRACT_SOURCE=$(LANE_VIEW_SOURCE)
-	$(LANE_ORFS) run RUN_SCRIPT=flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_typical CORNERS=typical ABSTRACT_SOURCE=$(LANE_VIEW_SOURCE)
+$(FLOW_STAMPS)/lane-abstract.done: $(FLOW_STAMPS)/lane-final.done $(FLOW_STAMPS)/lane-abstract.sum
+	@echo "flow: writing the trf_lane abstract from the routed lane"
+	for corner in slow fast typical; do \
+	    $(LANE_ORFS) run RUN_SCRIPT=flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner \
+	        ABSTRACT_SOURCE=6_final || exit 1; \
+	done
 	touch $@
 
 # Top level
-# The top is synthesized and placed against any of the lane's views, whose
-# sizes and pins do not change. Its clock tree and everything after it follow
-# the views' content.
 top-synth: $(FLOW_STAMPS)/top-synth.done
-$(FLOW_STAMPS)/top-synth.done: $(FLOW_STAMPS)/top-synth.sum | $(FLOW_STAMPS)/lane-abstract.done
+$(FLOW_STAMPS)/top-synth.done: $(FLOW_STAMPS)/top-synth.sum | $(FLOW_STAMPS)/lane-views-early.done
 	@echo "flow: synthesizing trf_top"
-	$(TOP_ORFS) clean_synth
-	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(TOP_EARLY_ORFS) clean_synth
+	$(TOP_EARLY_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	touch $@
 
 top-place: $(FLOW_STAMPS)/top-place.done
 $(FLOW_STAMPS)/top-place.done: $(FLOW_STAMPS)/top-synth.done $(FLOW_STAMPS)/top-place.sum
 	@echo "flow: floorplanning and placing trf_top"
-	$(TOP_ORFS) clean_floorplan clean_place do-floorplan do-place
+	$(TOP_EARLY_ORFS) clean_floorplan clean_place do-floorplan do-place
 	touch $@
 
 top-cts: $(FLOW_STAMPS)/top-cts.done
-$(FLOW_STAMPS)/top-cts.done: $(FLOW_STAMPS)/top-place.done $(FLOW_STAMPS)/top-cts.sum | $(FLOW_STAMPS)/lane-abstract.done
+$(FLOW_STAMPS)/top-cts.done: $(FLOW_STAMPS)/top-place.done $(FLOW_STAMPS)/top-cts.sum
 	@echo "flow: clock tree of trf_top"
-	$(TOP_ORFS) clean_cts do-cts
+	$(TOP_EARLY_ORFS) clean_cts do-cts
 	touch $@
 
 # Global route alone, to judge a top before detailed routing
 top-groute: $(FLOW_STAMPS)/top-cts.done
-	$(TOP_ORFS) clean_route do-5_1_grt
+	$(TOP_EARLY_ORFS) clean_route do-5_1_grt
 
 top-route: $(FLOW_STAMPS)/top-route.done
 $(FLOW_STAMPS)/top-route.done: $(FLOW_STAMPS)/top-cts.done $(FLOW_STAMPS)/top-route.sum
 	@echo "flow: routing trf_top"
-	$(TOP_ORFS) clean_route do-route
+	$(TOP_EARLY_ORFS) clean_route do-route
 	touch $@
 
 top-final: $(FLOW_STAMPS)/top-final.done
-$(FLOW_STAMPS)/top-final.done: $(FLOW_STAMPS)/top-route.done $(FLOW_STAMPS)/lane-final.done $(FLOW_STAMPS)/top-final.sum
-	@echo "flow: final report and GDS of trf_top"
-	$(TOP_ORFS) clean_finish do-finish do-gds
+$(FLOW_STAMPS)/top-final.done: $(FLOW_STAMPS)/top-route.done $(FLOW_STAMPS)/lane-abstract.done $(FLOW_STAMPS)/top-final.sum
+	@echo "flow: final report, timing ECO on the routed lane's views, and GDS of trf_top"
+	$(TOP_ORFS) clean_finish do-finish
+	$(TOP_ORFS) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	cp $(TOP_RESULTS)/6_eco.odb $(TOP_RESULTS)/6_1_fill.odb
+	$(TOP_ORFS) do-6_report do-gds
 	touch $@
 
 # Hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF, SDC
 .PHONY: handoff
 HANDOFF = build/handoff
-handoff: $(FLOW_STAMPS)/top-final.done $(FLOW_STAMPS)/lane-abstract.done
+handoff: $(FLOW_STAMPS)/top-final.done
 	$(TOP_ORFS) run RUN_SCRIPT=flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow CORNERS=slow
 	$(TOP_ORFS) run RUN_SCRIPT=flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast CORNERS=fast
 	$(TOP_ORFS) run RUN_SCRIPT=flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_typical CORNERS=typical

@@ -24,9 +24,10 @@ if {$stage eq "6_final"} {
 }
 
 # Write the timing view, and the abstract once
+set view_dir [expr {[info exists ::env(TRF_VIEW_DIR)] ? $::env(TRF_VIEW_DIR) : $::env(RESULTS_DIR)}]
 set_clock_latency -source 0 [all_clocks]
-write_timing_model $::env(RESULTS_DIR)/${design}_$view_corner.lib
+write_timing_model $view_dir/${design}_$view_corner.lib
 if {$view_corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$design.lef
+    write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
 }
 puts "abstract: wrote ${design}_$view_corner.lib"

@@ -80,6 +80,7 @@ export POST_CTS_TCL = $(TRF_ROOT)/flow/common/post_cts.tcl
 export PRE_FINAL_REPORT_TCL = $(TRF_ROOT)/flow/top/pre_final.tcl
 
 # Routing
+export PRE_GLOBAL_ROUTE_TCL = $(TRF_ROOT)/flow/top/pre_grt.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
