@@ -279,32 +279,40 @@ never because of a date. Each target builds what it needs first.
    * - ``lane-cts``
      - the lane's clock tree and the repair after it
    * - ``lane-route``, ``lane-final``
-     - the routed lane, its final report, SPEF and GDS
+     - the routed lane, its final report and SPEF, the timing ECO and the GDS
+   * - ``lane-views-early``
+     - the lane's LEF and Liberty views from its tree, in ``early/``
    * - ``lane-abstract``
-     - the lane's LEF and its slow, fast and typical Liberty views
-   * - ``top-synth``, ``top-place``
-     - the top through placement, with its own four chains
-   * - ``top-cts``, ``top-route``, ``top-final``
-     - the top's tree, routing, final report and GDS with the lanes merged
+     - the routed lane's LEF and its slow, fast and typical Liberty views
+   * - ``top-synth``, ``top-place``, ``top-cts``, ``top-route``
+     - the top against the lane's early views, with its own four chains,
+       stitched again by clock leaf after the tree
+   * - ``top-final``
+     - the top's final report, the timing ECO on the routed lane's views,
+       and the GDS with the lanes merged
    * - ``handoff``
      - GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in
        ``build/handoff``
 
-The lane's timing views are written from the routed lane with its extracted
-parasitics, one corner a session, and without port drivers. With several
-corners loaded, the fast view would get the slow clock-to-output and hide hold
-misses at the top. Views written before the tree would put the load of every
-lane flop on the lane's clock pin, and the top's tree builder would pad the
-top's registers to match it. ``LANE_VIEW_SOURCE=4_cts`` writes the views from
-the lane's tree instead, so that the top can be synthesized and placed while
-the lane routes. The top's tree and everything after it are built only on the
-routed lane's views.
+Every timing view is written one corner a session, without port drivers.
+With several corners loaded, the fast view would get the slow clock-to-output
+and hide hold misses at the top. Views written before the lane's tree would
+put the load of every lane flop on the lane's clock pin, and the top's tree
+builder would pad the top's registers to match it. The top is built on the
+views from the lane's tree, so that it can be routed while the lane routes.
+Their clock latency differs from the routed lane's by some tens of ps, so
+the top's ECO and final report read the routed lane's views.
 
 Both trees are estimated with the clock wires on M5 (19 ohm/um, against the
-platform's 51) and built from SLVT ``BUFx12``. The SRAM clock pins are taken
-off the clock nets before the tree and each is then joined to the nearest leaf
-of the register tree, because the tree builder would otherwise give the SRAMs
-a macro tree of their own, clocked earlier than the flops.
+platform's 51) and built from SLVT ``BUFx12``, and the top's global route
+keeps clock nets on M5 to M7 for the same reason. The SRAM clock pins are
+taken off the clock nets before the tree and each is then joined to the
+nearest leaf of the register tree, because the tree builder would otherwise
+give the SRAMs a macro tree of their own, clocked earlier than the flops.
+
+The timing ECO (``flow/common/eco.tcl``) reads the routed database with its
+extracted parasitics, repairs setup and then hold with 5 ps of margin, and
+routes again only the nets of new, moved or resized cells.
 
 ``lane-report`` and ``top-report`` print the cells, the threshold-voltage
 share, setup at SS and hold at FF, and run the floorplan check, and

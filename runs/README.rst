@@ -112,17 +112,121 @@ after it, so they are shown only for comparison.
      - not run
      - 80.1% with lanes
      - not read
+   * - lane-p4
+     - ``trf_lane``
+     - placement, chains stitched
+     - a43a213
+     - not kept
+     - not kept
+     - not read
+     - not run
+     - 62% at placement
+     - 12,484 scan flops on 4 chains
+   * - lane-c2
+     - ``trf_lane``
+     - clock tree and repair
+     - a43a213
+     - +0.02
+     - 0
+     - worst -17.6 (SRAM ``wd_in``), 1,681 buffers
+     - not run
+     - 65.3%
+     - 64,930
+   * - lane-g2
+     - ``trf_lane``
+     - global route and repair
+     - a43a213
+     - -28.9
+     - not read
+     - 0 (worst +7.5), 1,014 buffers
+     - 0 on every layer
+     - not read
+     - 79,516
+   * - lane-r1
+     - ``trf_lane``
+     - detailed route
+     - a43a213
+     - not reached
+     - not read
+     - not read
+     - 27,927, 3,884 and 3,179 markers after iterations 0 to 2
+     - not read
+     - running at landing
+   * - top-p3
+     - ``trf_top``
+     - placement, chains stitched
+     - a43a213
+     - +24.4
+     - not read
+     - worst -4.4, ideal clocks
+     - not run
+     - 80% with lanes
+     - 50,533
+   * - top-c3
+     - ``trf_top``
+     - clock tree, early lane views
+     - a43a213
+     - -341 (``scan_out[19]``, flow only)
+     - not read
+     - 5,902, stopped at RSZ-0060
+     - not run
+     - 80% with lanes
+     - stopped
+   * - top-c4
+     - ``trf_top``
+     - tree, chains by leaf, HB cells
+     - a43a213
+     - -7.1 (``scan_out[19]``, flow only)
+     - -7.1
+     - 1,293 before repair, worst -16.8 after
+     - not run
+     - 80.4% with lanes
+     - 52,281
+   * - top-g2
+     - ``trf_top``
+     - global route, stock layers
+     - a43a213
+     - not reached
+     - not read
+     - worst -168.4 before repair
+     - 0
+     - not read
+     - stopped
+   * - top-g3
+     - ``trf_top``
+     - global route, clock on M5 to M7
+     - a43a213
+     - -29.8 (one endpoint)
+     - -29.8
+     - ended in hold repair
+     - 0 on every layer
+     - not read
+     - ended by mistake
+   * - top-r1
+     - ``trf_top``
+     - global and detailed route
+     - a43a213
+     - -29.8 after setup repair
+     - not read
+     - -108.6 during hold repair at landing
+     - 0 on every layer
+     - not read
+     - running at landing
 
 Utilization counts cells, taps and macros over the core. The top's figure
 counts the four lane abstracts as macros. The lane's core is 98.5 x 202.0 um
 and the top's 492.1 x 233.0 um (lane-p3 and top-p2).
 
 The records of the runs that decided something are in lane_timing.rst,
-top_clamp_enable.rst, top_global_route.rst and lane_clock_tree.rst, and the
-floorplan check's run on a damaged database in floorplan_check.rst. The placed pictures are images/trf_lane_placed.png
-(lane-p3) and images/trf_top_placed.png (top-p2), and the congestion map
-images/trf_top_congestion.png (top-g1).
+top_clamp_enable.rst, top_global_route.rst, lane_clock_tree.rst,
+top_clock_tree.rst and lane_route.rst, and the floorplan check's run on a
+damaged database in floorplan_check.rst. The placed pictures are
+images/trf_lane_placed.png (lane-p3) and images/trf_top_placed.png (top-p2),
+and the congestion map images/trf_top_congestion.png (top-g1).
 
-Not run yet: detailed routing, GDS and every sign-off check after
-placement, at both levels. The clock trees were built with the stock
-settings only.
+lane-p4 to lane-r1 and top-p3 to top-r1 ran with 8 threads, two flows side
+by side. The placed lane's own report of lane-p4 was lost when a later make
+call cleaned the placement stage; its database had been copied into the tree
+stage by then.
+
+Not run yet: GDS and every sign-off check after placement, at both levels.

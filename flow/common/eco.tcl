@@ -9,6 +9,9 @@ read_sdc $::env(TRF_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(RESULTS_DIR)/6_final.spef
 set_dont_use $::env(DONT_USE_CELLS)
+if {[info exists ::env(TRF_HOLD_CELLS)]} {
+    unset_dont_use [get_lib_cells $::env(TRF_HOLD_CELLS)]
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

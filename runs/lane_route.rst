@@ -1,0 +1,42 @@
+Lane tree and routing (lane-c2, lane-g2, lane-r1)
+=================================================
+
+The lane's tree (lane-c2) was built from SLVT ``BUFx12`` with the clock wires
+estimated on M5, and its 13 SRAM clock pins were hung on the nearest register
+leaves after the tree. Repair after the tree ended with setup met and a few
+hold misses at the trace buffer's write data, which global-route repair then
+closed::
+
+    final |       5 |     101 |       13 |      7 |     2 |    +0.0% |    0.018 | ... | u_decode/g_ctx\[15\].u_gate/u_icg/ENA
+    final |       0 |    1681 |            0 |    +7.7% | -17.568 |  -79.237 | u_tbuf/u_sram/u_macro/wd_in[30]
+    [INFO RSZ-0032] Inserted 1681 hold buffers.
+
+At SS with placement estimates, the flops are clocked 304 to 375 ps after
+the ``clk`` pin and the SRAM clock pins up to 409 ps (fall 420 ps), so the
+lane's insertion is over its 250 ps share of the die's 600 ps. The own clock
+check reads 333.7 ps from the lane's first clock cell and 64.4 ps of skew.
+
+Global route (lane-g2) had no overflow, with M2 and M3 at 51% and 54% of
+their derated tracks and M4 and M5 at 23% and 12%. Repair there added 1,014
+hold buffers, and the flow's report after it read setup -28.9 ps and hold
++7.5 ps.
+
+Detailed routing (lane-r1) converged slowly. The markers after each pass
+were mostly end-of-line keep-outs and shorts on M2::
+
+    Number of violations = 27927     (pass 0, 40 minutes)
+    Number of violations = 3884      (pass 1, 50 minutes)
+    Number of violations = 3179      (pass 2, 55 minutes)
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+    eolKeepOut           0   1056      0    152      0    123      0      9
+    Metal Spacing       14     79      0    530      0     65      0     16
+
+A second route with lower global-route capacities on M2 and M3 (0.7 and
+0.6) and the clock kept on M4 and M5 was started beside it and stopped during
+its global route, which took over 15 minutes at 4 threads, when the first run
+had passed its first pass. The lane's density after the tree (65.3% of the
+core against a placement density of 62%) and the four routing layers it may
+use are the likely causes. A lower placement density, or the M2 and M3
+adjustments from the start, are the changes to try before the next full run.
+lane-r1 was still routing when this record was written, so the lane has no
+routed database, no GDS and no sign-off run.

@@ -1,0 +1,60 @@
+Top clock tree with stitched chains (top-c3, top-c4, top-g2, top-g3)
+=====================================================================
+
+The top's first tree with scan chains in place (top-c3) was built from the
+placed top of top-p3 against the lane's early views (from the lane's own tree,
+lane-c2). Repair after the tree found 5,902 hold misses, almost all at the SI
+pins of chain neighbours::
+
+    Iteration | Resized | Buffers | ... |   WNS    |    TNS     | Endpoint
+            0 |       0 |       0 | ... | -120.746 | -69777.750 | u_distributor/g_lane[1].u_slice/lk_data[84]$_DFF_P_/SI
+        final |       0 |   10475 | ... |  -53.162 |  -7900.906 | u_distributor/g_lane[0].u_slice/ctl_ctx[1]$_SDFF_PN0_/SI
+    [ERROR RSZ-0060] Max buffer count reached.
+
+The chains were stitched after global placement, before the tree, so that a
+chain ran between flops on different leaves, and between ungated flops and
+flops behind a clock gate. In the worst path the launching flop
+(``u_test_ctrl/lane_fail[19]``) was clocked at 603 ps and the capturing one,
+behind ``u_link_gate``, at 780 ps. Over the top's own registers the tree's
+arrivals spread from 392 to 835 ps at SS (placement estimates), since the
+register tree starts behind about 200 ps of delay buffers that balance it to
+the lanes' insertion, and its branches to the north strip cross the lanes,
+where no buffer can stand.
+
+The fix was to stitch the top's chains a second time after the tree, with the
+flops grouped by clock leaf (``post_cts.tcl``, ``TRF_SCAN_BY_CLOCK``), and to
+free the HB delay cells for hold repair (``TRF_HOLD_CELLS``). Chain lengths
+stay at 2,280 and 2,281 flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-c3 (stitched by place)
+     - top-c4 (stitched again by leaf)
+   * - Hold misses after the tree
+     - 5,902
+     - 1,293
+   * - Hold WNS / TNS before repair
+     - -120.7 ps / -69,778 ps
+     - -123.7 ps / -22,327 ps
+   * - Hold WNS after repair
+     - stopped at RSZ-0060
+     - -16.8 ps (``u_record_credits/return_valid[3]/D``)
+   * - Hold buffers
+     - 10,475
+     - 27 (and HB cells resized in)
+
+Global route of top-c4 with the stock layer settings (top-g2) put clock nets
+on M2 and M3, whose resistance is about twice the M5 figure the tree was built
+against, and hold fell to -168.4 ps (``u_fetch/credits[531]/D``, TNS
+-42,708 ps) before repair. That run was stopped. With the clock kept on M5 to
+M7 (``flow/top/pre_grt.tcl``, top-g3), global route had no overflow on any
+layer, and setup repair went from -104.8 ps (653 endpoints) to -29.8 ps (one
+endpoint, ``u_fetch/found_complete``). top-g3 was ended by mistake during its
+hold repair, and its settings were taken into the routed run.
+
+Not solved by these runs: the spread of the top's own register arrivals
+(392 to 835 ps) and the die's insertion against the 600 ps limit. The top's
+tree is the stock tree with the lanes as macro sinks, not the trunk along the
+south strip that the specification plans.

@@ -11,31 +11,41 @@ macros.
 
 ![trf_top placed, run top-p2](runs/images/trf_top_placed.png)
 
-**Status: not signed off.** Both levels are placed at 1.0 GHz with no setup
-miss at the slow corner (ideal clocks), and the top has been through global
-routing once. Clock tree, detailed routing, GDS and the full `signoff run`
-have not been done. The open items are in
-[signoff/pending](signoff/pending) and below.
+**Status: not signed off.** The RTL is frozen (see below). Both levels have
+their scan chains and clock trees; the top has been through global routing
+with its chains stitched by clock leaf, and the lane was in detailed routing
+when these figures were taken. No level has a routed GDS or a complete
+`signoff run` yet. The open items are in [signoff/pending](signoff/pending)
+and below.
+
+## RTL freeze
+
+The RTL (rtl/ and macros/) is frozen at a43a213, with 63,831 cells in the
+lane and 40,891 in the top at synthesis (lane-p4, top-p3). From here an RTL
+change needs a reason from a report, a review or a failing test, named in
+its commit. Coverage runs in CI with the sign-off `function` checks.
 
 ## Targets
 
 | Target | Specification | Measured | Run or commit |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | placed WNS 0 ps (lane), 0 ps (top), ideal clocks | lane-p3, top-p2 |
+| Clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | lane after the tree +0.02 ps, after global route -28.9 ps; top after global route -29.8 ps (one endpoint) | lane-c2, lane-g2, top-g3 |
+| Hold at FF | met | lane after global route +7.5 ps; top after the tree -16.8 ps, at global route still under repair | lane-g2, top-c4, top-r1 |
 | Records per 1,000 cycles, block | at least 4,000 in every run without back-pressure | 4,000 (single), 3,926 (workload) | `trf_top_tb`, 9efe495 |
 | Records per 1,000 cycles, lane | at least 1,000 | 1,000 (single, neighbours, long), 994 (workload) | `trf_lane_tb`, 9efe495 |
 | AXI accept to north port | at most 20 cycles | 13 cycles | `trf_top_tb +test=latency` |
-| Lane size | 22,000 instances estimated | 63,831 cells at synthesis, 62,174 placed | lane-p3 |
-| Top size | 15,000 instances estimated | 40,867 cells at synthesis, 50,383 placed with lanes as abstracts | top-p2 |
-| Utilization | 53% to start | lane floorplan at 53%, 61.8% placed with macros | lane-p3 |
-| Outline | about 2:1 | 494.1 x 235.0 um (2.1:1) | top-p2 |
-| Channels between lanes | at most 12 um | about 8 um by floorplan | top-p2 |
-| Clock insertion and skew | 600 ps, 100 ps | not measured (no tree yet) | |
-| SLVT share | at most 32% of cells | not measured | |
+| Lane size | 22,000 instances estimated | 63,831 cells at synthesis, 79,516 at global route | lane-p4, lane-g2 |
+| Top size | 15,000 instances estimated | 40,891 cells at synthesis, 52,281 after the tree with lanes as abstracts | top-p3, top-c4 |
+| Utilization | 53% to start | lane 52.1% at synthesis, 65.3% after the tree; top logic 21.3% at synthesis | own check, lane-c2, top-c4 |
+| Outline | about 2:1 | 494.3 x 235.1 um (2.10:1) | own check, top-c4 |
+| Channels between lanes | at most 12 um | 8.01, 8.01 and 7.96 um | own check, top-c4 |
+| Clock insertion | at most 600 ps to every flop and macro | lane alone 409 ps (SS, placement estimate); top registers 692 to 880 ps | own check, lane-c2, top-c4 |
+| Clock skew | at most 100 ps | lane 64 ps; top registers 188 ps | own check, lane-c2, top-c4 |
+| SLVT share | at most 32% of cells | lane 22.3%, top 16.3%, die 21.6% | own check, lane-c2, top-c4 |
 | Static IR drop | 1.2% per level | not run | |
-| Hold at FF, shift mode | met | not run | |
-| South strip routing | no overflow | global route: no overflow on M2 to M7 | top-g1 |
-| Mutants caught | 26 of 30, 14 of 20 in control | lane 21 and 16, top 25 and 13 | sign-off `mutants`, 67fc87c |
+| Coverage | 90% of lines and branches | lane 99.6% and 99.5%, top 99.7% and 99.6% | sign-off `coverage`, 502d96a |
+| Mutants caught | 26 of 30, 14 of 20 in control | lane 25 and 16, top 28 and 14 | sign-off `mutants`, 502d96a |
+| Scan chains | 4 per lane, 4 in the top | lane 4 x 3,121 flops, top 4 x 2,280 or 2,281 | lane-p4, top-c4 |
 
 Run names refer to the table in [runs/README.rst](runs/README.rst).
 
