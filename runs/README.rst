@@ -222,7 +222,9 @@ top_clamp_enable.rst, top_global_route.rst, lane_clock_tree.rst,
 top_clock_tree.rst and lane_route.rst, and the floorplan check's run on a
 damaged database in floorplan_check.rst. The placed pictures are
 images/trf_lane_placed.png (lane-p3) and images/trf_top_placed.png (top-p2),
-and the congestion map images/trf_top_congestion.png (top-g1).
+and the congestion map images/trf_top_congestion.png (top-g1). The pictures
+after the clock tree are images/trf_lane_clock_tree.png (lane-c2) and
+images/trf_top_clock_tree.png (top-c4).
 
 lane-p4 to lane-r1 and top-p3 to top-r1 ran with 8 threads, two flows side
 by side. The placed lane's own report of lane-p4 was lost when a later make

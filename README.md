@@ -9,7 +9,7 @@ per cycle to the timing pipelines north of it. The lanes run on a rail
 (`VDD_RPL`) that the package regulator can remove. The design holds 30 SRAM
 macros.
 
-![trf_top placed, run top-p2](runs/images/trf_top_placed.png)
+![trf_top after its clock tree, run top-c4](runs/images/trf_top_clock_tree.png)
 
 **Status: not signed off.** The RTL is frozen (see below). Both levels have
 their scan chains and clock trees; the top has been through global routing
