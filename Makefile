@@ -17,7 +17,7 @@ SIGNOFF_CORES ?= 8
 
 help:
 	@echo "make ci          the checks that run on every landing"
-	@echo "make function    testbenches of both levels through signoff (lock, design, bench)"
+	@echo "make function    testbenches of both levels through signoff (lock, design, bench, coverage, mutants)"
 	@echo "make cases       regenerate tests/cases from the reference model"
 	@echo "make model       protocol models (rumur, outside CI)"
 	@echo "make lane-place  lane through global placement; lane-cts, lane-route, lane-final likewise"
