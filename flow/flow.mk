@@ -100,19 +100,25 @@ $(FLOW_STAMPS)/lane-cts.done: $(FLOW_STAMPS)/lane-place.done $(FLOW_STAMPS)/lane
 	$(LANE_ORFS) clean_cts do-cts
 	touch $@
 
+# The lane's detailed route takes about 25 GB and most of the run's time, so
+# it runs alone on 14 threads.
+LANE_ROUTE_CORES = 14
 lane-route: $(FLOW_STAMPS)/lane-route.done
 $(FLOW_STAMPS)/lane-route.done: $(FLOW_STAMPS)/lane-cts.done $(FLOW_STAMPS)/lane-route.sum
 	@echo "flow: routing trf_lane"
-	$(LANE_ORFS) clean_route do-route
+	$(LANE_ORFS) NUM_CORES=$(LANE_ROUTE_CORES) clean_route do-route
 	touch $@
 
+# The lane's supply is VDD_RPL, and the final report's drop analysis would
+# look for the platform's VDD.
+LANE_FINAL_ORFS = $(LANE_ORFS) PWR_NETS_VOLTAGES='VDD_RPL $$(VOLTAGE)'
 lane-final: $(FLOW_STAMPS)/lane-final.done
 $(FLOW_STAMPS)/lane-final.done: $(FLOW_STAMPS)/lane-route.done $(FLOW_STAMPS)/lane-final.sum
 	@echo "flow: final report, timing ECO and GDS of trf_lane"
-	$(LANE_ORFS) clean_finish do-finish
-	$(LANE_ORFS) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	$(LANE_FINAL_ORFS) clean_finish do-finish
+	$(LANE_FINAL_ORFS) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	cp $(LANE_RESULTS)/6_eco.odb $(LANE_RESULTS)/6_1_fill.odb
-	$(LANE_ORFS) do-6_report do-gds
+	$(LANE_FINAL_ORFS) do-6_report do-gds
 	touch $@
 
 # Write each corner's view in a session of its own, since a session with

@@ -149,9 +149,19 @@ after it, so they are shown only for comparison.
      - not reached
      - not read
      - not read
-     - 27,927, 3,884 and 3,179 markers after iterations 0 to 2
+     - 27,927, 3,884, 3,179 and 326 markers after passes 0 to 3
+     - not read
+     - killed for memory in pass 4
+   * - lane-r2
+     - ``trf_lane``
+     - detailed route again, 14 threads
+     - a43a213
+     - not reached
+     - not read
      - not read
      - running at landing
+     - not read
+     - from lane-g2
    * - top-p3
      - ``trf_top``
      - placement, chains stitched
@@ -208,10 +218,10 @@ after it, so they are shown only for comparison.
      - a43a213
      - -29.8 after setup repair
      - not read
-     - -108.6 during hold repair at landing
+     - -108.6 after global-route repair, 401 buffers
      - 0 on every layer
      - not read
-     - running at landing
+     - detailed route stopped in pass 0 for memory
 
 Utilization counts cells, taps and macros over the core. The top's figure
 counts the four lane abstracts as macros. The lane's core is 98.5 x 202.0 um

@@ -21,22 +21,33 @@ their derated tracks and M4 and M5 at 23% and 12%. Repair there added 1,014
 hold buffers, and the flow's report after it read setup -28.9 ps and hold
 +7.5 ps.
 
-Detailed routing (lane-r1) converged slowly. The markers after each pass
-were mostly end-of-line keep-outs and shorts on M2::
+Detailed routing (lane-r1) converged slowly at first. The markers after
+each pass were mostly end-of-line keep-outs and shorts on M2::
 
     Number of violations = 27927     (pass 0, 40 minutes)
     Number of violations = 3884      (pass 1, 50 minutes)
     Number of violations = 3179      (pass 2, 55 minutes)
+    Number of violations = 326       (pass 3, 35 minutes)
     Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
-    eolKeepOut           0   1056      0    152      0    123      0      9
+    eolKeepOut           0   1056      0    152      0    123      0      9    (after pass 2)
     Metal Spacing       14     79      0    530      0     65      0     16
 
+In pass 4, at 263 markers and 3 hours 25 minutes into the route, the kernel's
+out-of-memory killer ended the router (25.0 GB resident), while the top's
+detailed route (19.5 GB) and two scan simulations ran beside it on the
+48 GB machine::
+
+    Out of memory: Killed process 1758 (openroad.bin) total-vm:25580552kB, anon-rss:25031148kB
+
+The route was started again from the same global route (5_1_grt.odb), alone
+and on 14 threads (``LANE_ROUTE_CORES``), and the top's detailed route was
+stopped so that the lane could use the memory.
+
 A second route with lower global-route capacities on M2 and M3 (0.7 and
-0.6) and the clock kept on M4 and M5 was started beside it and stopped during
-its global route, which took over 15 minutes at 4 threads, when the first run
-had passed its first pass. The lane's density after the tree (65.3% of the
-core against a placement density of 62%) and the four routing layers it may
-use are the likely causes. A lower placement density, or the M2 and M3
-adjustments from the start, are the changes to try before the next full run.
-lane-r1 was still routing when this record was written, so the lane has no
-routed database, no GDS and no sign-off run.
+0.6) and the clock kept on M4 and M5 was started beside the first and
+stopped during its global route, which took over 15 minutes at 4 threads,
+when the first run had passed its first pass. The lane's density after the
+tree (65.3% of the core against a placement density of 62%) and the four
+routing layers it may use are the likely causes of the slow first passes. A
+lower placement density, or the M2 and M3 adjustments from the start, are the
+changes to try before the next full run.

@@ -52,7 +52,12 @@ against, and hold fell to -168.4 ps (``u_fetch/credits[531]/D``, TNS
 M7 (``flow/top/pre_grt.tcl``, top-g3), global route had no overflow on any
 layer, and setup repair went from -104.8 ps (653 endpoints) to -29.8 ps (one
 endpoint, ``u_fetch/found_complete``). top-g3 was ended by mistake during its
-hold repair, and its settings were taken into the routed run.
+hold repair, and its settings were taken into the routed run, top-r1. There
+hold repair at global route, which may not use the HB cells, stopped at
+-108.6 ps (``u_fetch/load_base[4]/SI``, TNS -2,020 ps) after 401 buffers,
+with setup at -29.8 ps. Its detailed route was stopped in its first pass to
+give the lane's route the memory (lane_route.rst), so the top has no routed
+database yet.
 
 Not solved by these runs: the spread of the top's own register arrivals
 (392 to 835 ps) and the die's insertion against the 600 ps limit. The top's

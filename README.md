@@ -14,7 +14,7 @@ macros.
 **Status: not signed off.** The RTL is frozen (see below). Both levels have
 their scan chains and clock trees; the top has been through global routing
 with its chains stitched by clock leaf, and the lane was in detailed routing
-when these figures were taken. No level has a routed GDS or a complete
+again when these figures were taken. No level has a routed GDS or a complete
 `signoff run` yet. The open items are in [signoff/pending](signoff/pending)
 and below.
 
@@ -30,7 +30,7 @@ its commit. Coverage runs in CI with the sign-off `function` checks.
 | Target | Specification | Measured | Run or commit |
 |---|---|---|---|
 | Clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | lane after the tree +0.02 ps, after global route -28.9 ps; top after global route -29.8 ps (one endpoint) | lane-c2, lane-g2, top-g3 |
-| Hold at FF | met | lane after global route +7.5 ps; top after the tree -16.8 ps, at global route still under repair | lane-g2, top-c4, top-r1 |
+| Hold at FF | met | lane after global route +7.5 ps; top after the tree -16.8 ps, after global route -108.6 ps | lane-g2, top-c4, top-r1 |
 | Records per 1,000 cycles, block | at least 4,000 in every run without back-pressure | 4,000 (single), 3,926 (workload) | `trf_top_tb`, 9efe495 |
 | Records per 1,000 cycles, lane | at least 1,000 | 1,000 (single, neighbours, long), 994 (workload) | `trf_lane_tb`, 9efe495 |
 | AXI accept to north port | at most 20 cycles | 13 cycles | `trf_top_tb +test=latency` |
@@ -56,23 +56,23 @@ The checks that run on every landing:
     .ci/run
 
 which installs what it needs and runs `make ci`: the reference model's
-self-checks and case check, `signoff run --only lock,design,bench,mutants` at
-both levels, the lane through global placement, the floorplan check on the
-placed lane, and `signoff run --early` at both levels. A run from an empty
-build folder took 36 minutes on 8 cores (mutants 6 minutes a level, the lane's
-synthesis and placement 15), against an aim of 20; its early step failed on
-missing port budgets, which 5188028 adds, and the early runs alone were
-repeated after that. Other targets:
+self-checks and case check, `signoff run --only
+lock,design,bench,coverage,mutants` at both levels, the lane through
+placement, the floorplan check on the placed lane, the lane's clock tree and
+early views (which the top's synthesis reads), and `signoff run --early` at
+both levels. A run from an empty build folder took 36 minutes on 8 cores
+before coverage and the lane's tree were added to it. Other targets:
 
 | Target | What it does |
 |---|---|
 | `make cases` | regenerates tests/cases from the reference model |
 | `make model` | runs the two Murphi models with rumur (outside CI; `apt-get install rumur`) |
-| `make lane-place`, `make top-place`, `make top-groute` | the flow stages, rebuilt when their inputs' content changes |
+| `make lane-final`, `make top-final` and the stages before them | the flow stages, rebuilt when their inputs' content changes (Madrone-TRF floorplan, Running the flow) |
 | `make unit` | unit tests of the March engine and the TAP |
 | `make fourstate-rtl` | four-state Icarus checks of the UPF names, reset and the power cycle on the RTL (2 minutes) |
 | `make fourstate-netlist` | the reset and power-cycle checks on the top netlist with the lanes filled in (13 minutes with lane netlists) |
-| `make signoff` | every level to GDS and the full sign-off (the later stages are not written yet) |
+| `make signoff` | every level to GDS, the full sign-off at both levels, the scan shift simulation, the own checks, the hand-off views and the four-state netlist run |
+| `make own-checks` | flat timing, die-wide clock insertion and skew, SLVT share and floorplan figures (scripts/checks/README.rst) |
 
 The recorded four-state netlist run used the flow's synthesis netlists
 (`1_2_yosys.v`) of both the top and the lane, synthesized from the RTL of
@@ -89,15 +89,32 @@ for `make model`, rumur.
 
 ## Open items
 
-- Clock tree, routing, GDS, scan stitching and every sign-off check after
-  placement, at both levels.
+- No level has a routed database, GDS or complete `signoff run`. The lane's
+  detailed route was killed for memory in its fifth pass (263 markers) and
+  runs again; the top's was stopped in its first pass (runs/lane_route.rst,
+  runs/top_clock_tree.rst). Power, static IR, DRC, LVS, flat timing, the
+  scan shift simulation and the four-state run on the routed netlists wait
+  for them.
+- The top's clock tree is the stock tree with the lanes as macro sinks, not
+  the planned trunk along the south strip. Its own registers are clocked 692
+  to 880 ps after `clk` (188 ps of skew) and the trunk to the farthest lane
+  pin takes 416 ps, so the die misses the 600 ps insertion and 100 ps skew
+  limits (own clock check, top-c4). The lane's own insertion is 334 to
+  409 ps against its 250 ps share.
+- Hold at the top after global route is -108.6 ps; the ECO stage, which may
+  use the HB delay cells, has not run.
+- The north strip is 7.68 um against the 8 um of the floorplan document,
+  because the core height is cut to whole rows (own floorplan check).
 - The workload runs miss their throughput goals: each pad record takes a
   decode cycle and emits nothing (Madrone-TRF specification, Lane pipeline).
-- Mutant bars are missed at both levels. The survivors are listed in
-  signoff/pending.
+- The lane catches 25 of 30 mutants against a bar of 26; the survivors are
+  listed in signoff/pending and tb/README.rst.
 - `CONTEXTS` is 16. Twelve would come nearer the size estimates, but the
   rename and output-queue units are not yet parameterized for fewer
   contexts.
+- CI now runs the lane's clock tree (the top's synthesis reads the lane's
+  views from it) and coverage, so it takes longer than the 36 minutes
+  measured before; it has not been run from an empty build folder since.
 
 ## Layout of the repository
 
