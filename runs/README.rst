@@ -241,4 +241,12 @@ by side. The placed lane's own report of lane-p4 was lost when a later make
 call cleaned the placement stage; its database had been copied into the tree
 stage by then.
 
-Not run yet: GDS and every sign-off check after placement, at both levels.
+Sign-off's early checks (``signoff run --early``, ideal clocks, no
+parasitics) were run on both trees' databases: lock, placement (taps),
+exceptions, constrained and sdc passed at both levels (lane 52,256 timed
+endpoints, top 40,807 with 10 exceptions). Sign-off's coverage check passed
+at both levels (lane 99.6% of lines and 99.5% of branches, top 99.7% and
+99.6%). The scan shift simulation passed on both trees' netlists
+(tests/scan/README.rst).
+
+Not run yet: GDS and every sign-off check after routing, at both levels.
