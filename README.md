@@ -60,8 +60,11 @@ self-checks and case check, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the lane through
 placement, the floorplan check on the placed lane, the lane's clock tree and
 early views (which the top's synthesis reads), and `signoff run --early` at
-both levels. A run from an empty build folder took 36 minutes on 8 cores
-before coverage and the lane's tree were added to it. Other targets:
+.ci/run passed from an empty clone at e6ee2e3 with an empty HOME in
+about 90 minutes on 8 cores (mutants 15 minutes at the top, the lane's
+synthesis, placement and tree about 55). In that run the top's early check
+found no lane Liberty at the path the top's sign-off names (the routed
+lane's views), so it judged the top's own paths only. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -112,9 +115,10 @@ for `make model`, rumur.
 - `CONTEXTS` is 16. Twelve would come nearer the size estimates, but the
   rename and output-queue units are not yet parameterized for fewer
   contexts.
-- CI now runs the lane's clock tree (the top's synthesis reads the lane's
-  views from it) and coverage, so it takes longer than the 36 minutes
-  measured before; it has not been run from an empty build folder since.
+- CI takes about 90 minutes, against an aim of 20, because it runs the
+  lane's clock tree (the top's synthesis reads the lane's views from it),
+  coverage and mutants. Its early check of the top does not judge paths
+  through the lanes, since the routed lane's views do not exist there.
 
 ## Layout of the repository
 
