@@ -13,7 +13,8 @@ SIGNOFF_CORES ?= 8
 -include tests/fourstate/fourstate.mk
 -include scripts/checks/checks.mk
 
-.PHONY: help ci function early floorplan-check signoff signoff-lane signoff-top unit
+.PHONY: help ci function function-lane function-top early early-lane early-top floorplan-check signoff signoff-lane \
+    signoff-top unit
 
 help:
 	@echo "make ci          the checks that run on every landing"
@@ -26,8 +27,12 @@ help:
 	@echo "make handoff     GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff"
 
 # Function checks of both levels
-function:
+function: function-lane function-top
+
+function-lane:
 	$(SIGNOFF) run signoff/trf_lane.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/trf_lane.function
+
+function-top:
 	$(SIGNOFF) run signoff/trf_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/trf_top.function
 
 # Own unit tests of the test logic
@@ -36,9 +41,15 @@ unit:
 	tests/unit/run_tap.sh
 
 # Constraints and taps before routing
-early: lane-place top-synth
+# The top's netlist and the lane's timing views both come from the placed lane.
+early: early-lane early-top
+
+early-lane: lane-place
 	$(SIGNOFF) run signoff/trf_lane.toml -j $(SIGNOFF_CORES) --early $(LANE_RESULTS)/3_place.odb --out build/signoff/trf_lane.early
-	$(SIGNOFF) run signoff/trf_top.toml -j $(SIGNOFF_CORES) --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/trf_top.early
+
+early-top: top-synth-placed
+	$(SIGNOFF) run signoff/trf_top.toml -j $(SIGNOFF_CORES) --early $(TOP_PLACED_NETLIST) -D lane_views=$(LANE_PLACED_VIEWS) \
+	    --out build/signoff/trf_top.early
 
 # Floorplan and scan targets on the placed lane
 floorplan-check: lane-place

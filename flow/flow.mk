@@ -10,7 +10,8 @@ TRF_RTL ?= rtl
 # whole list goes on the command line. DFFHQx4 has no scan twin.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+# ORFS's steps must run one after another, even under make -j.
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
     WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) TRF_ROOT=. TRF_RTL=$(TRF_RTL) \
     NUM_CORES=8 DONT_USE_CELLS='$(FLOW_DONT_USE)'
 LANE_ORFS = $(ORFS) DESIGN_CONFIG=flow/lane/config.mk
@@ -50,7 +51,8 @@ define flow_checksum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: $(1) inputs changed"; fi
 endef
 
-.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-abstract lane-views-early top-synth top-place top-cts \
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-abstract lane-views-early lane-views-placed \
+    top-synth-placed top-synth top-place top-cts \
     top-groute top-route top-final flow-force
 flow-force:
 
@@ -65,6 +67,8 @@ FLOW_lane_route_FILES = $(LANE_ROUTE_INPUTS)
 FLOW_lane_final_FILES = $(LANE_FINAL_INPUTS)
 FLOW_lane_abstract_FILES = $(LANE_ABSTRACT_INPUTS) $(LANE_RESULTS)/6_final.odb
 FLOW_lane_views_early_FILES = $(LANE_EARLY_INPUTS) $(LANE_RESULTS)/4_cts.odb
+FLOW_lane_views_placed_FILES = $(LANE_EARLY_INPUTS) $(LANE_RESULTS)/3_place.odb
+FLOW_top_synth_placed_FILES = $(TOP_SYNTH_INPUTS)
 FLOW_top_synth_FILES = $(TOP_SYNTH_INPUTS)
 FLOW_top_place_FILES = $(TOP_PLACE_INPUTS)
 FLOW_top_cts_FILES = $(TOP_CTS_INPUTS) $(addprefix $(LANE_EARLY_VIEWS)/,trf_lane_slow.lib trf_lane_fast.lib trf_lane.lef)
@@ -133,6 +137,19 @@ $(FLOW_STAMPS)/lane-views-early.done: $(FLOW_STAMPS)/lane-cts.done $(FLOW_STAMPS
 	done
 	touch $@
 
+# Views of the placed lane, for CI's synthesis and early check of the top
+# CI places only the lane, and the clock tree would add 20 minutes.
+LANE_PLACED_VIEWS = $(LANE_RESULTS)/placed
+lane-views-placed: $(FLOW_STAMPS)/lane-views-placed.done
+$(FLOW_STAMPS)/lane-views-placed.done: $(FLOW_STAMPS)/lane-place.done $(FLOW_STAMPS)/lane-views-placed.sum
+	@echo "flow: writing the trf_lane views from its placement"
+	mkdir -p $(LANE_PLACED_VIEWS)
+	for corner in slow fast typical; do \
+	    $(LANE_ORFS) run RUN_SCRIPT=flow/common/abstract.tcl RUN_LOG_NAME_STEM=placed_$$corner CORNERS=$$corner \
+	        ABSTRACT_SOURCE=3_place TRF_VIEW_DIR=$(abspath $(LANE_PLACED_VIEWS)) || exit 1; \
+	done
+	touch $@
+
 lane-abstract: $(FLOW_STAMPS)/lane-abstract.done
 $(FLOW_STAMPS)/lane-abstract.done: $(FLOW_STAMPS)/lane-final.done $(FLOW_STAMPS)/lane-abstract.sum
 	@echo "flow: writing the trf_lane abstract from the routed lane"
@@ -148,6 +165,16 @@ $(FLOW_STAMPS)/top-synth.done: $(FLOW_STAMPS)/top-synth.sum | $(FLOW_STAMPS)/lan
 	@echo "flow: synthesizing trf_top"
 	$(TOP_EARLY_ORFS) clean_synth
 	$(TOP_EARLY_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	touch $@
+
+# The top's netlist against the placed lane's views, in a variant of its own
+TOP_PLACED_ORFS = $(TOP_ORFS) FLOW_VARIANT=placed TRF_LANE_VIEWS=$(abspath $(LANE_PLACED_VIEWS))
+TOP_PLACED_NETLIST = $(FLOW_WORK)/results/asap7/trf_top/placed/1_2_yosys.v
+top-synth-placed: $(FLOW_STAMPS)/top-synth-placed.done
+$(FLOW_STAMPS)/top-synth-placed.done: $(FLOW_STAMPS)/lane-views-placed.done $(FLOW_STAMPS)/top-synth-placed.sum
+	@echo "flow: synthesizing trf_top against the placed lane"
+	$(TOP_PLACED_ORFS) clean_synth
+	$(TOP_PLACED_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	touch $@
 
 top-place: $(FLOW_STAMPS)/top-place.done

@@ -55,16 +55,14 @@ The checks that run on every landing:
 
     .ci/run
 
-which installs what it needs and runs `make ci`: the reference model's
+which installs what it needs and runs `make -j4 ci`: the reference model's
 self-checks and case check, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the lane through
-placement, the floorplan check on the placed lane, the lane's clock tree and
-early views (which the top's synthesis reads), and `signoff run --early` at
-.ci/run passed from an empty clone at e6ee2e3 with an empty HOME in
-about 90 minutes on 8 cores (mutants 15 minutes at the top, the lane's
-synthesis, placement and tree about 55). In that run the top's early check
-found no lane Liberty at the path the top's sign-off names (the routed
-lane's views), so it judged the top's own paths only. Other targets:
+placement, the floorplan check on the placed lane, and `signoff run --early`
+at both levels. The top's early check reads a netlist synthesized against
+timing views of the placed lane (`make top-synth-placed`, its own flow
+variant), so CI builds no clock tree and paths through the lanes are judged
+with the placed lane's arcs. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -115,10 +113,12 @@ for `make model`, rumur.
 - `CONTEXTS` is 16. Twelve would come nearer the size estimates, but the
   rename and output-queue units are not yet parameterized for fewer
   contexts.
-- CI takes about 90 minutes, against an aim of 20, because it runs the
-  lane's clock tree (the top's synthesis reads the lane's views from it),
-  coverage and mutants. Its early check of the top does not judge paths
-  through the lanes, since the routed lane's views do not exist there.
+- CI ran about 90 minutes at e6ee2e3, against an aim of 20. It now runs
+  the function checks beside the lane's placement and leaves out the lane's
+  clock tree, but the lane's synthesis and placement alone take about 30
+  minutes on 8 threads. Only the early check of the top and the floorplan
+  check were run after that change (on a tree whose lane was placed), not a
+  whole CI run from an empty clone.
 
 ## Layout of the repository
 
