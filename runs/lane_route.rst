@@ -1,5 +1,5 @@
-Lane tree and routing (lane-c2, lane-g2, lane-r1)
-=================================================
+Lane tree and routing (lane-c2, lane-g2, lane-r1, lane-r3)
+===========================================================
 
 The lane's tree (lane-c2) was built from SLVT ``BUFx12`` with the clock wires
 estimated on M5, and its 13 SRAM clock pins were hung on the nearest register
@@ -51,3 +51,34 @@ tree (65.3% of the core against a placement density of 62%) and the four
 routing layers it may use are the likely causes of the slow first passes. A
 lower placement density, or the M2 and M3 adjustments from the start, are the
 changes to try before the next full run.
+
+The route was then run again from the same global route (lane-r3), on 10
+threads beside the top's detailed route on 5, with the top's router given an
+out-of-memory score of 1000 so that the kernel would take it first. The
+lane's route converged to no marker after 27 passes, in 3 hours 21 minutes,
+with a peak of 26.2 GB. The passes repeated lane-r1's counts exactly::
+
+    Number of violations = 27927     (pass 0)
+    Number of violations = 3884      (pass 1)
+    Number of violations = 3179      (pass 2)
+    Number of violations = 326       (pass 3)
+    Number of violations = 126       (pass 4)
+    Number of violations = 39        (pass 5)
+    Number of violations = 2         (passes 8 to 26)
+    Number of violations = 0         (pass 27)
+    Total wire length = 398695 um.
+    Total number of vias = 788936.
+
+The flow's final report on the routed lane, before any ECO, read setup
+-65.11 ps (TNS -882.8 ps, 42 endpoints, worst at the trace buffer's SRAM
+write data ``u_tbuf/u_sram/u_macro/wd_in[8]``), hold +2.8 ps and 37 slew
+misses. That is 36 ps worse than the global route's -28.9 ps.
+
+The ECO stage (flow/common/eco.tcl) first stopped at its repair with
+RSZ-0074, because the routed database keeps no global routes::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_input/place6781/Y' and net 'u_input/net6780' at grid (25365, 4845): found route to 2 pins, expected 34
+
+Placement estimates ahead of the SPEF then gave EST-0104 (inconsistent
+parasitics state). The stage now reads the global route's guides back
+before ``global_route -start_incremental``.

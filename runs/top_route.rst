@@ -1,0 +1,28 @@
+Top detailed route (top-r2)
+===========================
+
+The top's detailed route ran from the global route of top-r1 (clock on M5
+to M7, 401 hold buffers, setup -29.8 ps, hold -108.6 ps) against the lane
+views written from the lane's tree, on 5 threads beside the lane's route on
+10. Its first pass left 26,234 markers, most of them on M2 and M3 in the
+west column and the south strip, where the top's logic is packed::
+
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5
+    Metal Spacing       18      0    479      0   2663      0    181      0    358
+    Recheck             20      0   4106      0   3260      0    813      0    140
+    Short                0      1   1982    110    876     61    291     31    178
+    eolKeepOut           0      0   5151      0    889      0    881      0    261
+
+The later passes fell to 4,237, 3,601, 325, 82, 56 and 48 markers. In the
+eighth pass, 3 hours 19 minutes in, the kernel ended the router for memory
+(24.2 GB resident, with the lane's router at 26 GB on the 48 GB machine).
+Its out-of-memory score had been raised to 1000 so that the lane's route
+would be the one kept, and it was::
+
+    Out of memory: Killed process 16917 (openroad.bin) total-vm:24727256kB, anon-rss:24250408kB, ... oom_score_adj:1000
+
+No routed top database exists. The router's memory is large for 41,000
+cells; the four lane abstracts cover most of the core and were not looked
+at as a cause. The next route should run alone, or after a smaller lane
+route, and the west column's density should be read from the congestion
+map before it starts.
