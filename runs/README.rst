@@ -159,7 +159,7 @@ after it, so they are shown only for comparison.
      - not reached
      - not read
      - not read
-     - running at landing
+     - stopped for the CI run
      - not read
      - from lane-g2
    * - top-p3
@@ -222,6 +222,46 @@ after it, so they are shown only for comparison.
      - 0 on every layer
      - not read
      - detailed route stopped in pass 0 for memory
+   * - lane-r3
+     - ``trf_lane``
+     - detailed route from lane-g2, 10 threads
+     - a43a213
+     - not read
+     - not read
+     - not read
+     - 0 markers after 27 passes (3 h 21 min, 26.2 GB)
+     - not read
+     - 5_route.odb
+   * - lane-f1
+     - ``trf_lane``
+     - final report and GDS, no ECO
+     - a43a213
+     - -65.11 (``u_tbuf`` SRAM ``wd_in[8]``)
+     - -882.8
+     - 0 (worst +2.8)
+     - 0 markers
+     - not read
+     - 37 slew misses in the flow's report
+   * - lane-e1
+     - ``trf_lane``
+     - ECO on lane-f1
+     - a43a213
+     - +0.1 in the repair's estimate
+     - 0
+     - +5.0, 20 buffers
+     - 1,161 markers at 40% of the first pass
+     - not read
+     - stopped: rerouted the whole lane
+   * - top-r2
+     - ``trf_top``
+     - detailed route from top-r1, 5 threads
+     - a43a213
+     - not reached
+     - not read
+     - not read
+     - 26,234 to 48 markers in 8 passes
+     - not read
+     - killed for memory (24.2 GB)
 
 Utilization counts cells, taps and macros over the core. The top's figure
 counts the four lane abstracts as macros. The lane's core is 98.5 x 202.0 um

@@ -7,7 +7,10 @@ load_design 6_final.odb 6_final.sdc
 set ::clock_tree_built 1
 read_sdc $::env(TRF_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(RESULTS_DIR)/6_final.spef
+# Each corner reads the SPEF: read once, the fast corner's hold came out 6 ps off sign-off's
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
 set_dont_use $::env(DONT_USE_CELLS)
 if {[info exists ::env(TRF_HOLD_CELLS)]} {
     unset_dont_use [get_lib_cells $::env(TRF_HOLD_CELLS)]
@@ -24,7 +27,11 @@ foreach inst [$block getInsts] {
 
 # Repair on the routed wires
 remove_fillers
+# The routed database keeps no global routes, and the repair's estimates for
+# the nets it changes then fail (RSZ-0074): read the guides back first.
+read_guides $::env(RESULTS_DIR)/route.guide
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 # A hold margin of 5 ps covers the difference between the flow's extraction and sign-off's
 repair_timing -hold -hold_margin 5 -verbose

@@ -1,0 +1,67 @@
+Lane sign-off on the routed lane (lane-s1)
+==========================================
+
+The routed lane of lane-r3, with the flow's final report and GDS and no ECO
+(lane-f1), was given to ``signoff run signoff/trf_lane.toml`` in four
+groups side by side, each with ``--only`` and a folder of its own under
+build/signoff (timing, logic, layout, decks), since a whole run would not
+have ended before the session did. The function group (lock, design, bench,
+coverage, mutants) was not run again; it last passed on the same RTL, with
+the lane's mutants listed (``make function``).
+
+The groups that ended gave::
+
+    PASS  size         2 of 2 items passed, 51 s
+    PASS  structure    6 of 6 items passed, 58 s
+    PASS  equiv        6 of 6 items passed, 93 s
+    PASS  crossings    2 of 2 items passed, 107 s
+    PASS  rtl          6 of 6 items passed, 184 s
+    FAIL  gatesim      6 of 16 items passed, 368 s
+    PASS  placement    4 of 4 items passed, 87 s
+    PASS  grid         7 of 7 items passed, 105 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  lvs          7 of 7 items passed, 200 s
+    PASS  corners      11 of 11 items passed, 472 s
+    PASS  parasitics   3 of 3 items passed, 467 s
+    FAIL  slack        35 of 36 items passed, 472 s
+    FAIL  electrical   6 of 13 items passed, 466 s
+    FAIL  clocks       8 of 10 items passed, 889 s
+    PASS  exceptions   3 of 3 items passed, 888 s
+    PASS  constrained  19 of 19 items passed, 889 s
+    PASS  sdc          20 of 20 items passed, 889 s
+    figures: period_ns=1 setup_slack_ns=-0.06511 hold_slack_ns=0.002826 timed_endpoints=52256 exceptions=2 excepted_endpoints=0
+
+The misses, each now a row of signoff/pending:
+
+- Setup at SS misses by 65.1 ps on 40 endpoints (TNS 0.88 ns), worst from
+  ``u_input/read_slot[0]`` to the trace buffer SRAM's ``wd_in[8]``. Hold
+  passes at every corner, by 2.8 ps at FF, so flat timing may read a few
+  ps of hold miss inside the lane.
+- 37 data pins exceed the 320 ps slew limit at SS and 41 at FF, worst
+  ``u_rebuild/_3650_/A2`` at 375 ps. The flow's report shows the same 37.
+- ``scan_in[3]`` and ``scan_out[0]`` meet logic with no port buffer: the
+  stitcher joins chain ends to the ports directly.
+- Clock slew reaches 99.2 ps (limit 60 ps) at TT on 13 of 12,484 clock
+  pins, at ``u_rename/g_macro[3].u_buffer`` flops.
+- gatesim: on the synthesized netlist, the two runs that reset the lane in
+  mid-traffic (``test=reset``, ``test=bist``) fail from every start, with
+  ``rec_valid`` still 1 a cycle into reset, although equiv and rtl prove the
+  netlists equal to the RTL. On the routed netlist every run fails at its
+  first cycles, because the lane bench requires ``scan_out`` to be 0 while
+  ``scan_en`` is 0. The interface document asks that only of the top's
+  pins, and the lane's chains end on a flop. Neither cause was looked at
+  further in this run.
+
+The ECO stage that should mend setup and slew before this run (lane-e1)
+repaired setup to +0.1 ps and hold to +5.0 ps in its own estimate, with 13
+resized cells, one slew buffer and 20 hold buffers, but its detailed route
+started over the whole lane (1,161 markers at 40% of the first pass, 23.6
+GB) and was stopped.
+
+The flow's own drop analysis of the routed lane (its final report, fed over
+all of the lane's top straps, vectorless power at SS) read 1.83% on
+VDD_RPL and 1.69% on VSS; its map is images/trf_lane_ir_vdd_rpl.png, and the
+routed lane is images/trf_lane_routed.png.
+
+The scan shift simulation passed on the routed lane's netlist, 4 chains of
+3,121 flops (tests/scan, 346 s).
