@@ -21,6 +21,11 @@ The groups that ended gave::
     PASS  grid         7 of 7 items passed, 105 s
     N/A   antenna      the kit has no antenna rules
     PASS  lvs          7 of 7 items passed, 200 s
+    PASS  drc          3 of 3 items passed, 1860 s
+    PASS  routing      6 of 6 items passed, 1474 s
+    PASS  macros       11 of 11 items passed, 1475 s
+    ERROR power        0 of 1 items passed, 924 s
+    ERROR ir           0 of 1 items passed, 924 s
     PASS  corners      11 of 11 items passed, 472 s
     PASS  parasitics   3 of 3 items passed, 467 s
     FAIL  slack        35 of 36 items passed, 472 s
@@ -29,6 +34,7 @@ The groups that ended gave::
     PASS  exceptions   3 of 3 items passed, 888 s
     PASS  constrained  19 of 19 items passed, 889 s
     PASS  sdc          20 of 20 items passed, 889 s
+    figures: die_area_um2=20521 core_area_um2=19892 cell_area_um2=10700 wire_length_um=3.987e+05
     figures: period_ns=1 setup_slack_ns=-0.06511 hold_slack_ns=0.002826 timed_endpoints=52256 exceptions=2 excepted_endpoints=0
 
 The misses, each now a row of signoff/pending:
@@ -49,8 +55,11 @@ The misses, each now a row of signoff/pending:
   netlists equal to the RTL. On the routed netlist every run fails at its
   first cycles, because the lane bench requires ``scan_out`` to be 0 while
   ``scan_en`` is 0. The interface document asks that only of the top's
-  pins, and the lane's chains end on a flop. Neither cause was looked at
-  further in this run.
+  pins, and the lane's chains end on a flop. The same check failed the
+  workload run on the routed netlist, so power and IR stopped with an error.
+  The lane bench's check was taken out (the top bench keeps it on the top's
+  pins), and gatesim, power and IR were run again (below). The mid-traffic
+  reset on the synthesized netlist was not looked at further.
 
 The ECO stage that should mend setup and slew before this run (lane-e1)
 repaired setup to +0.1 ps and hold to +5.0 ps in its own estimate, with 13
@@ -60,8 +69,30 @@ GB) and was stopped.
 
 The flow's own drop analysis of the routed lane (its final report, fed over
 all of the lane's top straps, vectorless power at SS) read 1.83% on
-VDD_RPL and 1.69% on VSS; its map is images/trf_lane_ir_vdd_rpl.png, and the
+VDD_RPL and 1.69% on VSS; its map is images/trf_lane_flow_ir_vdd_rpl.png, and the
 routed lane is images/trf_lane_routed.png.
 
 The scan shift simulation passed on the routed lane's netlist, 4 chains of
 3,121 flops (tests/scan, 346 s).
+
+With the lane bench's ``scan_out`` check taken out, gatesim, power and IR
+were run again on the same layout (``--only gatesim,power,ir``), and the
+function group on the changed bench::
+
+    PASS  power        3 of 3 items passed, 556 s
+    OPEN  gatesim      12 of 16 items passed, 574 s
+    PASS  ir           2 of 2 items passed, 824 s
+    figures: power_mw=68.664
+    drop/VDD_RPL  0.75746 % (at most 1.2), 4.77 mV at u_rename/g_macro[3].u_map/u_macro (95.342, 74.592)
+    drop/VSS      0.76111 % (at most 1.2), 4.79 mV at u_rename/g_macro[3].u_map/u_macro (95.342, 74.208)
+    PASS  bench        11 of 11 items passed, 144 s
+    PASS  coverage     3 of 3 items passed, 153 s
+    OPEN  mutants      1 of 2 items passed, 608 s   (25 of 30, as before)
+
+Power is 68.7 mW at SS on the workload run, of which 51.1 mW is the SRAM
+macros' Liberty power, so it is an estimate. The drop is fed over the
+lane's 38 M6 pin shapes of each net, not from the bumps, since the top is
+not routed. scripts/ir_map.py drew images/trf_lane_ir_VDD_RPL.png and
+images/trf_lane_ir_VSS.png from sign-off's ir/NET.voltage.csv (2 um tiles,
+red at the worst drop, which lies at the rename SRAMs' pins). gatesim now
+fails only the two mid-traffic reset runs, on both netlists.

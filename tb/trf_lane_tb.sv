@@ -406,9 +406,10 @@ module trf_lane_tb;
     else
       reset_age = 0;
 
+    // The lane's chains end on a flop, so its scan_out moves in functional
+    // mode. Only the top's pins read 0 while scan_en is 0 (Madrone-TRF
+    // interface, Block ports), and the top bench checks them.
     if (started) begin
-      if (!scan_en && scan_out != '0)
-        fail($sformatf("scan_out %h while scan_en is 0", scan_out));
       if (bist_running && (rec_valid || lk_free_valid))
         fail($sformatf("rec_valid %b, lk_free_valid %b while the memory test runs", rec_valid,
                        lk_free_valid));

@@ -11,12 +11,17 @@ macros.
 
 ![trf_top after its clock tree, run top-c4](runs/images/trf_top_clock_tree.png)
 
-**Status: not signed off.** The RTL is frozen (see below). Both levels have
-their scan chains and clock trees; the top has been through global routing
-with its chains stitched by clock leaf, and the lane was in detailed routing
-again when these figures were taken. No level has a routed GDS or a complete
-`signoff run` yet. The open items are in [signoff/pending](signoff/pending)
-and below.
+![trf_lane routed, run lane-f1](runs/images/trf_lane_routed.png)
+
+**Status: not signed off.** The RTL is frozen (see below). The lane is
+routed with no router marker and has a GDS (lane-r3, lane-f1), and its
+sign-off groups were run on it (runs/lane_signoff.rst): logic, placement,
+grid, routing, macros, DRC, LVS, power (68.7 mW, estimate) and IR (0.76%)
+pass, and setup (-65.1 ps), slew, clock slew,
+two port buffers and gatesim's mid-traffic resets are open. The top
+has been through global routing; its detailed route was ended for memory at
+48 markers (runs/top_route.rst), so it has no GDS and no sign-off run. The
+open items are in [signoff/pending](signoff/pending) and below.
 
 ## RTL freeze
 
@@ -29,8 +34,8 @@ its commit. Coverage runs in CI with the sign-off `function` checks.
 
 | Target | Specification | Measured | Run or commit |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | lane after the tree +0.02 ps, after global route -28.9 ps; top after global route -29.8 ps (one endpoint) | lane-c2, lane-g2, top-g3 |
-| Hold at FF | met | lane after global route +7.5 ps; top after the tree -16.8 ps, after global route -108.6 ps | lane-g2, top-c4, top-r1 |
+| Clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | lane routed -65.1 ps (40 endpoints, sign-off); top after global route -29.8 ps (one endpoint) | lane-s1, top-g3 |
+| Hold at FF | met | lane routed +2.8 ps (sign-off); top after the tree -16.8 ps, after global route -108.6 ps | lane-s1, top-c4, top-r1 |
 | Records per 1,000 cycles, block | at least 4,000 in every run without back-pressure | 4,000 (single), 3,926 (workload) | `trf_top_tb`, 9efe495 |
 | Records per 1,000 cycles, lane | at least 1,000 | 1,000 (single, neighbours, long), 994 (workload) | `trf_lane_tb`, 9efe495 |
 | AXI accept to north port | at most 20 cycles | 13 cycles | `trf_top_tb +test=latency` |
@@ -42,7 +47,7 @@ its commit. Coverage runs in CI with the sign-off `function` checks.
 | Clock insertion | at most 600 ps to every flop and macro | lane alone 409 ps (SS, placement estimate); top registers 692 to 880 ps | own check, lane-c2, top-c4 |
 | Clock skew | at most 100 ps | lane 64 ps; top registers 188 ps | own check, lane-c2, top-c4 |
 | SLVT share | at most 32% of cells | lane 22.3%, top 16.3%, die 21.6% | own check, lane-c2, top-c4 |
-| Static IR drop | 1.2% per level | not run | |
+| Static IR drop | 1.2% per level | lane VDD_RPL 0.76%, VSS 0.76% over its own M6 pins; top not routed | lane-s1 (runs/lane_signoff.rst) |
 | Coverage | 90% of lines and branches | lane 99.6% and 99.5%, top 99.7% and 99.6% | sign-off `coverage`, 502d96a |
 | Mutants caught | 26 of 30, 14 of 20 in control | lane 25 and 16, top 28 and 14 | sign-off `mutants`, 502d96a |
 | Scan chains | 4 per lane, 4 in the top | lane 4 x 3,121 flops, top 4 x 2,280 or 2,281 | lane-p4, top-c4 |
@@ -90,12 +95,18 @@ for `make model`, rumur.
 
 ## Open items
 
-- No level has a routed database, GDS or complete `signoff run`. The lane's
-  detailed route was killed for memory in its fifth pass (263 markers) and
-  runs again; the top's was stopped in its first pass (runs/lane_route.rst,
-  runs/top_clock_tree.rst). Power, static IR, DRC, LVS, flat timing, the
-  scan shift simulation and the four-state run on the routed netlists wait
-  for them.
+- The lane's sign-off misses are listed in signoff/pending: setup -65.1 ps
+  at SS on 40 endpoints, 37 slew misses, two ports without a buffer, clock
+  slew at 13 pins, and gatesim's two mid-traffic resets on both
+  netlist (runs/lane_signoff.rst). The ECO stage that would repair setup and
+  slew rerouted the whole lane and was stopped (lane-e1). The lane's groups
+  ran with `--only` in separate folders, so no whole lane run exists for the
+  top's `levels` check, and runs/signoff.csv was not recorded.
+- The top has no routed database. Its detailed route used 24 GB and was
+  ended by the kernel for memory, at 48 markers, while the lane's route ran
+  beside it (runs/top_route.rst). Flat timing, the die's clock check, the
+  top's power and IR, the four-state run on the routed netlists and the
+  hand-off views wait for it.
 - The top's clock tree is the stock tree with the lanes as macro sinks, not
   the planned trunk along the south strip. Its own registers are clocked 692
   to 880 ps after `clk` (188 ps of skew) and the trunk to the farthest lane
