@@ -96,3 +96,7 @@ not routed. scripts/ir_map.py drew images/trf_lane_ir_VDD_RPL.png and
 images/trf_lane_ir_VSS.png from sign-off's ir/NET.voltage.csv (2 um tiles,
 red at the worst drop, which lies at the rename SRAMs' pins). gatesim now
 fails only the two mid-traffic reset runs, on both netlists.
+
+The own SLVT check on the routed lane and the top's tree (``make check-vt``)
+read 22.1% in the lane (16,980 of 76,938 cells), 16.3% in the top and 21.3%
+across the die, against 32%.

@@ -46,7 +46,7 @@ its commit. Coverage runs in CI with the sign-off `function` checks.
 | Channels between lanes | at most 12 um | 8.01, 8.01 and 7.96 um | own check, top-c4 |
 | Clock insertion | at most 600 ps to every flop and macro | lane alone 409 ps (SS, placement estimate); top registers 692 to 880 ps | own check, lane-c2, top-c4 |
 | Clock skew | at most 100 ps | lane 64 ps; top registers 188 ps | own check, lane-c2, top-c4 |
-| SLVT share | at most 32% of cells | lane 22.3%, top 16.3%, die 21.6% | own check, lane-c2, top-c4 |
+| SLVT share | at most 32% of cells | lane 22.1% routed, top 16.3%, die 21.3% | own check, lane-f1, top-c4 |
 | Static IR drop | 1.2% per level | lane VDD_RPL 0.76%, VSS 0.76% over its own M6 pins; top not routed | lane-s1 (runs/lane_signoff.rst) |
 | Coverage | 90% of lines and branches | lane 99.6% and 99.5%, top 99.7% and 99.6% | sign-off `coverage`, 502d96a |
 | Mutants caught | 26 of 30, 14 of 20 in control | lane 25 and 16, top 28 and 14 | sign-off `mutants`, 502d96a |
@@ -98,7 +98,7 @@ for `make model`, rumur.
 - The lane's sign-off misses are listed in signoff/pending: setup -65.1 ps
   at SS on 40 endpoints, 37 slew misses, two ports without a buffer, clock
   slew at 13 pins, and gatesim's two mid-traffic resets on both
-  netlist (runs/lane_signoff.rst). The ECO stage that would repair setup and
+  netlists (runs/lane_signoff.rst). The ECO stage that would repair setup and
   slew rerouted the whole lane and was stopped (lane-e1). The lane's groups
   ran with `--only` in separate folders, so no whole lane run exists for the
   top's `levels` check, and runs/signoff.csv was not recorded.
