@@ -4,8 +4,8 @@
 # The trunk is built of INVx13 pairs about 56 um apart, and the branches of
 # BUFx24 about 110 um apart: on the M5 estimate these took 0.49 and 0.51 ps
 # a micron, against 0.62 for BUFx12 at 54 um. Delay is added with BUFx4 of
-# the Vt of the lanes' own tree buffers, so that it tracks them across
-# corners.
+# the Vt of the lanes' own tree buffers, about 22 ps each at SS, so that it
+# tracks them across corners.
 namespace eval trunk {
     variable inverter [[ord::get_db] findMaster INVx13_ASAP7_75t_SL]
     variable inverter_step 56.0
@@ -95,16 +95,17 @@ proc trunk::arrival {pin} {
 }
 
 # Estimate the delay from a tap's driver to its sinks once the tree is built
-# The tree builder's trees below the taps took about 17 ps more for every
-# doubling of their sinks, and a clock gate adds its own delay ahead of its
-# tree.
+# The tree builder's trees below the taps of this top took about 11 ps plus
+# 13.4 ps for every doubling of their sinks, at SS on the M5 estimate, and a
+# clock gate with its tree about 42 ps more than registers alone. Fit again
+# when the tree builder's options or the floorplan change.
 proc trunk::allowance {kind load} {
     if {$kind eq "lane"} {
         return 0.0
     }
-    set delay [expr {4.0 + 16.8 * log($load) / log(2.0)}]
+    set delay [expr {11.2 + 13.4 * log($load) / log(2.0)}]
     if {$kind eq "gate"} {
-        set delay [expr {$delay + 25.0}]
+        set delay [expr {$delay + 42.0}]
     }
     return $delay
 }
@@ -410,6 +411,9 @@ for {set pass 1} {$pass <= 8} {incr pass} {
         break
     }
     estimate_parasitics -placement
+}
+if {$changes} {
+    puts "clock_trunk: WARNING the pads had not settled after 8 passes"
 }
 
 # Trim the lanes by the size of their taps

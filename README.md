@@ -110,11 +110,11 @@ for `make model`, rumur.
 - flow/top/clock_trunk.tcl (with clock_trunk_pre.tcl) is a first trunk for
   the top: inverter pairs along the south strip, taps at the lanes' `clk`
   pins, delay buffers ahead of the top's clock gates and the tree builder on
-  the tap nets. No flow stage uses it yet. A trial at the clock-tree stage
-  of a scratch variant put the trunk 220 ps from the `clk` port to lane 3's
-  pin (the plan allows 300 ps), but its balance of the top's registers
-  against the lanes and its repair (1,481 hold buffers) were still being
-  worked on when this was written, and nothing was routed with it.
+  the tap nets. No flow stage uses it yet. At the clock-tree stage of a
+  scratch variant (SS, placement estimates) it put the top's registers at
+  542 to 598 ps (skew 56.5 ps, stock 692 to 880 ps) and the lane pins at 254
+  to 257 ps, but setup after repair fell to -38.9 ps at scan_out[19] and it
+  took 1,049 hold buffers. Nothing was routed with it.
 - The top's clock tree is the stock tree with the lanes as macro sinks, not
   the planned trunk along the south strip. Its own registers are clocked 692
   to 880 ps after `clk` (188 ps of skew) and the trunk to the farthest lane
