@@ -178,17 +178,24 @@ module trf_lane_tb;
       @(posedge clk);
   endtask
 
+  // Change rst_n on the falling edge. Verilator runs an initial block's nonblocking writes
+  // as blocking ones, so a change at the rising edge reached the RTL flops one edge before
+  // the netlist's.
+  task automatic drive_reset(input logic level);
+    @(negedge clk);
+    rst_n <= level;
+    @(posedge clk);
+  endtask
+
   // Hold rst_n low, and let the link run again one edge before the release
   task automatic lane_reset(input int cycles);
-    @(posedge clk);
-    rst_n <= 1'b0;
+    drive_reset(1'b0);
     active <= 1'b0;
     @(posedge clk);
     feeder.clear();
     wait_cycles(cycles - 2);
     active <= 1'b1;
-    @(posedge clk);
-    rst_n <= 1'b1;
+    drive_reset(1'b1);
   endtask
 
   task automatic wait_for_end(input string name);
@@ -214,8 +221,7 @@ module trf_lane_tb;
 
     // Queue the starts in reset, so that the first reaches the lane with the release
     phase("rst_n asserted in mid-traffic");
-    @(posedge clk);
-    rst_n <= 1'b0;
+    drive_reset(1'b0);
     active <= 1'b0;
     @(posedge clk);
     feeder.clear();
@@ -223,8 +229,7 @@ module trf_lane_tb;
     feeder.start_all();
     wait_cycles(14);
     active <= 1'b1;
-    @(posedge clk);
-    rst_n <= 1'b1;
+    drive_reset(1'b1);
     @(posedge clk);
     if (!(ctl_valid && ctl_start))
       fail("no start in the first cycle after the reset");
@@ -532,8 +537,7 @@ module trf_lane_tb;
     rst_n <= 1'b0;
     wait_cycles(19);
     active <= 1'b1;
-    @(posedge clk);
-    rst_n <= 1'b1;
+    drive_reset(1'b1);
     started = 1'b1;
 
     case (test)
