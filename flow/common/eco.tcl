@@ -31,38 +31,186 @@ remove_fillers
 # the nets it changes then fail (RSZ-0074): read the guides back first.
 read_guides $::env(RESULTS_DIR)/route.guide
 global_route -start_incremental
-repair_design
+# Sign-off's extraction gives some pins 15% more slew than the flow's
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 # A hold margin of 5 ps covers the difference between the flow's extraction and sign-off's
 repair_timing -hold -hold_margin 5 -verbose
+
+# Buffer every port that meets logic directly
+# The scan stitch joined the chain ends after the ports were buffered.
+# insert_buffer on a port's net crashes here (makeNewInstName), so the
+# buffer is made in the database.
+set port_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+set buffered 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set bare 1
+        }
+    }
+    if {!$bare} continue
+    set box [$bterm getBBox]
+    set inst [odb::dbInst_create $block $port_buffer port_buffer_$buffered]
+    $inst setLocation [$box xMin] [$box yMin]
+    $inst setPlacementStatus PLACED
+    set port_net [odb::dbNet_create $block port_net_$buffered]
+    if {[$bterm getIoType] eq "INPUT"} {
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $port_net
+        }
+        [$inst findITerm A] connect $net
+        [$inst findITerm Y] connect $port_net
+    } else {
+        $bterm disconnect
+        $bterm connect $port_net
+        [$inst findITerm A] connect $net
+        [$inst findITerm Y] connect $port_net
+    }
+    puts "eco: port [$bterm getName] buffered by port_buffer_$buffered"
+    incr buffered
+}
 detailed_placement
+
+# Report the estimate before routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -violators
 
 # Take the wires off every net of a new, moved or resized instance
 # The incremental router routes them again. Wires left on a moved pin would
 # end short of it.
-set touched [dict create]
+set changed {}
+set rows [dict create]
 foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
     set name [$inst getName]
     set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
     if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        dict set touched [$net getName] $net
-    }
+    lappend changed $inst
 }
+proc signal_nets {insts} {
+    set nets [dict create]
+    foreach inst $insts {
+        if {[[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            dict set nets [$net getName] $net
+        }
+    }
+    return $nets
+}
+set touched [signal_nets $changed]
 foreach {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
 }
-puts "eco: [dict size $touched] nets to route again"
-global_route -end_incremental
+puts "eco: [llength $changed] cells changed, [dict size $touched] nets to route again"
+global_route -end_incremental -allow_congestion
+
+# Route the nets of the changed cells' neighbours again too
+# Old wires beside a new or moved cell can leave a neighbour's pin without an
+# access point (DRT-1231), which stops the router. Their wires go only after
+# the global route, which would otherwise route them again and overflow
+# (GRT-0232); the guides read back above serve them.
+set reach [expr {2 * [$block getDbUnitsPerMicron]}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set nearby {}
+foreach inst $changed {
+    set box [$inst getBBox]
+    foreach y [list [expr {[$box yMin] - $row_height}] [$box yMin] [expr {[$box yMin] + $row_height}]] {
+        if {![dict exists $rows $y]} continue
+        foreach entry [dict get $rows $y] {
+            lassign $entry xmin xmax other
+            if {$xmax < [$box xMin] - $reach || $xmin > [$box xMax] + $reach} continue
+            lappend nearby $other
+        }
+    }
+}
+set neighbours [signal_nets [lsort -unique $nearby]]
+foreach {name net} $neighbours {
+    if {[dict exists $touched $name]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    dict set touched $name $net
+}
+puts "eco: [dict size $touched] nets to route again with the neighbours'"
+
+# Keep the guides of the nets to route only
+# The router routes every net that has guides, and the guides read back above
+# cover the whole block: with them all, it began the whole route again.
+set kept 0
+foreach net [$block getNets] {
+    if {[dict exists $touched [$net getName]]} {
+        if {[llength [$net getGuides]] == 0} {
+            puts "eco: net [$net getName] has no guides"
+        }
+        incr kept
+        continue
+    }
+    $net clearGuides
+}
+puts "eco: guides kept on $kept nets"
+
+# Give a net its guides from the global route's file again
+proc restore_guides {block net} {
+    set tech [[$block getDataBase] getTech]
+    set file [open $::env(RESULTS_DIR)/route.guide]
+    set name [$net getName]
+    set found 0
+    while {[gets $file line] >= 0} {
+        if {$line ne $name} continue
+        gets $file line
+        while {[gets $file line] >= 0 && $line ne ")"} {
+            lassign $line x1 y1 x2 y2 layer
+            odb::dbGuide_create $net [$tech findLayer $layer] NULL [odb::new_Rect $x1 $y1 $x2 $y2] 0
+            incr found
+        }
+        break
+    }
+    close $file
+    return $found
+}
 
 # Route, fill and connect
-if {[dict size $touched] > 0} {
-    detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+# A pin on an untouched net can still lack an access point (DRT-1231). That
+# net then loses its wires and gets its guides back, and the route starts again.
+set attempts 0
+while {[dict size $touched] > 0} {
+    utl::redirectStringBegin
+    set failed [catch {
+        detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 -drc_report_iter_step 5
+    } message]
+    set output [utl::redirectStringEnd]
+    puts $output
+    if {!$failed} break
+    incr attempts
+    if {$attempts > 4 || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
+        error "eco: detailed route failed: $message"
+    }
+    set iterm [$block findITerm [string map {\\ {}} $pin_name]]
+    if {$iterm eq "NULL"} {
+        set iterm [$block findITerm $pin_name]
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "eco: no net found for $pin_name"
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco: $pin_name lacks an access point; net [$net getName] routed again with [restore_guides $block $net] guides"
+    dict set touched [$net getName] $net
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
