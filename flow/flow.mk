@@ -195,11 +195,12 @@ top-groute: $(FLOW_STAMPS)/top-cts.done
 
 # The router's ninth pass (stubborn tiles) grew from 20 to 49 GB at the top
 # and was killed twice, with 48 spacing markers left from the eighth. Stop
-# after eight passes, so that the route is written.
+# after eight passes (the last iteration is numbered 7), so that the route
+# is written.
 top-route: $(FLOW_STAMPS)/top-route.done
 $(FLOW_STAMPS)/top-route.done: $(FLOW_STAMPS)/top-cts.done $(FLOW_STAMPS)/top-route.sum
 	@echo "flow: routing trf_top"
-	$(TOP_EARLY_ORFS) DETAILED_ROUTE_END_ITERATION=8 clean_route do-route
+	$(TOP_EARLY_ORFS) DETAILED_ROUTE_END_ITERATION=7 clean_route do-route
 	touch $@
 
 top-final: $(FLOW_STAMPS)/top-final.done

@@ -262,6 +262,46 @@ after it, so they are shown only for comparison.
      - 26,234 to 48 markers in 8 passes
      - not read
      - killed for memory (24.2 GB)
+   * - lane-e3
+     - ``trf_lane``
+     - ECO on lane-f1, guides kept on changed nets only
+     - bf58ac0
+     - +4.0 in the repair's estimate
+     - not read
+     - -3.6 after the port buffer
+     - 1,062 markers at 40% of the first pass
+     - not read
+     - stopped by DRT-1231 (a scan-enable pin without access point)
+   * - lane-e5
+     - ``trf_lane``
+     - as lane-e3, with the neighbours' nets routed again
+     - bf58ac0
+     - +4.0 in the repair's estimate
+     - not read
+     - -3.6
+     - 4,839 markers at 30% of the first pass
+     - not read
+     - stopped by DRT-1231 on the same pin
+   * - top-r3
+     - ``trf_top``
+     - detailed route from top-r1, 10 threads, alone
+     - a43a213
+     - not reached
+     - not read
+     - not read
+     - 26,234 to 48 markers in 8 passes
+     - not read
+     - killed for memory in the ninth pass (49.0 GB)
+   * - top-r4
+     - ``trf_top``
+     - as top-r3, 9 threads, end iteration 8
+     - a43a213
+     - not reached
+     - not read
+     - not read
+     - 48 markers after 8 passes
+     - not read
+     - ninth pass still ran, swapping at 40% (over 90 GB)
 
 Utilization counts cells, taps and macros over the core. The top's figure
 counts the four lane abstracts as macros. The lane's core is 98.5 x 202.0 um
@@ -269,7 +309,7 @@ and the top's 492.1 x 233.0 um (lane-p3 and top-p2).
 
 The records of the runs that decided something are in lane_timing.rst,
 top_clamp_enable.rst, top_global_route.rst, lane_clock_tree.rst,
-top_clock_tree.rst and lane_route.rst, and the floorplan check's run on a
+top_clock_tree.rst, lane_route.rst, lane_signoff.rst, lane_eco.rst and top_route.rst, and the floorplan check's run on a
 damaged database in floorplan_check.rst. The placed pictures are
 images/trf_lane_placed.png (lane-p3) and images/trf_top_placed.png (top-p2),
 and the congestion map images/trf_top_congestion.png (top-g1). The pictures

@@ -100,3 +100,26 @@ fails only the two mid-traffic reset runs, on both netlists.
 The own SLVT check on the routed lane and the top's tree (``make check-vt``)
 read 22.1% in the lane (16,980 of 76,938 cells), 16.3% in the top and 21.3%
 across the die, against 32%.
+
+The mid-traffic reset failure was a race in the lane bench, not in the
+netlists. The bench changed ``rst_n`` at the rising edge of ``clk`` from an
+initial block, and Verilator runs an initial block's nonblocking writes as
+blocking ones (its INITIALDLY warning on each of those lines), so the RTL
+flops took the new ``rst_n`` at that edge and the netlist flops one edge
+later. In a separate Verilator build of the bench on sign-off's flattened
+synthesized netlist, the first error was the same as sign-off's
+(``cycle 1590: in reset: rec_valid 1``), and the waves showed the
+``rec_valid`` flop's D input already 0 at the edge where the RTL's flop
+was. The lane has no reset synchronizer, and every lane register resets
+synchronously (Madrone-TRF interface, Lane partition ports), so the netlist
+is right. The bench now changes ``rst_n`` at the falling edge, and gatesim
+was run again on the same two netlists (``--only gatesim``)::
+
+    FAIL  gatesim      16 of 18 items passed, 570 s
+            fail pending/*/test=reset: nothing fails under the pending row trf_lane:gatesim:*/test=reset: remove the row
+            fail pending/*/test=bist: nothing fails under the pending row trf_lane:gatesim:*/test=bist: remove the row
+
+All 16 runs passed, and the two rows were taken off the pending list. The
+function group on the changed bench kept mutants at 25 of 30 (bench,
+coverage and design passed). The top bench also drives ``rst_n`` at the
+rising edge; the top's netlist has not been simulated.

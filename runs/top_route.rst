@@ -1,5 +1,5 @@
-Top detailed route (top-r2)
-===========================
+Top detailed route (top-r2 to top-r4)
+=====================================
 
 The top's detailed route ran from the global route of top-r1 (clock on M5
 to M7, 401 hold buffers, setup -29.8 ps, hold -108.6 ps) against the lane
@@ -26,3 +26,22 @@ cells; the four lane abstracts cover most of the core and were not looked
 at as a cause. The next route should run alone, or after a smaller lane
 route, and the west column's density should be read from the congestion
 map before it starts.
+
+Alone on the machine (top-r3, 10 threads, from the same global route), the
+router gave the same markers pass by pass (26,234, 4,237, 3,601, ... 48)
+and reached the ninth pass, which works on stubborn tiles, after 1 hour 58
+minutes. Within 14 minutes of that pass its memory grew from 20 to 44 GB,
+and the kernel ended it at 49.0 GB::
+
+    Out of memory: Killed process 10948 (openroad.bin) total-vm:49924212kB, anon-rss:48992024kB, ... oom_score_adj:0
+
+So the lane's route beside it had not caused top-r2's end either. top-r4
+ran the same with 9 threads and DETAILED_ROUTE_END_ITERATION = 8, which
+still runs the ninth pass (iterations are counted from 0), so the flow now
+sets 7. With 100 GB of swap added on the machine, the ninth pass went on
+at 40 to 50% with 42 GB swapped out and had brought the markers from 48
+to 35 at 50%. The router's report after its sixth pass held 56 markers:
+46 metal-spacing, 6 recheck, 2 short and 2 end-of-line faults, 51 of them
+on M3. Almost all lie between a signal wire and the M3 landing of a VSS via
+stack of the M2-to-M7 grid connection, in the west column (x about 8 um)
+and the south strip (y below 20 um).

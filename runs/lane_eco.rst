@@ -1,0 +1,77 @@
+Lane timing ECO (lane-e1 to lane-e6)
+====================================
+
+The ECO stage (flow/common/eco.tcl) loads the routed lane with the flow's
+SPEF at both corners, repairs slew, setup and hold with the incremental
+global route and routes the changed nets in detail. None of the rounds
+below reached the end of its detailed route, so sign-off still judges the
+routed lane without an ECO (lane-f1).
+
+Every round found the same repair, since the inputs did not change::
+
+    worst slack max -65.1            (before)
+    [INFO RSZ-0034] Found 16 slew violations.          (repair_design -slew_margin 20)
+    [INFO RSZ-0051] Resized 10 instances: 4 up, 0 up match, 0 down, 6 VT
+    [INFO RSZ-0032] Inserted 20 hold buffers.
+    eco: port scan_in[3] buffered by port_buffer_0
+    worst slack max 4.0              (estimate after the repair)
+    worst slack min -3.6
+
+The hold estimate fell from +5 ps to -3.6 ps after the port buffer went
+in, with wire-load parasitics on its nets. ``scan_out[0]`` was not buffered
+by the port step, because the repair had already put a buffer on its net;
+whether that buffer is between the flop and the port has not been read.
+
+Why the first round rerouted the whole lane
+-------------------------------------------
+
+The repair needs the global route in memory (RSZ-0074 without it), so the
+stage reads route.guide back. The incremental global route then saves
+guides for every net, and the detailed router routes every net that has
+guides: lane-e1 read 814,951 guides and began the whole lane again. The
+stage now clears the guides of every net that it does not route again. In
+lane-e3 the router read 14,577 guides for 577 nets.
+
+Pins without access points
+--------------------------
+
+lane-e3 stopped 40 minutes into the first pass, on 4 threads::
+
+    [ERROR DRT-1231] Pin u_rename/g_macro\[3\].u_buffer/entry_data\[1\]\[49\]$_DFFE_PP_/SE does not have access point
+
+The pin's net, a branch of the scan enable, was not among the nets routed
+again. lane-e4 also destroyed the wires of every net of the changed cells'
+neighbours (2 um, one row up and down, 3,747 nets) before the incremental
+global route, which then stopped with GRT-0232 (congestion too high).
+lane-e5 destroyed them after the global route and kept their old guides;
+its first pass ran at 6 threads (4,839 markers at 30%) and stopped on the
+same pin.
+
+The stage now catches DRT-1231, destroys the named pin's net's wires, gives
+the net its guides back from route.guide and starts the route again, at
+most four times. lane-e6, the first round with that retry, was stopped
+before its detailed route to leave memory to the top's route (top-r4), so
+the retry has not been seen to work.
+
+Not looked at
+-------------
+
+- Why that scan-enable pin lacks an access point. Pin access reported
+  ``#stdCellPinNoAp = 0`` before the first pass, so the pin lost its access
+  during routing, perhaps to a new cell or wire beside it.
+- Whether the first pass of an ECO route needs the whole lane's memory
+  (22 GB at 30%, against 26 GB for the full route).
+- Clock slew. A trial round (lane-e2) moved the far sinks of the seven clock
+  leaves over 72 ps at SS (about 56 ps at TT) to a new leaf buffer on the
+  leaf driver's input. Those leaves' nets then lost their SPEF, setup read
+  -112 ps, and the round crashed in insert_buffer on a port's net. The step
+  was taken out again. The leaves and their worst sinks at TT (6_final,
+  flow SPEF) were::
+
+      slew 99.2  u_rename/g_macro[3].u_buffer/entry_data[1][51]$_DFFE_PP_/CLK  clknet_leaf_166_clk_regs  BUFx12 fanout 17
+      slew 91.3  u_rename/g_macro[2].u_buffer/entry_data[1][21]$_DFFE_PP_/CLK  clknet_leaf_119_clk_regs  BUFx12 fanout 14
+      slew 70.5  g_queue_march[0].u_march/bist_addr[2]$_SDFFE_PP0P_/CLK         clknet_leaf_43_clk_regs   BUFx12 fanout 16
+      slew 66.6  u_outq/data_record[116]$_DFFE_PP_/CLK                          clknet_leaf_88_clk_regs   BUFx12 fanout 17
+
+  The other sinks of the same leaves see about 48 ps, so the long leaf
+  wires, not the drivers, give the slew.

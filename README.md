@@ -96,17 +96,23 @@ for `make model`, rumur.
 ## Open items
 
 - The lane's sign-off misses are listed in signoff/pending: setup -65.1 ps
-  at SS on 40 endpoints, 37 slew misses, two ports without a buffer, clock
-  slew at 13 pins, and gatesim's two mid-traffic resets on both
-  netlists (runs/lane_signoff.rst). The ECO stage that would repair setup and
-  slew rerouted the whole lane and was stopped (lane-e1). The lane's groups
-  ran with `--only` in separate folders, so no whole lane run exists for the
-  top's `levels` check, and runs/signoff.csv was not recorded.
-- The top has no routed database. Its detailed route used 24 GB and was
-  ended by the kernel for memory, at 48 markers, while the lane's route ran
-  beside it (runs/top_route.rst). Flat timing, the die's clock check, the
-  top's power and IR, the four-state run on the routed netlists and the
-  hand-off views wait for it.
+  at SS on 40 endpoints, 37 slew misses, two ports without a buffer and
+  clock slew at 13 pins (runs/lane_signoff.rst). gatesim now passes on both
+  netlists: its mid-traffic reset failures came from a reset race in the
+  lane bench. The ECO stage repairs setup to +4.0 ps and the slews in its
+  own estimate and routes only the changed nets, but its detailed route
+  stopped twice at DRT-1231 on an untouched scan-enable pin; the retry that
+  now follows has not been run through (runs/lane_eco.rst). The lane's
+  groups ran with `--only` in separate folders, so no whole lane run exists
+  for the top's `levels` check, and runs/signoff.csv was not recorded.
+- The top has no routed database. Its detailed route reaches 48 markers in
+  eight passes (about two hours on 10 threads), and the ninth pass grows
+  from 20 GB to over 49 GB; it was ended for memory twice, the second time
+  alone on the machine (runs/top_route.rst). The flow now stops after eight
+  passes, which leaves those markers, mostly M3 spacing to the grid's via
+  stacks, to be mended. Flat timing, the die's clock check, the top's power
+  and IR, the four-state run on the routed netlists and the hand-off views
+  wait for it.
 - flow/top/clock_trunk.tcl (with clock_trunk_pre.tcl) is a first trunk for
   the top: inverter pairs along the south strip, taps at the lanes' `clk`
   pins, delay buffers ahead of the top's clock gates and the tree builder on
