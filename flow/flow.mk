@@ -193,14 +193,14 @@ $(FLOW_STAMPS)/top-cts.done: $(FLOW_STAMPS)/top-place.done $(FLOW_STAMPS)/top-ct
 top-groute: $(FLOW_STAMPS)/top-cts.done
 	$(TOP_EARLY_ORFS) clean_route do-5_1_grt
 
-# The router's ninth pass (stubborn tiles) grew from 20 to 49 GB at the top
-# and was killed twice, with 48 spacing markers left from the eighth. Stop
-# after eight passes (the last iteration is numbered 7), so that the route
-# is written.
+# The router's ninth pass (stubborn tiles) grows from 20 GB to about 90 GB
+# at the top, and was killed twice on this 48 GB machine before swap was
+# added. It takes the markers from 48 to 21, so it is kept, and it is the
+# last: iterations are counted from 0. Without swap, set 7.
 top-route: $(FLOW_STAMPS)/top-route.done
 $(FLOW_STAMPS)/top-route.done: $(FLOW_STAMPS)/top-cts.done $(FLOW_STAMPS)/top-route.sum
 	@echo "flow: routing trf_top"
-	$(TOP_EARLY_ORFS) DETAILED_ROUTE_END_ITERATION=7 clean_route do-route
+	$(TOP_EARLY_ORFS) DETAILED_ROUTE_END_ITERATION=8 clean_route do-route
 	touch $@
 
 top-final: $(FLOW_STAMPS)/top-final.done

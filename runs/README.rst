@@ -294,14 +294,14 @@ after it, so they are shown only for comparison.
      - killed for memory in the ninth pass (49.0 GB)
    * - top-r4
      - ``trf_top``
-     - as top-r3, 9 threads, end iteration 8
+     - as top-r3, 9 threads, end iteration 8, with swap
      - a43a213
-     - not reached
      - not read
      - not read
-     - 48 markers after 8 passes
      - not read
-     - ninth pass still ran, swapping at 40% (over 90 GB)
+     - 48 markers after 8 passes, 21 after the ninth (3 h 23 min)
+     - not read
+     - 5_route.odb; 15 M3 spacing and 6 recheck markers left
 
 Utilization counts cells, taps and macros over the core. The top's figure
 counts the four lane abstracts as macros. The lane's core is 98.5 x 202.0 um

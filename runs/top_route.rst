@@ -21,7 +21,7 @@ would be the one kept, and it was::
 
     Out of memory: Killed process 16917 (openroad.bin) total-vm:24727256kB, anon-rss:24250408kB, ... oom_score_adj:1000
 
-No routed top database exists. The router's memory is large for 41,000
+After top-r2 no routed top database existed. The router's memory is large for 41,000
 cells; the four lane abstracts cover most of the core and were not looked
 at as a cause. The next route should run alone, or after a smaller lane
 route, and the west column's density should be read from the congestion
@@ -37,10 +37,17 @@ and the kernel ended it at 49.0 GB::
 
 So the lane's route beside it had not caused top-r2's end either. top-r4
 ran the same with 9 threads and DETAILED_ROUTE_END_ITERATION = 8, which
-still runs the ninth pass (iterations are counted from 0), so the flow now
-sets 7. With 100 GB of swap added on the machine, the ninth pass went on
-at 40 to 50% with 42 GB swapped out and had brought the markers from 48
-to 35 at 50%. The router's report after its sixth pass held 56 markers:
+still runs the ninth pass (iterations are counted from 0). With 100 GB of
+swap added on the machine, the ninth pass went on with up to 42 GB swapped
+out and ended the route after 3 hours 23 minutes (48.9 GB resident at the
+peak)::
+
+    [INFO DRT-0195] Start 8th stubborn tiles iteration.
+    [INFO DRT-0199]   Number of violations = 21.
+
+The 21 markers left are 15 metal-spacing and 6 recheck markers, 19 of them
+on M3, one on M2 and one on M4. They are in the routed top (5_route.odb)
+and will show in sign-off's DRC; they have not been mended. The router's report after its sixth pass held 56 markers:
 46 metal-spacing, 6 recheck, 2 short and 2 end-of-line faults, 51 of them
 on M3. Almost all lie between a signal wire and the M3 landing of a VSS via
 stack of the M2-to-M7 grid connection, in the west column (x about 8 um)

@@ -105,14 +105,14 @@ for `make model`, rumur.
   now follows has not been run through (runs/lane_eco.rst). The lane's
   groups ran with `--only` in separate folders, so no whole lane run exists
   for the top's `levels` check, and runs/signoff.csv was not recorded.
-- The top has no routed database. Its detailed route reaches 48 markers in
-  eight passes (about two hours on 10 threads), and the ninth pass grows
-  from 20 GB to over 49 GB; it was ended for memory twice, the second time
-  alone on the machine (runs/top_route.rst). The flow now stops after eight
-  passes, which leaves those markers, mostly M3 spacing to the grid's via
-  stacks, to be mended. Flat timing, the die's clock check, the top's power
+- The top is routed in detail (top-r4) with 21 markers left, 19 of them M3
+  spacing, mostly to the grid's VSS via stacks in the west column and south
+  strip (runs/top_route.rst). Its ninth router pass needs about 90 GB, so it
+  ran with swap added on this 48 GB machine; without swap it was killed
+  twice. Its final report and GDS were started after it; the top's sign-off
+  run, flat timing, the die's clock check on routed data, the top's power
   and IR, the four-state run on the routed netlists and the hand-off views
-  wait for it.
+  have not been run.
 - flow/top/clock_trunk.tcl (with clock_trunk_pre.tcl) is a first trunk for
   the top: inverter pairs along the south strip, taps at the lanes' `clk`
   pins, delay buffers ahead of the top's clock gates and the tree builder on
