@@ -302,6 +302,16 @@ after it, so they are shown only for comparison.
      - 48 markers after 8 passes, 21 after the ninth (3 h 23 min)
      - not read
      - 5_route.odb; 15 M3 spacing and 6 recheck markers left
+   * - top-f1
+     - ``trf_top``
+     - final report and GDS from top-r4, no ECO
+     - a43a213
+     - -76.16
+     - -4,218.4
+     - 256 (worst -63.72)
+     - 21 markers from top-r4
+     - not read
+     - 6_final.gds; 108 slew misses
 
 Utilization counts cells, taps and macros over the core. The top's figure
 counts the four lane abstracts as macros. The lane's core is 98.5 x 202.0 um

@@ -52,3 +52,24 @@ and will show in sign-off's DRC; they have not been mended. The router's report 
 on M3. Almost all lie between a signal wire and the M3 landing of a VSS via
 stack of the M2-to-M7 grid connection, in the west column (x about 8 um)
 and the south strip (y below 20 um).
+
+Final report and GDS (top-f1)
+-----------------------------
+
+From top-r4, the flow's fill, final report and GDS merge ran with the
+routed lane's views and GDS from before its ECO (lane-f1), without an ECO
+at the top. The final report (SS, flow SPEF, clock tree of top-c4) gave::
+
+    wns max -76.16        tns max -4218.38
+    setup violation count 102
+    hold violation count 256      (worst -63.72, u_fetch/credits[407] to u_fetch/has_length[62])
+    max slew violation count 108  max cap violation count 0
+    clk period_min = 1076.16 fmax = 929.23
+
+The worst setup path, from ``u_tap/test_mode`` to
+``g_clamp[3].u_north_enable/enable``, and the hold misses inside
+``u_fetch`` are what the top's ECO stage is meant to mend; it has not run.
+The top's GDS (6_final.gds, 199 MB) has not been given to sign-off. The
+routed top is images/trf_top_routed.png, the flow's own rendering scaled
+down: the west column and the south strip hold the top's logic, and the
+four lanes fill the core.
