@@ -66,9 +66,9 @@ at the top. The final report (SS, flow SPEF, clock tree of top-c4) gave::
     max slew violation count 108  max cap violation count 0
     clk period_min = 1076.16 fmax = 929.23
 
-The worst setup path, from ``u_tap/test_mode`` to
-``g_clamp[3].u_north_enable/enable``, and the hold misses inside
-``u_fetch`` are what the top's ECO stage is meant to mend; it has not run.
+The worst setup path runs from ``u_fetch/running[61]`` to
+``u_test_ctrl/status_fail[24]``. It and the hold misses inside ``u_fetch``
+are what the top's ECO stage is meant to mend; it has not run.
 The top's GDS (6_final.gds, 199 MB) has not been given to sign-off. The
 routed top is images/trf_top_routed.png, the flow's own rendering scaled
 down: the west column and the south strip hold the top's logic, and the
