@@ -31,7 +31,7 @@ one of the stock tree's upper nets is left unbuffered over a long wire;
 that net has not been read. Port skew is the stock tree's spread over the
 top's port registers, which the planned trunk was meant to cure.
 
-The layout group gave, before the session's end::
+The layout group gave::
 
     N/A   antenna      the kit has no antenna rules
     PASS  placement    4 of 4 items passed, 154 s
@@ -39,6 +39,20 @@ The layout group gave, before the session's end::
     FAIL  macros       10 of 11 items passed, 811 s
             fail lef/trf_lane: 12 differences from the LEF that the layout was made with: the obstructions on LVTN, the obstructions on LVTP, the obstructions on RVTN, the obstructions on RVTP, the obstructions on SLVTN and 7 more
     PASS  power        4 of 4 items passed, 1102 s
+    FAIL  ir           1 of 3 items passed, 1704 s
+            fail drop/VDD: 5.7211 % (at most 1.2), 36 mV at clkbuf_leaf_239_clk_regs (303.102, 229.77)
+            fail drop/VSS: 17.875 % (at most 1.2), 113 mV at wire7660 (109.728, 21.06)
+    FAIL  routing      5 of 6 items passed, 1821 s
+            fail rules/Metal_Spacing/M3: 15 in .../trf_top.layout/routing/violations.txt: VSS and net7362 at 40.725 26.976 um, VSS and net7395 at 2.925 82.644 um, VSS and net7405 at 3.069 126.876 um and 12 more
+    figures: die_area_um2=1.1618e+05 core_area_um2=1.1456e+05 cell_area_um2=7063.4 wire_length_um=4.3711e+05 power_mw=28.201
+
+The top draws 28.2 mW at the workload, counting the lanes only by what
+their Liberty views state, so it is an estimate. VDD_RPL passes IR with the
+bumps as sources. VDD drops 5.7% and VSS 17.9%, the worst VSS point in the
+south strip under the second lane. A drop that large suggests a stretch of
+VSS that is joined to the straps poorly or not at all; the voltage maps
+were not drawn and the cause was not looked for. The 15 M3 spacing faults
+are the detailed route's markers.
 
 The top was routed with the lane's abstract written from its tree, and
 sign-off compares the routed lane's, whose obstructions on the implant
