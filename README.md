@@ -109,10 +109,14 @@ for `make model`, rumur.
   spacing, mostly to the grid's VSS via stacks in the west column and south
   strip (runs/top_route.rst). Its ninth router pass needs about 90 GB, so it
   ran with swap added on this 48 GB machine; without swap it was killed
-  twice. Its final report and GDS were started after it; the top's sign-off
-  run, flat timing, the die's clock check on routed data, the top's power
-  and IR, the four-state run on the routed netlists and the hand-off views
-  have not been run.
+  twice. Its final report and GDS ran without a top ECO (top-f1). Sign-off's
+  timing and layout groups on it (runs/top_signoff.rst) read setup -76.2 ps,
+  hold -61.4 ps at FF, 108 slews, three unbuffered scan_out ports, port skew
+  up to 166 ps, IR drop of 5.7% on VDD and 17.9% on VSS with the bumps, 15
+  M3 spacing faults and a lane LEF that differs from the one routed with;
+  each is a pending row. The top's function, logic, DRC and LVS groups, flat
+  timing, the die's clock check on routed data, the four-state run on the
+  routed netlists and the hand-off views have not been run.
 - flow/top/clock_trunk.tcl (with clock_trunk_pre.tcl) is a first trunk for
   the top: inverter pairs along the south strip, taps at the lanes' `clk`
   pins, delay buffers ahead of the top's clock gates and the tree builder on
