@@ -49,9 +49,14 @@ The layout group gave::
 The top draws 28.2 mW at the workload, counting the lanes only by what
 their Liberty views state, so it is an estimate. VDD_RPL passes IR with the
 bumps as sources. VDD drops 5.7% and VSS 17.9%, the worst VSS point in the
-south strip under the second lane. A drop that large suggests a stretch of
-VSS that is joined to the straps poorly or not at all; the voltage maps
-were not drawn and the cause was not looked for. The 15 M3 spacing faults
+south strip. scripts/ir_map.py drew images/trf_top_ir_VDD.png and
+images/trf_top_ir_VSS.png from sign-off's voltage reports (2 um tiles, red
+at the worst drop). The VSS drop lies along a single row of cells just
+below the westmost lane's south edge, and nowhere else: that row's VSS rail
+seems joined to the straps only at its ends. VDD_RPL has only the four
+lanes' pins at the top, so its pass says nothing about the lanes' rail; the
+lane's own run read 0.76% fed over its pins (lane-s1). The cause of the
+VSS row was not looked for further. The 15 M3 spacing faults
 are the detailed route's markers.
 
 The top was routed with the lane's abstract written from its tree, and
