@@ -50,8 +50,11 @@ same pin.
 The stage now catches DRT-1231, destroys the named pin's net's wires, gives
 the net its guides back from route.guide and starts the route again, at
 most four times. lane-e6, the first round with that retry, was stopped
-before its detailed route to leave memory to the top's route (top-r4), so
-the retry has not been seen to work.
+before its detailed route to leave memory to the top's route (top-r4).
+lane-e7 caught the same DRT-1231 and then crashed (signal 11) in
+``dbGuide::create``, called with a NULL via layer. The call now passes the
+guide's own layer there, as the global router does for a wire guide; that
+has not been run, so the retry is still unproven.
 
 Not looked at
 -------------

@@ -173,7 +173,9 @@ proc restore_guides {block net} {
         gets $file line
         while {[gets $file line] >= 0 && $line ne ")"} {
             lassign $line x1 y1 x2 y2 layer
-            odb::dbGuide_create $net [$tech findLayer $layer] NULL [odb::new_Rect $x1 $y1 $x2 $y2] 0
+            # A NULL via layer crashed dbGuide::create; the global router gives a wire guide its own layer
+            set guide_layer [$tech findLayer $layer]
+            odb::dbGuide_create $net $guide_layer $guide_layer [odb::new_Rect $x1 $y1 $x2 $y2] 0
             incr found
         }
         break
