@@ -53,8 +53,11 @@ most four times. lane-e6, the first round with that retry, was stopped
 before its detailed route to leave memory to the top's route (top-r4).
 lane-e7 caught the same DRT-1231 and then crashed (signal 11) in
 ``dbGuide::create``, called with a NULL via layer. The call now passes the
-guide's own layer there, as the global router does for a wire guide; that
-has not been run, so the retry is still unproven.
+guide's own layer there, as the global router does for a wire guide. In a
+separate session on 6_final.odb, restore_guides gave that pin's net
+(net7180) its 144 guides back after they had been cleared, without a
+crash. A whole round with the retry has not been run, so it is still
+unproven that the second route gets past the pin.
 
 Not looked at
 -------------
