@@ -50,7 +50,13 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # Lanes: M7 straps onto their M6 pins, M9 on VDD_RPL and VSS
 # The M6 to M7 vias take a cut pitch of 78 nm, since pdngen's default breaks
 # the V6 spacing rule.
-define_pdn_grid -name lanes -macro -cells trf_lane -voltage_domains CORE -halo {1 1 1 1}
+# The halo is 0.9 um on the south side (left, bottom, right, top): with 1 um
+# the top grid's M7 straps ended at 21.08 um, 20 nm short of the via stack on
+# the VSS rail at 21.06 um, so under each lane that rail was joined to the
+# grid only at its ends, and sign-off's drop on VSS reached 17.9% along it
+# (run top-f1). With 0.9 um the rail gets its 19 stacks under each lane
+# (checked on the top's tapcell database at the grid stage only).
+define_pdn_grid -name lanes -macro -cells trf_lane -voltage_domains CORE -halo {1 0.9 1 1}
 add_pdn_stripe -grid lanes -layer M7 -width 0.544 -spacing 0.48 -pitch 5.4 -offset 1.0 -nets {VDD_RPL VSS}
 add_pdn_stripe -grid lanes -layer M9 -width 1.6 -spacing 1.6 -pitch 12.8 -offset 2.0 -nets {VDD_RPL VSS}
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
