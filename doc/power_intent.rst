@@ -339,11 +339,34 @@ The figures below are from the runs of this revision. ``run.sh`` and
      - 6,257 cycles, 3,780 records, rail off at cycle 2,728, 50 credits
        returned while off, none turns X
 
-The recorded netlist runs used the flow's synthesis netlists of both levels,
-with the lanes as the lane netlist. The flow's synthesis checksums of both
-levels match the present ``rtl/`` and settings. The routed ``6_final.v``
-netlists, with their scan flops, clock gates and clock trees, have not been
-run yet.
+The netlist runs above used the flow's synthesis netlists of both levels,
+with the lanes as the lane netlist. They were run again on the routed
+``6_final.v`` netlists of run top-f1 (top) and lane-f1 (lane), with their scan
+flops, clock gates and clock trees (``make fourstate-netlist
+FOURSTATE_NETLIST_ARGS=--require-flow``, run fourstate-f1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - View
+     - Result
+     - Figures
+   * - ``reset``
+     - routed netlists
+     - pass
+     - 1,500 cycles, 148 reads, 867 records, 0 errors
+   * - ``power``
+     - routed netlists
+     - pass
+     - 3,324 cycles, 4,764 records, rail off at cycle 1,980, 9,313 top
+       registers watched, 13,650 variables and memory words set to X in each
+       lane, none turns X
+   * - ``power_late``
+     - routed netlists
+     - pass
+     - 6,257 cycles, 3,780 records, 50 credits returned while off, none
+       turns X
 
 .. list-table::
    :header-rows: 1
@@ -351,12 +374,20 @@ run yet.
    * - Part
      - Netlist
      - sha256, first 12 digits
-   * - Top
+   * - Top, synthesis
      - ``build/flow/results/asap7/trf_top/base/1_2_yosys.v``
      - ``b9998db47e76``
-   * - Lane
+   * - Lane, synthesis
      - ``build/flow/results/asap7/trf_lane/base/1_2_yosys.v``
      - ``9ea756269793``
+   * - Top, routed (top-f1)
+     - ``build/flow/results/asap7/trf_top/base/6_final.v``
+     - ``fbc273c3f63c``
+   * - Lane, routed (lane-f1)
+     - ``build/flow/results/asap7/trf_lane/base/6_final.v``
+     - ``5106098b2384``
+
+The routed lane of these runs is lane-f1, before the lane's ECO.
 
 The records, the reads and the cycles at which the rail goes off are the same
 in the RTL and the netlist runs. In the RTL the drain of ``power`` lasts 276
