@@ -43,7 +43,10 @@ add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 19.2 -offset [
     -number_of_straps [expr {int(($lane_rows - 6.0) / 19.2)}] -nets {VDD_RPL VSS VDD VSS VDD_RPL VSS}
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 12.8 -offset 2.0 -nets {VDD VSS}
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+# The M6 to M7 cuts of the stack take a pitch of 78 nm: pdngen's default of
+# 66 nm leaves 34 nm between cuts, and sign-off's deck wants 45 (V6.S.1-2-3,
+# 65,876 markers in run top-s1).
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
@@ -65,4 +68,4 @@ add_pdn_connect -grid lanes -layers {M8 M9} -cut_pitch 0.114
 
 # Column macros: M4 rails to the M7 straps
 define_pdn_grid -name memories -macro -cells fakeram7_64x256 -voltage_domains CORE -halo {1 1 1 1}
-add_pdn_connect -grid memories -layers {M4 M7}
+add_pdn_connect -grid memories -layers {M4 M7} -cut_pitch 0.078
