@@ -894,15 +894,19 @@ module trf_top_tb;
 
     // Shift scan chains while the sequencer raises its request, then reset, since the flops
     // no longer hold a state
+    // scan_en and scan_in change on the falling edge. Verilator runs an initial block's
+    // nonblocking writes as blocking ones, so a change at the rising edge reached the checker
+    // below before the netlist's gated scan_out had settled (scan_out 40000 with scan_en 0).
     phase("scan_en across the power-off request");
-    @(posedge clk);
+    @(negedge clk);
     scan_en <= 1'b1;
     repeat (100) begin
-      @(posedge clk);
+      @(negedge clk);
       scan_in <= 20'($urandom);
     end
     scan_en <= 1'b0;
     scan_in <= '0;
+    @(posedge clk);
     wait_cycles(10);
     phase($sformatf("scan_en low again, pwr_off_req %b", pwr_off_req));
     block_reset(8);
