@@ -78,8 +78,8 @@ own-checks:
 
 # Each check on a bad input or against a bar that nothing meets, which must fail
 # The broken inputs are made under build/checks/bars from the real ones: the
-# lane's database given as the top's, a lane netlist that is not there, and
-# the top's SPEF cut short.
+# lane's database given as the top's, a lane netlist that is not there, the
+# top's SPEF cut short, and the lane's SPEF without 200 nets.
 CHECK_BARS = build/checks/bars
 CHECK_BAD_CASES = \
     check-vt:CHECK_SLVT_PCT=1 \
@@ -90,13 +90,19 @@ CHECK_BAD_CASES = \
     check-clock:CHECK_SKEW_PS=1 \
     check-clock:CHECK_LANE_NETLIST=$(CHECK_BARS)/missing.v \
     check-flat-timing:CHECK_SLACK_PS=5000 \
-    check-flat-timing:CHECK_TOP_SPEF_SLOW=$(CHECK_BARS)/cut.spef,CHECK_TOP_SPEF_FAST=$(CHECK_BARS)/cut.spef
+    check-flat-timing:CHECK_TOP_SPEF_SLOW=$(CHECK_BARS)/cut.spef,CHECK_TOP_SPEF_FAST=$(CHECK_BARS)/cut.spef \
+    check-flat-timing:CHECK_LANE_SPEF_SLOW=$(CHECK_BARS)/holes.spef,CHECK_LANE_SPEF_FAST=$(CHECK_BARS)/holes.spef
 
 $(CHECK_BARS)/cut.spef: $(wildcard $(CHECK_TOP_SPEF_SLOW))
 	mkdir -p $(@D)
 	-head -n 20000 $(CHECK_TOP_SPEF_SLOW) > $@
 
-own-checks-fail: $(CHECK_BARS)/cut.spef
+# The lane's slow SPEF without 200 nets, still readable
+$(CHECK_BARS)/holes.spef: $(wildcard $(CHECK_LANE_SPEF_SLOW))
+	mkdir -p $(@D)
+	$(PYTHON) scripts/checks/spef_holes.py $(CHECK_LANE_SPEF_SLOW) $@ 200
+
+own-checks-fail: $(CHECK_BARS)/cut.spef $(CHECK_BARS)/holes.spef
 	@mkdir -p $(CHECK_BARS); wrong=""; index=0; \
 	for entry in $(CHECK_BAD_CASES); do \
 	    index=$$((index + 1)); check=$${entry%%:*}; settings=$$(echo $${entry#*:} | tr , ' '); \

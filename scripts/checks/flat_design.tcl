@@ -79,15 +79,53 @@ foreach clock {clk tck} {
 }
 
 # Count the drivers without parasitics
+# A driver whose net reaches no load (the tree builder's dummy loads, clkload*)
+# carries no parasitics and times nothing: it is counted apart.
 if {$have_parasitics} {
-    sta::with_output_to_variable text { report_parasitic_annotation }
+    sta::with_output_to_variable text { report_parasitic_annotation -report_unannotated }
     if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
         || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
-        check::fail "report_parasitic_annotation printed no counts: $text"
-    } elseif {$unannotated || $partial} {
-        check::fail "$unannotated drivers without parasitics and $partial partly without"
+        check::fail "report_parasitic_annotation printed no counts: [string range $text 0 200]"
     } else {
-        check::pass "every driver annotated"
+        set loaded {}
+        set dangling 0
+        set unparsed {}
+        # A driver is printed with one space ahead of it; a partly annotated
+        # driver's loads without parasitics follow it with two.
+        foreach line [split $text "\n"] {
+            if {[string trim $line] eq "" || [string match Found* $line] || [string match "  *" $line]} {
+                continue
+            }
+            set name [string trim $line]
+            set pin [get_pins -quiet $name]
+            if {$pin eq ""} {
+                set pin [get_ports -quiet $name]
+            }
+            if {$pin eq ""} {
+                lappend unparsed $name
+                continue
+            }
+            set net [get_nets -quiet -of_objects $pin]
+            set loads {}
+            if {$net ne ""} {
+                set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+            }
+            if {$loads eq ""} {
+                incr dangling
+            } else {
+                lappend loaded $name
+            }
+        }
+        set listed [expr {[llength $loaded] + $dangling + [llength $unparsed]}]
+        if {$listed != $unannotated + $partial} {
+            check::fail "report_parasitic_annotation counted [expr {$unannotated + $partial}] drivers and listed $listed"
+        } elseif {[llength $unparsed]} {
+            check::fail "[llength $unparsed] unannotated drivers not found by name, first [lindex $unparsed 0]"
+        } elseif {[llength $loaded]} {
+            check::fail "[llength $loaded] drivers with loads without parasitics (first [lindex $loaded 0]), $dangling with no load"
+        } else {
+            check::pass "every driver with a load annotated ($dangling drivers with no load, such as clkload*, have none)"
+        }
     }
 } else {
     check::fail "timed without parasitics"
