@@ -302,6 +302,16 @@ after it, so they are shown only for comparison.
      - 48 markers after 8 passes, 21 after the ninth (3 h 23 min)
      - not read
      - 5_route.odb; 15 M3 spacing and 6 recheck markers left
+   * - lane-e8
+     - ``trf_lane``
+     - as lane-e5, with the DRT-1231 retry, 8 threads
+     - 388d265
+     - +4.0 in the repair's estimate
+     - not read
+     - -3.6
+     - 23,483 and 9,843 markers in passes 0 and 1 of the second attempt
+     - not read
+     - stopped by hand: a second DRT-1231 on another scan-enable pin restarted the route
    * - top-f1
      - ``trf_top``
      - final report and GDS from top-r4, no ECO

@@ -59,6 +59,33 @@ separate session on 6_final.odb, restore_guides gave that pin's net
 crash. A whole round with the retry has not been run, so it is still
 unproven that the second route gets past the pin.
 
+The round with the retry (lane-e8)
+----------------------------------
+
+lane-e8 ran the stage alone on 8 threads from 01:25, with the same front
+end as lane-e3 (305 cells changed, 577 nets and 3,747 neighbours' nets
+routed again, estimate setup +4.0 ps and hold -3.6 ps). Its detailed route:
+
+- first attempt: DRT-1231 on ``u_rename/g_macro[3].u_buffer/entry_data[1][49]/SE``
+  (net7180) at 70% of pass 0 (8,298 violations, 33 minutes). The retry
+  caught it, gave net7180 its 144 guides back and routed again, without a
+  crash;
+- second attempt: pass 0 ended at 23,483 violations (46.7 minutes), pass 1
+  at 9,843 (41.6 minutes), and at 10% of pass 2 DRT-1231 stopped it on
+  another untouched scan-enable pin,
+  ``u_decode/g_ctx[3].g_slot[1].slot_q[17]/SE`` (net7129). The retry gave
+  that net its 141 guides back and began a third attempt.
+
+The third attempt was stopped by hand at 04:20. Each attempt starts the
+route from its first pass, peaked at 24.5 GB, and reached in two passes
+about what the full route of lane-r3 reached in one (27,927 and 3,884),
+while the whole lane routes in 3 h 21 min. So the retry gets past a pin, but
+the approach of routing only the changed nets and their neighbours does not
+converge in a session: the router rips up nets whose guides were cleared,
+and any of them can then lack an access point. The lane stays without an
+ECO (lane-f1). The next round should keep the guides of every net and
+destroy every wire, a full reroute with the ECO's placement; it was not run.
+
 Not looked at
 -------------
 

@@ -62,3 +62,89 @@ are the detailed route's markers.
 The top was routed with the lane's abstract written from its tree, and
 sign-off compares the routed lane's, whose obstructions on the implant
 layers differ. Each miss is a row of signoff/pending.
+
+
+Whole top run (top-s2)
+======================
+
+``signoff run signoff/trf_top.toml -j 6 --record`` ran on the same top-f1
+database and GDS (lane-f1's views and GDS) from 01:25 to 03:14 (1 h 49 min), beside the
+lane's ECO. It ended ``SIGNOFF FAIL``::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 60 s
+    PASS  size         2 of 2 items passed, 71 s
+    PASS  design       14 of 14 items passed, 84 s
+    FAIL  structure    5 of 6 items passed, 109 s
+    PASS  equiv        6 of 6 items passed, 122 s
+    PASS  grid         9 of 9 items passed, 320 s
+    FAIL  crossings    1 of 2 items passed, 454 s
+    OPEN  macros       10 of 11 items passed, 464 s
+    OPEN  electrical   6 of 13 items passed, 609 s
+    PASS  parasitics   3 of 3 items passed, 609 s
+    OPEN  slack        41 of 48 items passed, 625 s
+    PASS  corners      11 of 11 items passed, 626 s
+    PASS  power        4 of 4 items passed, 1388 s
+    PASS  coverage     3 of 3 items passed, 1516 s
+    PASS  exceptions   3 of 3 items passed, 1544 s
+    OPEN  clocks       11 of 16 items passed, 1546 s
+    PASS  constrained  19 of 19 items passed, 1548 s
+    PASS  sdc          21 of 21 items passed, 1559 s
+    PASS  bench        14 of 14 items passed, 1698 s
+    PASS  rtl          6 of 6 items passed, 1801 s
+    PASS  lvs          7 of 7 items passed, 1826 s
+    OPEN  ir           1 of 3 items passed, 2191 s
+    OPEN  routing      5 of 6 items passed, 2256 s
+    FAIL  gatesim      19 of 20 items passed, 2268 s
+    PASS  mutants      2 of 2 items passed, 5048 s
+    FAIL  drc          3 of 4 items passed, 6512 s
+    FAIL  levels       0 of 1 items passed, 0 s
+    OPEN  goals        1 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+
+New against top-s1:
+
+- structure and crossings had no entries at the top: 14 constant outputs
+  (``axi_araddr[5:0]``, ``axi_arlen``) and 82 crossings (``pwr_good``, the
+  MBIST start level, the 32 status bits, ``rst_n``, ``trst_n``, CTRL_BASE and
+  TEST_MODE). signoff/trf_top.toml now lists them from the specification's
+  Clocking and Resets sections and the interface's Block ports; run top-s3
+  (``--only structure,crossings``) then passed, 7 of 7 and 9 of 9. The two
+  static crossings are taken on their reasons; sign-off does not check them.
+- gatesim failed ``test=power`` on the routed netlist from all four starts:
+  ``scan_out 40000 while scan_en is 0`` in the cycle in which the bench
+  lowered ``scan_en``. The bench changed ``scan_en`` at the rising edge from
+  an initial block, the race already seen at the lane with ``rst_n``; the
+  synthesis netlist and the RTL tie ``scan_out`` low and could not show it.
+  With ``scan_en`` and ``scan_in`` changed on the falling edge, run top-s4
+  (``--only bench,gatesim``) passed: bench 14 of 14 in 154 s, gatesim every
+  run on both netlists in 340 s. Coverage and mutants were not rerun on the
+  changed bench.
+- drc found 65,876 V6 spacing markers (34 nm against 45 nm) in the 240
+  windows that it drew of 1,200, at the grid's stacked vias from M2 to M7
+  in the south strip. pdngen's default cut pitch of 66 nm made them; the
+  lane's own grid already used 78 nm and its DRC passed. flow/top/pdn.tcl
+  now gives the top grid's M2 to M7 connect and the column macros' M4 to M7
+  connect ``-cut_pitch 0.078``. On the top's tapcell database at the grid
+  stage every V6 array then has 46 nm between cuts; nothing was routed with
+  it.
+- lvs passed (metal and vias traced to the cells' pins; the kit has no LVS
+  deck). Coverage 99.7% of lines and 99.6% of branches; mutants 28 of 30 and
+  14 of 20 in control logic (bars 85% and 70%).
+- levels failed: the lane had no whole run (its groups ran with ``--only``).
+
+The VSS drop of 17.9% was traced on the routed database: the VSS rail at
+y = 21.06 um has no via stack between x = 59 and 160 um (under the westmost
+lane), while the rails below it have 19 there. The lanes' macro grid halo of
+1 um ends the top grid's M7 straps at 21.08 um, 20 nm short of the stack on
+that rail, so pdngen left it out under every lane. With a halo of 0.9 um on
+the south side (flow/top/pdn.tcl) the rail gets its 19 stacks a lane at the
+grid stage. The VDD drop of 5.7% in the north strip was not traced; no VDD
+bump lies over the lanes or the north strip.
+
+Both grid changes need the top rerun from its floorplan, which this run
+does not include.
