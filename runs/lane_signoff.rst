@@ -123,3 +123,55 @@ All 16 runs passed, and the two rows were taken off the pending list. The
 function group on the changed bench kept mutants at 25 of 30 (bench,
 coverage and design passed). The top bench also drives ``rst_n`` at the
 rising edge; the top's netlist has not been simulated.
+
+
+Whole lane run (lane-s2)
+========================
+
+``signoff run signoff/trf_lane.toml -j 6 --record`` ran on lane-f1 (the
+lane without an ECO, the GDS that top-f1 holds) from 03:42 to 04:17, after
+the lane bench's reset change. It ended ``SIGNOFF OPEN``: every failing
+item is a row of signoff/pending::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 62 s
+    PASS  design       14 of 14 items passed, 66 s
+    PASS  size         2 of 2 items passed, 75 s
+    PASS  structure    6 of 6 items passed, 92 s
+    PASS  grid         7 of 7 items passed, 94 s
+    PASS  equiv        6 of 6 items passed, 227 s
+    PASS  lvs          7 of 7 items passed, 403 s
+    OPEN  electrical   6 of 13 items passed, 532 s
+    PASS  parasitics   3 of 3 items passed, 536 s
+    OPEN  slack        35 of 36 items passed, 540 s
+    PASS  corners      11 of 11 items passed, 540 s
+    PASS  bench        11 of 11 items passed, 663 s
+    PASS  crossings    2 of 2 items passed, 785 s
+    PASS  macros       11 of 11 items passed, 873 s
+    PASS  power        3 of 3 items passed, 924 s
+    PASS  exceptions   3 of 3 items passed, 1087 s
+    PASS  constrained  19 of 19 items passed, 1088 s
+    OPEN  clocks       8 of 10 items passed, 1088 s
+    PASS  sdc          20 of 20 items passed, 1089 s
+    PASS  rtl          6 of 6 items passed, 1218 s
+    PASS  coverage     3 of 3 items passed, 1421 s
+    PASS  ir           2 of 2 items passed, 1422 s
+    PASS  gatesim      16 of 16 items passed, 1561 s
+    PASS  routing      6 of 6 items passed, 1788 s
+    PASS  drc          3 of 3 items passed, 1859 s
+    OPEN  mutants      1 of 2 items passed, 2105 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    OPEN  goals        0 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       13 figures were written to runs/signoff.csv, not compared
+
+The figures agree with the groups run one by one before (setup -65.1 ps,
+hold +2.8 ps, power 68.7 mW, 37 slew misses, clock slew 99.2 ps at 13 pins).
+gatesim passed all 16 runs and mutants stayed at 25 of 30 (bar 85%, 16 of 20
+in control logic). The deck drew 47 of the lane's 231 windows. runs/signoff.csv
+holds the figures (--record). The lane's ECO (lane-e8, runs/lane_eco.rst) did
+not reach a routed database, so this is the lane's state at the end of the
+session.
