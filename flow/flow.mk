@@ -31,7 +31,8 @@ TOP_SYNTH_INPUTS = $(FLOW_RTL) flow/top/config.mk flow/sdc/trf_top.sdc
 TOP_FLOORPLAN_INPUTS = flow/top/floorplan.tcl flow/top/pdn.tcl flow/common/scan_swap.tcl flow/common/unscanned.tcl \
     flow/top/config.mk
 TOP_PLACE_INPUTS = $(TOP_FLOORPLAN_INPUTS) flow/common/scan_stitch.tcl
-TOP_CTS_INPUTS = flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/top/config.mk
+TOP_CTS_INPUTS = flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/top/config.mk flow/top/clock_trunk_pre.tcl \
+    flow/top/clock_trunk.tcl
 TOP_ROUTE_INPUTS = flow/top/config.mk flow/top/pre_grt.tcl
 # The lane's views for the top
 # The top is synthesized, placed, clocked and routed against views written

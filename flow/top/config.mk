@@ -71,7 +71,12 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 # repair may use the HB delay cells
 export TRF_SCAN_BY_CLOCK = 1
 export TRF_HOLD_CELLS = */HB*_ASAP7_75t_*
-export PRE_CTS_TCL = $(TRF_ROOT)/flow/common/pre_cts.tcl
+# The top's own trunk along the south strip, with taps at the lanes' clk
+# pins, balanced against the lanes' insertion (Madrone-TRF specification,
+# Clocking); the tree builder then runs only on the trunk's tap nets, which
+# clock_trunk.tcl appends to CTS_ARGS as -clk_nets.
+export PRE_CTS_TCL = $(TRF_ROOT)/flow/top/clock_trunk_pre.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST)
 export SKIP_CTS_REPAIR_TIMING = 1
 export TRF_SDC = $(SDC_FILE)
 export POST_CTS_TCL = $(TRF_ROOT)/flow/common/post_cts.tcl
