@@ -302,6 +302,16 @@ after it, so they are shown only for comparison.
      - 48 markers after 8 passes, 21 after the ninth (3 h 23 min)
      - not read
      - 5_route.odb; 15 M3 spacing and 6 recheck markers left
+   * - top-c5
+     - ``trf_top``
+     - clock tree with the own trunk, new grid (halo, cut pitch)
+     - a0ab079
+     - -33.8 (scan_out[19])
+     - -33.8
+     - 0 after 1,227 buffers (worst +6.7)
+     - not run
+     - not read
+     - top registers 541 to 601 ps, trunk 257 ps
    * - lane-e8
      - ``trf_lane``
      - as lane-e5, with the DRT-1231 retry, 8 threads

@@ -63,3 +63,32 @@ Not solved by these runs: the spread of the top's own register arrivals
 (392 to 835 ps) and the die's insertion against the 600 ps limit. The top's
 tree is the stock tree with the lanes as macro sinks, not the trunk along the
 south strip that the specification plans.
+
+
+The trunk as the flow's tree (top-c5)
+=====================================
+
+After top-s2, flow/top/config.mk took the trunk (clock_trunk_pre.tcl,
+``CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list
+BUFx12_ASAP7_75t_SL``, to which the trunk adds ``-clk_nets``), and the top
+was built again from synthesis in the base variant with the two grid changes
+of flow/top/pdn.tcl (the config change counts as a synthesis input), on 8
+threads. At the tree stage (SS, placement estimates, the lane's views from
+its tree):
+
+- the trunk settled in three passes: 8 inverters to 4 lane stations, 85
+  delay buffers, 41 groups, 38 nets for the tree builder; lane pins at
+  254.8 ps, registers aimed at 553.4 ps;
+- ``make check-clock-top`` on 4_cts.odb: the top's 9,136 register and 2
+  macro clock pins at 541.4 to 601.3 ps (skew 59.8 ps, stock top-c4 188 ps),
+  the trunk to the farthest lane pin 257.2 ps (bar 300, pass), the top's
+  worst insertion 601.3 ps against 600 (fail by 1.3 ps);
+- repair after the tree with the SDC sourced again: setup -33.8 ps on one
+  endpoint (``scan_out[19]``), hold +6.7 ps after 1,227 hold buffers (828
+  endpoints before repair).
+
+ORFS's own report of the tree stage (4_cts_final.rpt) is written from the
+SDC without the tree's port budgets (``SKIP_CTS_REPAIR_TIMING``), and reads
+-530 ps on input ports with no external delay; it was not used. The die's
+insertion and skew with the routed lanes have not been measured with this
+tree.
