@@ -312,6 +312,16 @@ after it, so they are shown only for comparison.
      - not run
      - not read
      - top registers 541 to 601 ps, trunk 257 ps
+   * - top-g4
+     - ``trf_top``
+     - global route of top-c5
+     - a0ab079
+     - -1,076.9 (scan_out[19] alone)
+     - -1,076.9
+     - 0
+     - none
+     - not read
+     - 44 slew misses; the last chain ends in the north strip
    * - lane-e8
      - ``trf_lane``
      - as lane-e5, with the DRT-1231 retry, 8 threads

@@ -92,3 +92,25 @@ SDC without the tree's port budgets (``SKIP_CTS_REPAIR_TIMING``), and reads
 -530 ps on input ports with no external delay; it was not used. The die's
 insertion and skew with the routed lanes have not been measured with this
 tree.
+
+Global route of top-c5 (top-g4, 40 minutes on 8 threads) ended with no
+overflow on any layer after the extra iterations; the router took the
+non-default rule off some of the trunk's branch nets to get there
+(GRT-0273). Its report (5_global_route.rpt, global-route parasitics, SS)
+after repair:
+
+- setup: one endpoint misses, ``scan_out[19]`` at -1,076.9 ps (TNS equal);
+  every other endpoint meets. The re-stitch by clock leaf after the tree
+  ends that chain at ``u_record_credits/g_lane[0].g_ctx[7].available[2]``
+  in the north strip (its AND at 412.4, 230.3 um), while the port lies at
+  (50.4, 0.0) on the south edge. repair_design buffered the first stretch
+  (``wire7646``, ``wire7645`` at 379.2, 175.0 um), and the rest, about
+  500 um, drives the port with 137.7 fF and a 5.2 ns slew;
+- hold: no endpoint misses after 42 more buffers;
+- 44 slew misses (worst ``u_fetch/_18361_/B`` 552 ps), no capacitance or
+  fanout miss.
+
+The chain's end is a fault of the stitcher, which cuts one serpentine over
+the clock leaves into four chains, so that the last chain ends at the
+northmost leaf, far from the ports on the south edge. It is not mended; the
+top was not routed in detail with this tree.

@@ -129,7 +129,12 @@ for `make model`, rumur.
   that it ran only at the clock-tree stage of a scratch variant (SS,
   placement estimates): top registers 542 to 598 ps (skew 56.5 ps), lane
   pins 254 to 257 ps, setup after repair -38.9 ps at `scan_out[19]`, 1,049
-  hold buffers. No routed top has it yet.
+  hold buffers. Rebuilt with it (top-c5, top-g4, runs/top_clock_tree.rst),
+  the top's registers sit at 541 to 601 ps (skew 59.8 ps) and the trunk
+  reaches the farthest lane pin at 257 ps; after global route (no overflow)
+  every endpoint meets setup and hold but `scan_out[19]` (-1,077 ps): the
+  scan re-stitch by clock leaf ends that chain in the north strip, 500 um
+  from its port on the south edge. Not mended, and not routed in detail.
 - The north strip is 7.68 um against the 8 um of the floorplan document,
   because the core height is cut to whole rows (own floorplan check), and
   the lane's routed utilization is 65.8% against the placement density of
