@@ -322,6 +322,26 @@ after it, so they are shown only for comparison.
      - none
      - not read
      - 44 slew misses; the last chain ends in the north strip
+   * - top-c6
+     - ``trf_top``
+     - as top-c5, chains interleaved by leaf and folded back to the southwest
+     - 257e311
+     - -289.7 (scan_out[19]) when stopped
+     - not read
+     - not read
+     - not run
+     - not read
+     - stopped: the output gate stayed at the old chain end
+   * - top-c7
+     - ``trf_top``
+     - as top-c6, with the output gate moved
+     - 257e311
+     - -747.0 (scan_out[19])
+     - -747.0
+     - 0 after 4,021 buffers
+     - not run
+     - not read
+     - stopped; the placement's wire buffers kept the old route
    * - lane-e8
      - ``trf_lane``
      - as lane-e5, with the DRT-1231 retry, 8 threads

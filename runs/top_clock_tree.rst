@@ -114,3 +114,29 @@ The chain's end is a fault of the stitcher, which cuts one serpentine over
 the clock leaves into four chains, so that the last chain ends at the
 northmost leaf, far from the ports on the south edge. It is not mended; the
 top was not routed in detail with this tree.
+
+Two trials against the chain end (top-c6, top-c7), not kept
+-----------------------------------------------------------
+
+A top-only copy of the stitcher (run from a top post-tree hook) gave each
+of the four chains every fourth flop of the leaf order, out along every
+second of them and back along the others, so that each chain starts and
+ends at the southwest leaves. Both trials redid the tree stage from top-c5's
+placement:
+
+- top-c6: ``scan_out[19]`` went to -1,541 ps before repair (-290 ps at the
+  27th iteration, when it was stopped): the chain's AND gate had stayed at
+  the old chain end, where the first stitch had put it.
+- top-c7, with the gate moved to the new last flop: -747.0 ps after
+  repair, and 4,021 hold buffers (top-c5: 1,227). The gate sat at (8.8,
+  15.1) um, but its output still ran through the placement stage's wire
+  buffers (``wire7646``, ``wire7645``), left along the old route to the north
+  strip. Spreading each leaf's flops over eight chain legs quadrupled the
+  shift paths between leaves, hence the hold buffers.
+
+Both trials were stopped and their scripts removed; the flow is as in
+top-c5, whose tree stage and global route were started again (top-c8) to
+rebuild its databases. A mend for the next run: keep the stretches, take
+the placement's buffers off a scan output's net when its chain is stitched
+again, and let repair buffer the new route, or place the scan ports by
+their chains' ends.
