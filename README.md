@@ -134,7 +134,9 @@ for `make model`, rumur.
   reaches the farthest lane pin at 257 ps; after global route (no overflow)
   every endpoint meets setup and hold but `scan_out[19]` (-1,077 ps): the
   scan re-stitch by clock leaf ends that chain in the north strip, 500 um
-  from its port on the south edge. Not mended, and not routed in detail.
+  from its port on the south edge. Two trials that folded the chains back
+  to the southwest were worse (top-c6, top-c7) and were not kept. Not
+  mended, and not routed in detail.
 - The north strip is 7.68 um against the 8 um of the floorplan document,
   because the core height is cut to whole rows (own floorplan check), and
   the lane's routed utilization is 65.8% against the placement density of
