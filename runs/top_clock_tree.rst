@@ -140,3 +140,9 @@ rebuild its databases. A mend for the next run: keep the stretches, take
 the placement's buffers off a scan output's net when its chain is stitched
 again, and let repair buffer the new route, or place the scan ports by
 their chains' ends.
+
+top-c8 repeated top-c5 and top-g4 on 8 threads and gave the same figures
+(setup -33.8 ps and 1,227 hold buffers at the tree, -1,076.6 ps at
+``scan_out[19]`` after global route) and a 5_1_grt.odb with the same
+checksum (sha1 62d6086b2f8f...), so build/ holds top-g4's global route for
+the next run.
