@@ -42,7 +42,7 @@ TOP_ROUTE_INPUTS = flow/top/config.mk flow/top/pre_grt.tcl
 LANE_EARLY_VIEWS = $(LANE_RESULTS)/early
 TOP_EARLY_ORFS = $(TOP_ORFS) TRF_LANE_VIEWS=$(abspath $(LANE_EARLY_VIEWS))
 LANE_EARLY_INPUTS = flow/common/abstract.tcl flow/sdc/trf_lane.sdc
-TOP_ECO_INPUTS = flow/common/eco.tcl flow/common/eco_apply.tcl flow/top/config.mk flow/top/pre_final.tcl flow/top/lane_view.tcl
+TOP_ECO_INPUTS = flow/top/eco.tcl flow/common/eco_apply.tcl flow/top/config.mk flow/top/pre_final.tcl flow/top/lane_view.tcl
 
 # Rewrite a checksum file only when the listed files or settings change, so
 # that stages follow content, not dates. A stage's own settings, where it has
@@ -77,7 +77,7 @@ FLOW_top_place_FILES = $(TOP_PLACE_INPUTS)
 FLOW_top_cts_FILES = $(TOP_CTS_INPUTS) $(addprefix $(LANE_EARLY_VIEWS)/,trf_lane_slow.lib trf_lane_fast.lib trf_lane.lef)
 FLOW_top_route_FILES = $(TOP_ROUTE_INPUTS)
 FLOW_top_final_FILES = $(TOP_ECO_INPUTS) $(LANE_RESULTS)/6_final.gds $(addprefix $(LANE_RESULTS)/,trf_lane_slow.lib trf_lane_fast.lib)
-FLOW_top_final_SETTINGS = TRF_ECO_MOVES=$(TOP_ECO_MOVES)
+FLOW_top_final_SETTINGS = TOP_ECO_RC=$(TOP_ECO_RC)
 
 # Lane partition
 lane-synth: $(FLOW_STAMPS)/lane-synth.done
@@ -215,16 +215,20 @@ $(FLOW_STAMPS)/top-route.done: $(FLOW_STAMPS)/top-cts.done $(FLOW_STAMPS)/top-ro
 	touch $@
 
 # The top's ECO swaps thresholds only as well, since a route of changed nets
-# costs a pass over the whole die (about 30 minutes) for each attempt.
-TOP_ECO_MOVES = vt_swap
+# costs a pass over the whole die (about 30 minutes) for each attempt. It
+# times the routed top on sign-off's own extraction of it (flow/top/eco.tcl
+# says why), which sign-off's parasitics group writes in a run of its own.
+TOP_ECO_RC = build/signoff/trf_top.eco_rc
+SIGNOFF ?= signoff
 top-final: $(FLOW_STAMPS)/top-final.done
 $(FLOW_STAMPS)/top-final.done: $(FLOW_STAMPS)/top-route.done $(FLOW_STAMPS)/lane-abstract.done $(FLOW_STAMPS)/top-final.sum
 	@echo "flow: final report, timing ECO on the routed lane's views, and GDS of trf_top"
 	$(TOP_ORFS) run RUN_SCRIPT=flow/top/lane_view.tcl RUN_LOG_NAME_STEM=6_0_lane_write TRF_LANE_VIEW_STEP=write
 	$(TOP_ORFS) run RUN_SCRIPT=flow/top/lane_view.tcl RUN_LOG_NAME_STEM=6_0_lane_read TRF_LANE_VIEW_STEP=read
 	$(TOP_ORFS) clean_finish do-finish
-	$(TOP_ORFS) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco TRF_ECO_MOVES=$(TOP_ECO_MOVES)
-	$(if $(filter vt_swap,$(TOP_ECO_MOVES)),$(TOP_ORFS) run RUN_SCRIPT=flow/common/eco_apply.tcl RUN_LOG_NAME_STEM=6_eco_apply)
+	$(SIGNOFF) run signoff/trf_top.toml -j 4 --only parasitics --out $(TOP_ECO_RC)
+	$(TOP_ORFS) run RUN_SCRIPT=flow/top/eco.tcl RUN_LOG_NAME_STEM=6_eco TRF_ECO_PARASITICS=$(abspath $(TOP_ECO_RC))/parasitics
+	$(TOP_ORFS) run RUN_SCRIPT=flow/common/eco_apply.tcl RUN_LOG_NAME_STEM=6_eco_apply
 	cp $(TOP_RESULTS)/6_eco.odb $(TOP_RESULTS)/6_1_fill.odb
 	$(TOP_ORFS) do-6_report do-gds
 	touch $@

@@ -482,6 +482,36 @@ after it, so they are shown only for comparison.
      - 0 router markers
      - not read
      - SIGNOFF OPEN: 25 groups pass; open clocks, electrical, goals
+   * - top-s6
+     - ``trf_top``
+     - whole sign-off run on top-f3
+     - 3943ea0
+     - -95.2 (34 endpoints, port paths)
+     - -355
+     - 4 (worst -9.9 at FF)
+     - 44 M3 shorts, 41 spacing faults
+     - 26.5% (own check)
+     - SIGNOFF FAIL: 19 groups pass; failed macros, drc (stale rows), routing, lvs, ir, electrical; open slack, clocks, levels, goals
+   * - top-rr1
+     - ``trf_top``
+     - trial: detailed route resumed on top-r6's routed database, 4 threads
+     - 3943ea0
+     - not read
+     - not read
+     - not read
+     - 310 markers after the first pass (31 min), then DRT-1231 in the second; stopped
+     - not read
+     - not in the flow
+   * - top-e1
+     - ``trf_top``
+     - trial of flow/top/eco.tcl on top-f3 with top-s6's SPEF, 2 threads
+     - 3943ea0
+     - -74.8 before, +30.0 after (its own view)
+     - not read
+     - 13 under 2 ps before (worst -15.9), 7 after (worst -12.8)
+     - not run
+     - not read
+     - 29 threshold swaps; not applied
 
 Utilization counts cells, taps and macros over the core. The top's figure
 counts the four lane abstracts as macros. The lane's core is 98.5 x 202.0 um

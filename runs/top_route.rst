@@ -159,3 +159,19 @@ started again (top-f3).
 The routed top of top-f2 is images/trf_top_routed.png, the flow's own
 rendering scaled down: the west column and the south strip hold the top's
 logic, and the four lanes fill the core.
+
+Detailed route resumed on the routed database (top-rr1)
+-------------------------------------------------------
+
+To see whether the 80 markers of top-r6 could be cleared without a new
+route, its 5_2_route.odb (every signal net with its guides and wires) was
+given to ``detailed_route -droute_end_iter 30`` again in a scratch variant,
+with 4 threads and the route's layers. The router did not keep the routed
+wires as they were: its first pass went over the whole die again (31
+minutes at 4 threads, 17.6 GB at its peak) and ended with 310 markers,
+against 80 before. Its second pass reported::
+
+    [ERROR DRT-1231] Pin u_fetch/load_address\[28\]$_DFFE_PP_/SE does not have access point
+
+and the run was stopped by hand. Resuming the route is not in the flow, and the top's
+M3 shorts stay open (signoff/pending).

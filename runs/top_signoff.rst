@@ -148,3 +148,85 @@ bump lies over the lanes or the north strip.
 
 Both grid changes need the top rerun from its floorplan, which this run
 does not include.
+
+Whole run on the rebuilt top (top-s6)
+-------------------------------------
+
+``signoff run signoff/trf_top.toml -j 8 --record`` on the top of top-f3
+(own clock trunk, mended grid, routed lane's abstract by the DEF round trip,
+no ECO swap), signoff 1.6d, 62 minutes. It ended::
+
+    SIGNOFF FAIL trf_top (not signed off): 19 passed; failed: macros, routing, ir, drc, lvs, electrical; open: slack, clocks, levels, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+The groups that failed or stayed open gave (lines shortened)::
+
+    FAIL  electrical   7 of 14 items passed
+            fail pending/port_buffers: nothing fails under the pending row trf_top:electrical:port_buffers: remove the row
+            fail slew/func/SS: 41 pins over; worst u_distributor/g_lane[2].u_slice/lk_data[113]$_DFF_P_/SI 0.3597 ns (at most 0.32)
+            fail slew/func/FF: 30 pins over; worst u_distributor/g_lane[1].u_slice/_3651_/A 0.3534 ns (at most 0.32)
+    OPEN  slack        45 of 48 items passed
+            fail setup/func/SS: -0.095155 ns (at least 0), scan_in[12] to u_lane3/scan_in[0]; 34 of 19805 endpoints miss, by 0.3551 ns in all
+            fail hold/func/FF: -0.009926 ns (at least 0), u_distributor/beat_data[90]$_DFF_P_/QN to u_parser/entry[208]$_DFF_P_/SI; 4 of 19770 endpoints miss, by 0.02119 ns in all
+    FAIL  macros       11 of 12 items passed
+            fail pending/lef/trf_lane: nothing fails under the pending row trf_top:macros:lef/trf_lane: remove the row
+    OPEN  clocks       13 of 16 items passed
+            fail port_skew/func/SS/clk: 0.074236 ns (at most 0.05), u_record_credits/return_ctx[15]$_SDFF_PN0_/CLK at 0.4509, mean 0.5251; 12 of 340 port registers over
+            fail slew/func/TT: 68.786 ps (at most 60), u_tap/dr[3]$_DFFE_PP_/CLK; 10 of 9311 pins over
+    FAIL  lvs          6 of 7 items passed
+            fail shorts: 2 shorts: VDD to lk_data[254] to net143 to u_distributor/g_lane[0].u_slice/_1306_, VSS to net1312 to net6148 to net6192
+    FAIL  ir           0 of 3 items passed
+            fail drop/VDD_RPL: 6.3835 % (at most 1.2), 40.2 mV at u_lane3 (434.994, 123.957)
+            fail drop/VDD: 6.2063 % (at most 1.2), 39.1 mV at trunk_branch_north3_5 (399.654, 230.85)
+            fail drop/VSS: 4.3452 % (at most 1.2), 27.4 mV at clkbuf_4_14__f_clk_branch_north1_5 (226.962, 227.88)
+    FAIL  routing      4 of 10 items passed
+            fail rules/Metal_Spacing/M2: 2 ... inst:u_lane0 and u_distributor/_0709_ at 60.039 22.140 um, inst:u_lane1 and u_power_seq/net5874 at 168.615 22.293 um
+            fail rules/Short/M3: 44 ... VDD and lk_data[254] at 218.169 6.210 um, VDD and net143 at 12.897 142.290 um and 42 more
+            fail rules/Metal_Spacing/M3: 37 ... VDD and u_distributor/g_lane[3].u_slice/net6954 at 309.681 11.586 um and 36 more
+    FAIL  drc          3 of 4 items passed
+            fail pending/rule/V6.S.1-2-3: nothing fails under the pending row trf_top:drc:rule/V6.S.1-2-3: remove the row
+    OPEN  levels       0 of 1 items passed
+    OPEN  goals        1 of 2 items passed
+    figures: ... cell_area_um2=6764.3 wire_length_um=4.2243e+05 power_mw=302.01 period_ns=1 setup_slack_ns=-0.095155 hold_slack_ns=-0.009926
+
+What it shows, against the earlier top (top-s1, top-s2):
+
+- The trunk and the port buffers did what they were for. Setup went from
+  -76.2 ps on 130 endpoints to -95.2 ps on 34, hold from -61.4 ps on 153 to
+  -9.9 ps on 4, slew misses from 108 to 41 (worst 697 to 360 ps), port skew
+  from 161 ps on 60 port registers to 74 ps on 12, and every port now meets
+  a buffer. The grid's V6 cut pitch removed all 65,876 V6 markers, and the
+  sign-off DRC deck passes. The routed lane's abstract in the top removed
+  the 12 LEF differences.
+- The worst setup paths are all port paths: scan_in[12] reaches u_lane3's
+  scan_in[0] through three HB4xp67 hold buffers (350 ps at SS) against a
+  budget of 40% of the period, and axi_arready and crd_ctx pass one or two
+  of them. The flow's own SDC mode gives the scan ports no outside budget,
+  so the flow's ECO saw +6.7 ps and swapped nothing (top-f3).
+- The flow's view and sign-off's differ by more than the ports: on one
+  path (u_distributor/repeat_data[74] to g_slot[2].beat[74]) the data took
+  57 ps at FF in the flow's report and 193 ps in an OpenSTA session that
+  read sign-off's FF.spef with the same netlist and SDC, and the flow's
+  1,442 hold misses are 4 in sign-off's. The clock paths agreed. Where the
+  extractions part was not traced.
+- The 44 M3 shorts and 37 M3 spacing faults are the detailed route's
+  markers against the grid's via landings (top-r6); two of the shorts merge
+  nets for LVS. The four M2, M4 and M5 spacing faults lie at the south
+  edge of u_lane0 and u_lane1, between top wires and the routed lane's
+  obstructions, which differ from those of the tree-stage abstract that the
+  top was routed against.
+- IR with the bumps as sources misses at all three nets, worst in the north
+  strip for VDD and VSS (no bump row lies over it) and inside lane 3's
+  area for VDD_RPL. The VSS rail under the lanes, 17.9% before, no longer
+  shows.
+- The power figure rose from 28.2 to 302.0 mW. The cause was not traced;
+  four lanes at the lane's own 68.7 mW (lane-s2) and the top's 28.2 mW
+  would make 303 mW, which suggests that the routed lane's views now carry
+  the lanes' power.
+
+The own checks on this run's layout (``make own-checks``, checks-s6) gave:
+SLVT share lane 22.1%, top 16.6%, die 21.4% (pass); north strip 7.68 um
+and lane utilization 65.8% (fail, as before); die clock insertion 596.9 ps
+(pass, at most 600; 943.0 ps on the earlier top), die skew 112.0 ps (fail,
+at most 100; 313.6 ps before), each lane's own insertion 314 to 317 ps
+(fail, at most 250), the trunk to the farthest lane pin 253.5 ps (pass);
+flat die setup -99.5 ps at SS and hold -14.4 ps at FF in func mode.

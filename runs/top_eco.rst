@@ -1,0 +1,74 @@
+Top timing ECO on sign-off's extraction (top-e1, top-f4)
+========================================================
+
+Why the top's ECO changed
+-------------------------
+
+The top's final stage of top-f3 ran the threshold-swap ECO that the lane
+uses (flow/common/eco.tcl), timed on the flow's own SPEF and in the SDC's
+flow mode. It read setup +6.7 ps and swapped nothing. Sign-off's whole run
+on the same database (top-s6, runs/top_signoff.rst) read setup -95.2 ps on
+34 endpoints and hold -9.9 ps on 4. Two causes were found:
+
+- The flow mode of flow/sdc/trf_top.sdc gives the scan ports no outside
+  budget, while sign-off's func mode gives them 40% of the period. The 34
+  setup misses are port paths: scan_in[12] to u_lane3/scan_in[0] through
+  three HB4xp67 hold buffers, axi_arready into u_fetch, crd_ctx into
+  u_record_credits.
+- The extractions differ. In an OpenROAD session with sign-off's FF.spef
+  and the same netlist, libraries and SDC, the data path
+  u_distributor/repeat_data[74] to g_lane[2].u_slice/g_slot[2].beat[74]
+  took 193 ps, against 57 ps in the flow's report; the clock paths agreed.
+
+The ECO of the top is now flow/top/eco.tcl. The final stage asks sign-off
+for its extraction of the pre-ECO database in a run of its own (``signoff
+run signoff/trf_top.toml --only parasitics --out
+build/signoff/trf_top.eco_rc``), and the ECO reads SS.spef for the slow
+corner and FF.spef for the fast one, with the SDC in sign-off's func mode.
+The tree builder's cell and net names carry an escaped slash that sign-off
+writes plainly, so 1,301 drivers went unannotated at first; the session
+renames them for its own use and gives them their names back before it
+lists the swaps. It fails if any driver of a net with loads stays without
+sign-off's parasitics (the tree builder's dummy loads drive nothing and are
+left out).
+
+Every change is a swap between the kit's L, R and SL cells of one function
+and size, as on the lane, so eco_apply.tcl applies the list to the routed
+database in a session of its own and no wire moves. The choice:
+
+- setup: on each endpoint under the margin, cells of the worst path are made
+  faster one threshold step at a time, slowest stage first; a step stays
+  only if the endpoint gains and no hold slack through the cell falls below
+  the hold margin (or below its value before, where that was short already);
+- hold: likewise, cells are made slower, guarded by setup;
+- slew: the driver of each pin over its limit goes to SL, guarded by hold;
+  registers are left out of this step.
+
+The margins are 25 ps for setup and 2 ps for hold. In a session with both
+corners loaded the port budgets' reference register is the one nearest the
+mean at both corners, not at one, so the ECO read the scan_in[12] path
+20 ps better than sign-off (-74.8 against -95.2 ps) and the
+u_record_credits port paths' hold worse than sign-off, which passes them.
+``sta::worst_slack_cmd`` in this session read -1,211 ps after one swap and
++30 ps after the next while no path group held a path under +7 ps, so the
+script takes the worst path of each group instead.
+
+Trial on top-f3 (top-e1)
+------------------------
+
+On top-f3 with top-s6's SPEF, in a scratch variant with 2 threads::
+
+    eco: before, setup -74.8 ps at 34 endpoints under 25.0 ps, hold -15.9 ps at 13 under 2.0 ps
+    eco: setup round 1, 34 endpoints, 9 swaps, worst 30.0 ps
+    eco: hold round 1, 13 endpoints, 18 swaps, worst -12.8 ps
+    eco: hold round 2, 7 endpoints, 0 swaps, worst -12.8 ps
+    eco: 7 drivers swapped to SL for slew
+    eco: after, setup 30.0 ps at 0 endpoints under 25.0 ps, hold -12.8 ps at 7 under 2.0 ps
+    eco: 29 threshold swaps written to 6_eco_swaps.txt
+
+The setup swaps took the three hold buffers on scan_in[12] to L and SL. The
+hold swaps slowed the launching register of u_parser/entry[208] (SDFHx1, L
+to R, 8.7 ps) and cells of the u_record_credits count paths. The seven
+endpoints left in the ECO's view are six u_record_credits port paths from
+crd_ctx, which sign-off passes, and entry[208] at -1.2 ps, whose path has
+no cell between the two registers.
