@@ -512,6 +512,36 @@ after it, so they are shown only for comparison.
      - not run
      - not read
      - 29 threshold swaps; not applied
+   * - top-f4
+     - ``trf_top``
+     - final stage with flow/top/eco.tcl on sign-off's parasitics of the finish database, 8 threads
+     - 6ddf22f
+     - +30.0 (the ECO's own view on sign-off's SPEF)
+     - 0
+     - 7 under 2 ps in the ECO's view (worst -12.8, port paths)
+     - 80 markers from top-r6
+     - 26.5% (own check)
+     - 29 swaps applied, no wire lost; 6_final.gds
+   * - top-s7
+     - ``trf_top``
+     - whole sign-off run on top-f4
+     - 6ddf22f
+     - +9.7
+     - 0
+     - 1 (worst -1.2 at FF, u_parser/entry[208] SI)
+     - 44 M3 shorts, 41 spacing faults
+     - 26.5% (own check)
+     - SIGNOFF FAIL on the stale setup row: 21 groups pass; open routing, ir, lvs, clocks, electrical, levels, goals
+   * - top-f5
+     - ``trf_top``
+     - final stage with the ECO's clock-gate step, 8 threads
+     - see top_eco.rst
+     - +30.0 (the ECO's own view)
+     - 0
+     - 6 under 2 ps in the ECO's view (worst -12.8, port paths that sign-off passes)
+     - 80 markers from top-r6
+     - 26.5% (own check)
+     - 30 swaps applied (the 29 of top-f4 and u_parser/g_slot[2].u_gate/u_icg R to L); its first run stopped on all_fanin, and its ECO, apply, report and GDS steps were run again on the same finish database
 
 Utilization counts cells, taps and macros over the core. The top's figure
 counts the four lane abstracts as macros. The lane's core is 98.5 x 202.0 um
@@ -519,7 +549,7 @@ and the top's 492.1 x 233.0 um (lane-p3 and top-p2).
 
 The records of the runs that decided something are in lane_timing.rst,
 top_clamp_enable.rst, top_global_route.rst, lane_clock_tree.rst,
-top_clock_tree.rst, lane_route.rst, lane_signoff.rst, lane_eco.rst and top_route.rst, and the floorplan check's run on a
+top_clock_tree.rst, lane_route.rst, lane_signoff.rst, lane_eco.rst, top_route.rst, top_signoff.rst and top_eco.rst, and the floorplan check's run on a
 damaged database in floorplan_check.rst. The placed pictures are
 images/trf_lane_placed.png (lane-p3) and images/trf_top_placed.png (top-p2),
 and the congestion map images/trf_top_congestion.png (top-g1). The pictures

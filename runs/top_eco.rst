@@ -72,3 +72,54 @@ to R, 8.7 ps) and cells of the u_record_credits count paths. The seven
 endpoints left in the ECO's view are six u_record_credits port paths from
 crd_ctx, which sign-off passes, and entry[208] at -1.2 ps, whose path has
 no cell between the two registers.
+
+Final stage with the ECO (top-f4)
+---------------------------------
+
+``make -f flow/flow.mk top-final`` ran the DEF round trip of the lane's
+view, the finish step, sign-off's parasitics group (6 minutes with 4
+threads), the ECO and eco_apply.tcl, and wrote the GDS, 25 minutes in all.
+The ECO chose the same 29 swaps as top-e1 (its log lines match), and::
+
+    eco_apply: 29 cells swapped, nets without wires 0 before and 0 after
+
+Sign-off's whole run on it (top-s7, runs/top_signoff.rst) met setup
+(+9.7 ps) and missed hold by 1.2 ps at u_parser/entry[208] alone, as the
+ECO's own view had said; slew misses at SS fell from 41 to 23 pins.
+
+The clock-gate step (top-f5)
+----------------------------
+
+That last hold path runs from u_distributor/beat_data[90] QN straight to
+u_parser/entry[208] SI, and its launching register was already at R. In
+OpenROAD sessions on sign-off's top-s7 files, one corner each, three
+changes were tried and put back:
+
+- the capturing register at R: -0.1 ps;
+- the launching register's clock leaf (clkbuf_leaf_12_u_distributor/input_clk)
+  at R: +6.0 ps, but its 14 beat_data registers take the axi_rdata ports and
+  sit 50 ps after the port registers' mean already, at port skew's limit;
+- the capturing slot's clock gate (u_parser/g_slot[2].u_gate/u_icg, R) at L
+  or SL: +2.2 or +4.1 ps at FF, with setup at its 97 registers' inputs
+  still over 440 ps at SS and none of them meeting a port.
+
+flow/top/eco.tcl therefore gained a step after the data-path rounds: for
+each hold miss left, the clock gates on the capturing register's clock path
+are made faster one step at a time while the endpoint gains, guarded by
+setup at the gated registers' inputs and hold through their outputs, and
+skipped where a gated register meets a port. Two first versions failed: one
+looked for the clock pin by Liberty's clock flag, which a tree buffer's
+input lacks, and found no gate; the next used ``all_fanin``, which this
+OpenROAD does not have. On top-f4's database with top-s7's SPEF (scratch
+variant, 2 threads) the step then gave::
+
+    eco: gate u_parser/g_slot\[2\].u_gate/u_icg, 90 registers, setup at their inputs 459.3 to 452.3 ps, hold through their outputs 11.6 to 11.6 ps
+    eco: hold u_parser/entry[208]$_DFF_P_/SI: clock gate u_parser/g_slot\[2\].u_gate/u_icg ICGx1_ASAP7_75t_R to ICGx1_ASAP7_75t_L, 3.4 ps
+    eco: 1 clock gate swaps, worst hold -12.8 ps
+
+The -12.8 ps left in the ECO's view are the six u_record_credits port
+paths that sign-off passes (their registers have no clock gate).
+The final stage's first run with this step (top-f5) stopped on the
+``all_fanin`` version; its ECO, eco_apply and report steps were then run
+again with the final script on the same finish database, with the same
+commands as the recipe.

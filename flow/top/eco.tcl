@@ -22,6 +22,14 @@
 # its old value, where that was already short).
 # Hold: likewise, cells are made slower, and a swap stays only if the
 # endpoint gains and no setup slack through the cell falls below the margin.
+# Clock gates: where a hold miss stays after its data path, the clock gate
+# on the capturing register's clock path is made faster, which brings that
+# gate's registers' clock earlier; it stays only if the endpoint gains, no
+# setup or hold slack of the design falls below its margin or its old
+# value, and none of the gate's registers takes or drives a port (port
+# skew). On top-f4 the last hold miss (u_parser/entry[208] SI, -1.2 ps in
+# top-s7) has no cell between its two registers, and its launching
+# register is already at R.
 # Slew: the driver of each pin over its limit goes to SL under the same
 # hold guard.
 
@@ -252,6 +260,154 @@ proc eco::mend {pin side} {
     return $swaps
 }
 
+# A cell's clock input: its only input (a tree buffer), or else the one
+# input that its Liberty marks as a clock (a register or a clock gate)
+proc eco::clock_input {cell} {
+    set inputs [get_pins -quiet -of_objects $cell -filter "direction == input"]
+    if {[llength $inputs] == 1} {
+        return [lindex $inputs 0]
+    }
+    set found {}
+    foreach pin $inputs {
+        if {[get_property $pin is_clock]} {
+            lappend found $pin
+        }
+    }
+    return [expr {[llength $found] == 1 ? [lindex $found 0] : ""}]
+}
+
+# Worst slack at the registers' data inputs or through their outputs (ps)
+proc eco::registers_slack {registers where side} {
+    set worst 1e9
+    set property [expr {$side eq "max" ? "slack_max" : "slack_min"}]
+    foreach register $registers {
+        foreach pin [get_pins -quiet -of_objects $register -filter "direction == $where"] {
+            if {$where eq "input" && [get_property $pin is_clock]} continue
+            set slack [get_property $pin $property]
+            if {$slack ne "" && $slack < $worst} {
+                set worst $slack
+            }
+        }
+    }
+    return $worst
+}
+
+# The clock gates on a register's clock path, nearest first
+proc eco::clock_gates {register} {
+    set gates {}
+    set clock_pin [eco::clock_input $register]
+    if {$clock_pin eq ""} {
+        return {}
+    }
+    set net [get_nets -quiet -of_objects $clock_pin]
+    for {set depth 0} {$depth < 12 && [llength $net]} {incr depth} {
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} break
+        set cell [get_cells -of_objects $driver]
+        set master [get_property $cell ref_name]
+        if {[string match ICG* $master]} {
+            lappend gates $cell
+        }
+        set input [eco::clock_input $cell]
+        if {$input eq ""} break
+        set net [get_nets -quiet -of_objects $input]
+    }
+    return $gates
+}
+
+# The registers behind a clock gate, through the tree's buffers
+proc eco::gated_registers {gate} {
+    set registers {}
+    set nets [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+                set cell [get_cells -of_objects $pin]
+                if {[get_property $pin is_clock] || [string match ICG* [get_property $cell ref_name]]} {
+                    lappend registers $cell
+                    continue
+                }
+                foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+                    lappend next [get_nets -of_objects $output]
+                }
+            }
+        }
+        set nets $next
+    }
+    return $registers
+}
+
+# Whether any of the registers takes an input port or drives an output port
+# One path search each way for all of them.
+proc eco::touches_ports {registers} {
+    set inputs {}
+    set outputs {}
+    foreach register $registers {
+        foreach pin [get_pins -quiet -of_objects $register -filter "direction == input"] {
+            if {![get_property $pin is_clock]} {
+                lappend inputs $pin
+            }
+        }
+        foreach pin [get_pins -quiet -of_objects $register -filter "direction == output"] {
+            lappend outputs $pin
+        }
+    }
+    if {[llength $inputs] && [llength [find_timing_paths -from [all_inputs] -through $inputs -group_path_count 1]]} {
+        return 1
+    }
+    if {[llength $outputs] && [llength [find_timing_paths -through $outputs -to [all_outputs] -group_path_count 1]]} {
+        return 1
+    }
+    return 0
+}
+
+# Make the capturing register's clock gate faster for a hold miss
+proc eco::mend_gate {pin} {
+    upvar #0 setup_margin setup_margin hold_margin hold_margin
+    set swaps {}
+    set register [get_cells -of_objects $pin]
+    set gates [eco::clock_gates $register]
+    if {[llength $gates] == 0} {
+        puts "eco: no clock gate found on the clock path of [get_full_name $register]"
+    }
+    foreach gate $gates {
+        set inst [sta::sta_to_db_inst $gate]
+        if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+        set registers [eco::gated_registers $gate]
+        if {[eco::touches_ports $registers]} {
+            puts "eco: [get_full_name $gate] left alone: a register behind it meets a port"
+            continue
+        }
+        # An earlier clock at the gate's registers takes setup from the
+        # paths that they capture and hold from the paths that they launch.
+        while {[get_property $pin slack_min] < $hold_margin} {
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base vt]} break
+            set next ${base}_ASAP7_75t_[expr {$vt eq "R" ? "L" : "SL"}]
+            if {[[ord::get_db] findMaster $next] eq "NULL"} break
+            set slack [get_property $pin slack_min]
+            set setup_before [eco::registers_slack $registers input max]
+            set hold_before [eco::registers_slack $registers output min]
+            replace_cell $gate $next
+            set gained [expr {[get_property $pin slack_min] - $slack}]
+            set setup_after [eco::registers_slack $registers input max]
+            set hold_after [eco::registers_slack $registers output min]
+            if {$gained <= 0.05 || $setup_after < min($setup_before, $setup_margin) || $hold_after < min($hold_before, $hold_margin)} {
+                replace_cell $gate $master
+                puts [format "eco: gate %s kept as %s: gain %.1f ps, setup at its registers' inputs %.1f to %.1f ps, hold through their outputs %.1f to %.1f ps" \
+                    [$inst getName] $master $gained $setup_before $setup_after $hold_before $hold_after]
+                break
+            }
+            lappend swaps [list [$inst getName] $master $next [format %.1f $gained]]
+            puts [format "eco: gate %s, %d registers, setup at their inputs %.1f to %.1f ps, hold through their outputs %.1f to %.1f ps" \
+                [$inst getName] [llength $registers] $setup_before $setup_after $hold_before $hold_after]
+        }
+        if {[get_property $pin slack_min] >= $hold_margin} break
+    }
+    return $swaps
+}
+
 proc eco::failing {side margin} {
     set ends {}
     foreach path [find_timing_paths -path_delay $side -slack_max $margin -group_path_count 100000 \
@@ -286,6 +442,17 @@ foreach side {max min} {
         if {$count == 0} break
     }
 }
+
+# Clock gates for the hold misses that the data paths could not mend
+set gate_swaps 0
+foreach endpoint [eco::failing min $hold_margin] {
+    foreach swap [eco::mend_gate $endpoint] {
+        lappend log $swap
+        puts "eco: hold [get_full_name $endpoint]: clock gate [lindex $swap 0] [lindex $swap 1] to [lindex $swap 2], [lindex $swap 3] ps"
+        incr gate_swaps
+    }
+}
+puts [format "eco: %d clock gate swaps, worst hold %.1f ps" $gate_swaps [eco::worst min]]
 
 # A driver of a pin over its slew limit goes to SL, if hold allows
 utl::redirectStringBegin

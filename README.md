@@ -18,10 +18,15 @@ routed, has had its timing ECO (threshold swaps only) and a GDS, and its
 latest whole `signoff run` (lane-s5, runs/lane_signoff.rst) ends SIGNOFF
 OPEN: setup and the mutant bar are met, and what stays open is slew on one
 net, clock slew, two port buffers and the throughput goal. The top was
-rebuilt with its own clock trunk and the mended grid and routed again
-(top-r6, runs/top_route.rst); its last whole run (top-s2, runs/top_signoff.rst)
-is of the earlier top. The open items are in [signoff/pending](signoff/pending)
-and below.
+rebuilt with its own clock trunk and the mended grid, routed (top-r6), and
+given a threshold-swap ECO timed on sign-off's own extraction (top-f4,
+runs/top_eco.rst). Its whole run on that GDS (top-s7, runs/top_signoff.rst)
+meets setup and misses hold by 1.2 ps at one endpoint; DRC, the routed
+lane's LEF, the port buffers and 19 other groups pass. It stays open on the
+44 M3 shorts of the detailed route (routing, LVS), IR with the bumps as
+sources, 23 slew pins, port skew and clock slew, the goal, and the lane's
+own OPEN. The open items are in [signoff/pending](signoff/pending) and
+below. Hand-off views are written by `make handoff` (build/handoff).
 
 ## RTL freeze
 
@@ -34,24 +39,24 @@ its commit. Coverage runs in CI with the sign-off `function` checks.
 
 | Target | Specification | Measured | Run or commit |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | lane routed +0.5 ps after its ECO; top (new route) +6.7 ps in the flow's final report; top-s2 (earlier top) -76.2 ps; flat die -76.2 ps (earlier top) | lane-s4, top-r6, top-s2, checks-f1 |
-| Hold at FF | met | lane routed +2.8 ps; top (new route) -47.4 ps on 1,442 endpoints in the flow's report with the routed lane's views; flat die -92.9 ps (earlier top) | lane-s4, top-r6, checks-f1 |
+| Clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | lane routed +0.5 ps after its ECO; top met after its ECO (sign-off's setup item passes; -95.2 ps on 34 port paths before it); flat die -99.5 ps before the top's ECO | lane-s4, top-s7, top-s6, checks-s6 |
+| Hold at FF | met | lane routed +2.8 ps; top -1.2 ps at one endpoint after its ECO (-9.9 ps on 4 before); flat die -14.4 ps before the top's ECO | lane-s4, top-s7, top-s6, checks-s6 |
 | Records per 1,000 cycles, block | at least 4,000 in every run without back-pressure | 4,000 (single), 3,926 (workload) | `trf_top_tb`, 9efe495 |
 | Records per 1,000 cycles, lane | at least 1,000 | 1,000 (single, neighbours, long), 994 (workload) | `trf_lane_tb`, 9efe495 |
 | AXI accept to north port | at most 20 cycles | 13 cycles | `trf_top_tb +test=latency` |
 | Lane size | 22,000 instances estimated | 63,831 cells at synthesis, 79,516 at global route | lane-p4, lane-g2 |
 | Top size | 15,000 instances estimated | 40,891 cells at synthesis, 52,281 after the tree with lanes as abstracts | top-p3, top-c4 |
-| Utilization | 53% to start | lane 52.1% at synthesis, 65.8% routed; top logic 21.3% at synthesis, 27.7% routed | own check, checks-f1 |
+| Utilization | 53% to start | lane 52.1% at synthesis, 65.8% routed; top logic 21.3% at synthesis, 26.5% routed | own check, checks-s6 |
 | Outline | about 2:1 | 494.3 x 235.1 um (2.10:1) | own check, top-c4 |
 | Channels between lanes | at most 12 um | 8.01, 8.01 and 7.96 um | own check, top-c4 |
-| Clock insertion | at most 600 ps to every flop and macro | die 943.0 ps (routed, SS, flat with SPEF): top registers 652.6 to 943.0 ps, lane registers 629.4 to 731.4 ps; lanes' own 315.1 to 332.5 ps | own check, checks-f1 |
-| Clock skew | at most 100 ps | die 313.6 ps; each lane 70.9 ps; top registers 290.4 ps | own check, checks-f1 |
-| SLVT share | at most 32% of cells | lane 22.1%, top 15.5%, die 21.2% (routed) | own check, checks-f1 |
-| Static IR drop | 1.2% per level | lane VDD_RPL 0.76%, VSS 0.76% over its own M6 pins; top with the bumps VDD 5.72%, VSS 17.9%, VDD_RPL pass (earlier top, before the grid fixes) | lane-s4, top-s2 |
+| Clock insertion | at most 600 ps to every flop and macro | die 596.9 ps (routed, SS, flat with sign-off's SPEF): top registers 486.7 to 596.9 ps, lane registers 484.9 to 567.7 ps; lanes' own 314.2 to 317.2 ps against the own bar of 250 ps | own check, checks-s6 |
+| Clock skew | at most 100 ps | die 112.0 ps; each lane 70.9 ps; top registers 110.2 ps | own check, checks-s6 |
+| SLVT share | at most 32% of cells | lane 22.1%, top 16.6%, die 21.4% (routed) | own check, checks-s6 |
+| Static IR drop | 1.2% per level | lane VDD_RPL 0.76%, VSS 0.76% over its own M6 pins; top with the bumps VDD 6.21%, VSS 4.34%, VDD_RPL 6.38% | lane-s4, top-s7 |
 | Coverage | 90% of lines and branches | lane 99.6% and 99.5%, top 99.7% and 99.6% | sign-off `coverage`, lane-s4, top-cm1 |
 | Mutants caught | 26 of 30, 14 of 20 in control | lane 26 and 16, top 28 and 14 | sign-off `mutants`, lane-s4, top-cm1 |
 | Scan chains | 4 per lane, 4 in the top | lane 4 x 3,121 flops, top 4 x 2,280 or 2,281 | lane-p4, top-c4 |
-| Power at the workload | (estimate, finding B4) | lane 68.7 mW, top 28.2 mW with the lanes as their Liberty views | lane-s2, top-s2 |
+| Power at the workload | (estimate, finding B4) | lane 68.7 mW; top 302.0 mW with the routed lanes' Liberty views (28.2 mW with the tree-stage views, top-s2) | lane-s2, top-s6 |
 
 Run names refer to the table in [runs/README.rst](runs/README.rst).
 
@@ -104,32 +109,41 @@ for `make model`, rumur.
   moved cells did not converge in the detailed route (DRT-1231 on pins of
   nets that they had not changed, lane-e8), and the slews and port buffers
   need new cells (runs/lane_eco.rst).
-- Top, new route (top-r6 and the final stage top-f2): the own trunk and the
-  mended grid, the scan outputs' AND gates at their ports and every port
-  buffered. After global route every endpoint met setup and hold with no
-  slew miss; the detailed route ended after eight passes with 80 markers,
-  44 M3 shorts and 35 M3 spacing faults between signal wires and the grid's
-  VDD or VSS via landings. With the routed lane's views the flow's final
-  report reads setup +6.7 ps and hold -47.4 ps on 1,442 endpoints at FF,
-  which the threshold-swap ECO cannot mend; 1,462 of the failing paths lie
-  between `u_distributor` slices on different slot clocks, whose skew grew
-  to 112 ps in the detailed route. Rerouting the markers' 71 signal nets
-  alone was tried on a copy of the database and did not converge within the
-  session (its first pass stood at 695 markers at 60% after 45 minutes); it
-  is not in the flow. The final stage now puts the routed lane's abstract
-  into the top by a DEF round trip; its first version lost the supply pins'
-  nets and the grid's connection rules (sign-off's grid check, top-s5,
-  stopped). The mended one (top-f3) carries them exactly and wrote the new
-  top's GDS, which no sign-off run has judged yet, so the top's pending rows
-  still give top-s2's figures of the earlier top.
-- The die's clock misses its limits on the earlier routed top: insertion
-  943 ps against 600, skew 314 ps against 100, the lanes' own insertion 315
-  to 333 ps against 250 (own clock check, checks-f1). With the trunk the
-  top's registers sat at 541 to 601 ps and the trunk reached the farthest
-  lane pin at 257 ps at the tree stage (top-c5, top-c9); the die has not been
-  measured with it.
-- The VDD drop in the north strip (5.7% on the earlier top, no VDD bump
-  near) was not traced.
+- Top (top-r6, top-f4, top-s7): the detailed route ended after eight
+  passes with 80 markers, 44 M3 shorts and 35 M3 spacing faults between
+  signal wires and the grid's VDD or VSS via landings; sign-off reads them
+  as 44 shorts, 37 spacing faults and two merged nets in LVS. Four more
+  spacing faults on M2, M4 and M5 lie at the south edges of u_lane0 and
+  u_lane1, because the top was routed against the lane's tree-stage
+  abstract. Neither rerouting the markers' nets (a scratch trial) nor
+  resuming the route on the routed database (top-rr1, 310 markers after its
+  first pass, then DRT-1231) converged, so neither is in the flow. The
+  geometry of the shorts was not traced further.
+- The top's ECO now times on sign-off's own extraction (flow/top/eco.tcl,
+  runs/top_eco.rst): the flow's SPEF read a data path at 57 ps where
+  sign-off's read 193 ps, and the flow's SDC mode gives the scan ports no
+  budget. Its 29 swaps met setup (-95.2 ps on 34 port paths before) and
+  left hold at -1.2 ps on u_parser/entry[208], whose SI is fed straight
+  from u_distributor/beat_data[90] (launching register already at R). A
+  slower clock leaf for that register mends it in an OpenROAD probe on
+  sign-off's files (+6.0 ps with its R twin), but moves the leaf's 14
+  beat_data registers 19 ps later at SS. They take the axi_rdata ports and
+  sit 50 ps after the port registers' mean already, at port skew's limit,
+  so it was not made.
+- 23 slew pins over 320 ps at SS remain inside the distributor slices
+  (long nets; a driver's SL twin helps little), port skew is 74 ps on 12
+  north-side u_record_credits registers, and the tck tree's clock slew is
+  68.8 ps at TT on 10 pins behind an SL leaf buffer. Each needs new cells
+  or a changed tree, which the top's threshold-only ECO does not make.
+- IR with the bumps as sources misses on all three nets (VDD 6.21%, VSS
+  4.34%, VDD_RPL 6.38%, top-s7). VDD and VSS are worst in the north strip,
+  over which no bump row lies; VDD_RPL inside lane 3's area. The grid's M8
+  and M9 straps (1.6 um) were sized before any run with the bumps; the
+  drop's paths were not traced. The earlier VSS rail fault (17.9%) is gone.
+- The die's clock with the trunk (own clock check, checks-s6): insertion
+  596.9 ps (limit 600) and skew 112.0 ps (limit 100), against 943.0 and
+  313.6 ps on the earlier top; each lane's own insertion is 314 to 317 ps
+  against the own bar of 250 ps.
 - The north strip is 7.68 um against the 8 um of the floorplan document,
   because the core height is cut to whole rows (own floorplan check), and
   the lane's routed utilization is 65.8% against the placement density of
@@ -142,11 +156,12 @@ for `make model`, rumur.
   contexts.
 - The lane's `long` run now takes 1.1 million cycles (22 s in RTL), so that
   every context's rename half flags pass both halves of the sequence
-  numbers; gatesim passes it on both netlists (lane-s4). CI's run time with
-  it has not been measured.
-- No hand-off views were written (`make handoff` waits for the top's final
-  stage), `make signoff` has not been run end to end, and `make
-  own-checks-fail` was last run case by case.
+  numbers; gatesim passes it on both netlists (lane-s4). The CI run of the
+  landing that brought it passed in 1,564 s.
+- `make handoff` wrote the hand-off views of both levels to build/handoff
+  from top-f4 and the lane's lane-e11 (GDS, LEF, Liberty per corner,
+  netlist, SPEF and SDC; the SPEF is the flow's extraction, not
+  sign-off's). `make signoff` has not been run end to end.
 
 ## Layout of the repository
 
