@@ -19,14 +19,14 @@ latest whole `signoff run` (lane-s5, runs/lane_signoff.rst) ends SIGNOFF
 OPEN: setup and the mutant bar are met, and what stays open is slew on one
 net, clock slew, two port buffers and the throughput goal. The top was
 rebuilt with its own clock trunk and the mended grid, routed (top-r6), and
-given a threshold-swap ECO timed on sign-off's own extraction (top-f4,
-runs/top_eco.rst). Its whole run on that GDS (top-s7, runs/top_signoff.rst)
-meets setup and misses hold by 1.2 ps at one endpoint; DRC, the routed
-lane's LEF, the port buffers and 19 other groups pass. It stays open on the
-44 M3 shorts of the detailed route (routing, LVS), IR with the bumps as
-sources, 23 slew pins, port skew and clock slew, the goal, and the lane's
-own OPEN. The open items are in [signoff/pending](signoff/pending) and
-below. Hand-off views are written by `make handoff` (build/handoff).
+given a threshold-swap ECO timed on sign-off's own extraction (top-f5,
+runs/top_eco.rst). Its whole run on that GDS (top-s8,
+runs/top_signoff.rst) passes setup and hold in both modes at every corner,
+DRC, the routed lane's LEF, the port buffers and 19 other groups. It stays
+open on the 44 M3 shorts of the detailed route (routing, LVS), IR with the
+bumps as sources, 23 slew pins, port skew and clock slew, the goal, and the
+lane's own OPEN. The open items are in [signoff/pending](signoff/pending)
+and below. Hand-off views are written by `make handoff` (build/handoff).
 
 ## RTL freeze
 
@@ -39,8 +39,8 @@ its commit. Coverage runs in CI with the sign-off `function` checks.
 
 | Target | Specification | Measured | Run or commit |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | lane routed +0.5 ps after its ECO; top met after its ECO (sign-off's setup item passes; -95.2 ps on 34 port paths before it); flat die -99.5 ps before the top's ECO | lane-s4, top-s7, top-s6, checks-s6 |
-| Hold at FF | met | lane routed +2.8 ps; top -1.2 ps at one endpoint after its ECO (-9.9 ps on 4 before); flat die -14.4 ps before the top's ECO | lane-s4, top-s7, top-s6, checks-s6 |
+| Clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | lane routed +0.5 ps after its ECO; top +9.7 ps after its ECO (-95.2 ps on 34 port paths before it); flat die +0.7 ps (top-s7's layout) | lane-s4, top-s7, top-s8, top-s6, checks-s7 |
+| Hold at FF | met | lane routed +2.8 ps; top met after its ECO, sign-off's slack group passing (-9.9 ps on 4 endpoints before, -1.2 ps on 1 after the data-path swaps); flat die -11.2 ps on u_record_credits port paths (top-s7's layout) | lane-s4, top-s8, top-s7, top-s6, checks-s7 |
 | Records per 1,000 cycles, block | at least 4,000 in every run without back-pressure | 4,000 (single), 3,926 (workload) | `trf_top_tb`, 9efe495 |
 | Records per 1,000 cycles, lane | at least 1,000 | 1,000 (single, neighbours, long), 994 (workload) | `trf_lane_tb`, 9efe495 |
 | AXI accept to north port | at most 20 cycles | 13 cycles | `trf_top_tb +test=latency` |
@@ -52,7 +52,7 @@ its commit. Coverage runs in CI with the sign-off `function` checks.
 | Clock insertion | at most 600 ps to every flop and macro | die 596.9 ps (routed, SS, flat with sign-off's SPEF): top registers 486.7 to 596.9 ps, lane registers 484.9 to 567.7 ps; lanes' own 314.2 to 317.2 ps against the own bar of 250 ps | own check, checks-s6 |
 | Clock skew | at most 100 ps | die 112.0 ps; each lane 70.9 ps; top registers 110.2 ps | own check, checks-s6 |
 | SLVT share | at most 32% of cells | lane 22.1%, top 16.6%, die 21.4% (routed) | own check, checks-s6 |
-| Static IR drop | 1.2% per level | lane VDD_RPL 0.76%, VSS 0.76% over its own M6 pins; top with the bumps VDD 6.21%, VSS 4.34%, VDD_RPL 6.38% | lane-s4, top-s7 |
+| Static IR drop | 1.2% per level | lane VDD_RPL 0.76%, VSS 0.76% over its own M6 pins; top with the bumps VDD 6.21%, VSS 4.34%, VDD_RPL 6.38% (runs/images/trf_top_ir_*.png) | lane-s4, top-s8 |
 | Coverage | 90% of lines and branches | lane 99.6% and 99.5%, top 99.7% and 99.6% | sign-off `coverage`, lane-s4, top-cm1 |
 | Mutants caught | 26 of 30, 14 of 20 in control | lane 26 and 16, top 28 and 14 | sign-off `mutants`, lane-s4, top-cm1 |
 | Scan chains | 4 per lane, 4 in the top | lane 4 x 3,121 flops, top 4 x 2,280 or 2,281 | lane-p4, top-c4 |
@@ -122,14 +122,16 @@ for `make model`, rumur.
 - The top's ECO now times on sign-off's own extraction (flow/top/eco.tcl,
   runs/top_eco.rst): the flow's SPEF read a data path at 57 ps where
   sign-off's read 193 ps, and the flow's SDC mode gives the scan ports no
-  budget. Its 29 swaps met setup (-95.2 ps on 34 port paths before) and
-  left hold at -1.2 ps on u_parser/entry[208], whose SI is fed straight
-  from u_distributor/beat_data[90] (launching register already at R). A
-  slower clock leaf for that register mends it in an OpenROAD probe on
-  sign-off's files (+6.0 ps with its R twin), but moves the leaf's 14
-  beat_data registers 19 ps later at SS. They take the axi_rdata ports and
-  sit 50 ps after the port registers' mean already, at port skew's limit,
-  so it was not made.
+  budget. Its 29 threshold swaps met setup (-95.2 ps on 34 port paths
+  before) and left hold at -1.2 ps on u_parser/entry[208] (top-s7), whose
+  SI is fed straight from a register already at R; a faster clock gate
+  for the capturing slot (u_parser/g_slot[2].u_gate/u_icg, R to L) mended
+  it (top-f5, top-s8). The ECO's two-corner session picks the port budgets'
+  reference register differently from sign-off's one-corner runs, so it
+  reads port paths up to 20 ps off; its setup margin is 25 ps for that
+  reason. The own flat check, whose port reference counts the lanes'
+  registers too, still reads hold -11.2 ps on six u_record_credits port
+  paths (crd_ctx to return_ctx) that sign-off passes.
 - 23 slew pins over 320 ps at SS remain inside the distributor slices
   (long nets; a driver's SL twin helps little), port skew is 74 ps on 12
   north-side u_record_credits registers, and the tck tree's clock slew is
