@@ -542,6 +542,16 @@ after it, so they are shown only for comparison.
      - 80 markers from top-r6
      - 26.5% (own check)
      - 30 swaps applied (the 29 of top-f4 and u_parser/g_slot[2].u_gate/u_icg R to L); its first run stopped on all_fanin, and its ECO, apply, report and GDS steps were run again on the same finish database
+   * - top-s8
+     - ``trf_top``
+     - whole sign-off run on top-f5
+     - 5b00128
+     - +9.8
+     - 0
+     - 0 (worst +2.0 at FF)
+     - 44 M3 shorts, 41 spacing faults
+     - 26.5% (own check)
+     - SIGNOFF OPEN: 22 groups pass, slack among them; open routing, ir, lvs, clocks, electrical, levels, goals
 
 Utilization counts cells, taps and macros over the core. The top's figure
 counts the four lane abstracts as macros. The lane's core is 98.5 x 202.0 um

@@ -19,11 +19,11 @@ trf_top,core_area_um2,114557
 trf_top,die_area_um2,116178
 trf_top,excepted_endpoints,328
 trf_top,exceptions,10
-trf_top,hold_slack_ns,-0.001177
+trf_top,hold_slack_ns,0.00202
 trf_top,max_delays_ns,11
 trf_top,period_ns,1
 trf_top,power_mw,302.01
-trf_top,setup_slack_ns,0.009702
+trf_top,setup_slack_ns,0.009808
 trf_top,synth_cells,40885
 trf_top,timed_endpoints,40807
 trf_top,wire_length_um,422428

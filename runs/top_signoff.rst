@@ -258,3 +258,32 @@ removed. Hold misses by 1.2 ps at the one endpoint that the ECO had left at
 fell from 41 to 23 pins. Clocks, IR, routing and LVS read as in top-s6:
 the swaps touch no clock cell and no wire. The FAIL comes only from the
 stale setup row; with it removed the run would end OPEN.
+
+Whole run after the clock-gate swap (top-s8)
+--------------------------------------------
+
+The same command on top-f5 (the 29 swaps of top-f4 and
+u_parser/g_slot[2].u_gate/u_icg from R to L), with the setup and hold
+pending rows removed, 65 minutes::
+
+    PASS  slack        48 of 48 items passed, 368 s
+    OPEN  clocks       13 of 16 items passed, 903 s
+            fail port_skew/func/SS/clk: 0.074159 ns (at most 0.05), u_record_credits/return_ctx[15]$_SDFF_PN0_/CLK at 0.4509, mean 0.525; 12 of 340 port registers over
+            fail slew/func/TT: 68.786 ps (at most 60), u_tap/dr[3]$_DFFE_PP_/CLK; 10 of 9311 pins over
+    OPEN  ir           0 of 3 items passed, 1391 s
+    OPEN  lvs          6 of 7 items passed, 1411 s
+    OPEN  routing      4 of 10 items passed, 1451 s
+    PASS  drc          3 of 3 items passed, 3882 s
+    figures: ... power_mw=302.01 period_ns=1 setup_slack_ns=0.009808 hold_slack_ns=0.00202 timed_endpoints=40807 ...
+    SIGNOFF OPEN trf_top (not signed off): 22 passed; open: routing, ir, lvs, clocks, electrical, levels, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup (+9.8 ps) and hold (+2.0 ps) are met in both modes at every corner,
+the first time at the top; the clock gate swap moved setup by 0.1 ps.
+Electrical (23 slew pins at SS), clocks, IR, routing and LVS read as in
+top-s7, each under its pending row. scripts/ir_map.py drew
+images/trf_top_ir_VDD.png, images/trf_top_ir_VDD_RPL.png and
+images/trf_top_ir_VSS.png from this run's voltage reports (2 um tiles, red
+at the worst drop). The VDD map is worst along the north strip and best in
+the south strip, over the bump row at y = 11 um; VDD_RPL's report holds one
+point for each lane, at its centre (5.4%, 4.4%, 5.7% and 6.4% for lanes 0
+to 3).

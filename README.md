@@ -39,8 +39,8 @@ its commit. Coverage runs in CI with the sign-off `function` checks.
 
 | Target | Specification | Measured | Run or commit |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | lane routed +0.5 ps after its ECO; top +9.7 ps after its ECO (-95.2 ps on 34 port paths before it); flat die +0.7 ps (top-s7's layout) | lane-s4, top-s7, top-s8, top-s6, checks-s7 |
-| Hold at FF | met | lane routed +2.8 ps; top met after its ECO, sign-off's slack group passing (-9.9 ps on 4 endpoints before, -1.2 ps on 1 after the data-path swaps); flat die -11.2 ps on u_record_credits port paths (top-s7's layout) | lane-s4, top-s8, top-s7, top-s6, checks-s7 |
+| Clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | lane routed +0.5 ps after its ECO; top +9.8 ps after its ECO (-95.2 ps on 34 port paths before it); flat die +0.7 ps (top-s7's layout) | lane-s4, top-s8, top-s6, checks-s7 |
+| Hold at FF | met | lane routed +2.8 ps; top +2.0 ps after its ECO (-9.9 ps on 4 endpoints before, -1.2 ps on 1 after the data-path swaps); flat die -11.2 ps on u_record_credits port paths (top-s7's layout) | lane-s4, top-s8, top-s7, top-s6, checks-s7 |
 | Records per 1,000 cycles, block | at least 4,000 in every run without back-pressure | 4,000 (single), 3,926 (workload) | `trf_top_tb`, 9efe495 |
 | Records per 1,000 cycles, lane | at least 1,000 | 1,000 (single, neighbours, long), 994 (workload) | `trf_lane_tb`, 9efe495 |
 | AXI accept to north port | at most 20 cycles | 13 cycles | `trf_top_tb +test=latency` |
@@ -49,14 +49,14 @@ its commit. Coverage runs in CI with the sign-off `function` checks.
 | Utilization | 53% to start | lane 52.1% at synthesis, 65.8% routed; top logic 21.3% at synthesis, 26.5% routed | own check, checks-s6 |
 | Outline | about 2:1 | 494.3 x 235.1 um (2.10:1) | own check, top-c4 |
 | Channels between lanes | at most 12 um | 8.01, 8.01 and 7.96 um | own check, top-c4 |
-| Clock insertion | at most 600 ps to every flop and macro | die 596.9 ps (routed, SS, flat with sign-off's SPEF): top registers 486.7 to 596.9 ps, lane registers 484.9 to 567.7 ps; lanes' own 314.2 to 317.2 ps against the own bar of 250 ps | own check, checks-s6 |
+| Clock insertion | at most 600 ps to every flop and macro | die 596.9 ps (routed, SS, flat with sign-off's SPEF): top registers 486.7 to 596.9 ps, lane registers 484.9 to 567.7 ps; lanes' own 314.2 to 317.2 ps against 250 ps (Madrone-TRF specification, Clocking) | own check, checks-s6 |
 | Clock skew | at most 100 ps | die 112.0 ps; each lane 70.9 ps; top registers 110.2 ps | own check, checks-s6 |
 | SLVT share | at most 32% of cells | lane 22.1%, top 16.6%, die 21.4% (routed) | own check, checks-s6 |
 | Static IR drop | 1.2% per level | lane VDD_RPL 0.76%, VSS 0.76% over its own M6 pins; top with the bumps VDD 6.21%, VSS 4.34%, VDD_RPL 6.38% (runs/images/trf_top_ir_*.png) | lane-s4, top-s8 |
 | Coverage | 90% of lines and branches | lane 99.6% and 99.5%, top 99.7% and 99.6% | sign-off `coverage`, lane-s4, top-cm1 |
 | Mutants caught | 26 of 30, 14 of 20 in control | lane 26 and 16, top 28 and 14 | sign-off `mutants`, lane-s4, top-cm1 |
 | Scan chains | 4 per lane, 4 in the top | lane 4 x 3,121 flops, top 4 x 2,280 or 2,281 | lane-p4, top-c4 |
-| Power at the workload | (estimate, finding B4) | lane 68.7 mW; top 302.0 mW with the routed lanes' Liberty views (28.2 mW with the tree-stage views, top-s2) | lane-s2, top-s6 |
+| Power at the workload | (estimate, finding B4) | lane 68.7 mW; top 302.0 mW with the routed lanes' Liberty views (28.2 mW with the tree-stage views, top-s2) | lane-s2, top-s8 |
 
 Run names refer to the table in [runs/README.rst](runs/README.rst).
 
@@ -145,7 +145,7 @@ for `make model`, rumur.
 - The die's clock with the trunk (own clock check, checks-s6): insertion
   596.9 ps (limit 600) and skew 112.0 ps (limit 100), against 943.0 and
   313.6 ps on the earlier top; each lane's own insertion is 314 to 317 ps
-  against the own bar of 250 ps.
+  against 250 ps (Madrone-TRF specification, Clocking).
 - The north strip is 7.68 um against the 8 um of the floorplan document,
   because the core height is cut to whole rows (own floorplan check), and
   the lane's routed utilization is 65.8% against the placement density of
