@@ -49,7 +49,7 @@ corners loaded the port budgets' reference register is the one nearest the
 mean at both corners, not at one, so the ECO read the scan_in[12] path
 20 ps better than sign-off (-74.8 against -95.2 ps) and the
 u_record_credits port paths' hold worse than sign-off, which passes them.
-``sta::worst_slack_cmd`` in this session read -1,211 ps after one swap and
+``sta::worst_slack_cmd`` in the ECO's session read -1,211 ps after one swap and
 +30 ps after the next while no path group held a path under +7 ps, so the
 script takes the worst path of each group instead.
 

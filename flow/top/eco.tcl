@@ -13,7 +13,7 @@
 # Every change is a swap between the kit's L, R and SL cells of one function
 # and size, which share outline and pins, so no wire moves. The choice is
 # written to 6_eco_swaps.txt; eco_apply.tcl applies it to the routed
-# database in a session of its own, since this session's incremental global
+# database in a session of its own, since this OpenROAD session's incremental global
 # route removes the detailed wires of the nets that it touches.
 #
 # Setup: on each failing endpoint's worst path, cells are made faster one
@@ -50,7 +50,7 @@ global_route -start_incremental
 # The tree builder's cells and nets carry an escaped slash in their names
 # (clkbuf_leaf_20_u_distributor\/g_lane\[0\]...), which sign-off's SPEF
 # writes as a plain one, so 1,301 drivers went unannotated. They take the
-# plain form for this session and get their own names back before the
+# plain form for this OpenROAD session and get their own names back before the
 # swaps are listed.
 # Note every instance's place and master before the swaps
 set block [ord::get_db_block]
@@ -122,14 +122,14 @@ if {[info exists ::env(TRF_HOLD_CELLS)]} {
 }
 
 # The margins cover the difference from sign-off's own view: on the top of
-# run top-s6 this session read the scan_in[12] path 20 ps better than
+# run top-s6 this script read the scan_in[12] path 20 ps better than
 # sign-off did, and its worst hold 6 ps worse.
 set setup_margin 25.0
 set hold_margin 2.0
 
 namespace eval eco {}
 # Worst slack over the path groups (ps). sta::worst_slack_cmd read -1,211 ps
-# after one swap and +30 ps after the next in this session while no path
+# after one swap and +30 ps after the next in this script while no path
 # group held a path under +7 ps, so the groups' own worst paths are used.
 proc eco::worst {side} {
     set worst 1e9
