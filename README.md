@@ -21,9 +21,9 @@ net, clock slew, two port buffers and the throughput goal. The top was
 rebuilt with its own clock trunk and the mended grid, routed (top-r6), and
 given a threshold-swap ECO timed on sign-off's own extraction (top-f5,
 runs/top_eco.rst). Its whole run on that GDS (top-s8,
-runs/top_signoff.rst) passes setup and hold in both modes at every corner,
-DRC, the routed lane's LEF, the port buffers and 19 other groups. It stays
-open on the 44 M3 shorts of the detailed route (routing, LVS), IR with the
+runs/top_signoff.rst) ends SIGNOFF OPEN with 22 groups passing, among them
+slack (setup and hold in both modes at every corner), DRC and macros (the
+routed lane's LEF), and every port now meets a buffer. It stays open on the 44 M3 shorts of the detailed route (routing, LVS), IR with the
 bumps as sources, 23 slew pins, port skew and clock slew, the goal, and the
 lane's own OPEN. The open items are in [signoff/pending](signoff/pending)
 and below. Hand-off views are written by `make handoff` (build/handoff).
