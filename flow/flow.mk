@@ -42,7 +42,7 @@ TOP_ROUTE_INPUTS = flow/top/config.mk flow/top/pre_grt.tcl
 LANE_EARLY_VIEWS = $(LANE_RESULTS)/early
 TOP_EARLY_ORFS = $(TOP_ORFS) TRF_LANE_VIEWS=$(abspath $(LANE_EARLY_VIEWS))
 LANE_EARLY_INPUTS = flow/common/abstract.tcl flow/sdc/trf_lane.sdc
-TOP_ECO_INPUTS = flow/top/eco.tcl flow/common/eco_apply.tcl flow/top/config.mk flow/top/pre_final.tcl flow/top/lane_view.tcl
+TOP_ECO_INPUTS = flow/top/eco.tcl flow/common/eco_apply.tcl flow/top/eco_hold.tcl flow/top/config.mk flow/top/pre_final.tcl flow/top/lane_view.tcl
 
 # Rewrite a checksum file only when the listed files or settings change, so
 # that stages follow content, not dates. A stage's own settings, where it has
@@ -55,7 +55,7 @@ endef
 
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-abstract lane-views-early lane-views-placed \
     top-synth-placed top-synth top-place top-cts \
-    top-groute top-route top-final top-hold-trial flow-force
+    top-groute top-route top-final flow-force
 flow-force:
 
 $(FLOW_STAMPS)/%.sum: flow-force
@@ -223,10 +223,14 @@ $(FLOW_STAMPS)/top-route.done: $(FLOW_STAMPS)/top-cts.done $(FLOW_STAMPS)/lane-a
 	    clean_route do-route
 	touch $@
 
-# The top's ECO swaps thresholds only as well, since a route of changed nets
-# costs a pass over the whole die (about 30 minutes) for each attempt. It
-# times the routed top on sign-off's own extraction of it (flow/top/eco.tcl
-# says why), which sign-off's parasitics group writes in a run of its own.
+# The top's ECO first swaps thresholds (flow/top/eco.tcl), timed on
+# sign-off's own extraction of the routed top (the script says why), which
+# sign-off's parasitics group writes in a run of its own. Hold misses that
+# no swap mends then get delay cells (flow/top/eco_hold.tcl): a fast-corner
+# session chooses them, and a slow-corner session inserts them under a
+# setup guard and routes the nets that they change. The router leaves every
+# other net's wires in place in its first passes, but each pass still
+# visits the whole die.
 TOP_ECO_RC = build/signoff/trf_top.eco_rc
 SIGNOFF ?= signoff
 top-final: $(FLOW_STAMPS)/top-final.done
@@ -238,22 +242,13 @@ $(FLOW_STAMPS)/top-final.done: $(FLOW_STAMPS)/top-route.done $(FLOW_STAMPS)/lane
 	$(SIGNOFF) run signoff/trf_top.toml -j 4 --only parasitics --out $(TOP_ECO_RC)
 	$(TOP_ORFS) run RUN_SCRIPT=flow/top/eco.tcl RUN_LOG_NAME_STEM=6_eco TRF_ECO_PARASITICS=$(abspath $(TOP_ECO_RC))/parasitics
 	$(TOP_ORFS) run RUN_SCRIPT=flow/common/eco_apply.tcl RUN_LOG_NAME_STEM=6_eco_apply
-	cp $(TOP_RESULTS)/6_eco.odb $(TOP_RESULTS)/6_1_fill.odb
-	$(TOP_ORFS) do-6_report do-gds
-	touch $@
-
-# Hold buffers on the final top, a trial outside the final stage
-# flow/top/eco_hold.tcl chooses delay cells in a fast-corner session that
-# reads sign-off's SPEF before the SDC, as sign-off does, inserts them in a
-# slow-corner session under a setup guard, and routes the nets that they
-# change. It writes 6_eco_hold.odb beside the final database and changes
-# nothing else. On top-f6 its detailed route of 43 nets had not ended after
-# an hour (runs/top_eco.rst), so the final stage does not call it.
-top-hold-trial: $(FLOW_STAMPS)/top-final.done
 	$(TOP_ORFS) run RUN_SCRIPT=flow/top/eco_hold.tcl RUN_LOG_NAME_STEM=6_eco_hold_select CORNERS=fast \
 	    TRF_ECO_HOLD_STEP=select TRF_ECO_PARASITICS=$(abspath $(TOP_ECO_RC))/parasitics
-	$(TOP_ORFS) run RUN_SCRIPT=flow/top/eco_hold.tcl RUN_LOG_NAME_STEM=6_eco_hold_route CORNERS=slow \
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=flow/top/eco_hold.tcl RUN_LOG_NAME_STEM=6_eco_hold_route CORNERS=slow \
 	    TRF_ECO_HOLD_STEP=route TRF_ECO_PARASITICS=$(abspath $(TOP_ECO_RC))/parasitics
+	cp $(TOP_RESULTS)/6_eco_hold.odb $(TOP_RESULTS)/6_1_fill.odb
+	$(TOP_ORFS) do-6_report do-gds
+	touch $@
 
 # Hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF, SDC
 .PHONY: handoff

@@ -7,6 +7,7 @@ import sys
 
 PITCH = 50.0
 PAD = 16.0
+STEP = 1.6
 
 
 def read_def(path):
@@ -94,8 +95,14 @@ def main():
                 net = "VDD_RPL"
             else:
                 net = "VDD"
-            points = [(sx, y) for sx, sy0, sy1 in straps[net]
-                      if abs(sx - x) <= PAD / 2 and sy0 <= y <= sy1]
+            # The pad meets each strap under it along its whole height, so
+            # each such strap takes a row of feed points 1.6 um apart (the
+            # width of sign-off's feed box on a 1.6 um strap) from one edge
+            # of the pad to the other.
+            points = [(sx, y + STEP * (k + 0.5)) for sx, sy0, sy1 in straps[net]
+                      if abs(sx - x) <= PAD / 2 and sy0 <= y <= sy1
+                      for k in range(-int(PAD / 2 / STEP), int(PAD / 2 / STEP))
+                      if sy0 <= y + STEP * (k + 0.5) <= sy1]
             if not points:
                 missing.append(f"{net} at ({x:.1f}, {y:.1f})")
             sources[net].extend(points)

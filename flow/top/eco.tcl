@@ -36,11 +36,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 
-set ::clock_tree_built 1
-set ::env(SIGNOFF_MODE) func
-read_sdc $::env(TRF_SDC)
-set_propagated_clock [all_clocks]
-
 # A swap tells the global router that the cell's nets changed; with no
 # global route in memory that call crashed (signal 11 in addDirtyNet).
 read_guides $::env(RESULTS_DIR)/route.guide
@@ -115,6 +110,46 @@ if {[llength $unannotated] > 0} {
     error "eco: [llength $unannotated] drivers of nets with loads have no parasitics from sign-off's SPEF"
 }
 puts "eco: every driver with loads is annotated from sign-off's SPEF"
+
+# Constraints after the parasitics
+# The SDC anchors each port budget at the register nearest the mean clock
+# arrival, which it chooses when it is read. Read before the SPEF, it chose
+# on the flow's estimates: u_distributor/g_lane[0].u_slice/lk_data[123] at
+# 304.6 ps for crd_ctx[4] on top-f6, where sign-off (top-s9) chose
+# free_ctx[0] at 318.6 ps, and port paths read 14 to 20 ps off. With both
+# corners loaded it takes the register nearest the mean at both, while
+# sign-off takes one corner a session, so the two can still differ; the
+# hold stage (eco_hold.tcl) times one corner a session.
+set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) func
+read_sdc $::env(TRF_SDC)
+set_propagated_clock [all_clocks]
+
+# Port skew: the north3 branch of the clock trunk at R
+# Sign-off's run top-s10 read port skew 65.3 ps at SS against 50 on five
+# registers, return_valid[3] and return_ctx[12] to [15] of
+# u_record_credits, all on the trunk's north3 branch, which the trunk
+# builder aimed on placement estimates. On sign-off's extraction of top-s9
+# that branch's leaves came about 37 ps before those of north0 and north2
+# at SS. A probe on that layout (one corner a session, sign-off's SPEF and
+# SDC) with the branch's five BUFx24 at R in place of SL read the earliest
+# port register at -45.5 ps (return_ctx[11], on north2) at SS and the
+# latest at +46.4 ps (return_ctx[4]) at FF, against 50, with setup
+# unchanged at SS; at FF it read hold misses of up to -14.6 ps on the
+# crd_ctx input paths into that branch's registers, which the hold stage
+# (eco_hold.tcl) mends with delay cells. Each is a swap in place, so no
+# wire moves; the trunk's cells are otherwise left alone (do-not-touch).
+set clock_swaps {}
+foreach index {1 2 3 4 5} {
+    set name trunk_branch_north3_$index
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne "BUFx24_ASAP7_75t_SL"} {
+        error "eco: $name is not a BUFx24_ASAP7_75t_SL of the clock trunk"
+    }
+    replace_cell [get_cells $name] BUFx24_ASAP7_75t_R
+    lappend clock_swaps $name
+}
+puts "eco: [llength $clock_swaps] trunk buffers of the north3 branch at R for port skew"
 
 set_dont_use $::env(DONT_USE_CELLS)
 if {[info exists ::env(TRF_HOLD_CELLS)]} {

@@ -27,7 +27,9 @@ if {[llength $::env(CORNERS)] != 1 || [dict get {select fast route slow} $step] 
 set plan_file $::env(RESULTS_DIR)/6_eco_hold.txt
 set hold_margin 2.0
 set setup_margin 25.0
-set hold_cell HB1xp67_ASAP7_75t_R
+# The kit's delay cells at R, least delay first; the platform bars them
+# (*xp*) from the flow's own repair, and they are freed for this stage only.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set max_cells 3
 set block [ord::get_db_block]
 
@@ -99,7 +101,9 @@ foreach line $listing {
 if {$unannotated > 0} {
     error "eco_hold: $unannotated drivers of nets with loads have no parasitics from sign-off's SPEF"
 }
-unset_dont_use [get_lib_cells */$hold_cell]
+foreach cell $hold_cells {
+    unset_dont_use [get_lib_cells */$cell]
+}
 
 proc pin_of {pin_name} {
     set pin [get_pins -quiet $pin_name]
@@ -120,18 +124,18 @@ proc endpoint_slack {pin_name side} {
     return [get_property [lindex $paths 0] slack]
 }
 
-# Put count cells in front of one endpoint
+# Put one cell of each listed master in front of one endpoint
 # Each cell goes at the endpoint's register; the router's nets are judged by
 # the slow session's check and by sign-off, since the new nets carry no
 # extracted parasitics here.
-proc add_cells {pin_name count tag} {
+proc add_cells {pin_name masters tag} {
     set pin [pin_of $pin_name]
     set iterm [sta::sta_to_db_pin $pin]
     set location [[$iterm getInst] getLocation]
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set xy [list [expr {double([lindex $location 0]) / $dbu}] [expr {double([lindex $location 1]) / $dbu}]]
     set names {}
-    for {set index 0} {$index < $count} {incr index} {
+    for {set index 0} {$index < [llength $masters]} {incr index} {
         # The cell takes its name inside the load's module, so it is found
         # as the one new instance
         set block [ord::get_db_block]
@@ -140,7 +144,7 @@ proc add_cells {pin_name count tag} {
             dict set before [$inst getName] 1
         }
         set name eco_hold_${tag}_$index
-        insert_buffer -buffer_cell $::hold_cell -load_pins $pin -location $xy \
+        insert_buffer -buffer_cell [lindex $masters $index] -load_pins $pin -location $xy \
             -buffer_name $name -net_name ${name}_net
         set added {}
         foreach inst [$block getInsts] {
@@ -169,18 +173,28 @@ if {$step eq "select"} {
     set tag 0
     foreach pin $endpoints {
         set before [endpoint_slack $pin min]
-        set count 0
+        # One cell more at a time, each tried from the least delay up, so
+        # that the endpoint takes the fewest and smallest cells that meet
+        # the margin
+        set masters {}
         set slack $before
         while {$slack < $hold_margin} {
-            if {$count == $max_cells} {
+            if {[llength $masters] == $max_cells} {
                 error "eco_hold: $pin holds $slack ps after $max_cells cells"
             }
-            add_cells $pin 1 ${tag}x$count
-            incr count
+            set added [lindex [add_cells $pin [list [lindex $hold_cells 0]] ${tag}x[llength $masters]] 0]
+            set master [lindex $hold_cells 0]
             set slack [endpoint_slack $pin min]
+            foreach bigger [lrange $hold_cells 1 end] {
+                if {$slack >= $hold_margin} break
+                replace_cell [get_cells $added] $bigger
+                set master $bigger
+                set slack [endpoint_slack $pin min]
+            }
+            lappend masters $master
         }
-        puts "eco_hold: $pin hold $before ps, $count cells, then $slack ps"
-        puts $out [list $pin $count]
+        puts "eco_hold: $pin hold $before ps, cells [join $masters {, }], then $slack ps"
+        puts $out [list $pin $masters]
         incr tag
     }
     close $out
@@ -206,11 +220,11 @@ if {[llength $plan] == 0} {
 set new_cells {}
 set tag 0
 foreach entry $plan {
-    lassign $entry pin count
+    lassign $entry pin masters
     set before [endpoint_slack $pin max]
-    set names [add_cells $pin $count $tag]
+    set names [add_cells $pin $masters $tag]
     set after [endpoint_slack $pin max]
-    puts "eco_hold: $pin setup $before ps, $after ps with $count cells"
+    puts "eco_hold: $pin setup $before ps, $after ps with [join $masters {, }]"
     if {$after < $setup_margin} {
         error "eco_hold: setup at $pin would fall to $after ps"
     }
@@ -298,7 +312,7 @@ foreach {name net} [signal_nets [lsort -unique $nearby]] {
 }
 puts "eco_hold: [dict size $touched] nets to route again"
 
-# Keep the guides of those nets only, so that the router touches no other
+# Guides of one net from the global route's file
 proc restore_guides {block net} {
     set tech [[$block getDataBase] getTech]
     set file [open $::env(RESULTS_DIR)/route.guide]
@@ -318,28 +332,33 @@ proc restore_guides {block net} {
     close $file
     return $found
 }
-foreach net [$block getNets] {
-    if {[dict exists $touched [$net getName]]} {
-        if {[llength [$net getGuides]] == 0} {
-            puts "eco_hold: net [$net getName] has no guides; [restore_guides $block $net] read from the route's file"
-        }
-        continue
+
+# Every net keeps its guides
+# The router takes nets that still have wires as routed and leaves them in
+# its first three passes (incremental mode), so that only the nets above
+# are routed again; it ends after the first pass that leaves no marker. On
+# top-f6 an earlier form of this stage cleared every other net's guides and
+# ran the router with its output captured; it had not ended after an hour
+# on 8 threads and was stopped, without a line to show where it was.
+foreach {name net} $touched {
+    if {[llength [$net getGuides]] == 0} {
+        puts "eco_hold: net $name has no guides; [restore_guides $block $net] read from the route's file"
     }
-    $net clearGuides
 }
 
 # Route, retrying a pin that lacks an access point with its net's wires off
+# The router's report lists each marker as a "violation type" line; a
+# missing report fails.
+set drc_report $::env(REPORTS_DIR)/6_eco_hold_drc.rpt
 set attempts 0
 while {1} {
-    utl::redirectStringBegin
+    file delete -force $drc_report
     set failed [catch {
-        detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_hold_drc.rpt -verbose 1 -drc_report_iter_step 5
+        detailed_route -output_drc $drc_report -verbose 1 -drc_report_iter_step 5 -droute_end_iter 7
     } message]
-    set output [utl::redirectStringEnd]
-    puts $output
     if {!$failed} break
     incr attempts
-    if {$attempts > 4 || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
+    if {$attempts > 4 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
         error "eco_hold: detailed route failed: $message"
     }
     set iterm [$block findITerm [string map {\\ {}} $pin_name]]
@@ -355,10 +374,21 @@ while {1} {
     }
     puts "eco_hold: $pin_name lacks an access point; net [$net getName] routed again with [restore_guides $block $net] guides"
 }
-set markers [lindex [regexp -all -inline {Number of violations = (\d+)} $output] end]
-if {$markers eq "" || $markers > 0} {
-    error "eco_hold: the detailed route left [expr {$markers eq "" ? "an unknown number of" : $markers}] markers"
+if {![file exists $drc_report]} {
+    error "eco_hold: the detailed route wrote no report $drc_report"
 }
+set markers 0
+set in [open $drc_report]
+while {[gets $in line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+        incr markers
+    }
+}
+close $in
+if {$markers > 0} {
+    error "eco_hold: the detailed route left $markers markers ($drc_report)"
+}
+puts "eco_hold: the detailed route left no marker"
 
 # Fill and tie the supplies
 filler_placement $::env(FILL_CELLS)
