@@ -622,6 +622,36 @@ after it, so they are shown only for comparison.
      - route of 43 nets stopped after 1 h
      - not read
      - not used; the final stage does not call it
+   * - top-h2
+     - ``trf_top``
+     - hold buffer trial on top-f6 with the rewritten route step, scratch copy, 10 threads
+     - b1ad83e (script not yet committed)
+     - not read
+     - not read
+     - 1 endpoint (as top-h1)
+     - 280, 248, 232, 8 markers in passes 0 to 3; stopped in pass 4
+     - not read
+     - showed that the route converges; stopped when top-f7 reached the same step
+   * - top-f7
+     - ``trf_top``
+     - final stage of top-r7: north3 trunk branch at R, threshold swaps after the SDC is read on sign-off's SPEF, three routed delay cells, GDS
+     - 4aa7602
+     - +25.2 (ECO's view, sign-off's SPEF)
+     - 0
+     - 3 endpoints mended with HB1xp67 and HB2xp67 (fast session)
+     - 455, 249, 233, 10, 2, 0 markers (123 nets, 25 min, 14 threads)
+     - not read
+     - 34 cells swapped, 3 added; 417,620 um, 524,483 vias
+   * - top-s11
+     - ``trf_top``
+     - whole sign-off run on top-f7, own folder
+     - 4aa7602
+     - +24.7
+     - 0
+     - 0 (+0.05 at FF, crd_valid[3])
+     - 0 router markers, 0 LVS shorts
+     - not read
+     - SIGNOFF OPEN: 27 groups pass, slack and clocks among them; open ir, levels, goals
 
 Utilization counts cells, taps and macros over the core. The top's figure
 counts the four lane abstracts as macros. The lane's core is 98.5 x 202.0 um

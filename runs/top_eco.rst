@@ -176,3 +176,91 @@ ran a full pass over the die's workers on 8 threads (19.5 GB) and had not
 ended after an hour; it was stopped. The route's length, not its result,
 decided: no marker count was read. The trial writes 6_eco_hold.odb, which
 no stage reads, and the final stage does not call it.
+
+Hold buffer route, second trial (top-h2)
+----------------------------------------
+
+The route step of flow/top/eco_hold.tcl was rewritten after top-h1: every
+net keeps its guides, the router's output goes to the log, its passes end
+at the eighth (``-droute_end_iter 7``), and the markers are counted from
+the router's own report. The same scratch copy of top-f6's ECO database
+and plan (one HB1xp67 at crd_ctx[4]), 10 threads beside other runs::
+
+    [INFO DRT-0199]   Number of violations = 280.     (pass 0, 12 min 31 s)
+    [INFO DRT-0199]   Number of violations = 248.     (pass 1)
+    [INFO DRT-0199]   Number of violations = 232.     (pass 2)
+    [INFO DRT-0199]   Number of violations = 8.       (pass 3)
+
+In its first three passes the router leaves every net that still has wires
+alone (incremental mode), and its markers, mostly M1 and M2 spacing, grew
+across the whole die as the pass went on; they were not read one by one.
+The fourth pass, which may rip up any net near a marker, took them to 8.
+The trial was stopped during its fifth pass, when the final stage reached
+the same step (top-f7), so it gave no final count.
+
+The marker gate of the route step (the lines from ``if {![file exists
+$drc_report]}`` to its last ``puts``) was run alone in tclsh on three
+reports: on the route stage's fifth-pass report of top-r7, which lists
+five markers, it stopped with "the detailed route left 5 markers"; on a
+missing file with "wrote no report"; on top-r7's final, empty report it
+passed.
+
+Final stage with the clock and hold steps (top-f7)
+--------------------------------------------------
+
+The final stage of top-r7 ran again with three changes. The ECO reads the
+SDC after sign-off's SPEF. It swaps the five BUFx24 of the trunk's north3
+branch from SL to R, because top-s10 failed port skew on that branch's five
+registers (65.3 ps early at SS). The hold stage now runs inside the final
+stage.
+
+A one-corner probe on top-s9's layout (sign-off's SPEF and SDC, one session
+a corner) chose the swap before the run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - north3 BUFx24
+     - earliest port register at SS
+     - latest at FF
+     - worst hold at FF
+   * - SL (as built)
+     - -66.6 ps, return_valid[3]
+     - +46.7 ps, return_ctx[4]
+     - -3.9 ps, return_ctx[4]
+   * - L
+     - -48.4 ps, return_valid[3]
+     - +46.6 ps
+     - -3.9 ps, return_ctx[4] (return_ctx[12] +1.7 ps)
+   * - R
+     - -45.5 ps, return_ctx[11] (north2)
+     - +46.4 ps
+     - -14.6 ps, return_ctx[12]
+
+R was taken for its 4.5 ps of room at SS, where L left 1.6 ps, at the cost
+of delay cells at FF. Setup at SS did not move. The clock tree's cells were already at SL, so no
+branch could be made faster. The ECO's log::
+
+    eco: 5 trunk buffers of the north3 branch at R for port skew
+    eco: before, setup -90.2 ps at 43 endpoints under 25.0 ps, hold -16.3 ps at 20 under 2.0 ps
+    eco: setup round 1, 43 endpoints, 7 swaps, worst 25.2 ps
+    eco: hold round 1, 20 endpoints, 30 swaps, worst -13.6 ps
+    eco: after, setup 25.2 ps at 0 endpoints under 25.0 ps, hold -13.6 ps at 4 under 2.0 ps
+
+34 cells changed threshold, the five trunk buffers among them. The hold
+stage's fast session then chose one delay cell for each of three endpoints::
+
+    eco_hold: u_record_credits/return_ctx[12]$_SDFF_PN0_/D hold -12.132073 ps, cells HB2xp67_ASAP7_75t_R, then 8.257562 ps
+    eco_hold: u_record_credits/return_ctx[15]$_SDFF_PN0_/D hold -10.762891 ps, cells HB2xp67_ASAP7_75t_R, then 9.061696 ps
+    eco_hold: u_record_credits/return_ctx[4]$_SDFF_PN0_/D hold -1.413397 ps, cells HB1xp67_ASAP7_75t_R, then 9.465040 ps
+
+Its slow session kept setup at those endpoints at 126.8, 126.1 and
+81.5 ps. The route of 123 nets (the three cells' and their neighbours')
+took 25 min 28 s on 14 threads at a 22.4 GB peak and ended clean::
+
+    Number of violations = 455, 249, 233, 10, 2, 0   (passes 0 to 5)
+    eco_hold: the detailed route left no marker
+
+The route holds 417,620 um of wire and 524,483 vias, against 417,592 um and
+524,417 before the ECO. The new nets' delays in the sessions above carry no
+extracted parasitics, so sign-off's run on this GDS (top-s11) judges them.

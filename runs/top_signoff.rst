@@ -375,3 +375,66 @@ build/signoff/trf_top.s10``, -j 8, 62 minutes)::
 
 Every group that fails is under a pending row. Routing, LVS and
 electrical now pass at the top.
+
+Whole run after the clock and hold ECO (top-s11)
+-------------------------------------------------
+
+The whole run on top-f7's GDS, with the hold and port skew rows taken out
+of signoff/pending beforehand (``--out build/signoff/trf_top.s11``, -j 14,
+40 minutes)::
+
+    PASS  slack        48 of 48 items passed, 159 s
+    PASS  clocks       16 of 16 items passed, 668 s
+    PASS  routing      6 of 6 items passed, 699 s
+    OPEN  ir           0 of 3 items passed, 915 s
+    PASS  lvs          7 of 7 items passed, 1111 s
+    PASS  mutants      2 of 2 items passed, 1266 s
+    PASS  drc          3 of 3 items passed, 2400 s
+    OPEN  levels       0 of 1 items passed, 0 s
+    OPEN  goals        1 of 2 items passed, 0 s
+    SIGNOFF OPEN trf_top (not signed off): 27 passed; open: ir, levels, goals; not applicable: frozen, antenna, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-s10
+     - top-s11
+   * - Setup at SS (ps)
+     - +11.0
+     - +24.7 (crd_ctx[10] to return_ctx[10])
+   * - Hold at FF (ps)
+     - -3.9 (crd_ctx[4])
+     - +0.05 (crd_valid[3] to return_valid[3])
+   * - Port skew at SS, at FF (ps)
+     - 65.3, 47.1
+     - 45.0 (return_ctx[11]), 46.8 (return_ctx[4])
+   * - Clock skew figure (ps)
+     - 117.2
+     - 96.7
+   * - Clock slew at TT (ps)
+     - 57.3
+     - 57.3
+   * - IR VDD, VSS, VDD_RPL
+     - 6.18%, 4.37%, 6.38%
+     - 4.54%, 3.11%, 4.67%
+   * - Router markers, DRC, LVS
+     - 0, pass, pass
+     - 0, pass, pass
+
+Slack and clocks now pass, so only IR, the lane's own OPEN and the goal
+stay open, each under a pending row. The hold margin is thin: the
+return_valid[3] input path passes by 0.05 ps at FF. Its register is on the
+slowed north3 branch and got no delay cell, because the hold stage's fast
+session read it above its 2 ps margin after the ECO's threshold swaps; the
+stage's own view of that endpoint was not printed. Port skew keeps 5.0 ps
+at SS and 3.2 ps at FF.
+
+The IR figures fell because scripts/bumps.py now feeds each bump along the
+whole 16 um pad on every strap under it, not at its middle alone (a probe
+on top-s9's layout with the same change read VDD at 4.65%). The grid is the
+same. VDD and VSS are still worst in the north strip, where no bump lies,
+and VDD_RPL at lane 3. scripts/ir_map.py drew images/trf_top_ir_VDD.png,
+images/trf_top_ir_VSS.png and images/trf_top_ir_VDD_RPL.png from this run.
+The routed picture images/trf_top_routed.png is the flow's own rendering
+of top-f7, scaled down.

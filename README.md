@@ -9,7 +9,7 @@ per cycle to the timing pipelines north of it. The lanes run on a rail
 (`VDD_RPL`) that the package regulator can remove. The design holds 30 SRAM
 macros.
 
-![trf_top routed with its own clock trunk and two-cut grid stacks, run top-f6](runs/images/trf_top_routed.png)
+![trf_top routed with its own clock trunk and two-cut grid stacks, run top-f7](runs/images/trf_top_routed.png)
 
 ![trf_lane routed after its threshold-swap ECO, run lane-e11](runs/images/trf_lane_routed.png)
 
@@ -19,14 +19,14 @@ latest whole `signoff run` (lane-s5, runs/lane_signoff.rst) ends SIGNOFF
 OPEN: setup and the mutant bar are met, and what stays open is slew on one
 net, clock slew, two port buffers and the throughput goal. The top was
 rebuilt with its own clock trunk, two-cut grid stacks and a 25% slew
-margin, routed clean (top-r7, runs/top_route.rst) and given a threshold-swap
-ECO timed on sign-off's own extraction (top-f6, runs/top_eco.rst). Its whole
-run on that GDS (top-s9, and top-s10 with the pending rows updated,
-runs/top_signoff.rst) ends SIGNOFF OPEN with 25 groups passing, routing,
-LVS, DRC, electrical and clock slew among them, setup met by 11.0 ps, and
-one hold miss of 3.9 ps at FF on a port path whose cells are all at R. It
-stays open on that hold miss, IR with the bumps as sources, port skew on five north-side
-registers, the goal, and the lane's own OPEN. The open items are in [signoff/pending](signoff/pending)
+margin, and routed clean (top-r7, runs/top_route.rst). Its final stage
+(top-f7, runs/top_eco.rst) swaps thresholds on sign-off's own extraction,
+slows one branch of the clock trunk for port skew, and routes three hold
+delay cells in place. Its whole run on that GDS (top-s11,
+runs/top_signoff.rst) ends SIGNOFF OPEN with 27 groups passing, slack,
+clocks, routing, LVS, DRC and electrical among them, setup met by 24.7 ps
+and hold by 0.05 ps. It stays open on IR with the bumps as sources, the
+goal, and the lane's own OPEN. The open items are in [signoff/pending](signoff/pending)
 and below. Hand-off views are written by `make handoff` (build/handoff).
 
 ## RTL freeze
@@ -40,8 +40,8 @@ its commit. Coverage runs in CI with the sign-off `function` checks.
 
 | Target | Specification | Measured | Run or commit |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | lane routed +0.5 ps after its ECO; top +11.0 ps after its ECO (rebuilt top; -75.1 ps on one port path before it in the ECO's view); flat die +0.7 ps | lane-s4, top-s9, top-f6, checks-s8 |
-| Hold at FF | met | lane routed +2.8 ps; top -3.9 ps on one port path (crd_ctx[4]) after its ECO on the rebuilt top, +2.0 ps on the earlier top; flat die -18.0 ps on the same port path, whose flat budget counts the lanes' registers | lane-s4, top-s9, top-s8, checks-s8 |
+| Clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | lane routed +0.5 ps after its ECO; top +24.7 ps after its ECO; flat die +0.7 ps | lane-s4, top-s11, checks-s9 |
+| Hold at FF | met | lane routed +2.8 ps; top +0.05 ps (crd_valid[3] port path) after its ECO and three delay cells; flat die -12.5 ps at FF and -23.4 ps at SS on port paths, whose flat budget counts the lanes' registers | lane-s4, top-s11, checks-s9 |
 | Records per 1,000 cycles, block | at least 4,000 in every run without back-pressure | 4,000 (single), 3,926 (workload) | `trf_top_tb`, 9efe495 |
 | Records per 1,000 cycles, lane | at least 1,000 | 1,000 (single, neighbours, long), 994 (workload) | `trf_lane_tb`, 9efe495 |
 | AXI accept to north port | at most 20 cycles | 13 cycles | `trf_top_tb +test=latency` |
@@ -50,14 +50,14 @@ its commit. Coverage runs in CI with the sign-off `function` checks.
 | Utilization | 53% to start | lane 52.1% at synthesis, 65.8% routed; top logic 21.3% at synthesis, 26.6% routed | own check, checks-s8 |
 | Outline | about 2:1 | 494.3 x 235.1 um (2.10:1) | own check, top-c4 |
 | Channels between lanes | at most 12 um | 8.01, 8.01 and 7.96 um | own check, top-c4 |
-| Clock insertion | at most 600 ps to every flop and macro | die 616.3 ps on the rebuilt top (routed, SS, flat with sign-off's SPEF; 596.9 ps on the earlier top, checks-s6): top registers 494.7 to 616.3 ps; lanes' own 314.2 to 317.1 ps against 250 ps (Madrone-TRF specification, Clocking) | own check, checks-s8 |
-| Clock skew | at most 100 ps | die 124.7 ps; each lane 70.9 ps; top registers 121.6 ps | own check, checks-s8 |
-| SLVT share | at most 32% of cells | lane 22.1%, top 16.8%, die 21.4% (routed) | own check, checks-s8 |
-| Static IR drop | 1.2% per level | lane VDD_RPL 0.76%, VSS 0.76% over its own M6 pins; top with the bumps VDD 6.18%, VSS 4.37%, VDD_RPL 6.38% (runs/images/trf_top_ir_*.png) | lane-s4, top-s9 |
+| Clock insertion | at most 600 ps to every flop and macro | die 616.6 ps (routed, SS, flat with sign-off's SPEF; 596.9 ps on the earlier top, checks-s6); lanes' own 314.2 to 317.1 ps against 250 ps (Madrone-TRF specification, Clocking) | own check, checks-s9 |
+| Clock skew | at most 100 ps | die 125.0 ps; each lane 70.9 ps (checks-s8); sign-off's top figure 96.7 ps | own check, checks-s9, top-s11 |
+| SLVT share | at most 32% of cells | lane 22.1%, top 16.7%, die 21.4% (routed) | own check, checks-s9 |
+| Static IR drop | 1.2% per level | lane VDD_RPL 0.76%, VSS 0.76% over its own M6 pins; top with the bumps VDD 4.54%, VSS 3.11%, VDD_RPL 4.67% (runs/images/trf_top_ir_*.png) | lane-s4, top-s11 |
 | Coverage | 90% of lines and branches | lane 99.6% and 99.5%, top 99.7% and 99.6% | sign-off `coverage`, lane-s4, top-cm1 |
 | Mutants caught | 26 of 30, 14 of 20 in control | lane 26 and 16, top 28 and 14 | sign-off `mutants`, lane-s4, top-cm1 |
 | Scan chains | 4 per lane, 4 in the top | lane 4 x 3,121 flops, top 4 x 2,280 or 2,281 | lane-p4, top-c4 |
-| Power at the workload | (estimate, finding B4) | lane 68.7 mW; top 302.0 mW with the routed lanes' Liberty views (28.2 mW with the tree-stage views, top-s2) | lane-s2, top-s9 |
+| Power at the workload | (estimate, finding B4) | lane 68.7 mW; top 302.0 mW with the routed lanes' Liberty views (28.2 mW with the tree-stage views, top-s2) | lane-s2, top-s11 |
 
 Run names refer to the table in [runs/README.rst](runs/README.rst).
 
@@ -117,34 +117,32 @@ for `make model`, rumur.
   seven passes (54 minutes on 14 threads), and sign-off's routing, LVS and
   DRC groups pass (top-s9). The top is now routed against the routed
   lane's abstract, which removed the four lane-edge spacing faults.
-- The top's ECO times on sign-off's own extraction (flow/top/eco.tcl,
-  runs/top_eco.rst). It reads the SDC before the SPEF, so the register of
-  mean clock arrival that anchors the port budgets is found on the flow's
-  estimates, and it read crd_ctx[4] to return_ctx[4] at -17.9 ps where
-  sign-off read -3.9 ps (top-s9). That miss is left: all four cells of its
-  path are at R. flow/top/eco_hold.tcl, which reads the SPEF first and
-  matched sign-off's -3.9 ps, adds a delay cell and routes the nets it
-  changes (`make -f flow/flow.mk top-hold-trial`). Its detailed route of 43
-  nets had not ended after an hour and was stopped, so the final stage
-  does not call it and the hold row stays pending. The own flat check, whose port reference counts
-  the lanes' registers too, read hold -11.2 ps on top-s7's layout.
-- Port skew is 65.3 ps on five north-side u_record_credits registers
-  (top-s9). It needs a changed trunk or new cells.
-- IR with the bumps as sources misses on all three nets (VDD 6.18%, VSS
-  4.37%, VDD_RPL 6.38%, top-s9). VDD and VSS are worst in the north strip,
-  over which no bump row lies; VDD_RPL inside lane 3's area. The grid's M8
-  and M9 straps (1.6 um) were sized before any run with the bumps; the
-  drop's paths were not traced. Sign-off counts each lane at 68.7 mW, in
-  which each 128x64 register file draws 5.5 mW by its Liberty view against
-  the specification's 2 mW for a two-port macro; `power.macro_mw` can only
+- The top's final stage (top-f7) reads sign-off's SPEF before the SDC, so
+  the port budgets' reference register is the one sign-off chooses, and
+  its hold stage (flow/top/eco_hold.tcl) routes delay cells in place: the
+  router leaves other nets' wires alone in its first passes but visits the
+  whole die in each (25 minutes for three cells). Hold at the top passes by
+  0.05 ps at FF on crd_valid[3] to return_valid[3], a register on the
+  trunk branch that the ECO slowed, which got no delay cell because the
+  stage's own view read it above its 2 ps margin. Port skew passes with
+  5.0 ps of room at SS and 3.2 ps at FF (top-s11).
+- IR with the bumps as sources misses on all three nets (VDD 4.54%, VSS
+  3.11%, VDD_RPL 4.67%, top-s11, each bump fed along its 16 um pad). VDD
+  and VSS are worst in the north strip, over which no bump can lie: the
+  strip is 7.68 um tall, the bump rows are 50 um apart, and the two strips'
+  middles are about 220 um apart, so a row over each needs a taller north
+  strip and die, which means a new floorplan. VDD_RPL is worst at lane 3.
+  The grid's M8 and M9 straps (1.6 um) were sized before any run with the
+  bumps. Sign-off counts each lane at 68.7 mW, in which each 128x64
+  register file draws 5.5 mW by its Liberty view against the
+  specification's 2 mW for a two-port macro; `power.macro_mw` can only
   add, so the drop is judged at about 44% more lane current than the
-  specification's by estimate. The earlier VSS rail fault (17.9%) is gone.
-- The die's clock with the trunk (own clock check, checks-s8): insertion
-  616.3 ps (limit 600) and skew 124.7 ps (limit 100) on the rebuilt top,
-  against 596.9 and 112.0 ps on the earlier one (checks-s6); each lane's own
+  specification's by estimate.
+- The die's clock with the trunk (own clock check, checks-s9): insertion
+  616.6 ps (limit 600) and skew 125.0 ps (limit 100); each lane's own
   insertion is 314 to 317 ps against 250 ps (Madrone-TRF specification,
-  Clocking). The flat die's hold misses (-18.0 ps at FF) are port paths
-  that sign-off reads at -3.9 ps or passes.
+  Clocking). The flat die's hold misses (-23.4 ps at SS and -12.5 ps at FF
+  in func mode) are port paths that sign-off passes.
 - The north strip is 7.68 um against the 8 um of the floorplan document,
   because the core height is cut to whole rows (own floorplan check), and
   the lane's routed utilization is 65.8% against the placement density of
@@ -160,7 +158,7 @@ for `make model`, rumur.
   numbers; gatesim passes it on both netlists (lane-s4). The CI run of the
   landing that brought it passed in 1,564 s.
 - `make handoff` wrote the hand-off views of both levels to build/handoff
-  from top-f6 and the lane's lane-e11 (GDS, LEF, Liberty per corner,
+  from top-f6 and the lane's lane-e11 (not yet from top-f7) (GDS, LEF, Liberty per corner,
   netlist, SPEF and SDC; the SPEF is the flow's extraction, not
   sign-off's). `make signoff` has not been run end to end.
 
