@@ -438,3 +438,35 @@ and VDD_RPL at lane 3. scripts/ir_map.py drew images/trf_top_ir_VDD.png,
 images/trf_top_ir_VSS.png and images/trf_top_ir_VDD_RPL.png from this run.
 The routed picture images/trf_top_routed.png is the flow's own rendering
 of top-f7, scaled down.
+
+A probe of wider straps on top-s11
+----------------------------------
+
+To see how far the grid's straps alone can take the drop, a copy of
+sign-off's own IR script of top-s11 was run on the same database with every
+M8 and M9 strap of the analysed net drawn 2.4 um wide in place of 1.6 um
+(a box added over each strap, same bumps and currents). The widened straps
+break the 1.6 um spacing between neighbouring VDD and VSS straps, so the
+probe is an upper bound on what a re-pitched grid could give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - top-s11
+     - straps 2.4 um (probe)
+   * - VDD
+     - 4.54%
+     - 3.41%
+   * - VSS
+     - 3.11%
+     - 2.59%
+   * - VDD_RPL
+     - 4.67%
+     - 3.68%
+
+The worst points stayed where they were (the north strip for VDD and VSS,
+lane 3 for VDD_RPL). A half again as much metal takes off about a quarter
+of the drop, so the 1.2% limit needs bumps nearer the north strip (a new
+floorplan) as well as a denser grid. The probe is not a sign-off run and
+its figures stand in no table.
