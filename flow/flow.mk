@@ -55,7 +55,7 @@ endef
 
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-abstract lane-views-early lane-views-placed \
     top-synth-placed top-synth top-place top-cts \
-    top-groute top-route top-final flow-force
+    top-groute top-route top-final lane-eco-route-trial flow-force
 flow-force:
 
 $(FLOW_STAMPS)/%.sum: flow-force
@@ -133,6 +133,19 @@ $(FLOW_STAMPS)/lane-final.done: $(FLOW_STAMPS)/lane-route.done $(FLOW_STAMPS)/la
 	cp $(LANE_RESULTS)/6_eco.odb $(LANE_RESULTS)/6_1_fill.odb
 	$(LANE_FINAL_ORFS) do-6_report do-gds
 	touch $@
+
+# Slew and port-buffer ECO with a route, a trial on a copy of the final lane
+# It works in a variant of its own (flow/lane/eco_route.tcl), and no stage
+# reads what it writes.
+LANE_TRIAL = ecotrial
+LANE_TRIAL_RESULTS = $(FLOW_WORK)/results/asap7/trf_lane/$(LANE_TRIAL)
+lane-eco-route-trial: $(FLOW_STAMPS)/lane-final.done
+	mkdir -p $(LANE_TRIAL_RESULTS)
+	cp $(addprefix $(LANE_RESULTS)/,6_final.odb 6_final.sdc 6_final.spef route.guide) $(LANE_TRIAL_RESULTS)/
+	$(LANE_FINAL_ORFS) FLOW_VARIANT=$(LANE_TRIAL) NUM_CORES=10 run RUN_SCRIPT=flow/lane/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route
+	cp $(LANE_TRIAL_RESULTS)/6_eco.odb $(LANE_TRIAL_RESULTS)/6_1_fill.odb
+	cp $(LANE_TRIAL_RESULTS)/6_final.sdc $(LANE_TRIAL_RESULTS)/6_1_fill.sdc
+	$(LANE_FINAL_ORFS) FLOW_VARIANT=$(LANE_TRIAL) do-6_report
 
 # Write each corner's view in a session of its own, since a session with
 # both corners gives the fast view the slow clock-to-output.

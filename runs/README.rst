@@ -642,6 +642,26 @@ after it, so they are shown only for comparison.
      - 455, 249, 233, 10, 2, 0 markers (123 nets, 25 min, 14 threads)
      - not read
      - 34 cells swapped, 3 added; 417,620 um, 524,483 vias
+   * - lane-er1
+     - ``trf_lane``
+     - slew and port-buffer ECO with a route, every guide kept, copy of the final lane, 10 threads
+     - c5240bf (script not yet committed)
+     - +0.5 (estimate)
+     - not read
+     - -3.6 (estimate)
+     - DRT-1231 at 70% of pass 0 (3,434 markers)
+     - not read
+     - 18 buffers, 1 port buffer, 1,208 nets; stopped
+   * - lane-er2
+     - ``trf_lane``
+     - lane-er1 with neighbours' nets of more than eight pins left wired
+     - c5240bf (script not yet committed)
+     - +0.5 (estimate)
+     - not read
+     - -3.6 (estimate)
+     - the same DRT-1231 at 70% of pass 0 (1,103 markers)
+     - not read
+     - 958 nets; stopped; the lane is unchanged
    * - top-s11
      - ``trf_top``
      - whole sign-off run on top-f7, own folder

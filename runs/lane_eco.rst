@@ -164,3 +164,42 @@ net in ``u_rebuild``, driven by ``place6159``; the SL twin of that buffer
 did not lower them, because the wire gives the slew. Both need new cells,
 and so a route. The port buffers of ``scan_in[3]`` and ``scan_out[0]`` are
 not made in this form either.
+
+Slew and port-buffer trials with every guide kept (lane-er1, lane-er2)
+-----------------------------------------------------------------------
+
+After the top's hold stage routed its delay cells clean with every net's
+guides kept (top-f7), the same route was tried on a copy of the final lane
+(flow/lane/eco_route.tcl, ``make -f flow/flow.mk lane-eco-route-trial``,
+10 threads, variant ``ecotrial``). The stage repairs slew and capacitance
+only, buffers the bare ports, legalizes the new cells with every other cell
+locked, and routes. Its front end on the flow's SPEF::
+
+    worst slack max -0.8        (before)
+    [INFO RSZ-0034] Found 15 slew violations.
+    [INFO RSZ-0038] Inserted 18 buffers in 15 nets.
+    eco_route: port scan_in[3] buffered by port_buffer_0
+    eco_route: 19 cells new or changed
+    worst slack max 0.5
+    worst slack min -3.6
+    eco_route: 1208 nets to route again
+
+The report after the repair listed no slew or capacitance violator (41
+pins before, all on the u_rebuild net of place6159); those figures use
+estimates on the new nets. ``scan_out[0]`` was again not buffered, since
+every pin on its net is a buffer's.
+
+Both routes stopped in their first pass on the pin that stopped lane-e3 and
+lane-e8::
+
+    [ERROR DRT-1231] Pin u_rename/g_macro\[3\].u_buffer/entry_data\[1\]\[49\]$_DFFE_PP_/SE does not have access point
+
+lane-er1 destroyed the wires of every net within 2 um and a row of a new
+cell (1,208 nets) and stopped at 70% of pass 0 with 3,434 markers
+(17 minutes). lane-er2 kept the wires of neighbours' nets of more than
+eight pins (958 nets) and stopped at the same place with 1,103 markers.
+The pin is on net7180, a 44-pin scan-enable branch driven by place7181
+(BUFx5 at L). Neither trial printed whether that net was among those
+routed again, or why its far pin loses its access during the pass; the
+second trial was stopped there. The lane's database and GDS are unchanged,
+and its four open items stand.

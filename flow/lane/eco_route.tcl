@@ -1,0 +1,176 @@
+# Slew and port-buffer ECO on the routed lane
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+
+# Time with the routed parasitics and the constraints of the built tree
+set ::clock_tree_built 1
+read_sdc $::env(TRF_SDC)
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+set_dont_use $::env(DONT_USE_CELLS)
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -violators
+
+# Note every instance's place and master
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
+}
+
+# Keep the global route in memory
+# The repair needs it for its estimates (RSZ-0074), and the router later
+# takes every net that keeps wires as routed.
+remove_fillers
+read_guides $::env(RESULTS_DIR)/route.guide
+global_route -start_incremental
+
+# Repair slew and capacitance only
+# Setup and hold stay with the threshold swaps already in the database.
+repair_design -slew_margin 20 -cap_margin 10
+
+# Buffer every port that meets logic directly
+# The scan stitch joined the chain ends after the ports were buffered.
+# insert_buffer on a port's net crashes here (makeNewInstName), so the
+# buffer is made in the database.
+set port_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+set buffered 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set bare 1
+        }
+    }
+    if {!$bare} continue
+    set box [$bterm getBBox]
+    set inst [odb::dbInst_create $block $port_buffer port_buffer_$buffered]
+    $inst setLocation [$box xMin] [$box yMin]
+    $inst setPlacementStatus PLACED
+    set port_net [odb::dbNet_create $block port_net_$buffered]
+    if {[$bterm getIoType] eq "INPUT"} {
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $port_net
+        }
+        [$inst findITerm A] connect $net
+        [$inst findITerm Y] connect $port_net
+    } else {
+        $bterm disconnect
+        $bterm connect $port_net
+        [$inst findITerm A] connect $net
+        [$inst findITerm Y] connect $port_net
+    }
+    puts "eco_route: port [$bterm getName] buffered by port_buffer_$buffered"
+    incr buffered
+}
+
+# Legalize the new and resized cells alone
+# Every other placed cell is locked, so that no old wire ends short of a
+# moved pin.
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+    if {[dict exists $before $name] && [lrange [dict get $before $name] 0 2] eq $now} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+        continue
+    }
+    lappend changed $inst
+}
+puts "eco_route: [llength $changed] cells new or changed"
+detailed_placement
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+        $inst setPlacementStatus [lindex [dict get $before $name] 3]
+    }
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -violators
+
+# Take the wires off the changed cells' nets
+proc signal_nets {insts} {
+    set nets [dict create]
+    foreach inst $insts {
+        if {[[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            dict set nets [$net getName] $net
+        }
+    }
+    return $nets
+}
+set touched [signal_nets $changed]
+foreach {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental -allow_congestion
+
+# Take the wires off the neighbours' small nets too
+# An old wire beside a new cell can leave a neighbour's pin without an
+# access point (DRT-1231). Their guides from the global route stay. A net
+# of more than eight pins keeps its wires: in the first trial (lane-er1) a
+# scan-enable branch taken up this way had to be routed again among fixed
+# wires across the lane, and one of its far pins found no access point.
+set reach [expr {2 * [$block getDbUnitsPerMicron]}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set nearby {}
+foreach inst $changed {
+    set box [$inst getBBox]
+    foreach other [$block getInsts] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach} continue
+        if {[$other_box yMax] < [$box yMin] - $row_height || [$other_box yMin] > [$box yMax] + $row_height} continue
+        lappend nearby $other
+    }
+}
+foreach {name net} [signal_nets [lsort -unique $nearby]] {
+    if {[dict exists $touched $name] || [$net getSigType] eq "CLOCK"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 8} continue
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    dict set touched $name $net
+}
+puts "eco_route: [dict size $touched] nets to route again"
+
+# Route with every net's guides kept
+# The router leaves nets that still have wires alone in its first three
+# passes, as in the top's hold stage (flow/top/eco_hold.tcl).
+set drc_report $::env(REPORTS_DIR)/6_eco_route_drc.rpt
+file delete -force $drc_report
+detailed_route -output_drc $drc_report -verbose 1 -drc_report_iter_step 5 -droute_end_iter 9
+if {![file exists $drc_report]} {
+    error "eco_route: the detailed route wrote no report $drc_report"
+}
+set markers 0
+set in [open $drc_report]
+while {[gets $in line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+        incr markers
+    }
+}
+close $in
+if {$markers > 0} {
+    error "eco_route: the detailed route left $markers markers ($drc_report)"
+}
+puts "eco_route: the detailed route left no marker"
+
+# Fill, tie the supplies and save
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+write_db $::env(RESULTS_DIR)/6_eco.odb
