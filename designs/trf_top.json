@@ -80,7 +80,8 @@
       "+test=reset",
       "+test=resetmin",
       "+test=power",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=pairs"
     ]
   },
   "spec": "doc/specification.rst",

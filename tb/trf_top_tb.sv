@@ -786,6 +786,28 @@ module trf_top_tb;
     wait_for_end("after reset");
   endtask
 
+  // Run the contexts of every lane two at a time, each pair from its own START packets
+  // Each context of a pair takes the shared window slot in turn and waits with its window full
+  // while the other decodes. The traces leave no free stretch of 4,096 beats, so the script goes
+  // to the control area, behind the case's own control stream.
+  task automatic run_pairs();
+    fork
+      tap.reset(5);
+      @(posedge clk) rst_n <= 1'b0;
+    join
+    for (int c = 0; c < 8; c++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        add_desc(16 * lane + c, -1);
+        add(OP_START, 16 * lane + c, 0);
+        add_desc(16 * lane + c + 8, -1);
+        add(OP_START, 16 * lane + c + 8, 0);
+      end
+      add(OP_WAIT, 0, 1000);
+    end
+    play("pairs", 1024);
+    wait_for_end(test);
+  endtask
+
   task automatic scramble_inputs(input int cycles);
     scramble = 1'b1;
     started = 1'b0;
@@ -1224,7 +1246,11 @@ module trf_top_tb;
       recent_returns[k] = 0;
     void'($value$plusargs("test=%s", test));
     measure_latency = test == "latency";
-    directory = {"tests/cases/top_", test == "resetmin" ? "latency" : test};
+    case (test)
+      "resetmin": directory = "tests/cases/top_latency";
+      "pairs":    directory = "tests/cases/top_workload";
+      default:    directory = {"tests/cases/top_", test};
+    endcase
     $display("test %s, case %s, clk period %0.3f ns", test, directory, period_ns);
 
     memory.load(directory);
@@ -1247,6 +1273,7 @@ module trf_top_tb;
       "resetmin": memory.configure(20, 40, 100, 100, 1'b0);
       "power":    memory.configure(30, 60, 100, 100, 1'b0);
       "mbist":    memory.configure(30, 50, 100, 100, 1'b0);
+      "pairs":    memory.configure(10, 30, 100, 100, 1'b0);
       default: begin
         fail($sformatf("unknown test %s", test));
         finish();
@@ -1273,6 +1300,7 @@ module trf_top_tb;
       "resetmin": run_resetmin();
       "power":    run_power();
       "mbist":    run_mbist();
+      "pairs":    run_pairs();
       default:    run_plain();
     endcase
 
