@@ -786,23 +786,30 @@ module trf_top_tb;
     wait_for_end("after reset");
   endtask
 
-  // Run the contexts of every lane two at a time, each pair from its own START packets
+  // Run the contexts of every lane two at a time, then every pair again in the other order
   // Each context of a pair takes the shared window slot in turn and waits with its window full
-  // while the other decodes. The traces leave no free stretch of 4,096 beats, so the script goes
-  // to the control area, behind the case's own control stream.
+  // while the other decodes. Which context gets the slot first depends on the START order, so the
+  // second pass stops each pair and starts it again the other way round. The traces leave no free
+  // stretch of 4,096 beats, so the script goes to the control area, behind the case's own stream.
   task automatic run_pairs();
     fork
       tap.reset(5);
       @(posedge clk) rst_n <= 1'b0;
     join
-    for (int c = 0; c < 8; c++) begin
-      for (int lane = 0; lane < 4; lane++) begin
-        add_desc(16 * lane + c, -1);
-        add(OP_START, 16 * lane + c, 0);
-        add_desc(16 * lane + c + 8, -1);
-        add(OP_START, 16 * lane + c + 8, 0);
+    for (int again = 0; again < 2; again++) begin
+      for (int c = 0; c < 8; c++) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          for (int k = 0; k < 2; k++) begin
+            int ctx;
+            ctx = 16 * lane + c + 8 * (again == 0 ? k : 1 - k);
+            if (again == 1)
+              add(OP_STOP, ctx, 0);
+            add_desc(ctx, -1);
+            add(OP_START, ctx, 0);
+          end
+        end
+        add(OP_WAIT, 0, 1000);
       end
-      add(OP_WAIT, 0, 1000);
     end
     play("pairs", 1024);
     wait_for_end(test);
