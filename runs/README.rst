@@ -622,6 +622,26 @@ after it, so they are shown only for comparison.
      - route of 43 nets stopped after 1 h
      - not read
      - not used; the final stage does not call it
+   * - lane-m4
+     - ``trf_lane``
+     - sign-off lock, design, bench, coverage and mutants
+     - 4259e46
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - mutants 26 of 30 and 16 of 20 (pass), survivors unchanged
+   * - top-cm2
+     - ``trf_top``
+     - sign-off lock, design, bench, coverage and mutants with the ``pairs`` run
+     - c83f34b
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - mutants 28 of 30 and 15 of 20 (pass), mutant 108 caught by ``pairs``
 
 Utilization counts cells, taps and macros over the core. The top's figure
 counts the four lane abstracts as macros. The lane's core is 98.5 x 202.0 um

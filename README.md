@@ -55,7 +55,7 @@ its commit. Coverage runs in CI with the sign-off `function` checks.
 | SLVT share | at most 32% of cells | lane 22.1%, top 16.8%, die 21.4% (routed) | own check, checks-s8 |
 | Static IR drop | 1.2% per level | lane VDD_RPL 0.76%, VSS 0.76% over its own M6 pins; top with the bumps VDD 6.18%, VSS 4.37%, VDD_RPL 6.38% (runs/images/trf_top_ir_*.png) | lane-s4, top-s9 |
 | Coverage | 90% of lines and branches | lane 99.6% and 99.5%, top 99.7% and 99.6% | sign-off `coverage`, lane-s4, top-cm1 |
-| Mutants caught | 26 of 30, 14 of 20 in control | lane 26 and 16, top 28 and 14 | sign-off `mutants`, lane-s4, top-cm1 |
+| Mutants caught | 26 of 30, 14 of 20 in control | lane 26 and 16, top 28 and 15 | sign-off `mutants`, lane-m4, top-cm2 |
 | Scan chains | 4 per lane, 4 in the top | lane 4 x 3,121 flops, top 4 x 2,280 or 2,281 | lane-p4, top-c4 |
 | Power at the workload | (estimate, finding B4) | lane 68.7 mW; top 302.0 mW with the routed lanes' Liberty views (28.2 mW with the tree-stage views, top-s2) | lane-s2, top-s9 |
 
