@@ -786,6 +786,35 @@ module trf_top_tb;
     wait_for_end("after reset");
   endtask
 
+  // Run the contexts of every lane two at a time, then every pair again in the other order
+  // Each context of a pair takes the shared window slot in turn and waits with its window full
+  // while the other decodes. Which context gets the slot first depends on the START order, so the
+  // second pass stops each pair and starts it again the other way round. The traces leave no free
+  // stretch of 4,096 beats, so the script goes to the control area, behind the case's own stream.
+  task automatic run_pairs();
+    fork
+      tap.reset(5);
+      @(posedge clk) rst_n <= 1'b0;
+    join
+    for (int again = 0; again < 2; again++) begin
+      for (int c = 0; c < 8; c++) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          for (int k = 0; k < 2; k++) begin
+            int ctx;
+            ctx = 16 * lane + c + 8 * (again == 0 ? k : 1 - k);
+            if (again == 1)
+              add(OP_STOP, ctx, 0);
+            add_desc(ctx, -1);
+            add(OP_START, ctx, 0);
+          end
+        end
+        add(OP_WAIT, 0, 1000);
+      end
+    end
+    play("pairs", 1024);
+    wait_for_end(test);
+  endtask
+
   task automatic scramble_inputs(input int cycles);
     scramble = 1'b1;
     started = 1'b0;
@@ -1224,7 +1253,11 @@ module trf_top_tb;
       recent_returns[k] = 0;
     void'($value$plusargs("test=%s", test));
     measure_latency = test == "latency";
-    directory = {"tests/cases/top_", test == "resetmin" ? "latency" : test};
+    case (test)
+      "resetmin": directory = "tests/cases/top_latency";
+      "pairs":    directory = "tests/cases/top_workload";
+      default:    directory = {"tests/cases/top_", test};
+    endcase
     $display("test %s, case %s, clk period %0.3f ns", test, directory, period_ns);
 
     memory.load(directory);
@@ -1247,6 +1280,7 @@ module trf_top_tb;
       "resetmin": memory.configure(20, 40, 100, 100, 1'b0);
       "power":    memory.configure(30, 60, 100, 100, 1'b0);
       "mbist":    memory.configure(30, 50, 100, 100, 1'b0);
+      "pairs":    memory.configure(10, 30, 100, 100, 1'b0);
       default: begin
         fail($sformatf("unknown test %s", test));
         finish();
@@ -1273,6 +1307,7 @@ module trf_top_tb;
       "resetmin": run_resetmin();
       "power":    run_power();
       "mbist":    run_mbist();
+      "pairs":    run_pairs();
       default:    run_plain();
     endcase
 
