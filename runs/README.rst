@@ -692,6 +692,16 @@ after it, so they are shown only for comparison.
      - not run
      - not run
      - mutants 28 of 30 and 15 of 20 (pass), mutant 108 caught by ``pairs``
+   * - top-gs1
+     - ``trf_top``
+     - sign-off gatesim alone on top-f7 with the ``pairs`` run, own folder
+     - a719fce
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - gatesim 22 of 22 items passed (20 of 20 in top-s11, before ``pairs``)
 
 Utilization counts cells, taps and macros over the core. The top's figure
 counts the four lane abstracts as macros. The lane's core is 98.5 x 202.0 um

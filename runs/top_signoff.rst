@@ -470,3 +470,14 @@ lane 3 for VDD_RPL). A half again as much metal takes off about a quarter
 of the drop, so the 1.2% limit needs bumps nearer the north strip (a new
 floorplan) as well as a denser grid. The probe is not a sign-off run and
 its figures stand in no table.
+
+Gate-level run with the pairs test (top-gs1)
+--------------------------------------------
+
+top-s11 ran before the top bench gained its ``pairs`` run, so sign-off's
+gatesim group was run again alone on the same netlists (``--only gatesim
+--out build/signoff/trf_top.gs1``, -j 12)::
+
+    PASS  gatesim      22 of 22 items passed, 221 s
+
+The other groups of top-s11 were not run again with the new bench.
