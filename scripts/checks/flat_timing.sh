@@ -54,7 +54,7 @@ for mode in func shift; do
             failed=1
         fi
         grep "^$name: \(ok\|FAIL\) " "$out/$name.log" >> "$summary" 2>/dev/null
-        grep "^$name: [a-z]* TNS " "$out/$name.log" >> "$summary" 2>/dev/null
+        grep "^$name: [a-z]* TNS \|^$name: [a-z]* WNS of the port paths " "$out/$name.log" >> "$summary" 2>/dev/null
     done
 done
 if [ $failed = 0 ]; then
