@@ -702,6 +702,36 @@ after it, so they are shown only for comparison.
      - not run
      - not run
      - gatesim 22 of 22 items passed (20 of 20 in top-s11, before ``pairs``)
+   * - checks-s10
+     - die
+     - own flat timing alone on top-s11 and lane-s5, paths between registers judged, port paths printed apart
+     - 36fdfed
+     - +0.7 (func SS)
+     - 0 between registers
+     - 0 between registers (+2.3 at func FF); port paths -23.4 at SS, judged by sign-off
+     - not run
+     - not run
+     - every session passed
+   * - lane-er3
+     - ``trf_lane``
+     - route ECO on a copy of the final lane: slew repair with no margin, hold-chosen port buffers, six clock leaves split, 10 threads
+     - 36fdfed (script not yet committed)
+     - -10.0 (estimate, register file of leaf 119)
+     - not read
+     - +2.8 (estimate)
+     - DRT-1231 at 70% of pass 0 (669 markers), same pin as lane-er1
+     - not read
+     - 9 cells, 285 nets; stopped
+   * - lane-er4
+     - ``trf_lane``
+     - lane-er3 without the clock split, run as part of ``lane-final`` on the base variant
+     - 36fdfed (script not yet committed)
+     - -0.8 (estimate, as before)
+     - not read
+     - +2.8 (estimate)
+     - the same DRT-1231 at 70% of pass 0 (600 markers)
+     - not read
+     - 3 cells, 164 nets; stopped; lane-e11's database and GDS put back
 
 Utilization counts cells, taps and macros over the core. The top's figure
 counts the four lane abstracts as macros. The lane's core is 98.5 x 202.0 um

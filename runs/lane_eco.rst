@@ -203,3 +203,74 @@ The pin is on net7180, a 44-pin scan-enable branch driven by place7181
 routed again, or why its far pin loses its access during the pass; the
 second trial was stopped there. The lane's database and GDS are unchanged,
 and its four open items stand.
+
+Clock leaves split, no repair margin (lane-er3)
+-----------------------------------------------
+
+The third trial (same target and variant) repaired slew with no margin,
+chose each input port buffer by the hold at its loads, and split the clock
+leaves whose registers saw more than 55 ps at SS or FF: a second leaf
+buffer on the same input net, placed at the far group of sinks (a
+two-cluster split, the macro going with its group), took those sinks. Its
+front end::
+
+    [INFO RSZ-0034] Found 1 slew violations.
+    [INFO RSZ-0038] Inserted 1 buffers in 1 nets.
+    eco_route: port scan_in[3] buffered by port_buffer_0
+    eco_route: port scan_out[0] buffered by port_buffer_1
+    eco_route: port_buffer_0 is HB2xp67_ASAP7_75t_R, hold at its loads 9.7 ps
+    eco_route: 6 clock leaves split
+    eco_route: 9 cells new or changed
+    worst slack max -10.0
+    worst slack min 2.8
+    eco_route: 285 nets to route again
+
+The repair now finds the one net of sign-off's slew misses alone. With the
+buffer from the first try (BUFx4f), ``scan_in[3]``'s flop read -3.6 ps of
+hold in shift mode; HB2xp67 leaves it 9.7 ps. In earlier forms of the split,
+a leaf whose only slow sink was the trace buffer's SRAM moved that SRAM to
+the new buffer and its write data read -40 ps of setup, and splitting the
+registers away from a register file on their leaf read -12.8 ps of hold into
+the register file. Registers alone now decide a split, and a macro moves with
+its group; the -10.0 ps left is the register file of leaf 119 clocked
+earlier by its new buffer, on estimates without wires on the new nets.
+
+The route stopped again at 70% of pass 0, on the same pin, after 669
+markers::
+
+    [ERROR DRT-1231] Pin u_rename/g_macro\[3\].u_buffer/entry_data\[1\]\[49\]$_DFFE_PP_/SE does not have access point
+
+The split leaves lie among the u_rename/g_macro[3] register-file flops,
+where net7180 also runs. The split was then taken out of the stage.
+
+Slew buffer and port buffers alone (lane-er4)
+---------------------------------------------
+
+The stage without the split was then made part of ``lane-final``, which
+make therefore ran again in full on the base variant. Its threshold-swap
+ECO and first report gave a 6_final.odb identical to lane-e11's (the same
+MD5 as the trial's copy), and the route ECO that followed changed three
+cells::
+
+    [INFO RSZ-0038] Inserted 1 buffers in 1 nets.
+    eco_route: port_buffer_0 is HB2xp67_ASAP7_75t_R, hold at its loads 9.7 ps
+    eco_route: 3 cells new or changed
+    eco_route: 164 nets to route again
+
+The route stopped on the same pin at 70% of pass 0 (385 markers at 30%,
+600 at 60%)::
+
+    [ERROR DRT-1231] Pin u_rename/g_macro\[3\].u_buffer/entry_data\[1\]\[49\]$_DFFE_PP_/SE does not have access point
+
+None of the three cells is near that flop, whose row is unchanged, and the
+router's pin access listed no pin without an access point
+(``#stdCellPinNoAp = 0``). So this pin has stopped every route ECO of the
+lane so far (lane-e3, lane-e8, lane-er1 to lane-er4), whatever changed. Why
+the pin loses its access in a pass of an incremental route, while the
+lane's full route reached it, was not found. The route ECO left
+``lane-final`` again, the lane's first report (identical to lane-e11's) and
+lane-e11's GDS from build/handoff were put back, and the stage's stamps were
+set back to their earlier times so that the lane's abstract and the top's
+route stand. The stage stays a trial (``make -f flow/flow.mk
+lane-eco-route-trial``), with the no-margin repair and the hold-chosen port
+buffer.

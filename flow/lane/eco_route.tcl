@@ -30,8 +30,11 @@ read_guides $::env(RESULTS_DIR)/route.guide
 global_route -start_incremental
 
 # Repair slew and capacitance only
-# Setup and hold stay with the threshold swaps already in the database.
-repair_design -slew_margin 20 -cap_margin 10
+# Setup and hold stay with the threshold swaps already in the database. No
+# margin: each new buffer makes the router take up the wires beside it, and
+# the 18 buffers of a 20% margin (lane-er1) took up a scan-enable net whose
+# far pin then found no access point (DRT-1231).
+repair_design -slew_margin 0 -cap_margin 0
 
 # Buffer every port that meets logic directly
 # The scan stitch joined the chain ends after the ports were buffered.
@@ -39,6 +42,7 @@ repair_design -slew_margin 20 -cap_margin 10
 # buffer is made in the database.
 set port_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
 set buffered 0
+set input_buffers {}
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
@@ -68,7 +72,34 @@ foreach bterm [$block getBTerms] {
         [$inst findITerm Y] connect $port_net
     }
     puts "eco_route: port [$bterm getName] buffered by port_buffer_$buffered"
+    if {[$bterm getIoType] eq "INPUT"} {
+        lappend input_buffers $inst
+    }
     incr buffered
+}
+
+# Slow an input's buffer where its loads lose hold
+# The buffer gives the scan flop a sharper edge than the bare port did. The
+# hold cells are among the flow's unused cells (xp), so they are named here.
+proc worst_load_hold {inst} {
+    set worst 1e9
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set pin [sta::find_pin [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+        set slack [get_property $pin slack_min]
+        if {$slack ne "" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+foreach inst $input_buffers {
+    foreach master {BUFx4f_ASAP7_75t_R BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R} {
+        replace_cell [$inst getName] $master
+        set worst [worst_load_hold $inst]
+        if {$worst >= 5.0} break
+    }
+    puts [format "eco_route: %s is %s, hold at its loads %.1f ps" [$inst getName] $master $worst]
 }
 
 # Legalize the new and resized cells alone
@@ -173,4 +204,4 @@ puts "eco_route: the detailed route left no marker"
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-write_db $::env(RESULTS_DIR)/6_eco.odb
+write_db $::env(RESULTS_DIR)/6_eco_route.odb
