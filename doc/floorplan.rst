@@ -216,6 +216,19 @@ straps of 1.6 um at 12.8 um, ``VDD_RPL`` and ``VSS`` over the lanes and
 ``VDD`` and ``VSS`` elsewhere. The M6 to M7 vias take a cut pitch of 78 nm
 and the M8 to M9 vias one of 114 nm.
 
+The grid that pdngen builds leaves the strips and the west column short of
+metal. Over the lanes, M9 carries only ``VDD_RPL`` and ``VSS`` and ends at
+the lanes' edges, so the north strip's ``VDD`` and ``VSS`` pair is fed only
+along its own M8 from the west column. In the column, the M8 tracks that
+carry ``VDD_RPL`` over the lanes are empty. The top's last flow step
+(``flow/top/grid_eco.tcl``) therefore adds supply metal to the routed
+database. It places one ``VDD`` and one ``VSS`` strap on M9 in the free part
+of each 12.8 um pitch over the lanes (6.4 and 9.6 um east of each
+``VDD_RPL`` strap), running from the south strip to the north strip with a
+via at every M8 strap of the same net, and it fills the column's empty M8
+tracks with ``VDD``, joined to the column's M7 and M9 straps. No signal is
+routed on M8 or M9, so the step changes no signal wire.
+
 Bumps
 ~~~~~
 
@@ -225,7 +238,8 @@ power. A power bump over a lane carries ``VDD_RPL``, and any other carries
 under a 16 um pad, so no pad cell is placed. ``scripts/bumps.py`` chooses the
 row offset that keeps every pad off the lanes' edges and the column offset
 that puts the columns deepest inside the lanes, and prints the ``[power]``
-sources for the sign-off configuration:
+sources for the sign-off configuration from the final DEF, whose straps
+include those of the grid step:
 
 .. code-block:: sh
 

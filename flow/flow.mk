@@ -42,7 +42,8 @@ TOP_ROUTE_INPUTS = flow/top/config.mk flow/top/pre_grt.tcl
 LANE_EARLY_VIEWS = $(LANE_RESULTS)/early
 TOP_EARLY_ORFS = $(TOP_ORFS) TRF_LANE_VIEWS=$(abspath $(LANE_EARLY_VIEWS))
 LANE_EARLY_INPUTS = flow/common/abstract.tcl flow/sdc/trf_lane.sdc
-TOP_ECO_INPUTS = flow/top/eco.tcl flow/common/eco_apply.tcl flow/top/eco_hold.tcl flow/top/config.mk flow/top/pre_final.tcl flow/top/lane_view.tcl
+TOP_ECO_INPUTS = flow/top/eco.tcl flow/common/eco_apply.tcl flow/top/eco_hold.tcl flow/top/config.mk flow/top/pre_final.tcl flow/top/lane_view.tcl \
+    flow/top/grid_eco.tcl
 
 # Rewrite a checksum file only when the listed files or settings change, so
 # that stages follow content, not dates. A stage's own settings, where it has
@@ -143,7 +144,7 @@ lane-eco-route-trial: $(FLOW_STAMPS)/lane-final.done
 	mkdir -p $(LANE_TRIAL_RESULTS)
 	cp $(addprefix $(LANE_RESULTS)/,6_final.odb 6_final.sdc 6_final.spef route.guide) $(LANE_TRIAL_RESULTS)/
 	$(LANE_FINAL_ORFS) FLOW_VARIANT=$(LANE_TRIAL) NUM_CORES=10 run RUN_SCRIPT=flow/lane/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route
-	cp $(LANE_TRIAL_RESULTS)/6_eco.odb $(LANE_TRIAL_RESULTS)/6_1_fill.odb
+	cp $(LANE_TRIAL_RESULTS)/6_eco_route.odb $(LANE_TRIAL_RESULTS)/6_1_fill.odb
 	cp $(LANE_TRIAL_RESULTS)/6_final.sdc $(LANE_TRIAL_RESULTS)/6_1_fill.sdc
 	$(LANE_FINAL_ORFS) FLOW_VARIANT=$(LANE_TRIAL) do-6_report
 
@@ -243,7 +244,9 @@ $(FLOW_STAMPS)/top-route.done: $(FLOW_STAMPS)/top-cts.done $(FLOW_STAMPS)/lane-a
 # session chooses them, and a slow-corner session inserts them under a
 # setup guard and routes the nets that they change. The router leaves every
 # other net's wires in place in its first passes, but each pass still
-# visits the whole die.
+# visits the whole die. Last, M8 and M9 supply straps are added where the
+# grid left the north strip and the west column short of metal
+# (flow/top/grid_eco.tcl); no signal uses those layers.
 TOP_ECO_RC = build/signoff/trf_top.eco_rc
 SIGNOFF ?= signoff
 top-final: $(FLOW_STAMPS)/top-final.done
@@ -259,7 +262,8 @@ $(FLOW_STAMPS)/top-final.done: $(FLOW_STAMPS)/top-route.done $(FLOW_STAMPS)/lane
 	    TRF_ECO_HOLD_STEP=select TRF_ECO_PARASITICS=$(abspath $(TOP_ECO_RC))/parasitics
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=flow/top/eco_hold.tcl RUN_LOG_NAME_STEM=6_eco_hold_route CORNERS=slow \
 	    TRF_ECO_HOLD_STEP=route TRF_ECO_PARASITICS=$(abspath $(TOP_ECO_RC))/parasitics
-	cp $(TOP_RESULTS)/6_eco_hold.odb $(TOP_RESULTS)/6_1_fill.odb
+	$(TOP_ORFS) run RUN_SCRIPT=flow/top/grid_eco.tcl RUN_LOG_NAME_STEM=6_grid_eco
+	cp $(TOP_RESULTS)/6_grid.odb $(TOP_RESULTS)/6_1_fill.odb
 	$(TOP_ORFS) do-6_report do-gds
 	touch $@
 
@@ -298,10 +302,8 @@ top-report: $(FLOW_STAMPS)/top-place.done
 	$(TOP_ORFS) run RUN_SCRIPT=flow/common/report_placed.tcl RUN_LOG_NAME_STEM=report_placed
 	FLOORPLAN_DB=$(TOP_RESULTS)/3_place.odb openroad -exit -no_splash scripts/check_floorplan.tcl
 
-top-bumps: $(FLOW_STAMPS)/top-place.done
-	rm -f $(TOP_RESULTS)/3_place.odb.def
-	$(TOP_ORFS) 3_place.odb.def
-	python3 scripts/bumps.py $(TOP_RESULTS)/3_place.odb.def $(LANE_RESULTS)/trf_lane.lef > $(TOP_RESULTS)/bumps.toml
+top-bumps: $(FLOW_STAMPS)/top-final.done
+	python3 scripts/bumps.py $(TOP_RESULTS)/6_final.def $(LANE_RESULTS)/trf_lane.lef > $(TOP_RESULTS)/bumps.toml
 	@echo "flow: bump sources in $(TOP_RESULTS)/bumps.toml"
 
 lane-picture: $(FLOW_STAMPS)/lane-place.done

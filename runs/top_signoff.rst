@@ -471,6 +471,84 @@ of the drop, so the 1.2% limit needs bumps nearer the north strip (a new
 floorplan) as well as a denser grid. The probe is not a sign-off run and
 its figures stand in no table.
 
+Where the drop comes from (probes on top-s11)
+---------------------------------------------
+
+Copies of sign-off's own IR scripts of top-s11 were run on its database in
+OpenROAD, one net a session, with one thing changed in each. They are not
+sign-off runs, and their figures stand in no table of targets.
+
+Each layer's resistance halved in turn (VDD_RPL, 29.4 mV of drop at lane 3
+in top-s11):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Halved
+     - M9
+     - V8
+     - M8
+     - V7
+     - M7
+     - V6
+     - M6
+     - V5 and below
+   * - Drop (mV)
+     - 26.4
+     - 29.0
+     - 21.6
+     - 29.1
+     - 26.9
+     - 29.2
+     - 24.4
+     - 29.4
+
+M8, which carries the current east and west, holds about half of the drop
+and the lanes' own M6 pins about a third; the vias hold almost none. The
+segment currents show why the M6 pins count: sign-off attaches each lane's
+whole current (0.109 A at 68.7 mW and 0.63 V) to one node on each of its 38
+M6 pin straps, at the lane's middle (x = 109.314 um for lane 0), so the
+current has to reach a line down the middle of each lane, along M8 from the
+bump columns and along each M6 strap from the M7 straps that cross it.
+
+The grid of the top had no supply metal between the strips over the lanes
+except VDD_RPL and VSS. The M9 straps there end at the lanes' edges, so the
+north strip's VDD and VSS pair reached the bumps only along its own M8 from
+the west column. flow/top/grid_eco.tcl adds a VDD and a VSS strap on M9 in
+the free half of each 12.8 um pitch over the lanes, strip to strip, and
+fills the west column's empty M8 tracks with VDD:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - top-s11
+     - grid step, the same bumps
+     - grid step, bumps from the new DEF
+     - grid step, lane current along its pins
+   * - VDD
+     - 4.54%
+     - 1.84%
+     - 1.84%
+     - not run
+   * - VSS
+     - 3.11%
+     - 2.57%
+     - 2.15%
+     - 1.55%
+   * - VDD_RPL
+     - 4.67%
+     - 4.67%
+     - 4.67%
+     - 1.46%
+
+The worst VDD point moved from the north strip to the west column at
+(16.2, 91.5) um, beside the trunk's west branch buffers. In the last column
+the lane's pins were cut into 5.4 um pieces in the probe's copy of the
+lane's abstract, so that the lane's current enters along each strap, as the
+lane's cells draw it, and not at the strap's middle. Even so VDD_RPL and
+VSS stay over the 1.2% limit, with the lane drawing 68.7 mW.
+
 Gate-level run with the pairs test (top-gs1)
 --------------------------------------------
 

@@ -25,7 +25,9 @@ if {[llength $::env(CORNERS)] != 1 || [dict get {select fast route slow} $step] 
     error "eco_hold: step $step needs CORNERS = [dict get {select fast route slow} $step] alone, not $::env(CORNERS)"
 }
 set plan_file $::env(RESULTS_DIR)/6_eco_hold.txt
-set hold_margin 2.0
+# The select session read crd_valid[3] to return_valid[3] above a 2 ps
+# margin, where sign-off read +0.05 ps (top-s11), so the margin is 5 ps.
+set hold_margin 5.0
 set setup_margin 25.0
 # The kit's delay cells at R, least delay first; the platform bars them
 # (*xp*) from the flow's own repair, and they are freed for this stage only.
