@@ -549,6 +549,27 @@ lane's abstract, so that the lane's current enters along each strap, as the
 lane's cells draw it, and not at the strap's middle. Even so VDD_RPL and
 VSS stay over the 1.2% limit, with the lane drawing 68.7 mW.
 
+Trial of the grid step (top-gt1)
+--------------------------------
+
+The grid step ran on a copy of top-f7's database after its hold stage
+(variant ``gridtrial``, 4 threads), followed by the flow's final report and
+GDS, and sign-off's grid and drc groups ran on that GDS with a copy of the
+configuration pointed at it (own folder, -j 4, 89 minutes)::
+
+    PASS  grid         9 of 9 items passed, 117 s
+    FAIL  drc          3 of 4 items passed, 5316 s
+            fail rule/M9.L.1: 8 of 'Minimum feature length of M9 : 40nm' at (288.61, 16.08) in trf_top, (285.41, 12.88) in trf_top, (298.21, 12.88) in trf_top and 5 more; stock blocks have none
+
+In the south strip the top grid's short M9 straps lie 34 nm to 0.4 um from
+the new straps' places over some lanes, and the two overlapping straps left
+steps shorter than 40 nm at the short straps' ends (y = 12.88 and 16.08 um).
+The step now moves a new strap onto the existing strap of its net that it
+would overlap. A probe on top-s11's database counted 64 such overlapping
+pairs of different x with the first form and none after the change. The
+change was made while top-f8 was in its threshold-swap step, before its grid
+step ran.
+
 Gate-level run with the pairs test (top-gs1)
 --------------------------------------------
 

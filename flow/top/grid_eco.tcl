@@ -133,6 +133,19 @@ foreach {net_name offset} {VDD 6400 VSS 9600} {
     foreach strap $lane_straps {
         set x0 [expr {[lindex $strap 2] + $offset}]
         set x1 [expr {$x0 + $strap_width}]
+
+        # Line up with a strap of the net that the new one would overlap
+        # Two straps a few nm apart leave steps shorter than M9's minimum
+        # edge (M9.L.1, 8 markers in the trial run top-gt1).
+        foreach box $m9_boxes {
+            lassign $box other kind bx0 by0 bx1 by1
+            if {$other ne $net_name || $kind ne "wire" || $bx1 - $bx0 != $strap_width} continue
+            if {$bx1 > $x0 && $bx0 < $x1 && $bx0 != $x0} {
+                set x0 $bx0
+                set x1 $bx1
+                break
+            }
+        }
         set span [clear_span $m9_boxes $net_name $x0 $y0 $x1 $y1 $spacing 1]
         if {$span eq "" || [lindex $span 1] - [lindex $span 0] < 100 * $dbu} {
             puts "grid_eco: $net_name strap at [expr {$x0 / double($dbu)}] um has no clear stretch, left out"
