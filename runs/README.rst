@@ -732,6 +732,46 @@ after it, so they are shown only for comparison.
      - the same DRT-1231 at 70% of pass 0 (600 markers)
      - not read
      - 3 cells, 164 nets; stopped; lane-e11's database and GDS put back
+   * - top-gt1
+     - ``trf_top``
+     - grid step on a copy of top-f7 after its hold stage, report and GDS; sign-off grid and drc on it, own folder
+     - 9f0573b
+     - not run
+     - not run
+     - not run
+     - drc: 8 M9.L.1 markers where new straps overlapped the south strip's short straps
+     - not read
+     - grid 9 of 9 passed; the step now lines new straps up with existing ones
+   * - top-f8
+     - ``trf_top``
+     - final stage again: threshold swaps, delay cells under a 5 ps margin, grid step, GDS
+     - cc8c392
+     - +25.2 (ECO's view, sign-off's SPEF)
+     - 0
+     - 32 endpoints mended with HB1xp67 and HB2xp67 (fast session)
+     - 2013, 300, 268, 8, 0 markers (837 nets, 28 min, 14 threads)
+     - not read
+     - 34 cells swapped, 32 added; 64 M9 and 20 M8 straps added
+   * - top-s12
+     - ``trf_top``
+     - whole sign-off run on top-f8, bumps from its DEF, own folder
+     - cc8c392
+     - +24.2
+     - 0
+     - 0 (+1.7 at FF, repeat_data[82])
+     - 0 router markers, DRC and LVS pass
+     - not read
+     - SIGNOFF OPEN: 27 groups pass; open ir (VDD 1.84%, VSS 2.15%, VDD_RPL 4.67%), levels, goals
+   * - checks-s11
+     - die
+     - own checks on top-s12 and lane-s5
+     - cc8c392
+     - +0.7 (flat, func SS)
+     - 0 between registers
+     - 0 between registers (+1.7 at func FF)
+     - not run
+     - lane 65.8%, top 26.6%
+     - fail: die insertion 616.4 ps, skew 124.9 ps, lanes' own insertion, north strip, lane utilization
 
 Utilization counts cells, taps and macros over the core. The top's figure
 counts the four lane abstracts as macros. The lane's core is 98.5 x 202.0 um
@@ -739,7 +779,7 @@ and the top's 492.1 x 233.0 um (lane-p3 and top-p2).
 
 The records of the runs that decided something are in lane_timing.rst,
 top_clamp_enable.rst, top_global_route.rst, lane_clock_tree.rst,
-top_clock_tree.rst, lane_route.rst, lane_signoff.rst, lane_eco.rst, top_route.rst, top_signoff.rst and top_eco.rst, and the floorplan check's run on a
+top_clock_tree.rst, lane_route.rst, lane_signoff.rst, lane_eco.rst, top_route.rst, top_signoff.rst (top-gt1 among them) and top_eco.rst, and the floorplan check's run on a
 damaged database in floorplan_check.rst. The placed pictures are
 images/trf_lane_placed.png (lane-p3) and images/trf_top_placed.png (top-p2),
 and the congestion map images/trf_top_congestion.png (top-g1). The pictures

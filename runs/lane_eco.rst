@@ -264,8 +264,10 @@ The route stopped on the same pin at 70% of pass 0 (385 markers at 30%,
 
 None of the three cells is near that flop, whose row is unchanged, and the
 router's pin access listed no pin without an access point
-(``#stdCellPinNoAp = 0``). So this pin has stopped every route ECO of the
-lane so far (lane-e3, lane-e8, lane-er1 to lane-er4), whatever changed. Why
+(``#stdCellPinNoAp = 0``). A stand-alone ``pin_access`` on lane-e11's
+database also gave its SE pin a preferred access point, as the stored
+database had. So this pin has stopped every route ECO of the lane so far
+(lane-e3, lane-e8, lane-er1 to lane-er4), whatever changed. Why
 the pin loses its access in a pass of an incremental route, while the
 lane's full route reached it, was not found. The route ECO left
 ``lane-final`` again, the lane's first report (identical to lane-e11's) and

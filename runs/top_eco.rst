@@ -264,3 +264,33 @@ took 25 min 28 s on 14 threads at a 22.4 GB peak and ended clean::
 The route holds 417,620 um of wire and 524,483 vias, against 417,592 um and
 524,417 before the ECO. The new nets' delays in the sessions above carry no
 extracted parasitics, so sign-off's run on this GDS (top-s11) judges them.
+
+Final stage with a 5 ps hold margin and the grid step (top-f8)
+---------------------------------------------------------------
+
+top-f8 ran the whole final stage again on top-r7's route and lane-e11's
+views, with two changes: the hold stage's margin is 5 ps, since its fast
+session had read return_valid[3] above 2 ps where sign-off read +0.05 ps,
+and the grid step (flow/top/grid_eco.tcl) runs after the hold route. The
+threshold swaps came out as in top-f7 (34 cells). The fast session chose 32
+endpoints under 5 ps, return_valid[3] among them at 2.2 ps, and one delay
+cell for each (28 HB1xp67, 4 HB2xp67)::
+
+    eco_hold: u_record_credits/return_valid[3]$_SDFF_PN0_/D hold 2.152251 ps, cells HB1xp67_ASAP7_75t_R, then 14.051094 ps
+    eco_hold: 32 endpoints under 5.0 ps at fast
+
+The slow session left at least 69.0 ps of setup at those endpoints. The
+route of 837 nets took 28 minutes on 14 threads (22.5 GB peak)::
+
+    Number of violations = 2013, 300, 268, 8, 0   (passes 0 to 4)
+    eco_hold: the detailed route left no marker
+
+The grid step then added its straps::
+
+    grid_eco: 32 VDD straps on M9 over the lanes, 384 vias to M8
+    grid_eco: 32 VSS straps on M9 over the lanes, 1024 vias to M8
+    grid_eco: 20 VDD straps on M8 in the west column, 320 vias
+
+The grid step was corrected while this run was in its threshold-swap step
+(runs/top_signoff.rst, top-gt1), so the run used the committed form; the
+stage's input checksum was then written again for it.

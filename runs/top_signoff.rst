@@ -511,10 +511,9 @@ M6 pin straps, at the lane's middle (x = 109.314 um for lane 0), so the
 current has to reach a line down the middle of each lane, along M8 from the
 bump columns and along each M6 strap from the M7 straps that cross it.
 
-The grid of the top had no supply metal between the strips over the lanes
-except VDD_RPL and VSS. The M9 straps there end at the lanes' edges, so the
-north strip's VDD and VSS pair reached the bumps only along its own M8 from
-the west column. flow/top/grid_eco.tcl adds a VDD and a VSS strap on M9 in
+Over the lanes the top's grid had only VDD_RPL and VSS straps on M9, and
+they end at the lanes' edges, so the north strip's VDD and VSS pair reached
+the bumps only along its own M8 from the west column. flow/top/grid_eco.tcl adds a VDD and a VSS strap on M9 in
 the free half of each 12.8 um pitch over the lanes, strip to strip, and
 fills the west column's empty M8 tracks with VDD:
 
@@ -569,6 +568,61 @@ would overlap. A probe on top-s11's database counted 64 such overlapping
 pairs of different x with the first form and none after the change. The
 change was made while top-f8 was in its threshold-swap step, before its grid
 step ran.
+
+Whole run after the grid step (top-s12)
+---------------------------------------
+
+The whole run on top-f8's GDS, with the bump sources printed again by
+``make top-bumps`` from top-f8's final DEF (``--out
+build/signoff/trf_top.s12``, -j 14, 51 minutes)::
+
+    PASS  slack        48 of 48 items passed, 218 s
+    PASS  clocks       16 of 16 items passed, 834 s
+    PASS  routing      6 of 6 items passed, 869 s
+    OPEN  ir           0 of 3 items passed, 1239 s
+    PASS  lvs          7 of 7 items passed, 1328 s
+    PASS  drc          3 of 3 items passed, 2757 s
+    OPEN  levels       0 of 1 items passed, 0 s
+    OPEN  goals        1 of 2 items passed, 0 s
+    SIGNOFF OPEN trf_top (not signed off): 27 passed; open: ir, levels, goals; not applicable: frozen, antenna, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-s11
+     - top-s12
+   * - Setup at SS (ps)
+     - +24.7
+     - +24.2 (crd_ctx[10] to return_ctx[10])
+   * - Hold at FF (ps)
+     - +0.05 (crd_valid[3] to return_valid[3])
+     - +1.7 (repeat_data[82] to g_lane[0] slot 1 beat[82])
+   * - Port skew at SS, at FF (ps)
+     - 45.0, 46.8
+     - 45.0 (return_ctx[11]), 46.7 (return_ctx[4])
+   * - Clock skew figure, clock slew at TT (ps)
+     - 96.7, 57.3
+     - 96.5, 57.2
+   * - IR VDD, VSS, VDD_RPL
+     - 4.54%, 3.11%, 4.67%
+     - 1.84%, 2.15%, 4.67%
+   * - Wire (um), vias
+     - 417,620, 524,483
+     - 417,615, 524,355
+   * - Router markers, DRC, LVS
+     - 0, pass, pass
+     - 0, pass, pass
+
+The grid step's straps pass DRC in the whole die, and the IR figures equal
+the probes' (runs/top_signoff.rst, Where the drop comes from). VDD is now
+worst in the west column beside the trunk's west branch buffers, VSS at
+lane 1's middle and VDD_RPL at lane 3's, where sign-off takes each lane's
+current in. return_valid[3] got its delay cell, and the worst hold is now a
+register-to-register path in the distributor at +1.7 ps, which the hold
+stage's fast session had read above its 5 ps margin. scripts/ir_map.py drew
+the three IR maps from this run, and images/trf_top_routed.png is the
+flow's rendering of top-f8, scaled down.
 
 Gate-level run with the pairs test (top-gs1)
 --------------------------------------------

@@ -9,7 +9,7 @@ per cycle to the timing pipelines north of it. The lanes run on a rail
 (`VDD_RPL`) that the package regulator can remove. The design holds 30 SRAM
 macros.
 
-![trf_top routed with its own clock trunk and two-cut grid stacks, run top-f7](runs/images/trf_top_routed.png)
+![trf_top routed with its own clock trunk, delay cells and the added M8 and M9 supply straps, run top-f8](runs/images/trf_top_routed.png)
 
 ![trf_lane routed after its threshold-swap ECO, run lane-e11](runs/images/trf_lane_routed.png)
 
@@ -17,16 +17,22 @@ macros.
 routed, has had its timing ECO (threshold swaps only) and a GDS, and its
 latest whole `signoff run` (lane-s5, runs/lane_signoff.rst) ends SIGNOFF
 OPEN: setup and the mutant bar are met, and what stays open is slew on one
-net, clock slew, two port buffers and the throughput goal. The top was
+net, clock slew, two port buffers and the throughput goal. A route ECO that
+adds the slew buffer and the port buffers (flow/lane/eco_route.tcl) stops
+in the router on one scan-enable pin without an access point (DRT-1231) in
+every form tried (lane-er1 to lane-er4, runs/lane_eco.rst), so it is a
+trial and not part of the flow. The top was
 rebuilt with its own clock trunk, two-cut grid stacks and a 25% slew
 margin, and routed clean (top-r7, runs/top_route.rst). Its final stage
-(top-f7, runs/top_eco.rst) swaps thresholds on sign-off's own extraction,
-slows one branch of the clock trunk for port skew, and routes three hold
-delay cells in place. Its whole run on that GDS (top-s11,
-runs/top_signoff.rst) ends SIGNOFF OPEN with 27 groups passing, slack,
-clocks, routing, LVS, DRC and electrical among them, setup met by 24.7 ps
-and hold by 0.05 ps. It stays open on IR with the bumps as sources, the
-goal, and the lane's own OPEN. The open items are in [signoff/pending](signoff/pending)
+(top-f8, runs/top_eco.rst) swaps thresholds on sign-off's own extraction,
+slows one branch of the clock trunk for port skew, routes 32 hold delay
+cells in place, and adds M8 and M9 supply straps where the grid left the
+north strip and the west column short of metal. Its whole run on that GDS
+(top-s12, runs/top_signoff.rst) ends SIGNOFF OPEN with 27 groups passing,
+slack, clocks, routing, LVS, DRC and electrical among them, setup met by
+24.2 ps and hold by 1.7 ps. It stays open on IR with the bumps as sources
+(VDD 1.84%, VSS 2.15%, VDD_RPL 4.67% against 1.2%), the goal, and the
+lane's own OPEN. The open items are in [signoff/pending](signoff/pending)
 and below. Hand-off views are written by `make handoff` (build/handoff).
 
 ## RTL freeze
@@ -40,8 +46,8 @@ its commit. Coverage runs in CI with the sign-off `function` checks.
 
 | Target | Specification | Measured | Run or commit |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | lane routed +0.5 ps after its ECO; top +24.7 ps after its ECO; flat die +0.7 ps | lane-s4, top-s11, checks-s9 |
-| Hold at FF | met | lane routed +2.8 ps; top +0.05 ps (crd_valid[3] port path) after its ECO and three delay cells; flat die +2.3 ps between registers (port paths, which sign-off judges, read -12.5 ps flat because their budget there counts the lanes' registers) | lane-s4, top-s11, checks-s10 |
+| Clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | lane routed +0.5 ps after its ECO; top +24.2 ps after its ECO; flat die +0.7 ps | lane-s4, top-s12, checks-s11 |
+| Hold at FF | met | lane routed +2.8 ps; top +1.7 ps (repeat_data[82] to a distributor slot) after its ECO and 32 delay cells; flat die +1.7 ps between registers (port paths, which sign-off judges, read -7.9 ps flat because their budget there counts the lanes' registers) | lane-s4, top-s12, checks-s11 |
 | Records per 1,000 cycles, block | at least 4,000 in every run without back-pressure | 4,000 (single), 3,926 (workload) | `trf_top_tb`, 9efe495 |
 | Records per 1,000 cycles, lane | at least 1,000 | 1,000 (single, neighbours, long), 994 (workload) | `trf_lane_tb`, 9efe495 |
 | AXI accept to north port | at most 20 cycles | 13 cycles | `trf_top_tb +test=latency` |
@@ -50,14 +56,14 @@ its commit. Coverage runs in CI with the sign-off `function` checks.
 | Utilization | 53% to start | lane 52.1% at synthesis, 65.8% routed; top logic 21.3% at synthesis, 26.6% routed | own check, checks-s8 |
 | Outline | about 2:1 | 494.3 x 235.1 um (2.10:1) | own check, top-c4 |
 | Channels between lanes | at most 12 um | 8.01, 8.01 and 7.96 um | own check, top-c4 |
-| Clock insertion | at most 600 ps to every flop and macro | die 616.6 ps (routed, SS, flat with sign-off's SPEF; 596.9 ps on the earlier top, checks-s6); lanes' own 314.2 to 317.1 ps against 250 ps (Madrone-TRF specification, Clocking) | own check, checks-s9 |
-| Clock skew | at most 100 ps | die 125.0 ps; each lane 70.9 ps (checks-s8); sign-off's top figure 96.7 ps | own check, checks-s9, top-s11 |
-| SLVT share | at most 32% of cells | lane 22.1%, top 16.7%, die 21.4% (routed) | own check, checks-s9 |
-| Static IR drop | 1.2% per level | lane VDD_RPL 0.76%, VSS 0.76% over its own M6 pins; top with the bumps VDD 4.54%, VSS 3.11%, VDD_RPL 4.67% (runs/images/trf_top_ir_*.png) | lane-s4, top-s11 |
+| Clock insertion | at most 600 ps to every flop and macro | die 616.4 ps (routed, SS, flat with sign-off's SPEF; 596.9 ps on the earlier top, checks-s6); lanes' own 314.2 to 317.1 ps against 250 ps (Madrone-TRF specification, Clocking) | own check, checks-s11 |
+| Clock skew | at most 100 ps | die 124.9 ps; each lane 70.9 ps (checks-s8); sign-off's top figure 96.5 ps | own check, checks-s11, top-s12 |
+| SLVT share | at most 32% of cells | lane 22.1%, top 16.7%, die 21.4% (routed) | own check, checks-s11 |
+| Static IR drop | 1.2% per level | lane VDD_RPL 0.76%, VSS 0.76% over its own M6 pins; top with the bumps VDD 1.84%, VSS 2.15%, VDD_RPL 4.67% (runs/images/trf_top_ir_*.png) | lane-s4, top-s12 |
 | Coverage | 90% of lines and branches | lane 99.6% and 99.5%, top 99.7% and 99.6% | sign-off `coverage`, lane-s4, top-cm1 |
 | Mutants caught | 26 of 30, 14 of 20 in control | lane 26 and 16, top 28 and 15 | sign-off `mutants`, lane-m4, top-cm2 |
 | Scan chains | 4 per lane, 4 in the top | lane 4 x 3,121 flops, top 4 x 2,280 or 2,281 | lane-p4, top-c4 |
-| Power at the workload | (estimate, finding B4) | lane 68.7 mW; top 302.0 mW with the routed lanes' Liberty views (28.2 mW with the tree-stage views, top-s2) | lane-s2, top-s11 |
+| Power at the workload | (estimate, finding B4) | lane 68.7 mW; top 302.0 mW with the routed lanes' Liberty views (28.2 mW with the tree-stage views, top-s2) | lane-s2, top-s12 |
 
 Run names refer to the table in [runs/README.rst](runs/README.rst).
 
@@ -117,35 +123,39 @@ for `make model`, rumur.
   seven passes (54 minutes on 14 threads), and sign-off's routing, LVS and
   DRC groups pass (top-s9). The top is now routed against the routed
   lane's abstract, which removed the four lane-edge spacing faults.
-- The top's final stage (top-f7) reads sign-off's SPEF before the SDC, so
+- The top's final stage (top-f8) reads sign-off's SPEF before the SDC, so
   the port budgets' reference register is the one sign-off chooses, and
   its hold stage (flow/top/eco_hold.tcl) routes delay cells in place: the
   router leaves other nets' wires alone in its first passes but visits the
-  whole die in each (25 minutes for three cells). Hold at the top passes by
-  0.05 ps at FF on crd_valid[3] to return_valid[3], a register on the
-  trunk branch that the ECO slowed, which got no delay cell because the
-  stage's own view read it above its 2 ps margin. Port skew passes with
-  5.0 ps of room at SS and 3.2 ps at FF (top-s11).
-- IR with the bumps as sources misses on all three nets (VDD 4.54%, VSS
-  3.11%, VDD_RPL 4.67%, top-s11, each bump fed along its 16 um pad). VDD
-  and VSS are worst in the north strip, over which no bump can lie: the
-  strip is 7.68 um tall, the bump rows are 50 um apart, and the two strips'
-  middles are about 220 um apart, so a row over each needs a taller north
-  strip and die, which means a new floorplan. VDD_RPL is worst at lane 3.
-  The grid's M8 and M9 straps (1.6 um) were sized before any run with the
-  bumps. Sign-off counts each lane at 68.7 mW, in which each 128x64
-  register file draws 5.5 mW by its Liberty view against the
-  specification's 2 mW for a two-port macro; `power.macro_mw` can only
+  whole die in each (28 minutes for 32 cells). The stage's margin is 5 ps,
+  since at 2 ps its view had passed return_valid[3], which sign-off read at
+  +0.05 ps. Hold at the top now passes by 1.7 ps, on a distributor path
+  that the stage's view read above 5 ps. Port skew passes with 5.0 ps of
+  room at SS and 3.3 ps at FF (top-s12).
+- IR with the bumps as sources misses on all three nets (VDD 1.84%, VSS
+  2.15%, VDD_RPL 4.67%, top-s12, each bump fed along its 16 um pad). The
+  grid step (flow/top/grid_eco.tcl) took VDD from 4.54% and VSS from 3.11%
+  (top-s11): the grid had left the north strip fed only along its own M8
+  pair from the west column. VDD is now worst in the west column beside
+  the trunk's west branch buffers. Sign-off attaches each lane's current to
+  the middle of each of its 38 M6 pin straps, so VSS and VDD_RPL are worst
+  at the lanes' middles, about half of the VDD_RPL drop is in M8 and a
+  third in the lanes' own M6 pins, and a probe that let the current in
+  along the straps read 1.46% (VDD_RPL) and 1.55% (VSS), still over the
+  limit (runs/top_signoff.rst). Sign-off counts each lane at 68.7 mW, in
+  which each 128x64 register file draws 5.5 mW by its Liberty view against
+  the specification's 2 mW for a two-port macro; `power.macro_mw` can only
   add, so the drop is judged at about 44% more lane current than the
   specification's by estimate.
-- The die's clock with the trunk (own clock check, checks-s9): insertion
-  616.6 ps (limit 600) and skew 125.0 ps (limit 100); each lane's own
+- The die's clock with the trunk (own clock check, checks-s11): insertion
+  616.4 ps (limit 600) and skew 124.9 ps (limit 100); each lane's own
   insertion is 314 to 317 ps against 250 ps (Madrone-TRF specification,
   Clocking). The flat timing check now judges the paths between registers
-  and macros, which pass in every session (hold +2.3 ps at FF, checks-s10),
+  and macros, which pass in every session (hold +1.7 ps at FF, checks-s11),
   and prints the port paths apart: in the flat die their budget counts from
-  a lane register 39.5 ps earlier than sign-off's reference, so they read
-  -23.4 ps at SS there while sign-off passes them.
+  a lane register, 39.5 ps earlier at SS than sign-off's reference on
+  top-s11's files, so they read down to -10.1 ps there while sign-off
+  passes them.
 - The north strip is 7.68 um against the 8 um of the floorplan document,
   because the core height is cut to whole rows (own floorplan check), and
   the lane's routed utilization is 65.8% against the placement density of
