@@ -171,7 +171,7 @@ for `make model`, rumur.
   numbers; gatesim passes it on both netlists (lane-s4). The CI run of the
   landing that brought it passed in 1,564 s.
 - `make handoff` wrote the hand-off views of both levels to build/handoff
-  from top-f7 and the lane's lane-e11 (GDS, LEF, Liberty per corner,
+  from top-f8 and the lane's lane-e11 (GDS, LEF, Liberty per corner,
   netlist, SPEF and SDC; the SPEF is the flow's extraction, not
   sign-off's). `make signoff` has not been run end to end.
 
