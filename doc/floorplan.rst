@@ -231,6 +231,21 @@ step also fills the column's empty M8 tracks with ``VDD``, joined to the
 column's M7 and M9 straps. No signal is routed on M8 or M9, so the step
 changes no signal wire.
 
+The routed lane's abstract describes each of its M6 supply pin straps as 19
+abutting rectangles, cut halfway between the lane's M5 straps of the same
+net, so that their union is the strap itself (``flow/common/abstract.tcl``).
+Sign-off's power grid analysis gives a block's pin one terminal at the
+centre of each rectangle and draws the block's current there: with one
+rectangle a strap, all of a lane's current left the top's grid at the
+middle of each 98.5 um strap and ran along 49 um of a 0.288 um strap on M6,
+which read 2.23% on ``VDD_RPL`` (top-s13). In the lane the current leaves
+each M6 strap at every M5 strap that crosses it, 5.4 um apart, and each
+piece's terminal now lies on one such crossing. The probe that cut the
+pins this way on top-s13's layout (seg-p1) read 0.59% on ``VDD_RPL`` and
+left ``VDD`` and ``VSS`` as they were. The lane's own drop, from its pins to
+its cells, is the lane run's figure. The early views, from which the top's
+grid is built, keep whole straps; the lane's layout is not changed.
+
 Bumps
 ~~~~~
 

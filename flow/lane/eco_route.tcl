@@ -244,6 +244,25 @@ while {[gets $in line] >= 0} {
 }
 close $in
 
+# Route the clock nets' old wires under the default rules
+# The tree gave 279 clock nets a non-default rule (CTS_NDR_*, double
+# spacing). The full route ended with no marker, but in this incremental
+# route the router marks their old wires: a run of this stage stopped
+# after its second pass (ediag) left 341 M1 and 519
+# M2 spacing markers, every one between a clock net with such a rule and a
+# rail or a neighbour, the same number in both passes, as in lane-er5. The
+# rules are taken off in this session only; the wires stay as they are, the
+# deck's own spacing holds for them, and a clock net routed here again gets
+# the default width and spacing.
+set ndr_nets 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ndr_nets
+    }
+}
+puts "eco_route: $ndr_nets nets routed under the default rules"
+
 # Route with every net's guides kept
 # The router leaves nets that still have wires alone in its first three
 # passes, as in the top's hold stage (flow/top/eco_hold.tcl). A route that
