@@ -842,6 +842,66 @@ after it, so they are shown only for comparison.
      - not run
      - lane 65.8%, top 26.6%
      - as checks-s11: fail die insertion 616.4 ps, skew 124.9 ps, lanes' own insertion, north strip, lane utilization; SLVT and flat timing pass
+   * - seg-p1 to seg-p3
+     - ``trf_top``
+     - sign-off's IR scripts of top-s13 run again by hand with the lane master's M6 supply straps cut at its M5 straps; then M1 and M2, or V1 to V6, at half resistance; then nine clock buffers moved onto stack pairs
+     - 2cef3ec
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - VDD 1.33%, VSS 1.29%, VDD_RPL 0.59%; VDD 1.15% and 1.20%; VDD 1.24%, VSS 1.03% (not sign-off runs)
+   * - ediag
+     - ``trf_lane``
+     - lane-er5's route ECO on a copy, stopped after its second pass so that the router wrote its report, 6 threads
+     - 2cef3ec
+     - not read
+     - not read
+     - not read
+     - 1,634 and 884 markers; 341 M1 and 519 M2 spacing markers, all on clock nets with the tree's non-default rule
+     - not read
+     - diagnostic only
+   * - lane-er6
+     - ``trf_lane``
+     - route ECO trial with the clock nets' non-default rules taken off for its session, 10 threads
+     - 9234cc1
+     - -0.005 (flow's final report)
+     - -0.005
+     - 0 (+1.61 at FF)
+     - 822, 9, 3, 0 markers in four passes
+     - not read
+     - slew 35 pins to 2 (behind the HB2xp67 on scan_in[3]); both ports buffered; a trial, not the lane's final stage
+   * - top-f10
+     - ``trf_top``
+     - final stage again on the routed lane's abstract with its M6 supply straps in pieces (lane-abstract rerun first; -o on top-route.done)
+     - 9234cc1
+     - +25.2 (ECO's view, sign-off's SPEF)
+     - 0
+     - 32 endpoints mended with HB1xp67 and HB2xp67 (fast session)
+     - 2013, 300, 268, 8, 0 markers (as top-f9)
+     - not read
+     - as top-f9: 34 cells swapped, 32 added, 73 M9 and 20 M8 straps
+   * - top-s14
+     - ``trf_top``
+     - whole sign-off run on top-f10 with ``--record``, own folder, -j 8
+     - 9234cc1
+     - +24.4
+     - 0
+     - 0 (+1.7 at FF, repeat_data[82])
+     - 0 router markers, DRC and LVS pass
+     - not read
+     - SIGNOFF FAIL on the stale VDD_RPL pending row alone: VDD_RPL 0.57% passes; open ir (VDD 1.33%, VSS 1.28%), levels, goals; figures as top-s13
+   * - top-s14ir
+     - ``trf_top``
+     - sign-off's ir group alone on top-f10 after the VDD_RPL pending row was removed (``--only ir``, own folder)
+     - 9234cc1
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - OPEN ir: VDD 1.33%, VSS 1.28% under their pending rows; VDD_RPL passes
 
 Utilization counts cells, taps and macros over the core. The top's figure
 counts the four lane abstracts as macros. The lane's core is 98.5 x 202.0 um

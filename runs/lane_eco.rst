@@ -324,3 +324,71 @@ same as lane-e11's (same MD5), lane-e11's GDS and SPEF were put back from
 the copy taken before the run, and the stage's stamps were restored, so
 the lane's abstract and the top's route stand. The route ECO left
 ``lane-final`` again.
+
+Where the constant markers lay (ediag) and a clean route (lane-er6)
+-------------------------------------------------------------------
+
+lane-er5's stage was run again on a copy of the lane (variant ediag, 6
+threads) with the route stopped after its second pass, so that the router
+wrote its report. Pass 0 left 1,634 markers and pass 1 884, and 860 of
+those were the constant ones: 341 M1 and 519 M2 spacing markers, every one
+between a clock net that carries the tree's non-default rule (279 nets,
+``CTS_NDR_*``, double spacing) and a rail or a neighbour, such as
+``clknet_0_u_decode/g_ctx[14].base_clk`` against VSS at (17.73, 120.93) on
+M1. The lane's full route had ended with none, and sign-off's DRC of the
+lane passes on the same wires. flow/lane/eco_route.tcl now takes those
+rules off for its own session before the route; the wires stay as they are.
+
+With that change the trial stage (``make -f flow/flow.mk
+lane-eco-route-trial``, 10 threads, lane-er6) routed clean, with no pin
+without access point:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Markers
+     - Minutes
+   * - 0
+     - 822 (none on M1)
+     - 9
+   * - 1
+     - 9
+     -
+   * - 2
+     - 3
+     -
+   * - 3
+     - 0
+     -
+
+Its final report (the flow's own, in the trial's variant) against
+lane-e11's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - lane-e11
+     - lane-er6
+   * - Setup at SS (ps)
+     - +0.54
+     - -0.005 (u_rebuild/dec_ctx[1] to the clock gate of u_rename/g_flags[12])
+   * - Hold at FF (ps)
+     - +1.61
+     - +1.61
+   * - Pins over the 320 ps slew limit
+     - 35
+     - 2: u_rename/g_macro[0].u_buffer/entry_data[1][0]/SI 328.8 ps and
+       port_buffer_0/Y 325.2 ps
+   * - Ports meeting logic with no buffer
+     - scan_in[3], scan_out[0]
+     - none
+
+The slew buffer took away the 35 pins of one net, and both ports got their
+buffers, but the delay cell on scan_in[3] (HB2xp67, chosen for hold at
+9.7 ps) was legalized 12.7 um north of its port and drives its load's
+wire too slowly, and setup lost half a picosecond on the path above,
+whose cells kept their places and masters (read from both databases), so
+the loss lies in the wires or their neighbours. So the stage stays a trial: the lane is still
+lane-e11, and no stage reads the trial's results.

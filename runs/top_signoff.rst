@@ -726,3 +726,91 @@ The IR figures equal the probes' (ir-p1). The record check wrote the new
 figures to runs/signoff.csv. scripts/ir_map.py drew the three IR maps from
 this run, and images/trf_top_routed.png is the flow's rendering of top-f9,
 scaled down.
+
+Lane pins in pieces (seg-p1 to seg-p3, top-f10, top-s14)
+---------------------------------------------------------
+
+Sign-off's power grid analysis (PSM) gives each rectangle of a block's pin
+one terminal, at its centre, and draws the block's current there. The
+routed lane's abstract held each M6 supply strap as one rectangle of
+98.5 um, so each lane's current left the top's grid at the middle of its 38
+straps a net and ran along 49 um of a 0.288 um M6 strap. Sign-off's IR
+script of top-s13 was run again by hand on top-s13's layout with each strap
+of the lane's master cut into 19 rectangles, halfway between the lane's M5
+straps of the same net (seg-p1). Probes on the same copy then halved the
+resistance of M1 and M2, or of V1 to V6 (seg-p2), and moved nine clock
+trunk and tree buffers (BUFx12 and BUFx24) at the worst spots onto the
+middle of a VDD and VSS via-stack pair, ignoring legality (seg-p3). These
+were probes, not sign-off runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - VDD
+     - VSS
+     - VDD_RPL
+   * - top-s13
+     - 1.33%
+     - 1.28%
+     - 2.23%
+   * - seg-p1, pins in pieces
+     - 1.33%
+     - 1.29%
+     - 0.59%
+   * - seg-p2, M1 and M2 at half resistance
+     - 1.15%
+     - not run
+     - not run
+   * - seg-p2, V1 to V6 at half resistance
+     - 1.20%
+     - not run
+     - not run
+   * - seg-p3, nine buffers on stack pairs
+     - 1.24%
+     - 1.03%
+     - not run
+
+Only 15 cells on VDD and 16 on VSS read over 1.2% in seg-p1, all beside
+clock trunk and tree buffers of 20 to 30 uW each: on VDD at the east end of
+the row between the column's edge and the state SRAM (trunk_branch_west1_1
+and clkbuf_0_clk_branch_west1_1, 3.0 and 3.4 um from the row's last VDD
+stack) and in the north strip; on VSS on the short row between the state
+SRAM and lane 0 (trunk_branch_gate1_2 and gate2_2, 1.6 um from the nearest
+VSS stack). After seg-p3, VDD is worst at trunk_branch_north0_4 and
+north1_4, two BUFx24 on one rail in the north strip, already 0.4 um from a
+stack. The trunk's buffers are placed by flow/top/clock_trunk.tcl, so the
+cure lies in the tree stage and a top run from there; it was not made.
+
+flow/common/abstract.tcl now writes the routed lane's abstract that way
+(1,444 rectangles on M6; the three timing views came out byte for byte as
+before), and the top's final stage ran again on it (top-f10, with
+``-o`` on top-route.done, since the top's route reads the same strap
+outlines; a build from clean routes the top on the cut abstract). Its ECO
+repeated top-f9's exactly (34 swaps, 32 delay cells, no marker after the
+hold route, the same M8 and M9 straps), and the bump sources printed from
+its DEF were the same. Sign-off's whole run (``--record --out
+build/signoff/trf_top.s14``, -j 8, 60 minutes) read the same figures as
+top-s13 in every group but ir::
+
+    FAIL  ir           1 of 4 items passed, 1160 s
+            fail pending/drop/VDD_RPL: nothing fails under the pending row trf_top:ir:drop/VDD_RPL: remove the row
+            fail drop/VDD: 1.3329 % (at most 1.2), 8.4 mV at clkbuf_0_clk_branch_west1_1 (16.2, 91.53)
+            fail drop/VSS: 1.2794 % (at most 1.2), 8.06 mV at u_parser/state[2]$_DFF_P_ (52.893, 152.82)
+    PASS  drc          3 of 3 items passed, 3605 s
+    SIGNOFF FAIL trf_top (not signed off): 26 passed; failed: ir; open: levels, goals
+
+VDD_RPL reads 0.57% (3.62 mV) and passes, so its pending row was removed,
+and the VDD and VSS rows were rewritten with the probes above. The record
+check wrote the same 15 figures to runs/signoff.csv. scripts/ir_map.py
+drew the three IR maps from top-s14. The VDD_RPL map shows only four points:
+sign-off's voltage report lists cell pins, and on VDD_RPL the top holds no
+cell but the four lanes, so it is no map of the grid.
+
+With the row removed, sign-off's ir group ran again alone (``--only ir
+--out build/signoff/trf_top.s14ir``, top-s14ir)::
+
+    OPEN  ir           1 of 3 items passed, 601 s
+
+VDD and VSS stay open under their pending rows; the rest of top-s14
+stands as read above.

@@ -18,20 +18,24 @@ routed, has had its timing ECO (threshold swaps only) and a GDS, and its
 latest whole `signoff run` (lane-s7, runs/lane_signoff.rst) ends SIGNOFF
 OPEN: setup and the mutant bar are met, and what stays open is slew on one
 net, clock slew, two port buffers and the throughput goal. A route ECO that
-adds the slew buffer and the port buffers (flow/lane/eco_route.tcl) has not
-finished in the router in any form tried (lane-er1 to lane-er5,
-runs/lane_eco.rst), so it is a trial and not part of the flow. The top was
+adds the slew buffer and the port buffers (flow/lane/eco_route.tcl) stopped
+in the router in lane-er1 to lane-er5; with the clock nets' non-default
+rules taken off for its session it routed clean (lane-er6,
+runs/lane_eco.rst), but left two slew misses behind its new delay cell and
+the flow's setup at -0.005 ps, so it is still a trial and not part of the
+flow. The top was
 rebuilt with its own clock trunk, two-cut grid stacks and a 25% slew
 margin, and routed clean (top-r7, runs/top_route.rst). Its final stage
-(top-f9, runs/top_eco.rst and runs/top_signoff.rst) swaps thresholds on sign-off's own extraction,
+(top-f10, runs/top_eco.rst and runs/top_signoff.rst) swaps thresholds on sign-off's own extraction,
 slows one branch of the clock trunk for port skew, routes 32 hold delay
 cells in place, and adds M8 and M9 supply straps where the grid left the
 north strip and the west column short of metal. Its whole run on that GDS
-(top-s13, runs/top_signoff.rst) ends SIGNOFF OPEN with 26 groups passing,
-slack, clocks, routing, LVS, DRC and electrical among them, setup met by
-24.4 ps and hold by 1.7 ps. It stays open on IR with the bumps as sources
-(VDD 1.33%, VSS 1.28%, VDD_RPL 2.23% against 1.2%, with the memories now
-counted at the specification's power), the goal, and the lane's own OPEN.
+(top-s14, runs/top_signoff.rst) passes 26 groups, slack, clocks, routing,
+LVS, DRC and electrical among them, with setup met by 24.4 ps and hold by
+1.7 ps, and VDD_RPL now passes IR at 0.57% with the bumps as sources. It
+stays open on IR for VDD (1.33%) and VSS (1.28%) against 1.2%, on the goal,
+and on the lane's own OPEN (top-s14ir, the ir group again after its pending
+row for VDD_RPL was removed).
 The open items are in [signoff/pending](signoff/pending)
 and below. Hand-off views are written by `make handoff` (build/handoff).
 
@@ -59,7 +63,7 @@ its commit. Coverage runs in CI with the sign-off `function` checks.
 | Clock insertion | at most 600 ps to every flop and macro | die 616.4 ps (routed, SS, flat with sign-off's SPEF; 596.9 ps on the earlier top, checks-s6); lanes' own 314.2 to 317.1 ps against 250 ps (Madrone-TRF specification, Clocking) | own check, checks-s13 |
 | Clock skew | at most 100 ps | die 124.9 ps; each lane 70.9 ps (checks-s8); sign-off's top figure 96.5 ps | own check, checks-s13, top-s13 |
 | SLVT share | at most 32% of cells | lane 22.1%, top 16.7%, die 21.4% (routed) | own check, checks-s13 |
-| Static IR drop | 1.2% per level | lane VDD_RPL 0.41%, VSS 0.45% over its own M6 pins; top with the bumps VDD 1.33%, VSS 1.28%, VDD_RPL 2.23% (runs/images/trf_top_ir_*.png) | lane-s7, top-s13 |
+| Static IR drop | 1.2% per level | lane VDD_RPL 0.41%, VSS 0.45% over its own M6 pins; top with the bumps VDD 1.33%, VSS 1.28%, VDD_RPL 0.57% (runs/images/trf_top_ir_*.png; the VDD_RPL map holds only the four lanes' pins) | lane-s7, top-s14 |
 | Coverage | 90% of lines and branches | lane 99.6% and 99.5%, top 99.7% and 99.6% | sign-off `coverage`, lane-s4, top-cm1 |
 | Mutants caught | 26 of 30, 14 of 20 in control | lane 26 and 16, top 28 and 15 | sign-off `mutants`, lane-m4, top-cm2 |
 | Scan chains | 4 per lane, 4 in the top | lane 4 x 3,121 flops, top 4 x 2,280 or 2,281 | lane-p4, top-c4 |
@@ -114,11 +118,14 @@ for `make model`, rumur.
   throughput goal. The lane's ECO swaps thresholds only (the kit's L, R and
   SL cells share outline and pins), which took setup from -65.1 to +0.5 ps
   with 15 swaps and needs no route. The slews and port buffers need new
-  cells, and no route ECO of the lane has finished: each stopped on
-  DRT-1231 (a pin without access point) on a net that it had not changed.
-  The latest (lane-er5) took up the wires at the pin that had stopped all
-  the others and got past it, but kept 341 M1 spacing markers through two
-  passes and stopped at another pin (runs/lane_eco.rst).
+  cells. The route ECOs lane-er1 to lane-er5 stopped on DRT-1231 (a pin
+  without access point) or kept 341 M1 and 519 M2 spacing markers; all of
+  those lay on clock nets with the tree's non-default rule (ediag). With
+  those rules off for its session, lane-er6 routed clean in four passes,
+  took the slew misses from 35 pins to 2 (behind the HB2xp67 that it puts
+  on `scan_in[3]` for hold) and buffered both ports, but the flow's setup
+  fell from +0.54 to -0.005 ps, so it is not yet the lane's final stage
+  (runs/lane_eco.rst).
 - Top routing (top-r6 to top-r7): the earlier route ended after eight
   passes with 44 M3 shorts and 35 M3 spacing faults against the 0.5 um M3
   landings of the grid's M2-to-M7 stacks. With two cuts a level in those
@@ -135,20 +142,23 @@ for `make model`, rumur.
   +0.05 ps. Hold at the top now passes by 1.7 ps, on a distributor path
   that the stage's view read above 5 ps. Port skew passes with 3.3 ps of
   room (46.7 ps at FF, top-s13).
-- IR with the bumps as sources misses on all three nets (VDD 1.33%, VSS
-  1.28%, VDD_RPL 2.23%, top-s13). Sign-off adds `power.macro_mw` to a
+- IR with the bumps as sources misses on VDD (1.33%) and VSS (1.28%) and
+  passes on VDD_RPL (0.57%, top-s14). Sign-off adds `power.macro_mw` to a
   memory's Liberty power, and the kit's views carry power tables of their
-  own (5.4 mW for a 128x64 register file), so it now reads run-time copies
-  of those views without them (`make macro-views`, scripts/macro_liberty.py)
-  and counts each memory at the specification's 2 or 3 mW. A lane then
-  draws 32.7 mW, not 68.7 mW (lane-s7). The grid step (flow/top/grid_eco.tcl)
-  also fills the west column's free M9 slots. VDD is worst on the short row
-  between the column's edge and the state SRAM, beside the trunk's west
-  branch buffers, and most of that drop lies below M7 (probes ir-p1).
-  Sign-off attaches each lane's current to the middle of each of its 38 M6
-  pin straps, so VDD_RPL is worst at lane 3's middle; about half of its
-  drop is in M8, whose straps over the lanes leave no room, and a third in
-  the lanes' own M6 pins (runs/top_signoff.rst).
+  own (5.4 mW for a 128x64 register file), so it reads run-time copies of
+  those views without them (`make macro-views`, scripts/macro_liberty.py)
+  and counts each memory at the specification's 2 or 3 mW; a lane draws
+  32.7 mW (lane-s7). Sign-off's analysis draws a block's current at the
+  centre of each pin rectangle, so the routed lane's abstract now gives
+  each M6 supply strap one rectangle per M5 crossing (doc/floorplan.rst);
+  with one rectangle a strap, VDD_RPL read 2.23% (top-s13). VDD and VSS
+  miss at 31 cells in all, each at or beside clock trunk or tree buffers of 20
+  to 30 uW on rows whose nearest via stacks are 1.6 to 3.4 um away; probes
+  put the drop mostly in the rails and the two-cut stacks, and moving nine
+  of those buffers onto stack pairs read 1.24% and 1.03% (seg-p3,
+  runs/top_signoff.rst). The trunk's buffers are placed at the top's tree
+  stage (flow/top/clock_trunk.tcl), so the cure needs a top run from there,
+  which was not made.
 - The die's clock with the trunk (own clock check, checks-s13): insertion
   616.4 ps (limit 600) and skew 124.9 ps (limit 100); each lane's own
   insertion is 314 to 317 ps against 250 ps (Madrone-TRF specification,
