@@ -25,7 +25,8 @@ LANE_FLOORPLAN_INPUTS = flow/lane/floorplan.tcl flow/lane/pdn.tcl flow/common/sc
 LANE_PLACE_INPUTS = flow/lane/config.mk flow/common/scan_stitch.tcl
 LANE_CTS_INPUTS = flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/lane/config.mk
 LANE_ROUTE_INPUTS = flow/lane/config.mk
-LANE_FINAL_INPUTS = flow/lane/config.mk flow/common/eco.tcl flow/common/eco_apply.tcl
+LANE_FINAL_INPUTS = flow/lane/config.mk flow/common/eco.tcl flow/common/eco_apply.tcl flow/lane/eco_route.tcl \
+    flow/lane/access_pins.txt
 LANE_ABSTRACT_INPUTS = flow/common/abstract.tcl flow/sdc/trf_lane.sdc
 TOP_SYNTH_INPUTS = $(FLOW_RTL) flow/top/config.mk flow/sdc/trf_top.sdc
 TOP_FLOORPLAN_INPUTS = flow/top/floorplan.tcl flow/top/pdn.tcl flow/common/scan_swap.tcl flow/common/unscanned.tcl \
@@ -122,28 +123,42 @@ $(FLOW_STAMPS)/lane-route.done: $(FLOW_STAMPS)/lane-cts.done $(FLOW_STAMPS)/lane
 # The lane's supply is VDD_RPL, and the final report's drop analysis would
 # look for the platform's VDD.
 LANE_FINAL_ORFS = $(LANE_ORFS) PWR_NETS_VOLTAGES='VDD_RPL $$(VOLTAGE)'
-# The lane's ECO swaps thresholds only and routes nothing: its rounds with new
-# and moved cells did not converge in the detailed route (flow/common/eco.tcl).
+# The lane's timing ECO swaps thresholds only (flow/common/eco.tcl): its
+# rounds with new and moved cells did not converge in the detailed route.
+# The swapped lane's final report gives the parasitics on which the route
+# ECO (flow/lane/eco_route.tcl) repairs slew, buffers the bare ports and
+# routes those changes, on 10 threads. Its report then gives the
+# parasitics for a second round of swaps (setup -0.04 ps after the route in
+# lane-er8, +0.96 ps after one more swap), whose report and GDS are the
+# lane's.
 LANE_ECO_MOVES = vt_swap
+LANE_ROUTE_ECO_CORES = 10
 lane-final: $(FLOW_STAMPS)/lane-final.done
 $(FLOW_STAMPS)/lane-final.done: $(FLOW_STAMPS)/lane-route.done $(FLOW_STAMPS)/lane-final.sum
-	@echo "flow: final report, timing ECO and GDS of trf_lane"
+	@echo "flow: final report, timing ECO, route ECO and GDS of trf_lane"
 	$(LANE_FINAL_ORFS) clean_finish do-finish
 	$(LANE_FINAL_ORFS) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco TRF_ECO_MOVES=$(LANE_ECO_MOVES)
 	$(if $(filter vt_swap,$(LANE_ECO_MOVES)),$(LANE_FINAL_ORFS) run RUN_SCRIPT=flow/common/eco_apply.tcl RUN_LOG_NAME_STEM=6_eco_apply)
 	cp $(LANE_RESULTS)/6_eco.odb $(LANE_RESULTS)/6_1_fill.odb
+	$(LANE_FINAL_ORFS) do-6_report
+	$(LANE_FINAL_ORFS) NUM_CORES=$(LANE_ROUTE_ECO_CORES) run RUN_SCRIPT=flow/lane/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route
+	cp $(LANE_RESULTS)/6_eco_route.odb $(LANE_RESULTS)/6_1_fill.odb
+	cp $(LANE_RESULTS)/6_final.sdc $(LANE_RESULTS)/6_1_fill.sdc
+	$(LANE_FINAL_ORFS) do-6_report
+	$(LANE_FINAL_ORFS) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco_2 TRF_ECO_MOVES=vt_swap
+	$(LANE_FINAL_ORFS) run RUN_SCRIPT=flow/common/eco_apply.tcl RUN_LOG_NAME_STEM=6_eco_apply_2
+	cp $(LANE_RESULTS)/6_eco.odb $(LANE_RESULTS)/6_1_fill.odb
 	$(LANE_FINAL_ORFS) do-6_report do-gds
 	touch $@
 
-# Slew and port-buffer ECO with a route, a trial on a copy of the final lane
-# It works in a variant of its own (flow/lane/eco_route.tcl), and no stage
-# reads what it writes.
+# The route ECO alone, on a copy of the final lane in a variant of its own,
+# to try a change to flow/lane/eco_route.tcl; no stage reads what it writes.
 LANE_TRIAL = ecotrial
 LANE_TRIAL_RESULTS = $(FLOW_WORK)/results/asap7/trf_lane/$(LANE_TRIAL)
 lane-eco-route-trial: $(FLOW_STAMPS)/lane-final.done
 	mkdir -p $(LANE_TRIAL_RESULTS)
 	cp $(addprefix $(LANE_RESULTS)/,6_final.odb 6_final.sdc 6_final.spef route.guide) $(LANE_TRIAL_RESULTS)/
-	$(LANE_FINAL_ORFS) FLOW_VARIANT=$(LANE_TRIAL) NUM_CORES=10 run RUN_SCRIPT=flow/lane/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route
+	$(LANE_FINAL_ORFS) FLOW_VARIANT=$(LANE_TRIAL) NUM_CORES=$(LANE_ROUTE_ECO_CORES) run RUN_SCRIPT=flow/lane/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route
 	cp $(LANE_TRIAL_RESULTS)/6_eco_route.odb $(LANE_TRIAL_RESULTS)/6_1_fill.odb
 	cp $(LANE_TRIAL_RESULTS)/6_final.sdc $(LANE_TRIAL_RESULTS)/6_1_fill.sdc
 	$(LANE_FINAL_ORFS) FLOW_VARIANT=$(LANE_TRIAL) do-6_report

@@ -110,7 +110,8 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model $view_dir/${design}_$view_corner.lib
 if {$view_corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
-    if {$stage eq "6_final"} {
+    # The top's own abstract, written for the hand-off, has no M6 straps
+    if {$stage eq "6_final" && $design eq "trf_lane"} {
         split_supply_pins $view_dir/$design.lef
     }
 }

@@ -55,7 +55,23 @@ foreach bterm [$block getBTerms] {
     if {!$bare} continue
     set box [$bterm getBBox]
     set inst [odb::dbInst_create $block $port_buffer port_buffer_$buffered]
-    $inst setLocation [$box xMin] [$box yMin]
+    set x [$box xMin]
+    set y [$box yMin]
+    if {[$bterm getIoType] eq "INPUT"} {
+        # An input's buffer starts at the middle of its loads: in lane-er6 it
+        # started at the port, was legalized 12.7 um from it, and as the
+        # HB2xp67 that hold asks for it drove its load's wire at 329 ps.
+        set sx 0
+        set sy 0
+        foreach iterm [$net getITerms] {
+            set ibox [$iterm getBBox]
+            incr sx [expr {([$ibox xMin] + [$ibox xMax]) / 2}]
+            incr sy [expr {([$ibox yMin] + [$ibox yMax]) / 2}]
+        }
+        set x [expr {$sx / [llength [$net getITerms]]}]
+        set y [expr {$sy / [llength [$net getITerms]]}]
+    }
+    $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     set port_net [odb::dbNet_create $block port_net_$buffered]
     if {[$bterm getIoType] eq "INPUT"} {
