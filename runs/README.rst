@@ -902,6 +902,56 @@ after it, so they are shown only for comparison.
      - not run
      - not run
      - OPEN ir: VDD 1.33%, VSS 1.28% under their pending rows; VDD_RPL passes
+   * - lane-er7
+     - ``trf_lane``
+     - lane-er6 with no listed pin freed and the input port's buffer at its loads, 9 threads, on a copy
+     - 9234cc1 (script not committed)
+     - not read
+     - not read
+     - not read
+     - stopped in pass 0 on DRT-1231 at u_rename/g_macro[3].u_buffer/entry_data[1][49]/SE
+     - not read
+     - the pins stay listed
+   * - lane-er8
+     - ``trf_lane``
+     - route ECO trial with the input port's buffer at its loads, 10 threads; then one more round of threshold swaps
+     - 4fd46b3
+     - -0.04 after the route, +0.96 after one swap (flow's final report)
+     - +0.96
+     - 0 (+1.61 at FF)
+     - 828, 14, 9, 0 markers in four passes
+     - not read
+     - no slew miss, both ports buffered
+   * - lane-f12
+     - ``trf_lane``
+     - lane-er8's last database copied into the lane's results; final report, GDS, and the lane's views again
+     - 4fd46b3
+     - +0.96
+     - +0.96
+     - 0 (+1.61 at FF)
+     - 0 router markers
+     - not read
+     - the lane's final stage, as a build from clean runs it
+   * - lane-s8
+     - ``trf_lane``
+     - whole sign-off run on lane-f12 with ``--record``, -j 6
+     - 4fd46b3
+     - +0.96
+     - 0
+     - 0 (+2.83 at FF)
+     - 0 router markers
+     - not read
+     - SIGNOFF FAIL on two pending rows that no miss was under (slew, port buffers)
+   * - lane-s9
+     - ``trf_lane``
+     - lane-s8 again with those rows removed, ``--record``, -j 6
+     - 4fd46b3
+     - +0.96
+     - 0
+     - 0 (+2.83 at FF)
+     - 0 router markers, DRC and LVS pass
+     - not read
+     - SIGNOFF OPEN: 26 groups pass; open clocks (slew 99.0 ps at TT), goals; power 32.7 mW, IR VDD_RPL 0.41%, VSS 0.45%
 
 Utilization counts cells, taps and macros over the core. The top's figure
 counts the four lane abstracts as macros. The lane's core is 98.5 x 202.0 um

@@ -392,3 +392,55 @@ wire too slowly, and setup lost half a picosecond on the path above,
 whose cells kept their places and masters (read from both databases), so
 the loss lies in the wires or their neighbours. So the stage stays a trial: the lane is still
 lane-e11, and no stage reads the trial's results.
+
+Without the freed pins (lane-er7), and the input buffer at its loads (lane-er8)
+-------------------------------------------------------------------------------
+
+lane-er7 was lane-er6's stage on a copy (9 threads) with two changes: no
+pin of flow/lane/access_pins.txt freed, to disturb fewer wires (178 nets
+routed again in place of about 440), and the input port's buffer started
+at the middle of its loads. Its route stopped in pass 0 on DRT-1231 at
+``u_rename/g_macro[3].u_buffer/entry_data[1][49]/SE``, the pin that had
+stopped lane-er1 to lane-er4, so that pin's trouble is not the clock
+rules', and the list stays.
+
+lane-er8 is lane-er6 with the input buffer at its loads (now in
+flow/lane/eco_route.tcl; the trial target, 10 threads). It routed clean in
+four passes (828, 14, 9, 0 markers). The flow's final report then read
+setup at -0.04 ps, so the lane's threshold ECO (flow/common/eco.tcl and
+eco_apply.tcl) ran once more on the trial's extraction; it swapped one
+cell, and the report after it read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - lane-e11
+     - lane-er8, route
+     - lane-er8, after one more swap
+   * - Setup at SS (ps)
+     - +0.54
+     - -0.04
+     - +0.96
+   * - Hold at FF (ps)
+     - +1.61
+     - +1.61
+     - +1.61
+   * - Pins over the 320 ps slew limit (flow's report)
+     - 35
+     - 0
+     - 0
+   * - Ports meeting logic with no buffer
+     - scan_in[3], scan_out[0]
+     - none
+     - none
+
+``lane-final`` now ends with these steps: report, route ECO, report,
+threshold swaps, report and GDS. For this session the stage was not run
+from its start: the trial's last database (the same script on copies of
+the same files, at the same thread counts) was copied into the lane's
+results, its report and GDS were written there (lane-f12, the same
+figures), and the stage's checksum was written again. A build from clean
+runs the whole stage. The lane's three timing views were written again
+from it (they differ from lane-e11's), and lane-e11's files are kept
+outside the repository.

@@ -263,3 +263,48 @@ The lane's own drop fell from 0.76% to 0.41% on VDD_RPL (2.58 mV at
 clkbuf_leaf_43_clk_regs) and 0.45% on VSS. Every other figure equals
 lane-s5's, since the layout is the same. scripts/ir_map.py drew
 images/trf_lane_ir_VDD_RPL.png and images/trf_lane_ir_VSS.png from lane-s7.
+
+The lane with its route ECO (lane-s8, lane-s9)
+----------------------------------------------
+
+The whole run on lane-f12's GDS (``--record``, -j 6, lane-s8) failed only on
+the two pending rows that no longer had a miss under them::
+
+    FAIL  electrical   13 of 15 items passed, 527 s
+            fail pending/slew/*: nothing fails under the pending row trf_lane:electrical:slew/*: remove the row
+            fail pending/port_buffers: nothing fails under the pending row trf_lane:electrical:port_buffers: remove the row
+
+With both rows removed, the whole run again (``--record``, -j 6, lane-s9,
+44 minutes beside the top's final stage) ended::
+
+    PASS  electrical   13 of 13 items passed, 896 s
+    PASS  slack        36 of 36 items passed, 901 s
+    OPEN  clocks       8 of 10 items passed, 2272 s
+            fail slew/func/TT: 98.992 ps (at most 60), u_rename/g_macro[3].u_buffer/entry_data[1][51]$_DFFE_PP_/CLK; 13 of 12484 pins over
+    OPEN  goals        0 of 1 items passed, 0 s
+    SIGNOFF OPEN trf_lane (not signed off): 26 passed; open: clocks, goals
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - lane-s7 (lane-e11)
+     - lane-s9 (lane-f12)
+   * - Setup at SS, hold at FF (ps)
+     - +0.5, +2.8
+     - +0.96, +2.83
+   * - Slew misses, bare ports
+     - 35 pins, 2 ports
+     - none
+   * - Clock slew at TT (ps)
+     - 99.2
+     - 99.0
+   * - Power (mW), IR VDD_RPL and VSS
+     - 32.7, 0.41%, 0.45%
+     - 32.7, 0.41%, 0.45%
+   * - Wire (um)
+     - 398,696
+     - 398,710
+
+The record check wrote the new figures to runs/signoff.csv.
+images/trf_lane_routed.png is now the flow's rendering of lane-f12.

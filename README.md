@@ -11,19 +11,17 @@ macros.
 
 ![trf_top routed with its own clock trunk, delay cells and the added M8 and M9 supply straps, run top-f9](runs/images/trf_top_routed.png)
 
-![trf_lane routed after its threshold-swap ECO, run lane-e11](runs/images/trf_lane_routed.png)
+![trf_lane routed after its threshold-swap and route ECOs, run lane-f12](runs/images/trf_lane_routed.png)
 
 **Status: not signed off.** The RTL is frozen (see below). The lane is
-routed, has had its timing ECO (threshold swaps only) and a GDS, and its
-latest whole `signoff run` (lane-s7, runs/lane_signoff.rst) ends SIGNOFF
-OPEN: setup and the mutant bar are met, and what stays open is slew on one
-net, clock slew, two port buffers and the throughput goal. A route ECO that
-adds the slew buffer and the port buffers (flow/lane/eco_route.tcl) stopped
-in the router in lane-er1 to lane-er5; with the clock nets' non-default
-rules taken off for its session it routed clean (lane-er6,
-runs/lane_eco.rst), but left two slew misses behind its new delay cell and
-the flow's setup at -0.005 ps, so it is still a trial and not part of the
-flow. The top was
+routed, and its final stage swaps thresholds, then adds a slew buffer and
+buffers for two bare scan ports and routes them (flow/lane/eco_route.tcl,
+with the clock nets' non-default rules off for that route), then swaps
+thresholds once more (lane-er8, runs/lane_eco.rst). Its latest whole
+`signoff run` (lane-s9, runs/lane_signoff.rst) ends SIGNOFF OPEN: setup is
+met by 0.96 ps and hold by 2.8 ps, slew and port buffers now pass, and
+what stays open is clock slew (99 ps against 60 ps at 13 of 12,484 clock
+pins) and the throughput goal. The top was
 rebuilt with its own clock trunk, two-cut grid stacks and a 25% slew
 margin, and routed clean (top-r7, runs/top_route.rst). Its final stage
 (top-f10, runs/top_eco.rst and runs/top_signoff.rst) swaps thresholds on sign-off's own extraction,
@@ -50,8 +48,8 @@ its commit. Coverage runs in CI with the sign-off `function` checks.
 
 | Target | Specification | Measured | Run or commit |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | lane routed +0.5 ps after its ECO; top +24.4 ps after its ECO; flat die +0.7 ps | lane-s7, top-s13, checks-s13 |
-| Hold at FF | met | lane routed +2.8 ps; top +1.7 ps (repeat_data[82] to a distributor slot) after its ECO and 32 delay cells; flat die +1.7 ps between registers (port paths, which sign-off judges, read -8.2 ps flat because their budget there counts the lanes' registers) | lane-s7, top-s13, checks-s13 |
+| Clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | lane routed +0.96 ps after its ECOs; top +24.4 ps after its ECO; flat die +0.7 ps (on lane-e11) | lane-s9, top-s13, checks-s13, checks-s13 |
+| Hold at FF | met | lane routed +2.83 ps; top +1.7 ps (repeat_data[82] to a distributor slot) after its ECO and 32 delay cells; flat die +1.7 ps between registers (on lane-e11) (port paths, which sign-off judges, read -8.2 ps flat because their budget there counts the lanes' registers) | lane-s9, top-s13, checks-s13 |
 | Records per 1,000 cycles, block | at least 4,000 in every run without back-pressure | 4,000 (single), 3,926 (workload) | `trf_top_tb`, 9efe495 |
 | Records per 1,000 cycles, lane | at least 1,000 | 1,000 (single, neighbours, long), 994 (workload) | `trf_lane_tb`, 9efe495 |
 | AXI accept to north port | at most 20 cycles | 13 cycles | `trf_top_tb +test=latency` |
@@ -63,11 +61,11 @@ its commit. Coverage runs in CI with the sign-off `function` checks.
 | Clock insertion | at most 600 ps to every flop and macro | die 616.4 ps (routed, SS, flat with sign-off's SPEF; 596.9 ps on the earlier top, checks-s6); lanes' own 314.2 to 317.1 ps against 250 ps (Madrone-TRF specification, Clocking) | own check, checks-s13 |
 | Clock skew | at most 100 ps | die 124.9 ps; each lane 70.9 ps (checks-s8); sign-off's top figure 96.5 ps | own check, checks-s13, top-s13 |
 | SLVT share | at most 32% of cells | lane 22.1%, top 16.7%, die 21.4% (routed) | own check, checks-s13 |
-| Static IR drop | 1.2% per level | lane VDD_RPL 0.41%, VSS 0.45% over its own M6 pins; top with the bumps VDD 1.33%, VSS 1.28%, VDD_RPL 0.57% (runs/images/trf_top_ir_*.png; the VDD_RPL map holds only the four lanes' pins) | lane-s7, top-s14 |
+| Static IR drop | 1.2% per level | lane VDD_RPL 0.41%, VSS 0.45% over its own M6 pins; top with the bumps VDD 1.33%, VSS 1.28%, VDD_RPL 0.57% (runs/images/trf_top_ir_*.png; the VDD_RPL map holds only the four lanes' pins) | lane-s9, top-s14 |
 | Coverage | 90% of lines and branches | lane 99.6% and 99.5%, top 99.7% and 99.6% | sign-off `coverage`, lane-s4, top-cm1 |
 | Mutants caught | 26 of 30, 14 of 20 in control | lane 26 and 16, top 28 and 15 | sign-off `mutants`, lane-m4, top-cm2 |
 | Scan chains | 4 per lane, 4 in the top | lane 4 x 3,121 flops, top 4 x 2,280 or 2,281 | lane-p4, top-c4 |
-| Power at the workload | (estimate, finding B4) | lane 32.7 mW, of it 15.2 mW in its memories at the specification's power; top 152.7 mW with the four lanes | lane-s7, top-s13 |
+| Power at the workload | (estimate, finding B4) | lane 32.7 mW, of it 15.2 mW in its memories at the specification's power; top 152.7 mW with the four lanes | lane-s9, top-s13 |
 
 Run names refer to the table in [runs/README.rst](runs/README.rst).
 
@@ -112,20 +110,19 @@ for `make model`, rumur.
 
 ## Open items
 
-- Lane (lane-s7): 35 slew misses at SS (41 at FF, worst 400 ps), all loads
-  of one `u_rebuild` net; clock slew 99.2 ps at 13 pins at the ends of seven
-  long leaf wires; `scan_in[3]` and `scan_out[0]` without a buffer; and the
-  throughput goal. The lane's ECO swaps thresholds only (the kit's L, R and
-  SL cells share outline and pins), which took setup from -65.1 to +0.5 ps
-  with 15 swaps and needs no route. The slews and port buffers need new
-  cells. The route ECOs lane-er1 to lane-er5 stopped on DRT-1231 (a pin
-  without access point) or kept 341 M1 and 519 M2 spacing markers; all of
-  those lay on clock nets with the tree's non-default rule (ediag). With
-  those rules off for its session, lane-er6 routed clean in four passes,
-  took the slew misses from 35 pins to 2 (behind the HB2xp67 that it puts
-  on `scan_in[3]` for hold) and buffered both ports, but the flow's setup
-  fell from +0.54 to -0.005 ps, so it is not yet the lane's final stage
-  (runs/lane_eco.rst).
+- Lane (lane-s9): clock slew 99.0 ps at 13 pins at the ends of seven long
+  leaf wires, and the throughput goal. The lane's first ECO swaps
+  thresholds only (the kit's L, R and SL cells share outline and pins). The
+  route ECO after it (lane-er8) took the 35 slew misses of one `u_rebuild`
+  net and the bare `scan_in[3]` and `scan_out[0]` away. Earlier forms of it
+  stopped on DRT-1231 (a pin without access point) or kept 341 M1 and 519
+  M2 spacing markers through every pass; all of those lay on clock nets
+  with the tree's non-default rule (ediag), which the stage now takes off
+  for its route. The stage still frees the wires at three listed pins, since
+  without that (lane-er7) the first of them stopped the route again, and a
+  second round of swaps mends the 0.04 ps of setup that the route cost
+  (runs/lane_eco.rst). The clock slew needs a second buffer at the far end
+  of each of those leaves, which no route has carried yet (lane-er3).
 - Top routing (top-r6 to top-r7): the earlier route ended after eight
   passes with 44 M3 shorts and 35 M3 spacing faults against the 0.5 um M3
   landings of the grid's M2-to-M7 stacks. With two cuts a level in those
@@ -148,7 +145,7 @@ for `make model`, rumur.
   own (5.4 mW for a 128x64 register file), so it reads run-time copies of
   those views without them (`make macro-views`, scripts/macro_liberty.py)
   and counts each memory at the specification's 2 or 3 mW; a lane draws
-  32.7 mW (lane-s7). Sign-off's analysis draws a block's current at the
+  32.7 mW (lane-s9). Sign-off's analysis draws a block's current at the
   centre of each pin rectangle, so the routed lane's abstract now gives
   each M6 supply strap one rectangle per M5 crossing (doc/floorplan.rst);
   with one rectangle a strap, VDD_RPL read 2.23% (top-s13). VDD and VSS
