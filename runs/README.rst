@@ -952,6 +952,26 @@ after it, so they are shown only for comparison.
      - 0 router markers, DRC and LVS pass
      - not read
      - SIGNOFF OPEN: 26 groups pass; open clocks (slew 99.0 ps at TT), goals; power 32.7 mW, IR VDD_RPL 0.41%, VSS 0.45%
+   * - top-f11
+     - ``trf_top``
+     - final stage again on lane-f12's views and GDS (-o on top-route.done)
+     - 4fd46b3
+     - +25.2 (ECO's view, sign-off's SPEF)
+     - 0
+     - 32 endpoints mended with HB1xp67 and HB2xp67 (fast session)
+     - 2021, 300, 267, 8, 0 markers
+     - not read
+     - as top-f10: 34 cells swapped, 32 added, the same M8 and M9 straps
+   * - top-s15
+     - ``trf_top``
+     - whole sign-off run on top-f11 with ``--record``, own folder, -j 14, after lane-s9
+     - f63b384
+     - +24.4
+     - 0
+     - 0 (+1.7 at FF, repeat_data[82])
+     - 0 router markers, DRC and LVS pass
+     - not read
+     - SIGNOFF OPEN: 26 groups pass; open ir (VDD 1.33%, VSS 1.28%; VDD_RPL 0.57% passes), levels, goals; power 152.7 mW
 
 Utilization counts cells, taps and macros over the core. The top's figure
 counts the four lane abstracts as macros. The lane's core is 98.5 x 202.0 um

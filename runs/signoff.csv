@@ -22,8 +22,8 @@ trf_top,exceptions,10
 trf_top,hold_slack_ns,0.001651
 trf_top,max_delays_ns,11
 trf_top,period_ns,1
-trf_top,power_mw,152.649
+trf_top,power_mw,152.659
 trf_top,setup_slack_ns,0.0244
 trf_top,synth_cells,40885
 trf_top,timed_endpoints,40807
-trf_top,wire_length_um,417615
+trf_top,wire_length_um,417619

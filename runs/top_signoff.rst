@@ -814,3 +814,33 @@ With the row removed, sign-off's ir group ran again alone (``--only ir
 
 VDD and VSS stay open under their pending rows; the rest of top-s14
 stands as read above.
+
+The top on the lane with its route ECO (top-f11, top-s15)
+---------------------------------------------------------
+
+The lane's final stage now holds its route ECO (lane-f12, runs/lane_eco.rst),
+so the top's final stage ran again on the lane's new views and GDS (top-f11,
+``-o`` on top-route.done as in top-f10). Its ECO was top-f10's again: 34
+threshold swaps (setup +25.2 ps in its view), 32 delay cells for the 32
+endpoints under 5 ps at FF, and a hold route of 2021, 300, 267, 8 and 0
+markers in 33 minutes on 8 threads; the grid step placed the same straps,
+and the bump sources printed from its DEF were the same. Sign-off's whole
+run (``--record --out build/signoff/trf_top.s15``, -j 14, 37 minutes, after
+lane-s9 had written its report) ended::
+
+    PASS  slack        48 of 48 items passed, 175 s
+    PASS  power        4 of 4 items passed, 815 s
+            note: each trf_lane counts with the 32.75 mW of its own run
+    OPEN  ir           1 of 3 items passed, 1048 s
+            fail drop/VDD: 1.3329 % (at most 1.2), 8.4 mV at clkbuf_0_clk_branch_west1_1 (16.2, 91.53)
+            fail drop/VSS: 1.2794 % (at most 1.2), 8.06 mV at u_parser/state[2]$_DFF_P_ (52.893, 152.82)
+    PASS  lvs          7 of 7 items passed, 1104 s
+    PASS  drc          3 of 3 items passed, 2203 s
+    SIGNOFF OPEN trf_top (not signed off): 26 passed; open: ir, levels, goals
+
+VDD_RPL reads 0.57% as in top-s14. Setup (+24.4 ps), hold (+1.7 ps) and
+the other figures equal top-s14's; the record check wrote power 152.66 mW
+and 417,619 um of wire to runs/signoff.csv. The levels group stays open
+because the lane's run (lane-s9) is OPEN on clock slew and its goal. The
+IR maps were drawn again from top-s15, and images/trf_top_routed.png is the
+flow's rendering of top-f11, scaled down.

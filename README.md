@@ -9,7 +9,7 @@ per cycle to the timing pipelines north of it. The lanes run on a rail
 (`VDD_RPL`) that the package regulator can remove. The design holds 30 SRAM
 macros.
 
-![trf_top routed with its own clock trunk, delay cells and the added M8 and M9 supply straps, run top-f9](runs/images/trf_top_routed.png)
+![trf_top routed with its own clock trunk, delay cells and the added M8 and M9 supply straps, run top-f11](runs/images/trf_top_routed.png)
 
 ![trf_lane routed after its threshold-swap and route ECOs, run lane-f12](runs/images/trf_lane_routed.png)
 
@@ -24,16 +24,15 @@ what stays open is clock slew (99 ps against 60 ps at 13 of 12,484 clock
 pins) and the throughput goal. The top was
 rebuilt with its own clock trunk, two-cut grid stacks and a 25% slew
 margin, and routed clean (top-r7, runs/top_route.rst). Its final stage
-(top-f10, runs/top_eco.rst and runs/top_signoff.rst) swaps thresholds on sign-off's own extraction,
+(top-f11, runs/top_eco.rst and runs/top_signoff.rst) swaps thresholds on sign-off's own extraction,
 slows one branch of the clock trunk for port skew, routes 32 hold delay
 cells in place, and adds M8 and M9 supply straps where the grid left the
 north strip and the west column short of metal. Its whole run on that GDS
-(top-s14, runs/top_signoff.rst) passes 26 groups, slack, clocks, routing,
+(top-s15, runs/top_signoff.rst) ends SIGNOFF OPEN with 26 groups passing, slack, clocks, routing,
 LVS, DRC and electrical among them, with setup met by 24.4 ps and hold by
 1.7 ps, and VDD_RPL now passes IR at 0.57% with the bumps as sources. It
 stays open on IR for VDD (1.33%) and VSS (1.28%) against 1.2%, on the goal,
-and on the lane's own OPEN (top-s14ir, the ir group again after its pending
-row for VDD_RPL was removed).
+and on the lane's own OPEN.
 The open items are in [signoff/pending](signoff/pending)
 and below. Hand-off views are written by `make handoff` (build/handoff).
 
@@ -61,7 +60,7 @@ its commit. Coverage runs in CI with the sign-off `function` checks.
 | Clock insertion | at most 600 ps to every flop and macro | die 616.4 ps (routed, SS, flat with sign-off's SPEF; 596.9 ps on the earlier top, checks-s6); lanes' own 314.2 to 317.1 ps against 250 ps (Madrone-TRF specification, Clocking) | own check, checks-s13 |
 | Clock skew | at most 100 ps | die 124.9 ps; each lane 70.9 ps (checks-s8); sign-off's top figure 96.5 ps | own check, checks-s13, top-s13 |
 | SLVT share | at most 32% of cells | lane 22.1%, top 16.7%, die 21.4% (routed) | own check, checks-s13 |
-| Static IR drop | 1.2% per level | lane VDD_RPL 0.41%, VSS 0.45% over its own M6 pins; top with the bumps VDD 1.33%, VSS 1.28%, VDD_RPL 0.57% (runs/images/trf_top_ir_*.png; the VDD_RPL map holds only the four lanes' pins) | lane-s9, top-s14 |
+| Static IR drop | 1.2% per level | lane VDD_RPL 0.41%, VSS 0.45% over its own M6 pins; top with the bumps VDD 1.33%, VSS 1.28%, VDD_RPL 0.57% (runs/images/trf_top_ir_*.png; the VDD_RPL map holds only the four lanes' pins) | lane-s9, top-s15 |
 | Coverage | 90% of lines and branches | lane 99.6% and 99.5%, top 99.7% and 99.6% | sign-off `coverage`, lane-s4, top-cm1 |
 | Mutants caught | 26 of 30, 14 of 20 in control | lane 26 and 16, top 28 and 15 | sign-off `mutants`, lane-m4, top-cm2 |
 | Scan chains | 4 per lane, 4 in the top | lane 4 x 3,121 flops, top 4 x 2,280 or 2,281 | lane-p4, top-c4 |
@@ -140,7 +139,7 @@ for `make model`, rumur.
   that the stage's view read above 5 ps. Port skew passes with 3.3 ps of
   room (46.7 ps at FF, top-s13).
 - IR with the bumps as sources misses on VDD (1.33%) and VSS (1.28%) and
-  passes on VDD_RPL (0.57%, top-s14). Sign-off adds `power.macro_mw` to a
+  passes on VDD_RPL (0.57%, top-s14 and top-s15). Sign-off adds `power.macro_mw` to a
   memory's Liberty power, and the kit's views carry power tables of their
   own (5.4 mW for a 128x64 register file), so it reads run-time copies of
   those views without them (`make macro-views`, scripts/macro_liberty.py)
@@ -156,7 +155,8 @@ for `make model`, rumur.
   runs/top_signoff.rst). The trunk's buffers are placed at the top's tree
   stage (flow/top/clock_trunk.tcl), so the cure needs a top run from there,
   which was not made.
-- The die's clock with the trunk (own clock check, checks-s13): insertion
+- The die's clock with the trunk (own clock check, checks-s13, on top-f9 and
+  lane-e11; the own checks were not run again on top-f11 and lane-f12): insertion
   616.4 ps (limit 600) and skew 124.9 ps (limit 100); each lane's own
   insertion is 314 to 317 ps against 250 ps (Madrone-TRF specification,
   Clocking). The flat timing check now judges the paths between registers
@@ -180,7 +180,7 @@ for `make model`, rumur.
   numbers; gatesim passes it on both netlists (lane-s4). The CI run of the
   landing that brought it passed in 1,564 s.
 - `make handoff` wrote the hand-off views of both levels to build/handoff
-  from top-f9 and the lane's lane-e11 (GDS, LEF, Liberty per corner,
+  from top-f11 and the lane's lane-f12 (GDS, LEF, Liberty per corner,
   netlist, SPEF and SDC; the SPEF is the flow's extraction, not
   sign-off's). `make signoff` has not been run end to end.
 
