@@ -33,6 +33,7 @@ TOP_FLOORPLAN_INPUTS = flow/top/floorplan.tcl flow/top/pdn.tcl flow/common/scan_
     flow/top/config.mk
 TOP_PLACE_INPUTS = $(TOP_FLOORPLAN_INPUTS) flow/common/scan_stitch.tcl
 TOP_CTS_INPUTS = flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/top/config.mk flow/top/clock_trunk_pre.tcl \
+    flow/top/post_cts.tcl flow/top/clock_snap.tcl \
     flow/top/clock_trunk.tcl
 TOP_ROUTE_INPUTS = flow/top/config.mk flow/top/pre_grt.tcl
 # The lane's views for the top

@@ -1,0 +1,261 @@
+# Strong clock buffers of the top onto via stack pairs
+#
+# Sign-off's static IR analysis of the top (runs top-s13 to top-s15) read
+# its worst VDD and VSS drops, 1.28% to 1.33% against 1.2%, only at or
+# beside clock trunk and tree buffers (BUFx12 and BUFx24, 20 to 30 uW each
+# at the workload) that stood 1.6 to 3.4 um along their rails from the
+# nearest via stack, often two on one rail. The rails carry the drop: an
+# analysis with M1 and M2 at half their resistance read 1.15%. So each
+# strong buffer on a clock net is moved to the row and site nearest to it
+# whose two rails both have a via stack under the buffer's middle, with no
+# other such buffer on either stack, and fixed there (FIRM) for the
+# legalizer and every later stage. The grid puts a VDD and a VSS M7 strap,
+# and with them a stack on every rail of that net, about 1 um apart every
+# 5.4 um (flow/top/pdn.tcl), so a buffer moves by at most about 3 um along
+# its row, or to a row nearby when the pairs near it are taken.
+#
+# The stacks are read from the grid's M2 to M3 vias, the rows, fixed cells
+# and placement blockages from the database, so the script follows a change
+# of the grid or the floorplan.
+
+namespace eval trf_snap {
+    # Masters that count as strong, as glob patterns
+    variable masters {BUFx12* BUFx16* BUFx24* INVx11* INVx13*}
+    # Farthest rows up or down that a buffer may move to
+    variable row_reach 4
+    # Farthest that a buffer's middle may move along its row, um
+    variable reach 12.0
+    # Largest distance from the buffer's middle to either stack, um
+    variable limit 0.8
+}
+
+# Sorted x (DBU) of the grid's M2 to M3 vias on each rail of a net
+proc trf_snap::stacks {block net_name} {
+    set rails [dict create]
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+        error "clock_snap: no net $net_name"
+    }
+    foreach wire [$net getSWires] {
+        foreach box [$wire getWires] {
+            if {![$box isVia]} continue
+            set via [$box getTechVia]
+            if {$via eq "NULL"} {
+                set via [$box getBlockVia]
+            }
+            if {[[$via getBottomLayer] getName] ne "M2"} continue
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            dict lappend rails $y $x
+        }
+    }
+    dict for {y list} $rails {
+        dict set rails $y [lsort -integer -unique $list]
+    }
+    return $rails
+}
+
+# Nearest value to x in a sorted list, or "" for an empty list
+proc trf_snap::nearest {list x} {
+    set low 0
+    set high [expr {[llength $list] - 1}]
+    if {$high < 0} {
+        return ""
+    }
+    while {$high - $low > 1} {
+        set middle [expr {($low + $high) / 2}]
+        if {[lindex $list $middle] < $x} {
+            set low $middle
+        } else {
+            set high $middle
+        }
+    }
+    set a [lindex $list $low]
+    set b [lindex $list $high]
+    return [expr {abs($a - $x) <= abs($b - $x) ? $a : $b}]
+}
+
+# Which of VDD and VSS has stacks on a rail at y, or ""
+proc trf_snap::rail_net {y} {
+    variable vdd
+    variable vss
+    if {[dict exists $vdd $y]} {
+        return VDD
+    }
+    if {[dict exists $vss $y]} {
+        return VSS
+    }
+    return ""
+}
+
+proc trf_snap::rail_stacks {y} {
+    variable vdd
+    variable vss
+    if {[dict exists $vdd $y]} {
+        return [dict get $vdd $y]
+    }
+    if {[dict exists $vss $y]} {
+        return [dict get $vss $y]
+    }
+    return {}
+}
+
+# Whether x0..x1 (DBU) on the row at y is free of taken intervals
+proc trf_snap::free {y x0 x1} {
+    variable taken
+    if {![dict exists $taken $y]} {
+        return 1
+    }
+    foreach interval [dict get $taken $y] {
+        lassign $interval a b
+        if {$x0 < $b && $x1 > $a} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc trf_snap::take {y x0 x1} {
+    variable taken
+    dict lappend taken $y [list $x0 $x1]
+}
+
+proc trf_snap::run {} {
+    variable masters
+    variable row_reach
+    variable reach
+    variable limit
+    variable vdd
+    variable vss
+    variable taken
+    variable used
+
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set vdd [trf_snap::stacks $block VDD]
+    set vss [trf_snap::stacks $block VSS]
+    if {[dict size $vdd] == 0 || [dict size $vss] == 0} {
+        error "clock_snap: the grid has no M2 to M3 vias on VDD or VSS"
+    }
+
+    # Rows by their bottom edge; a row may come in several pieces
+    set rows [dict create]
+    set site_width 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient] [$box yMax]]
+        set site_width [[$row getSite] getWidth]
+    }
+    set row_ys [lsort -integer [dict keys $rows]]
+    set row_height [expr {[lindex $row_ys 1] - [lindex $row_ys 0]}]
+
+    # Fixed cells and placement blockages are taken; so are the moved buffers
+    set taken [dict create]
+    foreach inst [$block getInsts] {
+        if {![$inst isFixed]} continue
+        set box [$inst getBBox]
+        foreach y $row_ys {
+            if {$y + $row_height > [$box yMin] && $y < [$box yMax]} {
+                trf_snap::take $y [$box xMin] [$box xMax]
+            }
+        }
+    }
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        foreach y $row_ys {
+            if {$y + $row_height > [$box yMin] && $y < [$box yMax]} {
+                trf_snap::take $y [$box xMin] [$box xMax]
+            }
+        }
+    }
+
+    # The strong clock buffers, widest first, then by name (lsort is stable)
+    set candidates {}
+    foreach inst [$block getInsts] {
+        if {[$inst isFixed]} continue
+        set master [[$inst getMaster] getName]
+        set strong 0
+        foreach pattern $masters {
+            if {[string match $pattern $master]} {
+                set strong 1
+            }
+        }
+        if {!$strong} continue
+        set clock 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                set clock 1
+            }
+        }
+        if {!$clock} continue
+        lappend candidates [list [[$inst getMaster] getWidth] [$inst getName]]
+    }
+    set candidates [lsort -index 1 $candidates]
+    set candidates [lsort -integer -decreasing -index 0 $candidates]
+
+    set used [dict create]
+    set moved 0
+    set unmoved {}
+    set shift_sum 0.0
+    set shift_max 0.0
+    foreach candidate $candidates {
+        set inst [$block findInst [lindex $candidate 1]]
+        set width [[$inst getMaster] getWidth]
+        set box [$inst getBBox]
+        set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+        set cy [$box yMin]
+        set best ""
+        set best_cost 0
+        foreach y $row_ys {
+            if {abs($y - $cy) > $row_reach * $row_height} continue
+            set bottom [trf_snap::rail_stacks $y]
+            set top_y [expr {$y + $row_height}]
+            set top [trf_snap::rail_stacks $top_y]
+            if {[llength $bottom] == 0 || [llength $top] == 0} continue
+            foreach xa $bottom {
+                if {abs($xa - $cx) > $reach * $dbu} continue
+                set xb [trf_snap::nearest $top $xa]
+                set middle [expr {($xa + $xb) / 2}]
+                # The site whose middle is nearest to the pair's middle
+                foreach segment [dict get $rows $y] {
+                    lassign $segment sx0 sx1 orient
+                    set x0 [expr {$sx0 + round(double($middle - $width / 2 - $sx0) / $site_width) * $site_width}]
+                    set x1 [expr {$x0 + $width}]
+                    if {$x0 < $sx0 || $x1 > $sx1} continue
+                    set mid [expr {$x0 + $width / 2}]
+                    set worst [expr {max(abs($mid - $xa), abs($mid - $xb))}]
+                    if {$worst > $limit * $dbu} continue
+                    if {[dict exists $used $y,$xa] || [dict exists $used $top_y,$xb]} continue
+                    # One site either side stays free for the legalizer's padding
+                    if {![trf_snap::free $y [expr {$x0 - $site_width}] [expr {$x1 + $site_width}]]} continue
+                    set cost [expr {abs($mid - $cx) + abs($y - $cy) + 2 * $worst}]
+                    if {$best eq "" || $cost < $best_cost} {
+                        set best [list $y $x0 $x1 $orient $xa $top_y $xb]
+                        set best_cost $cost
+                    }
+                }
+            }
+        }
+        if {$best eq ""} {
+            lappend unmoved [$inst getName]
+            continue
+        }
+        lassign $best y x0 x1 orient xa top_y xb
+        set shift [expr {(abs($x0 + $width / 2 - $cx) + abs($y - $cy)) / double($dbu)}]
+        set shift_sum [expr {$shift_sum + $shift}]
+        set shift_max [expr {max($shift_max, $shift)}]
+        $inst setOrient $orient
+        $inst setLocation $x0 $y
+        $inst setPlacementStatus FIRM
+        trf_snap::take $y $x0 $x1
+        dict set used $y,$xa 1
+        dict set used $top_y,$xb 1
+        incr moved
+    }
+    puts [format "clock_snap: %d of %d strong clock buffers on stack pairs, mean move %.2f um, largest %.2f um" \
+        $moved [llength $candidates] [expr {$moved ? $shift_sum / $moved : 0.0}] $shift_max]
+    if {[llength $unmoved] > 0} {
+        puts "clock_snap: WARNING [llength $unmoved] left where they were, with no free pair in reach: [lrange $unmoved 0 19]"
+    }
+    return $moved
+}
