@@ -6,6 +6,48 @@
 # M4 and M5 beside u_lane0 and u_lane1 (top-s6). The lanes take the routed
 # lane's master here, so that the router sees the obstructions that the
 # layout holds.
+#
+# The pins are compared as the union of their rectangles: the routed lane's
+# abstract gives each M6 supply strap in 19 abutting pieces
+# (flow/common/abstract.tcl), the tree's in one.
+
+# Join rectangles of one layer that abut or overlap along a row of equal
+# bottom and top edges, then along a column of equal left and right edges
+proc trf_merge_boxes {boxes} {
+    foreach pass {row column} {
+        if {$pass eq "row"} {
+            set key {0 2 4}
+            set low 1
+            set high 3
+        } else {
+            set key {0 1 3}
+            set low 2
+            set high 4
+        }
+        set groups [dict create]
+        foreach box $boxes {
+            dict lappend groups [lmap index $key {lindex $box $index}] $box
+        }
+        set boxes {}
+        dict for {group members} $groups {
+            set members [lsort -integer -index $low $members]
+            set current [lindex $members 0]
+            foreach box [lrange $members 1 end] {
+                if {[lindex $box $low] <= [lindex $current $high]} {
+                    if {[lindex $box $high] > [lindex $current $high]} {
+                        lset current $high [lindex $box $high]
+                    }
+                } else {
+                    lappend boxes $current
+                    set current $box
+                }
+            }
+            lappend boxes $current
+        }
+    }
+    return [lsort $boxes]
+}
+
 proc trf_lane_master_pins {master} {
     set pins {}
     foreach mterm [$master getMTerms] {
@@ -15,7 +57,7 @@ proc trf_lane_master_pins {master} {
                 lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
             }
         }
-        lappend pins [list [$mterm getName] [lsort $boxes]]
+        lappend pins [list [$mterm getName] [trf_merge_boxes $boxes]]
     }
     return [lsort $pins]
 }
