@@ -250,7 +250,8 @@ The top's M7 straps come in ``VDD`` and ``VSS`` pairs about 1 um apart, one
 pair every 5.4 um, and each strap has a via stack on every rail of its net
 that it crosses. A cell between two pairs draws its current along up to
 2.7 um of 18 nm rail, and the strong clock buffers (BUFx12, BUFx24 and the
-trunk's INVx13, 10 to 30 uW each at the workload) drew the top's worst
+trunk's INVx13; those of the functional clock draw about 10 to 30 uW each
+at the workload) drew the top's worst
 ``VDD`` and ``VSS`` drops there: 1.33% and 1.28% in top-s15, all at or
 beside such buffers. The top's tree stage therefore moves each strong
 buffer on a clock net, after the tree is built and before its timing
@@ -259,9 +260,14 @@ their net within 0.8 um of the buffer's middle, one buffer to a stack, and
 fixes it there (``flow/top/clock_snap.tcl``, sourced by
 ``flow/top/post_cts.tcl``). On top-s15's layout this moved 1,112 of 1,122
 buffers by 1.6 um on average and read 1.11% on ``VDD`` and 0.89% on
-``VSS`` with sign-off's own analysis script (probe snap-p1); the ten left
-in place climb the channels between the lanes, whose rows have no stack
-pair near them.
+``VSS`` with sign-off's own analysis script (probe snap-p1); eight of the
+ten left in place climb the channels between the lanes, whose rows have no
+stack pair near them. The top's first sign-off run with the move (top-s16)
+read 1.11% on ``VDD`` and 0.94% on ``VSS``. The move takes the test
+clock's buffers too, which draw under 1 uW each; three far sinks of one
+long ``tck`` leaf then read 67.1 ps of clock slew against 60 ps at TT
+(56.4 ps before), so the test clock's buffers are better left where the
+tree puts them.
 
 Bumps
 ~~~~~

@@ -972,6 +972,106 @@ after it, so they are shown only for comparison.
      - 0 router markers, DRC and LVS pass
      - not read
      - SIGNOFF OPEN: 26 groups pass; open ir (VDD 1.33%, VSS 1.28%; VDD_RPL 0.57% passes), levels, goals; power 152.7 mW
+   * - snap-p1
+     - ``trf_top``
+     - flow/top/clock_snap.tcl and a legalization on a copy of top-s15's layout, then sign-off's IR scripts of top-s15 by hand
+     - dd1a7cb
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 1,112 of 1,122 strong clock buffers on stack pairs (mean move 1.59 um); VDD 1.11%, VSS 0.89% (not a sign-off run)
+   * - top-c11
+     - ``trf_top``
+     - tree stage again with the strong clock buffers on stack pairs; its first global route stopped in pre_grt.tcl on the cut lane abstract (fixed in ab69571)
+     - e48059f
+     - not read
+     - not read
+     - repaired at the stage
+     - not run
+     - not read
+     - 91 trunk delay buffers as before; 1,112 buffers moved and fixed
+   * - top-r8
+     - ``trf_top``
+     - global and detailed route of top-c11, 14 threads
+     - ab69571
+     - not read
+     - not read
+     - not read
+     - 0; detailed route 19,681, 2,831, 1,956, 44, 5, 5, 0 markers
+     - not read
+     - 9 min 36 s global, 1 h 12 min 40 s detailed, 22.0 GB
+   * - top-f12
+     - ``trf_top``
+     - final stage of top-r8 on lane-f12's views and GDS
+     - ab69571
+     - +28.3 (ECO's view, sign-off's SPEF)
+     - 0
+     - 23 endpoints mended with delay cells (fast session)
+     - 1,056, 273, 230, 10, 0 markers
+     - not read
+     - 28 cells swapped, 23 added, the same M8 and M9 straps; bump sources unchanged
+   * - top-s16
+     - ``trf_top``
+     - whole sign-off run on top-f12 with ``--record``, own folder, -j 11, after lane-s9
+     - ab69571
+     - +24.3
+     - 0
+     - 0 (+5.0 at FF, beat_data[201] to repeat_data[201])
+     - 0 router markers, DRC and LVS pass
+     - not read
+     - SIGNOFF FAIL: 26 groups pass, IR among them (VDD 1.11%, VSS 0.94%, VDD_RPL 0.57%); failed clocks (test clock slew 67.1 ps at 3 TAP flops, no pending row then); open levels, goals; power 152.6 mW
+   * - top-s16c
+     - ``trf_top``
+     - clocks group alone on top-f12 with the test clock's slew row in signoff/pending, own folder, -j 8
+     - ab69571
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - see runs/top_signoff.rst
+   * - slew-p1
+     - ``trf_lane``
+     - probe of lane-f12's database: the leaves that drive the register clock pins over 60 ps at TT in lane-s9
+     - dd1a7cb
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - all on the 7 of 265 register leaves that also carry the 13 SRAM clock pins
+   * - lane-er9
+     - ``trf_lane``
+     - trial on a copy of lane-f12: the route ECO with a leaf buffer of their own for the SRAM clock pins, then one more round of threshold swaps, 4 threads
+     - ab69571
+     - +1.38
+     - 0
+     - 9 (worst -5.94 at u_tbuf_march/read_data[28])
+     - 803, 9, 0 markers
+     - not read
+     - 7 buffers added; not applied to the lane
+   * - tt-p1
+     - ``trf_lane``
+     - own STA probe of register clock-pin slew at TT (kit TT Liberty, flow netlist, SDC and SPEF) on lane-f12 and lane-er9
+     - ab69571
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - worst 98.99 ps on lane-f12 (sign-off's figure and pin), 39.4 ps on lane-er9
+   * - checks-s16
+     - die
+     - own checks (``make own-checks CHECK_TOP_SIGNOFF=build/signoff/trf_top.s16``) on top-s16's and lane-s9's files
+     - ab69571
+     - +2.0 (flat, func SS)
+     - 0 between registers
+     - 0 between registers (+2.8 at func FF)
+     - not run
+     - lane 65.8%, top 26.6%
+     - fail die insertion 627.5 ps, skew 133.3 ps, lanes' own insertion (315.1 to 318.0 ps), north strip, lane utilization; SLVT (22.1%, 16.7%, 21.4%) and flat timing pass
 
 Utilization counts cells, taps and macros over the core. The top's figure
 counts the four lane abstracts as macros. The lane's core is 98.5 x 202.0 um

@@ -444,3 +444,36 @@ figures), and the stage's checksum was written again. A build from clean
 runs the whole stage. The lane's three timing views were written again
 from it (they differ from lane-e11's), and lane-e11's files are kept
 outside the repository.
+
+SRAM clock pins and the clock slew (slew-p1, lane-er9, tt-p1)
+---------------------------------------------------------------
+
+The lane's clock slew miss (99.0 ps against 60 ps at TT on 13 register
+clock pins, lane-s9) was read on lane-f12's database (slew-p1, a probe):
+the register pins over 60 ps in sign-off's TT report lie on seven leaves
+of the register tree, and those seven are exactly the leaves that also
+carry the 13 SRAM clock pins (u_tbuf's SRAM, the four rename maps' rclk
+and wclk, the two output queues' rclk and wclk). No other of the 265 leaves
+carries an SRAM pin. The tree stage takes the SRAM pins off the clock net
+before the tree and hangs each on the nearest register leaf after it
+(flow/common/pre_cts.tcl and post_cts.tcl), so the macro pins' load and
+the wire into the macro column slow the whole leaf. Neither the SDC nor
+the tree hooks give the tree builder a clock slew target.
+
+lane-er9 was a trial on a copy of lane-f12's final database (variant
+sramtrial, 4 threads, script outside the repository): flow/lane/eco_route.tcl
+with one addition, a copy of each such leaf's buffer on the leaf's own
+input net, placed at the macro's clock pins, driving that macro's clock
+pins (7 buffers for 7 macros). Its route ended clean in three passes (803,
+9 and 0 markers); one more round of threshold swaps (2 cells) followed, and
+the flow's report read setup +1.38 ps and 9 hold misses, worst -5.94 ps at
+u_tbuf_march/read_data[28] (from the trace buffer's SRAM, whose clock now
+arrives earlier). A small STA script of our own (tt-p1: the kit's TT
+Liberty, the flow's netlist, SDC and SPEF, propagated clocks) read the
+worst register clock-pin slew at 98.99 ps on lane-f12, the same pin and
+figure as sign-off's, and at 39.4 ps on the trial. So a leaf buffer of
+their own for the SRAM clock pins removes the slew miss, and the hold
+misses that it brings need delay cells, which the lane's final stage does
+not insert. The trial was not applied to the lane: with the top's rerun
+above, there was no time left for the lane's stage, its sign-off run and
+the top's final stage again.

@@ -14,16 +14,16 @@ trf_lane,timed_endpoints,52256
 trf_lane,wire_length_um,398710
 trf_top,bench_latency_cycles,13
 trf_top,bench_records_per_kcycle,3926
-trf_top,cell_area_um2,6771.7
+trf_top,cell_area_um2,6778.33
 trf_top,core_area_um2,114557
 trf_top,die_area_um2,116178
 trf_top,excepted_endpoints,328
 trf_top,exceptions,10
-trf_top,hold_slack_ns,0.001651
+trf_top,hold_slack_ns,0.005008
 trf_top,max_delays_ns,11
 trf_top,period_ns,1
-trf_top,power_mw,152.659
-trf_top,setup_slack_ns,0.0244
+trf_top,power_mw,152.646
+trf_top,setup_slack_ns,0.02429
 trf_top,synth_cells,40885
 trf_top,timed_endpoints,40807
-trf_top,wire_length_um,417619
+trf_top,wire_length_um,417215

@@ -844,3 +844,91 @@ and 417,619 um of wire to runs/signoff.csv. The levels group stays open
 because the lane's run (lane-s9) is OPEN on clock slew and its goal. The
 IR maps were drawn again from top-s15, and images/trf_top_routed.png is the
 flow's rendering of top-f11, scaled down.
+
+Clock buffers on via stack pairs (snap-p1, top-c11, top-r8, top-f12, top-s16)
+-------------------------------------------------------------------------------
+
+The VDD and VSS misses of top-s15 lay only at or beside strong clock
+buffers, and seg-p3 had moved nine of them by hand. flow/top/clock_snap.tcl
+now moves every strong buffer on a clock net (BUFx12, BUFx24 and the
+trunk's INVx13) to the nearest row and site whose two rails both have a via
+stack of their net within 0.8 um of the buffer's middle, one buffer to a
+stack, and fixes it there (FIRM). It runs at the top's tree stage, after
+the tree and before the stage's timing repair (flow/top/post_cts.tcl, named
+from flow/top/clock_trunk_pre.tcl).
+
+Before the flow change, the script and a legalization were run on a copy of
+top-s15's layout, and sign-off's own IR scripts of top-s15 were run again
+by hand on it (snap-p1, a probe, not a sign-off run): 1,112 of 1,122 strong
+clock buffers moved, by 1.59 um on average and 7.40 um at most; VDD read
+1.11% (7.02 mV) and VSS 0.89% (5.63 mV). The ten left in place are the
+north branches' climbing buffers in the channels between the lanes, the
+TAP's clkbuf_4_9_0_tck and one parser slot buffer, which had no free pair
+within reach.
+
+The top was then run again from its tree stage (``make -f flow/flow.mk
+top-final``). The lane's early views were written again first, since
+flow/common/abstract.tcl had changed, and came out byte for byte as before.
+The tree stage (top-c11) built the same trunk (91 delay buffers) and moved
+the same 1,112 buffers. Its first global route stopped in
+flow/top/pre_grt.tcl: the check that the routed lane's abstract has the
+tree's pins compared their rectangles one by one, and the routed abstract
+now gives each M6 supply strap in 19 pieces. So the earlier record's
+statement that a build from clean routes the top on the cut abstract was
+wrong until this fix. The check now compares each pin as the union of its
+rectangles (434 joined rectangles, equal on both abstracts; a copy of the
+routed abstract with one VDD_RPL piece left out compares as different).
+
+The route (top-r8, 14 threads) had no global-route overflow and ended the
+detailed route clean in seven passes (19,681, 2,831, 1,956, 44, 5, 5 and 0
+markers; 9 min 36 s global, 1 h 12 min 40 s detailed, 22.0 GB peak). The
+final stage (top-f12) swapped 28 cells (setup +28.3 ps and hold +2.6 ps in
+its view), added 23 delay cells for 23 endpoints under 5 ps at FF, and its
+hold route ended clean (1,056, 273, 230, 10 and 0 markers, 39 min 48 s on
+14 threads, 22.9 GB peak); the grid step placed the same M8 and M9 straps
+as before. 1,112 clock buffers are still FIRM in its 6_final.odb. The bump
+sources printed from its DEF equal those in signoff/trf_top.toml.
+
+Sign-off's whole run (``--record --out build/signoff/trf_top.s16``, -j 11,
+after lane-s9) read::
+
+    PASS  slack        48 of 48 items passed, 241 s
+    FAIL  clocks       14 of 16 items passed, 1024 s
+            fail slew/func/TT: 67.1 ps (at most 60), u_tap/tdo$_DFF_N_/CLK; 3 of 9311 pins over
+            fail slew/shift/TT: 67.1 ps (at most 60), u_tap/tdo$_DFF_N_/CLK; 3 of 9311 pins over
+    PASS  power        4 of 4 items passed, 1157 s
+    PASS  ir           3 of 3 items passed, 1526 s
+    PASS  lvs          7 of 7 items passed, 1614 s
+    PASS  drc          3 of 3 items passed, 3407 s
+    OPEN  levels       0 of 1 items passed, 0 s
+    OPEN  goals        1 of 2 items passed, 0 s
+    SIGNOFF FAIL trf_top (not signed off): 26 passed; failed: clocks; open: levels, goals
+
+IR passes on every net: VDD 1.1079% (6.98 mV beside trunk_branch_north1_4 in
+the north strip), VSS 0.93857% (5.91 mV beside trunk_branch_north1_2 in
+the channel between lanes 1 and 2, one of the climbing buffers that the
+script left in place) and VDD_RPL 0.57429%. The two IR rows were taken out
+of signoff/pending before the run, on the strength of snap-p1. Setup is
+met by 24.3 ps (crd_ctx[10] to u_record_credits/return_ctx[10]) and hold
+by 5.0 ps (beat_data[201] to repeat_data[201] in the distributor); power
+reads 152.65 mW and the wire 417,215 um, which the record check wrote to
+runs/signoff.csv. Port skew passes with 0.09 ps of room at FF (49.9 ps
+against 50 ps; 46.7 ps in top-s15), and sign-off's clock skew figure reads
+98.4 ps (96.5 ps in top-s15).
+
+The new miss is the test clock's slew at three TAP flops, u_tap/tdo and the
+two stages of u_tap/u_reset_sync: 67.1 ps at TT, against 56.4 ps in
+top-s15. They are the far sinks of one leaf of the ``tck`` tree,
+clknet_4_8_0_tck, whose ten sinks run 75 um from (52.5, 79.1) um down to
+(50.7, 3.2) um; the script moved the leaf's BUFx12 and its parent about
+3.5 um east onto stack pairs, and the top was routed again. The test
+clock's 21 tree buffers draw 0.92 uW at most at the workload (the powers in
+top-s16's IR script), so leaving them where the tree put them costs the IR nothing; a
+leaf buffer of their own for the far sinks would also mend it. Either needs
+a top run from its tree, which did not fit in this session. The item got a
+pending row after the run, and sign-off's clocks group was run again alone
+with it (``--only clocks --out build/signoff/trf_top.s16c``, top-s16c),
+which read ``OPEN  clocks  14 of 16 items passed``, both slew items open
+under the row.
+The IR maps were drawn again from top-s16, and images/trf_top_routed.png
+is the flow's rendering of top-f12, scaled down.

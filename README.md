@@ -9,7 +9,7 @@ per cycle to the timing pipelines north of it. The lanes run on a rail
 (`VDD_RPL`) that the package regulator can remove. The design holds 30 SRAM
 macros.
 
-![trf_top routed with its own clock trunk, delay cells and the added M8 and M9 supply straps, run top-f11](runs/images/trf_top_routed.png)
+![trf_top routed with its own clock trunk, delay cells and the added M8 and M9 supply straps, run top-f12](runs/images/trf_top_routed.png)
 
 ![trf_lane routed after its threshold-swap and route ECOs, run lane-f12](runs/images/trf_lane_routed.png)
 
@@ -23,16 +23,19 @@ met by 0.96 ps and hold by 2.8 ps, slew and port buffers now pass, and
 what stays open is clock slew (99 ps against 60 ps at 13 of 12,484 clock
 pins) and the throughput goal. The top was
 rebuilt with its own clock trunk, two-cut grid stacks and a 25% slew
-margin, and routed clean (top-r7, runs/top_route.rst). Its final stage
-(top-f11, runs/top_eco.rst and runs/top_signoff.rst) swaps thresholds on sign-off's own extraction,
-slows one branch of the clock trunk for port skew, routes 32 hold delay
-cells in place, and adds M8 and M9 supply straps where the grid left the
-north strip and the west column short of metal. Its whole run on that GDS
-(top-s15, runs/top_signoff.rst) ends SIGNOFF OPEN with 26 groups passing, slack, clocks, routing,
-LVS, DRC and electrical among them, with setup met by 24.4 ps and hold by
-1.7 ps, and VDD_RPL now passes IR at 0.57% with the bumps as sources. It
-stays open on IR for VDD (1.33%) and VSS (1.28%) against 1.2%, on the goal,
-and on the lane's own OPEN.
+margin; its tree stage now also moves every strong clock buffer onto a
+VDD and VSS via stack pair (flow/top/clock_snap.tcl), and it was run again
+from there and routed clean (top-c11, top-r8, runs/top_signoff.rst). Its
+final stage (top-f12, runs/top_eco.rst and runs/top_signoff.rst) swaps
+thresholds on sign-off's own extraction, routes 23 hold delay cells in
+place, and adds M8 and M9 supply straps where the grid left the north strip
+and the west column short of metal. Its whole run on that GDS (top-s16,
+runs/top_signoff.rst) passes 26 groups, IR among them now (VDD 1.11%, VSS
+0.94%, VDD_RPL 0.57% against 1.2%), with setup met by 24.3 ps and hold by
+5.0 ps, and ends SIGNOFF FAIL on one new miss: the test clock's slew at
+three TAP flops (67.1 ps against 60 ps at TT; 56.4 ps before the buffers
+moved), which then got its pending row (the clocks group alone, top-s16c,
+reads OPEN). It stays open on the goal and on the lane's own OPEN.
 The open items are in [signoff/pending](signoff/pending)
 and below. Hand-off views are written by `make handoff` (build/handoff).
 
@@ -47,24 +50,24 @@ its commit. Coverage runs in CI with the sign-off `function` checks.
 
 | Target | Specification | Measured | Run or commit |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | lane routed +0.96 ps after its ECOs; top +24.4 ps after its ECO; flat die +0.7 ps (on lane-e11) | lane-s9, top-s13, checks-s13, checks-s13 |
-| Hold at FF | met | lane routed +2.83 ps; top +1.7 ps (repeat_data[82] to a distributor slot) after its ECO and 32 delay cells; flat die +1.7 ps between registers (on lane-e11) (port paths, which sign-off judges, read -8.2 ps flat because their budget there counts the lanes' registers) | lane-s9, top-s13, checks-s13 |
+| Clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | lane routed +0.96 ps after its ECOs; top +24.3 ps after its ECO; flat die +2.0 ps between registers (func SS) | lane-s9, top-s16, checks-s16 |
+| Hold at FF | met | lane routed +2.83 ps; top +5.0 ps (beat_data[201] to repeat_data[201]) after its ECO and 23 delay cells; flat die +2.8 ps between registers (func) | lane-s9, top-s16, checks-s16 |
 | Records per 1,000 cycles, block | at least 4,000 in every run without back-pressure | 4,000 (single), 3,926 (workload) | `trf_top_tb`, 9efe495 |
 | Records per 1,000 cycles, lane | at least 1,000 | 1,000 (single, neighbours, long), 994 (workload) | `trf_lane_tb`, 9efe495 |
 | AXI accept to north port | at most 20 cycles | 13 cycles | `trf_top_tb +test=latency` |
 | Lane size | 22,000 instances estimated | 63,831 cells at synthesis, 79,516 at global route | lane-p4, lane-g2 |
 | Top size | 15,000 instances estimated | 40,891 cells at synthesis, 52,281 after the tree with lanes as abstracts | top-p3, top-c4 |
-| Utilization | 53% to start | lane 52.1% at synthesis, 65.8% routed; top logic 21.3% at synthesis, 26.6% routed | own check, checks-s8 |
+| Utilization | 53% to start | lane 52.1% at synthesis, 65.8% routed; top logic 21.3% at synthesis, 26.6% routed | own check, checks-s16 |
 | Outline | about 2:1 | 494.3 x 235.1 um (2.10:1) | own check, top-c4 |
 | Channels between lanes | at most 12 um | 8.01, 8.01 and 7.96 um | own check, top-c4 |
-| Clock insertion | at most 600 ps to every flop and macro | die 616.4 ps (routed, SS, flat with sign-off's SPEF; 596.9 ps on the earlier top, checks-s6); lanes' own 314.2 to 317.1 ps against 250 ps (Madrone-TRF specification, Clocking) | own check, checks-s13 |
-| Clock skew | at most 100 ps | die 124.9 ps; each lane 70.9 ps (checks-s8); sign-off's top figure 96.5 ps | own check, checks-s13, top-s13 |
-| SLVT share | at most 32% of cells | lane 22.1%, top 16.7%, die 21.4% (routed) | own check, checks-s13 |
-| Static IR drop | 1.2% per level | lane VDD_RPL 0.41%, VSS 0.45% over its own M6 pins; top with the bumps VDD 1.33%, VSS 1.28%, VDD_RPL 0.57% (runs/images/trf_top_ir_*.png; the VDD_RPL map holds only the four lanes' pins) | lane-s9, top-s15 |
+| Clock insertion | at most 600 ps to every flop and macro | die 627.5 ps at a top register (routed, SS, flat with sign-off's SPEF; 616.4 ps in checks-s13, 596.9 ps on the earlier top, checks-s6); lanes' own 315.1 to 318.0 ps against 250 ps (Madrone-TRF specification, Clocking) | own check, checks-s16 |
+| Clock skew | at most 100 ps | die 133.3 ps (124.9 ps in checks-s13); each lane 70.9 ps; the top's own registers 103.2 ps; sign-off's top figure 98.4 ps | own check, checks-s16, top-s16 |
+| SLVT share | at most 32% of cells | lane 22.1%, top 16.7%, die 21.4% (routed) | own check, checks-s16 |
+| Static IR drop | 1.2% per level | lane VDD_RPL 0.41%, VSS 0.45% over its own M6 pins; top with the bumps VDD 1.11%, VSS 0.94%, VDD_RPL 0.57% (runs/images/trf_top_ir_*.png; the VDD_RPL map holds only the four lanes' pins) | lane-s9, top-s16 |
 | Coverage | 90% of lines and branches | lane 99.6% and 99.5%, top 99.7% and 99.6% | sign-off `coverage`, lane-s4, top-cm1 |
 | Mutants caught | 26 of 30, 14 of 20 in control | lane 26 and 16, top 28 and 15 | sign-off `mutants`, lane-m4, top-cm2 |
 | Scan chains | 4 per lane, 4 in the top | lane 4 x 3,121 flops, top 4 x 2,280 or 2,281 | lane-p4, top-c4 |
-| Power at the workload | (estimate, finding B4) | lane 32.7 mW, of it 15.2 mW in its memories at the specification's power; top 152.7 mW with the four lanes | lane-s9, top-s13 |
+| Power at the workload | (estimate, finding B4) | lane 32.7 mW, of it 15.2 mW in its memories at the specification's power; top 152.6 mW with the four lanes | lane-s9, top-s16 |
 
 Run names refer to the table in [runs/README.rst](runs/README.rst).
 
@@ -120,8 +123,14 @@ for `make model`, rumur.
   for its route. The stage still frees the wires at three listed pins, since
   without that (lane-er7) the first of them stopped the route again, and a
   second round of swaps mends the 0.04 ps of setup that the route cost
-  (runs/lane_eco.rst). The clock slew needs a second buffer at the far end
-  of each of those leaves, which no route has carried yet (lane-er3).
+  (runs/lane_eco.rst). The seven slow leaves are exactly those that also
+  carry the 13 SRAM clock pins, which the tree stage hangs on the nearest
+  register leaf (slew-p1). A trial of the route ECO that gives those pins a
+  leaf buffer of their own (lane-er9, not applied) routed clean and read
+  39.4 ps at worst with our own TT probe (tt-p1, which reads 98.99 ps on
+  the lane as it is, as sign-off does), but left 9 hold misses down to
+  -5.94 ps from the SRAMs' earlier clock, which the lane's final stage has
+  no delay cells to mend.
 - Top routing (top-r6 to top-r7): the earlier route ended after eight
   passes with 44 M3 shorts and 35 M3 spacing faults against the 0.5 um M3
   landings of the grid's M2-to-M7 stacks. With two cuts a level in those
@@ -135,36 +144,43 @@ for `make model`, rumur.
   router leaves other nets' wires alone in its first passes but visits the
   whole die in each (28 minutes for 32 cells). The stage's margin is 5 ps,
   since at 2 ps its view had passed return_valid[3], which sign-off read at
-  +0.05 ps. Hold at the top now passes by 1.7 ps, on a distributor path
-  that the stage's view read above 5 ps. Port skew passes with 3.3 ps of
-  room (46.7 ps at FF, top-s13).
-- IR with the bumps as sources misses on VDD (1.33%) and VSS (1.28%) and
-  passes on VDD_RPL (0.57%, top-s14 and top-s15). Sign-off adds `power.macro_mw` to a
+  +0.05 ps. Hold at the top passed by 1.7 ps in top-s15 and by 5.0 ps in
+  top-s16 (23 cells, 40 minutes on 14 threads). Port skew passed with 3.3
+  ps of room at FF in top-s13 and passes with 0.09 ps in top-s16.
+- IR with the bumps as sources passes on every net at the top: VDD 1.11%,
+  VSS 0.94% and VDD_RPL 0.57% (top-s16). Sign-off adds `power.macro_mw` to a
   memory's Liberty power, and the kit's views carry power tables of their
   own (5.4 mW for a 128x64 register file), so it reads run-time copies of
   those views without them (`make macro-views`, scripts/macro_liberty.py)
   and counts each memory at the specification's 2 or 3 mW; a lane draws
   32.7 mW (lane-s9). Sign-off's analysis draws a block's current at the
-  centre of each pin rectangle, so the routed lane's abstract now gives
-  each M6 supply strap one rectangle per M5 crossing (doc/floorplan.rst);
-  with one rectangle a strap, VDD_RPL read 2.23% (top-s13). VDD and VSS
-  miss at 31 cells in all, each at or beside clock trunk or tree buffers of 20
-  to 30 uW on rows whose nearest via stacks are 1.6 to 3.4 um away; probes
-  put the drop mostly in the rails and the two-cut stacks, and moving nine
-  of those buffers onto stack pairs read 1.24% and 1.03% (seg-p3,
-  runs/top_signoff.rst). The trunk's buffers are placed at the top's tree
-  stage (flow/top/clock_trunk.tcl), so the cure needs a top run from there,
-  which was not made.
-- The die's clock with the trunk (own clock check, checks-s13, on top-f9 and
-  lane-e11; the own checks were not run again on top-f11 and lane-f12): insertion
-  616.4 ps (limit 600) and skew 124.9 ps (limit 100); each lane's own
-  insertion is 314 to 317 ps against 250 ps (Madrone-TRF specification,
-  Clocking). The flat timing check now judges the paths between registers
-  and macros, which pass in every session (hold +1.7 ps at FF, checks-s13),
-  and prints the port paths apart: in the flat die their budget counts from
-  a lane register, 39.5 ps earlier at SS than sign-off's reference on
-  top-s11's files, so they read down to -10.1 ps there while sign-off
-  passes them.
+  centre of each pin rectangle, so the routed lane's abstract gives each M6
+  supply strap one rectangle per M5 crossing (doc/floorplan.rst). VDD and
+  VSS read 1.33% and 1.28% in top-s15, all at or beside strong clock
+  buffers between via stacks; the top's tree stage now moves each of them
+  onto a VDD and VSS stack pair (flow/top/clock_snap.tcl, doc/floorplan.rst,
+  runs/top_signoff.rst). VDD is now worst beside trunk_branch_north1_4, a
+  BUFx24 of the north branches in the north strip (1.11%, 0.09 points
+  under the limit).
+- The test clock's slew at the top misses at three TAP flops (67.1 ps
+  against 60 ps at TT, top-s16): they are the far sinks of a 75 um leaf of
+  the `tck` tree, which read 56.4 ps before the buffer move and the new
+  route. The test clock's buffers draw under 1 uW each at the workload, so
+  the cure is leaving them where the tree put them, or a buffer of their
+  own for the far sinks, and a top run from its tree; not done. Port skew
+  at FF passes by 0.09 ps (49.9 ps against 50 ps) and sign-off's top clock
+  skew reads 98.4 ps.
+- The die's clock with the trunk (own clock check, checks-s16, on top-f12 and
+  lane-f12): insertion 627.5 ps at a top register (limit 600) and skew
+  133.3 ps (limit 100), against 616.4 and 124.9 ps in checks-s13 on top-f9;
+  the top's own registers span 524.4 to 627.5 ps, and each lane's own
+  insertion is 315 to 318 ps against 250 ps (Madrone-TRF specification,
+  Clocking). The flat timing check judges the paths between registers and
+  macros, which pass in every session (setup +2.0 ps at func SS, hold +2.8
+  ps at func FF), and prints the port paths apart: in the flat die their
+  budget counts from a lane register, not from sign-off's reference, so
+  their hold reads down to -7.0 ps there (shift, SS) while sign-off passes
+  them.
 - The north strip is 7.68 um against the 8 um of the floorplan document,
   because the core height is cut to whole rows (own floorplan check), and
   the lane's routed utilization is 65.8% against the placement density of
@@ -180,7 +196,7 @@ for `make model`, rumur.
   numbers; gatesim passes it on both netlists (lane-s4). The CI run of the
   landing that brought it passed in 1,564 s.
 - `make handoff` wrote the hand-off views of both levels to build/handoff
-  from top-f11 and the lane's lane-f12 (GDS, LEF, Liberty per corner,
+  from top-f12 and the lane's lane-f12 (GDS, LEF, Liberty per corner,
   netlist, SPEF and SDC; the SPEF is the flow's extraction, not
   sign-off's). `make signoff` has not been run end to end.
 
