@@ -462,9 +462,14 @@ the tree hooks give the tree builder a clock slew target.
 
 lane-er9 was a trial on a copy of lane-f12's final database (variant
 sramtrial, 4 threads, script outside the repository): flow/lane/eco_route.tcl
-with one addition, a copy of each such leaf's buffer on the leaf's own
-input net, placed at the macro's clock pins, driving that macro's clock
-pins (7 buffers for 7 macros). Its route ended clean in three passes (803,
+with two changes. Its first try stopped at once: the script counts a port
+whose only load is an HB delay cell as bare (the port buffer of lane-er8
+had become an HB cell for hold), so on its own result it made a second
+port_buffer_0, which the database refused. The flow runs the script once,
+on the database before it, so the stage is not affected; the trial's copy
+counts HB cells as buffers. The other change is a copy of each such leaf's
+buffer on the leaf's own input net, placed at the macro's clock pins,
+driving that macro's clock pins (7 buffers for 7 macros). Its route ended clean in three passes (803,
 9 and 0 markers); one more round of threshold swaps (2 cells) followed, and
 the flow's report read setup +1.38 ps and 9 hold misses, worst -5.94 ps at
 u_tbuf_march/read_data[28] (from the trace buffer's SRAM, whose clock now

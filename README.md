@@ -130,7 +130,11 @@ for `make model`, rumur.
   39.4 ps at worst with our own TT probe (tt-p1, which reads 98.99 ps on
   the lane as it is, as sign-off does), but left 9 hold misses down to
   -5.94 ps from the SRAMs' earlier clock, which the lane's final stage has
-  no delay cells to mend.
+  no delay cells to mend. The trial also showed that eco_route.tcl counts a
+  port whose only load is an HB delay cell as bare: run on its own result,
+  it tried to make a second port_buffer_0 and stopped. The flow runs it
+  once, on the database before it, so the stage is not affected; the
+  trial's copy counted HB cells as buffers.
 - Top routing (top-r6 to top-r7): the earlier route ended after eight
   passes with 44 M3 shorts and 35 M3 spacing faults against the 0.5 um M3
   landings of the grid's M2-to-M7 stacks. With two cuts a level in those
