@@ -1054,14 +1054,14 @@ after it, so they are shown only for comparison.
      - 7 buffers added; not applied to the lane
    * - tt-p1
      - ``trf_lane``
-     - own STA probe of register clock-pin slew at TT (kit TT Liberty, flow netlist, SDC and SPEF) on lane-f12 and lane-er9
+     - own STA probes (kit Liberty, flow netlist, SDC and SPEF): register clock-pin slew at TT on lane-f12 and lane-er9, hold at FF on lane-er9
      - ab69571
      - not run
      - not run
      - not run
      - not run
      - not run
-     - worst 98.99 ps on lane-f12 (sign-off's figure and pin), 39.4 ps on lane-er9
+     - worst 98.99 ps on lane-f12 (sign-off's figure and pin), 39.4 ps on lane-er9; lane-er9's hold misses at FF all at scan-in pins (six, -5.71 ps worst)
    * - checks-s16
      - die
      - own checks (``make own-checks CHECK_TOP_SIGNOFF=build/signoff/trf_top.s16``) on top-s16's and lane-s9's files

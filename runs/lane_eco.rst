@@ -472,8 +472,11 @@ buffer on the leaf's own input net, placed at the macro's clock pins,
 driving that macro's clock pins (7 buffers for 7 macros). Its route ended clean in three passes (803,
 9 and 0 markers); one more round of threshold swaps (2 cells) followed, and
 the flow's report read setup +1.38 ps and 9 hold misses, worst -5.94 ps at
-u_tbuf_march/read_data[28] (from the trace buffer's SRAM, whose clock now
-arrives earlier). A small STA script of our own (tt-p1: the kit's TT
+u_tbuf_march/read_data[28]. The same STA probe at FF (the kit's FF
+Liberty, the flow's SPEF) found six, all at scan-in pins: five
+u_tbuf_march/read_data flops and u_outq/rec_data[60]. Why their chain
+neighbours' clocks moved apart was not traced; the route ECO adds no delay
+cell for them. A small STA script of our own (tt-p1: the kit's TT
 Liberty, the flow's netlist, SDC and SPEF, propagated clocks) read the
 worst register clock-pin slew at 98.99 ps on lane-f12, the same pin and
 figure as sign-off's, and at 39.4 ps on the trial. So a leaf buffer of

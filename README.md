@@ -129,8 +129,8 @@ for `make model`, rumur.
   leaf buffer of their own (lane-er9, not applied) routed clean and read
   39.4 ps at worst with our own TT probe (tt-p1, which reads 98.99 ps on
   the lane as it is, as sign-off does), but left 9 hold misses down to
-  -5.94 ps from the SRAMs' earlier clock, which the lane's final stage has
-  no delay cells to mend. The trial also showed that eco_route.tcl counts a
+  -5.94 ps (those that our FF probe found are at scan-in pins), which the
+  lane's final stage has no delay cells to mend. The trial also showed that eco_route.tcl counts a
   port whose only load is an HB delay cell as bare: run on its own result,
   it tried to make a second port_buffer_0 and stopped. The flow runs it
   once, on the database before it, so the stage is not affected; the
