@@ -266,8 +266,9 @@ stack pair near them. The top's first sign-off run with the move (top-s16)
 read 1.11% on ``VDD`` and 0.94% on ``VSS``. The move takes the test
 clock's buffers too, which draw under 1 uW each; three far sinks of one
 long ``tck`` leaf then read 67.1 ps of clock slew against 60 ps at TT
-(56.4 ps before), so the test clock's buffers are better left where the
-tree puts them.
+(56.4 ps before). The move therefore leaves the test clock's tree (every
+buffer and inverter reached from the ``tck`` port) where the tree builder
+put it; no top has been routed and signed off with that change yet.
 
 Bumps
 ~~~~~
@@ -360,9 +361,17 @@ the top's ECO and final report read the routed lane's views.
 Both trees are estimated with the clock wires on M5 (19 ohm/um, against the
 platform's 51) and built from SLVT ``BUFx12``, and the top's global route
 keeps clock nets on M5 to M7 for the same reason. The SRAM clock pins are
-taken off the clock nets before the tree and each is then joined to the
-nearest leaf of the register tree, because the tree builder would otherwise
-give the SRAMs a macro tree of their own, clocked earlier than the flops.
+taken off the clock nets before the tree, because the tree builder would
+otherwise give the SRAMs a macro tree of their own, clocked earlier than the
+flops. After the tree, each SRAM gets a leaf buffer of its own: a copy of the
+driver of the nearest register leaf, fed from that driver's input net and
+placed beside the macro's clock pins (``flow/common/post_cts.tcl``), ahead
+of the stage's timing repair. Hung straight on the nearest leaf, as in every
+routed lane up to lane-f12, the macro pins' load and the wire into the macro
+column slowed that leaf's flops to 99.0 ps of clock slew at TT (lane-s9)
+against the limit of 60 ps; a copy of lane-f12 given such buffers by a route
+ECO (lane-er9) read 39.4 ps at worst with our own TT probe. No lane has been
+routed and signed off with the buffers built in the tree stage yet.
 
 The timing ECO (``flow/common/eco.tcl``) reads the routed database with its
 extracted parasitics, repairs setup and then hold with 5 ps of margin, and

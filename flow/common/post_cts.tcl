@@ -49,18 +49,95 @@ proc trf_net_driver_xy {net} {
     return {}
 }
 
+# Each SRAM then gets a leaf buffer of its own: a copy of the chosen leaf's
+# driver, fed from that driver's input net and placed at the macro's clock
+# pins, so that the macro pins' load and the wire into the macro column stay
+# off the leaf's flops. On the lane hung straight on their leaves (lane-f12),
+# the seven leaves that carried the 13 SRAM clock pins were the only ones
+# whose flops broke the 60 ps clock slew limit at TT (99.0 ps in lane-s9);
+# a copy of the lane given such buffers by a route ECO (lane-er9) read
+# 39.4 ps at worst. Here the timing repair below sees them and mends the
+# hold misses that the earlier macro clock brings.
+proc trf_sram_buffer {block leaf index pins} {
+    set driver ""
+    foreach iterm [$leaf getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq ""} {
+        return ""
+    }
+    set master [$driver getMaster]
+    if {![string match BUF* [$master getName]] && ![string match INV* [$master getName]]} {
+        return ""
+    }
+    set feed ""
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            set feed [$iterm getNet]
+        }
+    }
+    if {$feed eq ""} {
+        return ""
+    }
+    set name "trf_sram_clkbuf_$index"
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block "trf_sram_clk_$index"]
+    $net setSigType CLOCK
+    foreach iterm [$buffer getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] eq "POWER" || [$mterm getSigType] eq "GROUND"} continue
+        if {[$iterm isOutputSignal]} {
+            $iterm connect $net
+        } elseif {[$iterm isInputSignal]} {
+            $iterm connect $feed
+        }
+    }
+    # Beside the first clock pin, just outside the macro on the pin's side;
+    # the legalizer below finds the nearest free site
+    set first [lindex $pins 0]
+    set pin_box [$first getBBox]
+    set macro_box [[$first getInst] getBBox]
+    set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set width [$master getWidth]
+    if {$px - [$macro_box xMin] <= [$macro_box xMax] - $px} {
+        set x [expr {[$macro_box xMin] - $width}]
+    } else {
+        set x [$macro_box xMax]
+    }
+    $buffer setLocation $x $py
+    $buffer setPlacementStatus PLACED
+    foreach pin $pins {
+        $pin connect $net
+    }
+    return $buffer
+}
+
 if {[info exists ::trf_sram_clocks]} {
     set block [ord::get_db_block]
     set leaf_cache [dict create]
+    # Pins by macro and clock net, in the order first met
+    set groups [dict create]
     foreach entry $::trf_sram_clocks {
         lassign $entry inst_name pin net_name
+        dict lappend groups [list $inst_name $net_name] $pin
+    }
+    set index 0
+    dict for {key pin_names} $groups {
+        lassign $key inst_name net_name
         set inst [$block findInst $inst_name]
         set root [$block findNet $net_name]
         if {$root eq "NULL"} {
-            error "post_cts: clock net $net_name of $inst_name/$pin is gone"
+            error "post_cts: clock net $net_name of $inst_name is gone"
         }
         if {![dict exists $leaf_cache $net_name]} {
             dict set leaf_cache $net_name [trf_leaf_nets $root]
+        }
+        set pins {}
+        foreach pin $pin_names {
+            lappend pins [$inst findITerm $pin]
         }
         set box [$inst getBBox]
         set px [$box xMin]
@@ -76,9 +153,21 @@ if {[info exists ::trf_sram_clocks]} {
                 set best_distance $distance
             }
         }
-        [$inst findITerm $pin] connect $best
-        puts "post_cts: $inst_name/$pin on [$best getName]"
+        set buffer ""
+        if {$best ne $root} {
+            set buffer [trf_sram_buffer $block $best $index $pins]
+        }
+        if {$buffer eq ""} {
+            foreach pin $pins {
+                $pin connect $best
+            }
+            puts "post_cts: $inst_name $pin_names on [$best getName]"
+        } else {
+            puts "post_cts: $inst_name $pin_names on [$buffer getName] ([[$buffer getMaster] getName]), a copy of the driver of [$best getName]"
+            incr index
+        }
     }
+    puts "post_cts: $index SRAM leaf buffers added"
 }
 
 # Stitch the chains again by clock leaf, where the level asks for it

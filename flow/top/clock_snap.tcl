@@ -27,6 +27,42 @@ namespace eval trf_snap {
     variable reach 12.0
     # Largest distance from the buffer's middle to either stack, um
     variable limit 0.8
+    # Clock ports whose trees stay where the tree builder put them. The test
+    # clock's buffers draw under 1 uW each at the workload, so they add
+    # nothing to the drop, and in top-s16 the move of one of its leaf
+    # buffers and its parent by 3.5 um took the far sinks of a 75 um leaf
+    # from 56.4 to 67.1 ps of clock slew at TT, over the 60 ps limit.
+    variable skip_ports {tck}
+}
+
+# Instances of the buffers and inverters below a port's net
+proc trf_snap::tree_insts {block port} {
+    set insts [dict create]
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        error "clock_snap: no net on port $port"
+    }
+    set queue [list [$bterm getNet]]
+    set seen [dict create]
+    while {[llength $queue] > 0} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {![string match BUF* $master] && ![string match INV* $master]} continue
+            dict set insts [$inst getName] 1
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend queue [$out getNet]
+                }
+            }
+        }
+    }
+    return $insts
 }
 
 # Sorted x (DBU) of the grid's M2 to M3 vias on each rail of a net
@@ -125,6 +161,7 @@ proc trf_snap::run {} {
     variable row_reach
     variable reach
     variable limit
+    variable skip_ports
     variable vdd
     variable vss
     variable taken
@@ -169,6 +206,13 @@ proc trf_snap::run {} {
         }
     }
 
+    # Trees left alone
+    set skipped [dict create]
+    foreach port $skip_ports {
+        set skipped [dict merge $skipped [trf_snap::tree_insts $block $port]]
+    }
+    set left 0
+
     # The strong clock buffers, widest first, then by name (lsort is stable)
     set candidates {}
     foreach inst [$block getInsts] {
@@ -181,6 +225,10 @@ proc trf_snap::run {} {
             }
         }
         if {!$strong} continue
+        if {[dict exists $skipped [$inst getName]]} {
+            incr left
+            continue
+        }
         set clock 0
         foreach iterm [$inst getITerms] {
             if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
@@ -254,6 +302,7 @@ proc trf_snap::run {} {
     }
     puts [format "clock_snap: %d of %d strong clock buffers on stack pairs, mean move %.2f um, largest %.2f um" \
         $moved [llength $candidates] [expr {$moved ? $shift_sum / $moved : 0.0}] $shift_max]
+    puts "clock_snap: $left strong buffers of the trees of $skip_ports left in place"
     if {[llength $unmoved] > 0} {
         puts "clock_snap: WARNING [llength $unmoved] left where they were, with no free pair in reach: [lrange $unmoved 0 19]"
     }
