@@ -69,6 +69,11 @@ export PRE_CTS_TCL = $(TRF_ROOT)/flow/common/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TRF_SDC = $(SDC_FILE)
 export POST_CTS_TCL = $(TRF_ROOT)/flow/common/post_cts.tcl
+# After the tree, the chains are stitched again by clock leaf, as at the top
+# (flow/common/scan_stitch.tcl): stitched by location alone, 9,327 endpoints,
+# almost all shift paths between neighbours on different leaves, missed hold
+# after the tree, and repair added 10,000 buffers without passing -51.6 ps
+export TRF_SCAN_BY_CLOCK = 1
 
 # Routing
 export MIN_ROUTING_LAYER = M2
