@@ -1072,6 +1072,46 @@ after it, so they are shown only for comparison.
      - not run
      - lane 65.8%, top 26.6%
      - fail die insertion 627.5 ps, skew 133.3 ps, lanes' own insertion (315.1 to 318.0 ps), north strip, lane utilization; SLVT (22.1%, 16.7%, 21.4%) and flat timing pass
+   * - lane-c3
+     - ``trf_lane``
+     - clock tree and repair, rebuilt from synthesis on a new machine, each SRAM on a leaf buffer of its own, chains by location
+     - 88f6228
+     - +0.02
+     - 0
+     - 9,327 endpoints at first (-75.5); over 10,000 buffers without passing -51.6 (shift paths)
+     - not run
+     - not read
+     - stopped in hold repair
+   * - lane-c4
+     - ``trf_lane``
+     - clock tree and repair as lane-c3, chains stitched again by clock leaf after the tree (run in a variant of its own, then taken as the lane's tree)
+     - 88f6228
+     - +1.33
+     - 0
+     - 1,470 endpoints at first (-56.8); 0 after 3,157 buffers (worst +10.0 with the 10 ps margin)
+     - not run
+     - 64.3%
+     - 64,930 (flow metric)
+   * - lane-g3
+     - ``trf_lane``
+     - global route and repair of lane-c4
+     - 4ff89ea
+     - +0.25
+     - 0
+     - 0 after 243 buffers
+     - 0 on every layer (M2 54.5%, M3 56.5%, M4 27.1%, M5 14.1%)
+     - 65.6%
+     - 68,368
+   * - tt-p2
+     - ``trf_lane``
+     - own STA probe: clock sink slews at TT on lane-c4 with placement estimates (clock wires on M5), not sign-off's extraction
+     - 4ff89ea
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - worst 39.9 ps at a tree dummy load, 31.8 ps at an SRAM clock pin, 31.0 ps at a flop
 
 Utilization counts cells, taps and macros over the core. The top's figure
 counts the four lane abstracts as macros. The lane's core is 98.5 x 202.0 um

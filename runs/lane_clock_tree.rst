@@ -59,3 +59,53 @@ The lane's insertion (312 to 435 ps) is over the 250 ps that the
 specification allows a lane, and the top's tree was built with the stock
 settings. Neither tree has had the clock wire set to M5 or the SRAM clock
 pins moved onto the register tree yet.
+
+Lane rebuilt on a new machine (lane-c3, lane-c4, lane-g3)
+---------------------------------------------------------
+
+The machine that held every earlier database was replaced, so the lane was
+built again from synthesis with the committed flow, now with a leaf buffer
+of its own for each SRAM (flow/common/post_cts.tcl). Synthesis, floorplan
+and placement took about 35 minutes at 8 threads.
+
+The tree stage with the chains as placement stitched them (lane-c3) found
+9,327 hold misses after the tree; the worst, ``scan_in[0]`` into
+``u_input/g_entry[0].data_q[38]`` at SI, starts at a flop clocked 61 ps
+earlier than its endpoint's. Repair stalled there::
+
+    [INFO RSZ-0046] Found 9327 endpoints with hold violations.
+            0 |       0 |       0 |            0 |    +0.0% | -75.489 | -22833.451 | u_input/g_entry[0].data_q[38]$_DFF_P_/SI
+         3520 |       0 |    4596 |            0 |    +2.6% | -51.586 | -3176.762 | u_input/g_entry[0].data_q[38]$_DFF_P_/SI
+         9120 |       0 |   10085 |            0 |    +5.7% | -51.586 | -3150.954 | u_input/g_entry[0].data_q[38]$_DFF_P_/SI
+
+and it was stopped. The top had met the same fault in its first tree, and
+stitches its chains again by clock leaf after the tree (TRF_SCAN_BY_CLOCK);
+the lane now does too (flow/lane/config.mk). Run so in a variant of its own
+(lane-c4), whose results were then taken as the lane's tree stage, since
+the only changed input is that setting::
+
+    scan_stitch: 12484 flops on 4 chains
+    scan_stitch: 4 buffers without loads removed
+        final |       5 |     103 |       11 |      7 |     2 |    +0.0% |    1.330 |        0.0 |        0.0 |      0 | u_decode/g_ctx\[15\].u_gate/u_icg/ENA
+    [INFO RSZ-0046] Found 1470 endpoints with hold violations.
+            0 |       0 |       0 |            0 |    +0.0% | -56.840 | -9218.049 | u_input/g_entry[3].data_q[102]$_DFF_P_/SI
+        final |       0 |    3157 |            0 |    +1.8% |  10.004 |   0.000 | u_decode/g_ctx[9].fresh_q$_SDFFE_PP1P_/SI
+    [INFO RSZ-0032] Inserted 3157 hold buffers.
+
+The seven SRAMs each got a copy of their nearest register leaf's BUFx12::
+
+    post_cts: u_tbuf/u_sram/u_macro clk on trf_sram_clkbuf_6 (BUFx12_ASAP7_75t_SL), a copy of the driver of clknet_leaf_0_clk_regs
+    post_cts: 7 SRAM leaf buffers added
+
+With placement estimates (clock wires on M5) at TT, our own probe (tt-p2,
+not sign-off's extraction) read at most 31.0 ps at a flop clock pin and
+31.8 ps at an SRAM clock pin; the buffers' inputs, on the nets above the
+leaves, read up to 66.2 ps (``trf_sram_clkbuf_6/A``, a long wire into the
+trace buffer's macro). The stage's own final report reads the stock
+parasitics and the stock copy of the constraints, so its -322.4 ps and
+17,516 hold misses are not the repair's figures.
+
+Global route (lane-g3) had no overflow (M2 54.5%, M3 56.5%, M4 27.1%, M5
+14.1%, against 51% and 54% on M2 and M3 in lane-g2), and its repair met
+setup (+0.25 ps) and hold with 243 buffers, at 65.6% utilization. The
+detailed route was started from it on 10 threads.
