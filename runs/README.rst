@@ -1112,6 +1112,36 @@ after it, so they are shown only for comparison.
      - not run
      - not run
      - worst 39.9 ps at a tree dummy load, 31.8 ps at an SRAM clock pin, 31.0 ps at a flop
+   * - top-c12
+     - ``trf_top``
+     - top rebuilt from synthesis against lane-c4's views; tree stage with the test clock's tree left out of the stack-pair move and a leaf buffer per SRAM
+     - 4ff89ea
+     - -35.5 (``scan_out[19]``, flow only)
+     - -35.5
+     - 972 endpoints at first; 0 after 1,478 buffers (worst +6.4)
+     - not run
+     - 80.1% with lanes (placement)
+     - 50,467 placed; 1,083 of 1,092 strong clock buffers moved, 21 of the tck tree left
+   * - tt-p3
+     - ``trf_top``
+     - own STA probe as tt-p2 on top-c12 (lane-c4's typical view)
+     - 4ff89ea
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - worst 57.0, 57.0 and 53.3 ps at u_tap/u_reset_sync (two flops) and u_tap/tdo, 78 um from their tck leaf buffers; every other clock sink 43.4 ps or less
+   * - top-c13
+     - ``trf_top``
+     - tree stage as top-c12, and the tck leaves' sinks farther than 30 um from their driver on a copy of it (flow/top/post_cts.tcl)
+     - 4ff89ea
+     - -35.5 (``scan_out[19]``, flow only)
+     - -35.5
+     - 969 endpoints at first; 0 after 1,475 buffers (worst +6.4)
+     - not run
+     - 80.1% with lanes (placement)
+     - 2 far-sink buffers for the three TAP flops; own TT probe: worst clock sink 43.4 ps (``u_lane3/clk``), the TAP flops under 27 ps
 
 Utilization counts cells, taps and macros over the core. The top's figure
 counts the four lane abstracts as macros. The lane's core is 98.5 x 202.0 um

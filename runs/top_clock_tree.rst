@@ -203,3 +203,35 @@ parasitics):
    * - Wire length
      - not read
      - 506,073 um
+
+Top rebuilt on a new machine (top-c12, top-c13)
+-----------------------------------------------
+
+The top was synthesized, placed and given its tree again against the views
+of the rebuilt lane's tree (lane-c4), with the test clock's tree now left
+out of the stack-pair move (flow/top/clock_snap.tcl)::
+
+    clock_snap: 1083 of 1092 strong clock buffers on stack pairs, mean move 1.53 um, largest 9.29 um
+    clock_snap: 21 strong buffers of the trees of tck left in place
+
+Our own TT probe with placement estimates (tt-p3, not sign-off's
+extraction) still read 57.0 ps at the two flops of ``u_tap/u_reset_sync``
+and 53.3 ps at ``u_tap/tdo``: the tree builder hung them on leaves whose
+buffers stand by the rest of the TAP at y = 81 to 82 um, while they lie at
+y = 3 to 4 um. Left in place, they read 56.4 ps in sign-off's top-s15, 3.6
+ps under the limit; moved, 67.1 ps in top-s16. The tree stage now gives
+every tck leaf's sinks farther than 30 um from its driver a copy of the
+driver, fed from its input net and placed at their middle
+(flow/top/post_cts.tcl). In top-c13 that took exactly those three::
+
+    post_cts: 2 far sinks of clknet_4_10__leaf_tck on trf_far_clkbuf_0 (BUFx12_ASAP7_75t_SL): {u_tap/u_reset_sync/first_stage$_DFF_PN0_/CLK} {u_tap/u_reset_sync/rst_n$_DFF_PN0_/CLK}
+    post_cts: 1 far sinks of clknet_4_9__leaf_tck on trf_far_clkbuf_1 (BUFx12_ASAP7_75t_SL): {u_tap/tdo$_DFF_N_/CLK}
+
+and the probe then read 43.4 ps at worst over every clock sink
+(``u_lane3/clk``), with the TAP flops under 27 ps; the new buffers' inputs,
+at the end of the long wire, read 64.5 ps, as the trunk's own buffer inputs
+do (66 to 78 ps), which are not clock sinks. Repair after the tree met hold
+with 1,475 buffers; setup misses only at ``scan_out[19]`` (-35.5 ps), which
+the flow times at the functional period and sign-off at the shift period.
+The top has not been routed from this tree: its route reads the routed
+lane's abstract, and the lane was still in its detailed route.
