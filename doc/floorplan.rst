@@ -268,7 +268,13 @@ clock's buffers too, which draw under 1 uW each; three far sinks of one
 long ``tck`` leaf then read 67.1 ps of clock slew against 60 ps at TT
 (56.4 ps before). The move therefore leaves the test clock's tree (every
 buffer and inverter reached from the ``tck`` port) where the tree builder
-put it; no top has been routed and signed off with that change yet.
+put it. Its three sinks by the south end of the west column, the TAP's
+reset synchronizer and ``tdo`` flop, hang on leaves whose buffers stand
+78 um north by the rest of the TAP, so the tree stage gives each tck leaf's
+sinks farther than 30 um from its driver a copy of that driver at their
+middle (``flow/top/post_cts.tcl``; our own probe with placement estimates,
+top-c13, then read under 27 ps there). No top has been routed and signed
+off with these changes yet.
 
 Bumps
 ~~~~~
