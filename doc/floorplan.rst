@@ -338,7 +338,8 @@ never because of a date. Each target builds what it needs first.
      - the lane through placement, with scan flops swapped at the floorplan
        and the four chains stitched by location after global placement
    * - ``lane-cts``
-     - the lane's clock tree and the repair after it
+     - the lane's clock tree, the chains stitched again by clock leaf, and
+       the repair after it
    * - ``lane-route``, ``lane-final``
      - the routed lane, its final report and SPEF, the timing ECO and the GDS
    * - ``lane-views-early``
@@ -363,6 +364,16 @@ builder would pad the top's registers to match it. The top is built on the
 views from the lane's tree, so that it can be routed while the lane routes.
 Their clock latency differs from the routed lane's by some tens of ps, so
 the top's ECO and final report read the routed lane's views.
+
+A rebuild from an empty build/ runs the lane's synthesis, floorplan and
+placement in about 35 minutes at 8 threads, its tree stage in about 15 and
+its global route with repair in about 12 (lane-c4, lane-g3). The lane's
+detailed route took 3 h 21 min on 10 threads in lane-r3, the top's route 1 h
+25 min on 14 threads in top-r8, and its final stage 65 minutes in top-f12;
+the lane's final stage routes once more. The top's route waits for the
+routed lane's abstract, so the whole chain to both sign-off runs is longer
+than one working session of eight hours on this machine, and a session that
+starts from an empty build/ cannot end with both levels signed off.
 
 Both trees are estimated with the clock wires on M5 (19 ohm/um, against the
 platform's 51) and built from SLVT ``BUFx12``, and the top's global route
