@@ -13,7 +13,18 @@ macros.
 
 ![trf_lane routed after its threshold-swap and route ECOs, run lane-f12](runs/images/trf_lane_routed.png)
 
-**Status: not signed off.** The RTL is frozen (see below). The lane is
+**Status: not signed off.** The RTL is frozen (see below). The figures
+below come from the last complete runs (lane-s9, top-s16). The flow has
+since changed in its tree stages, and no level has been signed off with
+those changes: each SRAM now gets a leaf buffer of its own (the cure for the
+lane's clock slew misses, flow/common/post_cts.tcl), the lane's chains are
+stitched again by clock leaf after the tree, and the top's stack-pair move
+leaves the test clock's tree alone while the far tck sinks get a copy of
+their leaf buffer (the cure for the top's tck slew miss, flow/top/post_cts.tcl).
+From an empty build/ the lane was rebuilt through global route with them
+(lane-c4, lane-g3: setup and hold met, no overflow) and the top through its
+tree (top-c13); the full chain to both sign-off runs takes longer than one
+eight-hour session on this machine (doc/floorplan.rst, Running the flow). The lane is
 routed, and its final stage swaps thresholds, then adds a slew buffer and
 buffers for two bare scan ports and routes them (flow/lane/eco_route.tcl,
 with the clock nets' non-default rules off for that route), then swaps
