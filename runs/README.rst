@@ -1142,6 +1142,26 @@ after it, so they are shown only for comparison.
      - not run
      - 80.1% with lanes (placement)
      - 2 far-sink buffers for the three TAP flops; own TT probe: worst clock sink 43.4 ps (``u_lane3/clk``), the TAP flops under 27 ps
+   * - top-gt2
+     - ``trf_top``
+     - global route trial of top-c13 in a variant of its own, on the lane's early abstract in place of the routed one (the lane was still routing), 4 threads
+     - 69eb027
+     - +3.7
+     - 0
+     - 0 (worst +8.4)
+     - 0 on every layer (M2 21.0%, M3 17.4%, M4 20.5%, M5 8.4%, M6 14.2%, M7 1.1%); 22 minutes
+     - not read
+     - not used further
+   * - checks-c13
+     - ``trf_top``
+     - own clock check (``scripts/checks/clock_tree.tcl``) on top-c13's tree with placement estimates and lane-c4's slow view
+     - 69eb027
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - top registers 523.0 to 586.9 ps (skew 63.9 ps), trunk to the farthest lane pin 260.5 ps; routed, top-f12 read 524.4 to 627.5 ps
 
 Utilization counts cells, taps and macros over the core. The top's figure
 counts the four lane abstracts as macros. The lane's core is 98.5 x 202.0 um
