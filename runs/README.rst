@@ -1162,6 +1162,26 @@ after it, so they are shown only for comparison.
      - not run
      - not run
      - top registers 523.0 to 586.9 ps (skew 63.9 ps), trunk to the farthest lane pin 260.5 ps; routed, top-f12 read 524.4 to 627.5 ps
+   * - checks-c4
+     - ``trf_lane``
+     - own clock check on lane-c4's tree with placement estimates
+     - 4ff89ea
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - lane own insertion 320.7 ps (limit 250), registers and macros 344.7 to 396.0 ps from the clock edge, skew 51.3 ps
+   * - lane-ct1
+     - ``trf_lane``
+     - tree trial in a variant of its own: lane-c4's placement with all 135 ICGx1 (R) swapped to ICGx4 (SL) before the tree, no repair; own clock check
+     - 4ff89ea
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
+     - lane own insertion 298.7 ps (22.0 ps less than lane-c4), skew 50.5 ps; not applied
 
 Utilization counts cells, taps and macros over the core. The top's figure
 counts the four lane abstracts as macros. The lane's core is 98.5 x 202.0 um

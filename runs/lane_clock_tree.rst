@@ -109,3 +109,17 @@ Global route (lane-g3) had no overflow (M2 54.5%, M3 56.5%, M4 27.1%, M5
 14.1%, against 51% and 54% on M2 and M3 in lane-g2), and its repair met
 setup (+0.25 ps) and hold with 243 buffers, at 65.6% utilization. The
 detailed route was started from it on 10 threads.
+
+The own clock check on lane-c4's tree with placement estimates (checks-c4)
+read the lane's own insertion at 320.7 ps, from its first clock cell to the
+latest register, against the 250 ps that the specification gives a lane
+(Madrone-TRF specification, Clocking); routed, lane-f12 read 315 to 318 ps.
+A register's clock passes the root buffer, three levels of the register
+tree and, on ungated branches, the tree builder's delay buffers, or else a
+clock gate (``ICGx1``, R) and two more levels below it: 82 of the 135 gated
+nets carry 112 to 140 registers (a window slot or a bank) and the rest 12 to
+20. A trial with every gate swapped to ``ICGx4`` (SL) before the tree
+(lane-ct1, no repair, not applied) read 298.7 ps, 22 ps less. The RTL
+instantiates ``ICGx1_ASAP7_75t_R`` in trf_clock_gate.sv, so that swap is an
+RTL change under the freeze, and it leaves about 49 ps to find in the levels
+below the gates.
