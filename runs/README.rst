@@ -1182,6 +1182,16 @@ after it, so they are shown only for comparison.
      - not run
      - not read
      - lane own insertion 298.7 ps (22.0 ps less than lane-c4), skew 50.5 ps; not applied
+   * - lane-r4
+     - ``trf_lane``
+     - detailed route of lane-g3, 10 threads, beside the top's stages
+     - 4ff89ea
+     - not reached
+     - not read
+     - not read
+     - 29,167, 4,591, 3,608, 266, 59 and 36 markers after passes 0 to 5 (38, 53, 50, 29, 12 and 20 minutes; 25.9 GB peak); still routing when this record was written
+     - not read
+     - from lane-g3
 
 Utilization counts cells, taps and macros over the core. The top's figure
 counts the four lane abstracts as macros. The lane's core is 98.5 x 202.0 um

@@ -123,3 +123,9 @@ nets carry 112 to 140 registers (a window slot or a bank) and the rest 12 to
 instantiates ``ICGx1_ASAP7_75t_R`` in trf_clock_gate.sv, so that swap is an
 RTL change under the freeze, and it leaves about 49 ps to find in the levels
 below the gates.
+
+The detailed route of lane-g3 (lane-r4, 10 threads) left fewer markers than
+lane-r1 from its fourth pass on (266, 59 and 36 after passes 3 to 5, against
+326, 126 and 39), and was still running, in its seventh pass, when this
+record was written; the session's end stops it. The lane's final stage, its
+abstract and the top's route were queued behind it and were not reached.
