@@ -1189,7 +1189,7 @@ after it, so they are shown only for comparison.
      - not reached
      - not read
      - not read
-     - 29,167, 4,591, 3,608, 266, 59 and 36 markers after passes 0 to 5 (38, 53, 50, 29, 12 and 20 minutes; 25.9 GB peak); still routing when this record was written
+     - 29,167, 4,591, 3,608, 266, 59, 36, 13 and 13 markers after passes 0 to 7 (38, 53, 50, 29, 12 and 20 minutes for passes 0 to 5; 25.9 GB peak); still routing when this record was written
      - not read
      - from lane-g3
 

@@ -126,6 +126,7 @@ below the gates.
 
 The detailed route of lane-g3 (lane-r4, 10 threads) left fewer markers than
 lane-r1 from its fourth pass on (266, 59 and 36 after passes 3 to 5, against
-326, 126 and 39), and was still running, in its seventh pass, when this
+326, 126 and 39), reached 13 markers after passes 6 and 7, and was still
+running, in its ninth pass, when this
 record was written; the session's end stops it. The lane's final stage, its
 abstract and the top's route were queued behind it and were not reached.
