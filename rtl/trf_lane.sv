@@ -131,7 +131,7 @@ module trf_lane #(
   logic                head_valid;
   logic [3:0]          head_ctx;
   logic [127:0]        head_data;
-  logic                fifo_high;
+  logic                fifo_full;
   logic                head_take;
   logic                link_busy;
   logic                start_valid;
@@ -158,7 +158,7 @@ module trf_lane #(
     .head_valid  (head_valid),
     .head_ctx    (head_ctx),
     .head_data   (head_data),
-    .fifo_high   (fifo_high),
+    .fifo_full   (fifo_full),
     .head_take   (head_take),
     .link_busy   (link_busy),
     .start_valid (start_valid),
@@ -176,8 +176,12 @@ module trf_lane #(
   logic [CONTEXTS-1:0] read_select;
   logic [CONTEXTS-1:0] fill_select;
   logic [127:0]        fill_data;
+  logic [CONTEXTS-1:0] unread_any;
   logic                free_valid;
   logic [3:0]          free_ctx;
+  logic [CONTEXTS-1:0] head_free;
+  logic [CONTEXTS-1:0] give_back;
+  logic [1:0]          give_words;
   logic                buffer_busy;
 
   trf_lane_tbuf #(.CONTEXTS(CONTEXTS)) u_tbuf (
@@ -188,7 +192,7 @@ module trf_lane #(
     .head_valid    (head_valid),
     .head_ctx      (head_ctx),
     .head_data     (head_data),
-    .fifo_high     (fifo_high),
+    .fifo_full     (fifo_full),
     .head_take     (head_take),
     .start_valid   (start_valid),
     .stop_valid    (stop_valid),
@@ -201,8 +205,12 @@ module trf_lane #(
     .read_select   (read_select),
     .fill_select   (fill_select),
     .fill_data     (fill_data),
+    .unread_any    (unread_any),
     .free_valid    (free_valid),
     .free_ctx      (free_ctx),
+    .head_free     (head_free),
+    .give_back     (give_back),
+    .give_words    (give_words),
     .buffer_busy   (buffer_busy),
     .lk_free_valid (lk_free_valid),
     .lk_free_ctx   (lk_free_ctx),
@@ -255,8 +263,12 @@ module trf_lane #(
     .read_select  (read_select),
     .fill_select  (fill_select),
     .fill_data    (fill_data),
+    .unread_any   (unread_any),
     .free_valid   (free_valid),
     .free_ctx     (free_ctx),
+    .head_free    (head_free),
+    .give_back    (give_back),
+    .give_words   (give_words),
     .sent_valid   (sent_valid),
     .sent_ctx     (sent_ctx),
     .sent_epoch   (sent_epoch),

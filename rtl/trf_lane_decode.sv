@@ -17,8 +17,12 @@ module trf_lane_decode #(
   input  logic [CONTEXTS-1:0] read_select,
   input  logic [CONTEXTS-1:0] fill_select,
   input  logic [127:0]        fill_data,
+  input  logic [CONTEXTS-1:0] unread_any,
   output logic                free_valid,
   output logic [3:0]          free_ctx,
+  output logic [CONTEXTS-1:0] head_free,
+  output logic [CONTEXTS-1:0] give_back,
+  output logic [1:0]          give_words,
 
   input  logic                sent_valid,
   input  logic [3:0]          sent_ctx,
@@ -49,6 +53,8 @@ module trf_lane_decode #(
   logic [3:0]          length_field [CONTEXTS];
   logic [1:0]          first_slot   [CONTEXTS];
   logic [1:0]          held         [CONTEXTS];
+  logic [1:0]          given        [CONTEXTS];
+  logic [CONTEXTS-1:0] freed;
   logic [47:0]         pc_base      [CONTEXTS];
   logic [47:0]         addr_base    [CONTEXTS];
   logic [15:0]         seq_last     [CONTEXTS];
@@ -103,6 +109,12 @@ module trf_lane_decode #(
     logic       ends_word;
     logic       complete;
     logic       again;
+    logic       pop_soon;
+    logic [1:0] held_soon;
+    logic       head_wait;
+    logic       stalled;
+    logic [1:0] shared_at;
+    logic       give_here;
 
     logic       bank_clk;
     logic [3:0] offset_q;
@@ -112,6 +124,8 @@ module trf_lane_decode #(
     logic [1:0] held_q;
     logic [3:0] budget_q;
     logic       fresh_q;
+    logic       freed_q;
+    logic       keep_field_q;
 
     assign start_here = start_valid && ctl_id == c;
     assign stop_here = stop_valid && ctl_id == c;
@@ -128,9 +142,9 @@ module trf_lane_decode #(
     // the window state and its clock gate.
     logic lent_q;
 
-    assign take_here = read_here && !extra_valid && held_q == 2'd2;
+    assign take_here = read_here && !extra_valid && held_q == 2'd2 && !pop_soon;
     assign owner_clear = held_q == '0 || (first_q == 2'd0 && held_q != 2'd3) || (first_q == 2'd1 && held_q == 2'd1);
-    assign release_here = lent_q && ((owner_clear && !in_l3 && !read_here) || !running[c]);
+    assign release_here = lent_q && ((owner_clear && !in_l3 && !read_here) || !running[c] || give_here);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -143,7 +157,7 @@ module trf_lane_decode #(
     end
 
     assign lent[c] = lent_q;
-    assign third[c] = held_q == 2'd2;
+    assign third[c] = held_q == 2'd2 && !pop_soon;
     assign unused[c] = owner_clear && !in_l3;
     assign stopped[c] = !running[c];
 
@@ -177,7 +191,7 @@ module trf_lane_decode #(
     assign crosses = span[4];
     assign ends_word = span == 5'd15;
     assign usable = words_q + 2'(fill_here);
-    assign complete = usable >= 2'd2 || (usable == 2'd1 && (words_q == '0 || !crosses));
+    assign complete = usable >= 2'd2 || (usable == 2'd1 && ((words_q == '0 && !keep_field_q) || !crosses));
 
     // The record in L3 must leave at least 16 bytes for the one after it
     assign after = usable - 2'(crosses || ends_word);
@@ -186,12 +200,31 @@ module trf_lane_decode #(
     assign ready[c] = running[c] && (in_l3 ? again && budget_q < 4'd7 : complete && budget_q < 4'd8);
     assign pending_work[c] = running[c] && (complete || held_q != words_q);
 
+    // Count a word that L3 leaves now as free for the read pick, so that the window refills a cycle
+    // sooner. The local span gives the same pop as the L3 datapath without its select.
+    assign pop_soon = l3_valid && l3_select[c] && (crosses || ends_word);
+    assign held_soon = held_q - 2'(pop_soon);
+
+    // Free the decode point's word early when its record waits for a second word that is not yet
+    // in the buffer, since a region of one step could otherwise never hold the next block.
+    assign head_wait = held_q == 2'd1 && words_q == 2'd1 && crosses;
+    assign head_free[c] = running[c] && !stop_here && !lent_q && !freed_q && !in_l3 && head_wait && !unread_any[c];
+
+    // Give the shared slot back when its owner cannot decode, returning the words from the shared
+    // slot onwards to the buffer for a later read, so that a context stalled on credits or memory
+    // never keeps it
+    assign stalled = budget_q == 4'd8 || (!complete && !unread_any[c]);
+    assign shared_at = first_q == 2'd0 ? 2'd2 : first_q == 2'd1 ? 2'd1 : 2'd0;
+    assign give_here = lent_q && running[c] && !stop_here && !in_l3 && !freed_q && held_q == words_q && held_q > shared_at && stalled;
+    assign give_back[c] = give_here;
+    assign given[c] = held_q - shared_at;
+
     // Window and budget state
     assign words_left = words_q - 2'(pop_here);
 
     trf_clock_gate u_gate (
       .clk         (clk),
-      .enable      (!rst_n || start_here || stop_here || fill_here || read_here || l3_here || sent_here || dec_here || release_here),
+      .enable      (!rst_n || start_here || stop_here || fill_here || read_here || l3_here || sent_here || dec_here || release_here || head_free[c]),
       .test_enable (scan_en),
       .gated_clk   (bank_clk)
     );
@@ -205,29 +238,45 @@ module trf_lane_decode #(
         held_q <= '0;
         budget_q <= '0;
         fresh_q <= 1'b1;
+        freed_q <= 1'b0;
+        keep_field_q <= 1'b0;
       end else if (stop_here) begin
         words_q <= '0;
         held_q <= '0;
         budget_q <= '0;
+        freed_q <= 1'b0;
+        keep_field_q <= 1'b0;
       end else begin
         if (l3_here) begin
           offset_q <= next_offset[3:0];
         end
-        if (fill_here && words_left == '0) begin
+        if (fill_here && words_left == '0 && !keep_field_q) begin
           field_q <= fill_data[3:0];
         end else if (l3_here) begin
           field_q <= next_field;
         end
         if (pop_here) begin
           first_q <= first_next;
+        end else if (give_here && first_q == 2'd2) begin
+          first_q <= 2'd0;
         end else if (release_here && held_q == '0) begin
           first_q <= 2'd0;
         end
-        words_q <= words_left + 2'(fill_here);
-        held_q <= held_q + 2'(read_here) - 2'(pop_here);
+        words_q <= give_here ? shared_at : words_left + 2'(fill_here);
+        held_q <= give_here ? shared_at : held_q + 2'(read_here) - 2'(pop_here);
         budget_q <= budget_q + 4'(l3_here && !l3_pad) - 4'(sent_here);
         if (dec_here) begin
           fresh_q <= 1'b0;
+        end
+        if (head_free[c]) begin
+          freed_q <= 1'b1;
+        end else if (pop_here) begin
+          freed_q <= 1'b0;
+        end
+        if (give_here) begin
+          keep_field_q <= shared_at == '0;
+        end else if (fill_here) begin
+          keep_field_q <= 1'b0;
         end
       end
     end
@@ -255,16 +304,19 @@ module trf_lane_decode #(
     assign length_field[c] = field_q;
     assign first_slot[c] = first_q;
     assign held[c] = held_q;
+    assign freed[c] = freed_q;
     assign pc_base[c] = pc_q;
     assign addr_base[c] = addr_q;
     assign seq_last[c] = seq_q;
     assign fresh[c] = fresh_q;
 
-    // A context may take the shared slot when its own two are in use from slot 0
-    assign room[c] = held_q < 2'd2 || (owner[c] && held_q != 2'd3) || (!extra_valid && held_q == 2'd2 && first_q == '0);
+    // A context may take the shared slot when its own two are in use from slot 0 and it can decode
+    assign room[c] = !give_here && (held_soon < 2'd2 || (owner[c] && held_soon != 2'd3) ||
+                     (!extra_valid && held_q == 2'd2 && !pop_soon && first_q == '0 && budget_q != 4'd8 && !freed_q));
   end
 
-  assign stop_words = held[ctl_id];
+  // Count the window words that are not yet free at a stop
+  assign stop_words = held[ctl_id] - 2'(freed[ctl_id]);
 
   // Track the shared slot
   // This repeats the take and release of the banks on whole vectors, which is exact because at
@@ -273,7 +325,7 @@ module trf_lane_decode #(
   logic extra_release;
 
   assign extra_take = !extra_valid && |(read_select & third);
-  assign extra_release = |(lent & stopped) || (|(lent & unused) && !(|(lent & read_select)));
+  assign extra_release = |(lent & stopped) || |give_back || (|(lent & unused) && !(|(lent & read_select)));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -296,6 +348,14 @@ module trf_lane_decode #(
 
   always_ff @(posedge extra_clk) begin
     extra_data <= fill_data;
+  end
+
+  // Select the count of the words given back, from the one owner
+  always_comb begin
+    give_words = '0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      give_words = give_words | (given[c] & {2{give_back[c]}});
+    end
   end
 
   // Pick the context for L3
@@ -387,7 +447,7 @@ module trf_lane_decode #(
 
   assign l3_pad = record[7:6] == 2'd2;
   assign l3_live = l3_valid && running[l3_ctx] && !(stop_valid && ctl_id == l3_ctx);
-  assign free_valid = l3_live && l3_pop;
+  assign free_valid = l3_live && l3_pop && !freed[l3_ctx];
   assign free_ctx = l3_ctx;
 
   // Take the bases from the L5 record of the same context, since the bank gets them a cycle later

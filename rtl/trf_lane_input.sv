@@ -21,7 +21,7 @@ module trf_lane_input #(
   output logic                head_valid,
   output logic [3:0]          head_ctx,
   output logic [127:0]        head_data,
-  output logic                fifo_high,
+  output logic                fifo_full,
   input  logic                head_take,
   output logic                link_busy,
 
@@ -99,7 +99,7 @@ module trf_lane_input #(
   assign head_valid = count != '0;
   assign head_ctx = entry_ctx[read_slot];
   assign head_data = entry_data[read_slot];
-  assign fifo_high = count >= 3'd3;
+  assign fifo_full = count[2] & link_valid;
   assign link_busy = link_valid | head_valid;
 
   // Control register

@@ -11,7 +11,7 @@ module trf_lane_tbuf #(
   input  logic                head_valid,
   input  logic [3:0]          head_ctx,
   input  logic [127:0]        head_data,
-  input  logic                fifo_high,
+  input  logic                fifo_full,
   output logic                head_take,
 
   input  logic                start_valid,
@@ -26,8 +26,12 @@ module trf_lane_tbuf #(
   output logic [CONTEXTS-1:0] read_select,
   output logic [CONTEXTS-1:0] fill_select,
   output logic [127:0]        fill_data,
+  output logic [CONTEXTS-1:0] unread_any,
   input  logic                free_valid,
   input  logic [3:0]          free_ctx,
+  input  logic [CONTEXTS-1:0] head_free,
+  input  logic [CONTEXTS-1:0] give_back,
+  input  logic [1:0]          give_words,
   output logic                buffer_busy,
 
   output logic                lk_free_valid,
@@ -47,7 +51,6 @@ module trf_lane_tbuf #(
   logic [7:0]          read_ptr  [CONTEXTS];
   logic [7:0]          write_ptr [CONTEXTS];
   logic [8:0]          unread    [CONTEXTS];
-  logic [CONTEXTS-1:0] unread_any;
   logic [CONTEXTS-1:0] owed_any;
   logic [CONTEXTS-1:0] sweep;
 
@@ -92,8 +95,8 @@ module trf_lane_tbuf #(
     .grant_valid (read_any)
   );
 
-  // Reads go first unless the FIFO is filling
-  assign read_valid = read_any & ~(fifo_high & write_wanted);
+  // Reads go first unless the FIFO is full with a flit arriving
+  assign read_valid = read_any & ~(fifo_full & write_wanted);
   assign read_select = read_grant & {CONTEXTS{read_valid}};
   assign write_go = write_wanted & ~read_valid;
   assign head_take = drop | write_go;
@@ -187,12 +190,14 @@ module trf_lane_tbuf #(
     logic send_here;
     logic send_owed;
     logic send_swept;
+    logic give_here;
 
     assign start_here = start_valid && ctl_id == c;
     assign stop_here = stop_valid && ctl_id == c;
     assign write_here = write_go && head_ctx == c;
     assign read_here = read_select[c];
-    assign owed_here = (drop && head_ctx == c) || (free_valid && free_ctx == c);
+    assign give_here = give_back[c];
+    assign owed_here = (drop && head_ctx == c) || (free_valid && free_ctx == c) || head_free[c];
     assign send_here = free_grant[c] & ~hold;
     assign send_owed = send_here & owed_any[c];
     assign send_swept = send_here & ~owed_any[c];
@@ -219,12 +224,18 @@ module trf_lane_tbuf #(
     logic [7:0] read_q;
     logic [7:0] write_q;
     logic [7:0] read_next;
+    logic [7:0] read_depth;
+    logic [7:0] read_back;
 
     assign read_next = (read_q[1:0] == 2'd3 && read_q[7:2] == last_q) ? {base_q, 2'd0} : read_q + 8'd1;
 
+    // Step the read pointer back over the words that the decoder gives back, round the region
+    assign read_depth = read_q - {base_q, 2'd0};
+    assign read_back = read_q - 8'(give_words) + ((read_depth < 8'(give_words)) ? {last_q - base_q + 6'd1, 2'd0} : 8'd0);
+
     trf_clock_gate u_pointer_gate (
       .clk         (clk),
-      .enable      (!rst_n || start_here || write_here || read_here),
+      .enable      (!rst_n || start_here || write_here || read_here || give_here),
       .test_enable (scan_en),
       .gated_clk   (pointer_clk)
     );
@@ -236,6 +247,8 @@ module trf_lane_tbuf #(
       end else begin
         if (read_here) begin
           read_q <= read_next;
+        end else if (give_here) begin
+          read_q <= read_back;
         end
         if (write_here) begin
           write_q <= write_next;
@@ -261,7 +274,7 @@ module trf_lane_tbuf #(
 
     trf_clock_gate u_count_gate (
       .clk         (clk),
-      .enable      (!rst_n || start_here || stop_here || write_here || read_here || owed_here || send_here),
+      .enable      (!rst_n || start_here || stop_here || write_here || read_here || owed_here || send_here || give_here),
       .test_enable (scan_en),
       .gated_clk   (count_clk)
     );
@@ -281,6 +294,9 @@ module trf_lane_tbuf #(
         end else if (stop_here) begin
           unread_q <= stop_count;
           unread_any_q <= unread_any_q || stop_words != '0 || write_here;
+        end else if (give_here) begin
+          unread_q <= unread_q + 9'(give_words) + 9'(write_here);
+          unread_any_q <= 1'b1;
         end else begin
           unread_q <= count_step(unread_q, write_here, unread_down);
           unread_any_q <= write_here || (unread_down ? |unread_q[8:1] : unread_any_q);
