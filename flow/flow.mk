@@ -283,22 +283,30 @@ $(FLOW_STAMPS)/top-final.done: $(FLOW_STAMPS)/top-route.done $(FLOW_STAMPS)/lane
 	$(TOP_ORFS) do-6_report do-gds
 	touch $@
 
-# Hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF, SDC
+# Hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode
+# The top's Liberty views are written in the func mode, and each level gets the
+# SDC of each signed-off mode, as sign-off reads it.
 .PHONY: handoff
 HANDOFF = build/handoff
+HANDOFF_MODES = func shift
 handoff: $(FLOW_STAMPS)/top-final.done
-	$(TOP_ORFS) run RUN_SCRIPT=flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow CORNERS=slow
-	$(TOP_ORFS) run RUN_SCRIPT=flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast CORNERS=fast
-	$(TOP_ORFS) run RUN_SCRIPT=flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_typical CORNERS=typical
+	$(TOP_ORFS) run RUN_SCRIPT=flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow CORNERS=slow SIGNOFF_MODE=func
+	$(TOP_ORFS) run RUN_SCRIPT=flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast CORNERS=fast SIGNOFF_MODE=func
+	$(TOP_ORFS) run RUN_SCRIPT=flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_typical CORNERS=typical SIGNOFF_MODE=func
+	for level in trf_lane trf_top; do mkdir -p $(abspath $(HANDOFF))/$$level; done
+	for mode in $(HANDOFF_MODES); do \
+	    $(LANE_ORFS) run RUN_SCRIPT=flow/common/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_$$mode CORNERS=slow \
+	        SIGNOFF_MODE=$$mode TRF_HANDOFF_SDC=$(abspath $(HANDOFF))/trf_lane/trf_lane_$$mode.sdc || exit 1; \
+	    $(TOP_ORFS) run RUN_SCRIPT=flow/common/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_$$mode CORNERS=slow \
+	        SIGNOFF_MODE=$$mode TRF_HANDOFF_SDC=$(abspath $(HANDOFF))/trf_top/trf_top_$$mode.sdc || exit 1; \
+	done
 	for level in trf_lane trf_top; do \
 	    results=$(FLOW_WORK)/results/asap7/$$level/$(FLOW_VARIANT); \
-	    mkdir -p $(HANDOFF)/$$level; \
 	    cp $$results/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
 	    cp $$results/$$level.lef $$results/$${level}_slow.lib $$results/$${level}_fast.lib \
 	        $$results/$${level}_typical.lib $(HANDOFF)/$$level/; \
 	    cp $$results/6_final.v $(HANDOFF)/$$level/$$level.v; \
 	    cp $$results/6_final.spef $(HANDOFF)/$$level/$$level.spef; \
-	    cp $$results/6_final.sdc $(HANDOFF)/$$level/$$level.sdc; \
 	done
 	@echo "flow: hand-off views in $(HANDOFF)"
 

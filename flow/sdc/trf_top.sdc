@@ -42,7 +42,10 @@ if {$mode eq "flow"} {
 }
 
 # Port drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views are written without drivers, because their reader times its own.
+if {![info exists ::env(LANE_VIEW)]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl

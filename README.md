@@ -212,8 +212,29 @@ for `make model`, rumur.
   landing that brought it passed in 1,564 s.
 - `make handoff` wrote the hand-off views of both levels to build/handoff
   from top-f12 and the lane's lane-f12 (GDS, LEF, Liberty per corner,
-  netlist, SPEF and SDC; the SPEF is the flow's extraction, not
-  sign-off's). `make signoff` has not been run end to end.
+  netlist, SPEF and one SDC in the flow's own mode). It has not been run
+  since it writes the top's Liberty without port drivers in the func mode
+  and one SDC per signed-off mode. `make signoff` has not been run end to
+  end.
+
+## Hand-off views
+
+`make handoff` writes the views of both levels to build/handoff/LEVEL/ from
+the final databases.
+
+| File | Contents |
+|---|---|
+| LEVEL.gds | layout |
+| LEVEL.lef | abstract |
+| LEVEL_slow.lib, LEVEL_fast.lib, LEVEL_typical.lib | timing views per corner, without port drivers. The top's are written in the func mode, the lane's are those that the top reads (the flow's own mode) |
+| LEVEL.v | routed netlist |
+| LEVEL.spef | the flow's extraction, not sign-off's |
+| LEVEL_func.sdc | func mode: `scan_en` held at 0, `clk` at 1.0 GHz |
+| LEVEL_shift.sdc | shift mode: `scan_en` held at 1, `clk` at 100 MHz |
+
+Each SDC is the level's own constraints read with `SIGNOFF_MODE` set to the
+mode on the routed tree with its parasitics, and written out resolved
+(flow/common/handoff_sdc.tcl).
 
 ## Layout of the repository
 
