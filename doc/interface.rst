@@ -133,8 +133,9 @@ sequencer, the lanes. It must stay low for at least 4 ``clk`` cycles. While the
 block is in reset ``axi_arvalid``, ``axi_rready``, ``rec_valid`` and
 ``pwr_off_req`` are 0 and credit returns are ignored.
 
-``trst_n`` resets the test access port alone: the instruction register reads
-IDCODE, and every data register of the port returns to its reset value. It must
+``trst_n`` resets the test access port alone. Test-Logic-Reset, reached by
+``trst_n`` or by ``tms``, selects IDCODE and returns every data register of the
+port except MBIST_STATUS to its reset value. It must
 stay low for at least 3 ``tck`` cycles with ``tck`` running. It does not
 disturb ``clk`` logic. In particular, clearing the MBIST start bit does not
 start a test, and the control-stream base that ``clk`` logic has already taken
@@ -166,6 +167,7 @@ Each of the 64 lane contexts (4 lanes of 16) has a descriptor that names a
 trace: a start address and a length in 64-byte blocks. The fetch engine reads a
 running context's trace in order, one 64-byte block per AXI4 read, and issues a
 read only when the context's trace-buffer region has four free 16-byte words.
+A trace's addresses wrap from the top of the 40-bit space to 0.
 The control stream is read the same way from CTRL_BASE upwards, one block per
 read, while the parser has room for both beats of the read.
 
@@ -188,8 +190,8 @@ Configuration packets
 
 The control stream is a sequence of 32-byte packets, one per beat. Byte 0 is
 the opcode, and byte 1 names the lane context (bits 5:4 lane, bits 3:0
-context). Unused bytes should be 0. The parser handles one packet at a time,
-in order.
+context). Bits and bytes that this paragraph and the table do not name are
+ignored. The parser handles one packet at a time, in order.
 
 .. list-table::
    :header-rows: 1
@@ -247,7 +249,8 @@ Region base and size count 4-word (64-byte) steps, and a size of 0 means 64.
 A region is the words ``(4 x base + k) mod 256`` for ``k`` below ``4 x size``,
 so a region may wrap round the end of the trace buffer. Regions of running
 contexts of one lane must not overlap. A length of 0 is legal, and such a
-context runs without fetching.
+context runs without fetching. Descriptors are kept through ``rst_n``. A START
+needs a DESC of its context since power-up and since the last memory test.
 
 Context life cycle
 ------------------
@@ -433,13 +436,13 @@ on the falling edge of ``tck``.
    * - ``0x3``
      - MBIST_STATUS
      - 33 bits, read only
-     - 0
+     - 0 at ``rst_n``; kept through ``trst_n`` and the memory test's reset
      - bit 0 done, bits 30:1 fail per macro, bit 31 lanes off, bit 32 refused
    * - ``0x4``
      - CTRL_BASE
      - 40 bits
      - 0
-     - Control-stream base address
+     - Control-stream base address (bits 5:0 ignored)
    * - ``0x5``
      - TEST_MODE
      - 1 bit
@@ -460,7 +463,11 @@ Memory test
 
 A start request is accepted only when no context runs, no read is outstanding
 and the lanes are on. Otherwise it sets refused (and lanes off, when that is
-the cause) and nothing else happens. An accepted request clears done, fail,
+the cause) and nothing else happens. A request while a test runs is ignored. A
+rise of MBIST_CTRL that reaches ``clk`` logic while ``rst_n`` holds that logic
+in reset is also ignored. Request a test only after every record credit has
+returned, because the reset at the end of the test sets each credit counter
+to 8. An accepted request clears done, fail,
 refused and lanes off, holds fetch, the parser and the lanes' functional logic, and runs
 March 9N on all nine macros at once: ``any(w0); up(r0,w1); up(r1,w0);
 down(r0,w1); down(r1,w0)``, where 0 is a checkerboard background (``0x5``
@@ -534,7 +541,8 @@ The top sends ``crd_count`` from a register. The count on the port in cycle
 later than that itself, and presents a record of context ``c`` only while the
 count exceeds that number. The count saturates at 7, which is more than the
 records that can be in the loop, so one context alone can present a record in
-every cycle when the timing pipeline returns its credits promptly.
+every cycle when the timing pipeline returns each credit no later than 3
+cycles after its record.
 
 A flit arrives only for a word that the lane has freed, so the link needs no
 other flow control. A ``ctl`` stop and a flit of the same context can arrive in

@@ -204,8 +204,10 @@ yet parameterized for fewer contexts.
 Budgets
 -------
 
-Throughput. AXI supplies 32 bytes per cycle, so four records per cycle need a
-mean record length of at most 8 bytes. The trace buffer port carries writes
+Throughput. AXI supplies 32 bytes per cycle, which is four records per cycle
+at a mean record length of 8 bytes. With several contexts on a lane, full rate
+needs a mean below 8 bytes. One context per lane holds it up to 8 bytes. The
+trace buffer port carries writes
 and reads of 16 bytes, so it is fully used at a mean of 8 bytes. The fetch
 engine issues at most one read every two cycles, which is also 32 bytes per
 cycle. The record format keeps the common records at 4 to 8 bytes.
