@@ -132,12 +132,18 @@ Lane pipeline
      - Link input register at the south edge, flit into a 4-entry input FIFO
    * - L1
      - Trace buffer, one write or one read per cycle. The decoder reads first
-       unless the FIFO holds three or more flits
+       unless the FIFO is full and a flit arrives. A slot that L3 leaves is
+       read for again in the same cycle
    * - L2
      - Read data into the context's window. Each context has two 16-byte
        slots, and one third slot per lane is lent to the context that is
        being decoded back to back, which then has 33 to 48 bytes ahead of its
-       decode point with two reads in flight
+       decode point with two reads in flight. The slot is lent only to a
+       context with fewer than eight records between L3 and the north port.
+       An owner that cannot decode, because it has eight there or its next
+       word is not yet in the buffer, gives
+       the words from the third slot onwards back to the trace buffer, which
+       reads them again later
    * - L3
      - Record select at the context's byte offset, header decode, offset
        update
@@ -176,6 +182,12 @@ an entry was written at least 32,768 records earlier, so the interface rule
 (no producer at 32,768 or more) holds, and every entry that stays valid is
 less than 65,536 records old. No scrub sweep is needed, and the result does
 not depend on free port slots.
+
+A trace-buffer word is freed when the decode point leaves it. The decode
+point's own word is freed earlier when its record waits for a second word that
+the buffer does not yet hold, because a region of one step could otherwise
+never take the next block. Such a word is not freed again at its pop, and its
+context does not take the third slot until the decode point leaves it.
 
 Per-context state is held in banks behind clock gates, several per context
 (decoder state, PC and address bases, each window slot, and the context's
