@@ -80,6 +80,8 @@ module trf_lane_decode #(
   // L3 results used by the context banks
   logic [4:0] next_offset;
   logic [3:0] next_field;
+  logic       next_crosses;
+  logic       next_ends;
   logic       l3_pad;
   logic       l3_live;
   logic       l3_pop;
@@ -102,7 +104,6 @@ module trf_lane_decode #(
     logic [1:0] fill_slot;
     logic [1:0] first_next;
     logic [1:0] words_left;
-    logic [4:0] span;
     logic [1:0] usable;
     logic [1:0] after;
     logic       crosses;
@@ -126,6 +127,8 @@ module trf_lane_decode #(
     logic       fresh_q;
     logic       freed_q;
     logic       keep_field_q;
+    logic       crosses_q;
+    logic       ends_q;
 
     assign start_here = start_valid && ctl_id == c;
     assign stop_here = stop_valid && ctl_id == c;
@@ -187,9 +190,10 @@ module trf_lane_decode #(
     end
 
     // Readiness of the record at the offset
-    assign span = {1'b0, offset_q} + {1'b0, field_q};
-    assign crosses = span[4];
-    assign ends_word = span == 5'd15;
+    // Whether it crosses into the next word or ends its word is kept in flops beside the offset
+    // and length, since an add of the two came too late for the read pick.
+    assign crosses = crosses_q;
+    assign ends_word = ends_q;
     assign usable = words_q + 2'(fill_here);
     assign complete = usable >= 2'd2 || (usable == 2'd1 && ((words_q == '0 && !keep_field_q) || !crosses));
 
@@ -201,7 +205,7 @@ module trf_lane_decode #(
     assign pending_work[c] = running[c] && (complete || held_q != words_q);
 
     // Count a word that L3 leaves now as free for the read pick, so that the window refills a cycle
-    // sooner. The local span gives the same pop as the L3 datapath without its select.
+    // sooner. The bank's own flags give the same pop as the L3 datapath without its select.
     assign pop_soon = l3_valid && l3_select[c] && (crosses || ends_word);
     assign held_soon = held_q - 2'(pop_soon);
 
@@ -240,6 +244,8 @@ module trf_lane_decode #(
         fresh_q <= 1'b1;
         freed_q <= 1'b0;
         keep_field_q <= 1'b0;
+        crosses_q <= 1'b0;
+        ends_q <= 1'b0;
       end else if (stop_here) begin
         words_q <= '0;
         held_q <= '0;
@@ -250,10 +256,15 @@ module trf_lane_decode #(
         if (l3_here) begin
           offset_q <= next_offset[3:0];
         end
+        // A record taken from a fresh word starts at byte 0, so it never crosses
         if (fill_here && words_left == '0 && !keep_field_q) begin
           field_q <= fill_data[3:0];
+          crosses_q <= 1'b0;
+          ends_q <= fill_data[3:0] == 4'hf;
         end else if (l3_here) begin
           field_q <= next_field;
+          crosses_q <= next_crosses;
+          ends_q <= next_ends;
         end
         if (pop_here) begin
           first_q <= first_next;
@@ -444,6 +455,19 @@ module trf_lane_decode #(
   assign next_offset = last_byte + 5'd1;
   assign l3_pop = next_offset[4];
   assign next_field = view[{next_offset, 3'd0} +: 4];
+
+  // Work out at each byte whether a record there would cross or end its word, and select the flags
+  // with the next offset beside the length
+  logic [31:0] byte_crosses;
+  logic [31:0] byte_ends;
+
+  for (genvar b = 0; b < 32; b++) begin : g_byte
+    assign byte_crosses[b] = 5'(view[8*b +: 4]) + 5'(b % 16) >= 5'd16;
+    assign byte_ends[b] = 5'(view[8*b +: 4]) + 5'(b % 16) == 5'd15;
+  end
+
+  assign next_crosses = byte_crosses[next_offset];
+  assign next_ends = byte_ends[next_offset];
 
   assign l3_pad = record[7:6] == 2'd2;
   assign l3_live = l3_valid && running[l3_ctx] && !(stop_valid && ctl_id == l3_ctx);
