@@ -50,7 +50,11 @@
       "+test=stalls",
       "+test=stop",
       "+test=reset",
-      "+test=bist"
+      "+test=bist",
+      "+test=region",
+      "+test=hold",
+      "+test=mixed",
+      "+test=burst"
     ]
   },
   "spec": "doc/specification.rst",

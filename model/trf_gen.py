@@ -226,6 +226,31 @@ class TraceBuilder:
         else:
             self.branch(self.rng.choice((5, 6)))
 
+    def sized(self, length):
+        rng = self.rng
+        if length <= 3:
+            self.emit(self.kind(), rng.randrange(4), length, *self.operands(0.7, 2))
+        elif length == 4:
+            self.alu()
+        elif length <= 6 and rng.random() < 0.3:
+            self.branch(length)
+        elif length <= 10:
+            self.memory_access(rng.choice((LOAD, LOAD, STORE)), length)
+        else:
+            # Short PC delta, so that the address delta takes all six bytes
+            pc_size = length - 10
+            body = (4 * rng.randint(1, 60)).to_bytes(pc_size, "little")
+            body += self.address_delta(6).to_bytes(6, "little", signed=True)
+            operands = self.operands(0.6, rng.choice((1, 2)))
+            self.emit(self.kind(), rng.randrange(4), length, *operands, pc_size=pc_size, body=body)
+
+    def fill_to(self, offset):
+        while offset - len(self.data) > 20:
+            self.mixed()
+        while len(self.data) < offset:
+            gap = offset - len(self.data)
+            self.sized(gap if gap <= 12 else gap - 8)
+
     def align(self, boundary, pad_length=16):
         while len(self.data) % boundary:
             length = min(pad_length, boundary - len(self.data) % boundary)
@@ -282,13 +307,47 @@ def lossy_trace(rng, context, losses, records):
     return unique(make)
 
 
-def eight_byte_trace(rng, context, records):
+def eight_byte_trace(rng, context, records, lead=0):
     def make():
         trace = TraceBuilder(rng, context, unwritten=rng.sample(range(64), 5))
         trace.sync(start_pc(context), 0, 8)
+        if lead:
+            trace.sized(lead)
         while trace.count < records:
             trace.eight_byte()
         trace.finish(pad_length=8)
+        return trace
+
+    return bytes(unique(make).data)
+
+
+def spread_trace(rng, context, records, shortest, longest):
+    def make():
+        trace = mixed_builder(rng, context)
+        while trace.count < records:
+            trace.sized(rng.randint(shortest, longest))
+        trace.finish()
+        return trace
+
+    return bytes(unique(make).data)
+
+
+# Cross every block boundary with a record of 2 to 16 bytes, split at a random byte
+def crossing_trace(rng, context, blocks, opening=False):
+    def make():
+        trace = mixed_builder(rng, context)
+        first = 1
+        if opening:
+            for _ in range(11):
+                trace.alu()
+            trace.memory_access(LOAD, 6)
+            first = 2
+        for boundary in range(first, blocks):
+            length = rng.randint(2, 16)
+            trace.fill_to(boundary * model.BLOCK_BYTES - rng.randint(1, length - 1))
+            trace.sized(length)
+        trace.fill_to(blocks * model.BLOCK_BYTES - rng.randint(4, 20))
+        trace.finish()
         return trace
 
     return bytes(unique(make).data)
@@ -723,6 +782,30 @@ def lane_stop(case):
     case.mode = model.MODE_RESTARTED
 
 
+REGION_SIZES = (1, 1, 1, 1, 2, 2, 3, 3, 4, 4, 5, 5, 6, 7, 8, 11)
+
+
+def lane_region(case):
+    base = 2
+    for ctx, size in enumerate(REGION_SIZES):
+        case.add(ctx, crossing_trace(case.rng, ctx, 14, opening=ctx == 0), base % 64, size)
+        base += size
+
+
+def lane_hold(case):
+    case.add(11, eight_byte_trace(case.rng, 11, 3000, lead=3), 0, 48)
+    for number, ctx in enumerate(c for c in range(16) if c != 11):
+        case.add(ctx, eight_byte_trace(case.rng, ctx, 300 if ctx == 3 else 200), 48 + number, 1)
+
+
+def lane_mixed(case):
+    case.add(6, spread_trace(case.rng, 6, 4000, 1, 11), 40, 0)
+
+
+def lane_burst(case):
+    case.add(13, spread_trace(case.rng, 13, 12000, 4, 8), 8, 0)
+
+
 CASES = (
     ("top_workload", top_workload, 101,
      "All 64 contexts run mixed traces of 170 to 270 records in 16-word regions, "
@@ -780,6 +863,18 @@ CASES = (
      "All 16 contexts run 380 to 420 records in 16-word regions. Each trace opens with a normal "
      "record whose deltas give its PC and address, then reads every register about 11 times in "
      "352 records that write none, then runs mixed records."),
+    ("lane_region", lane_region, 208,
+     "All 16 contexts run 14 blocks in regions of 1 to 11 steps, and a record of 2 to 16 bytes "
+     "crosses every block boundary. Context 0 has a region of one step, and its trace opens with "
+     "a sync record, eleven ALU records and a 6-byte load at byte 60."),
+    ("lane_hold", lane_hold, 209,
+     "Context 11 runs 3,000 records in a 48-step region. All are 8 bytes long except the second, "
+     "of 3 bytes, so every second record after it crosses a word. The other 15 contexts run 200 "
+     "records of 8 bytes (300 for context 3) in one step each."),
+    ("lane_mixed", lane_mixed, 210,
+     "Context 6 runs 4,000 records of 1 to 11 bytes, drawn uniformly, in the whole buffer from word 160."),
+    ("lane_burst", lane_burst, 211,
+     "Context 13 runs 12,000 records of 4 to 8 bytes, drawn uniformly, in the whole buffer from word 32."),
 )
 
 

@@ -61,6 +61,8 @@ module trf_lane_feeder (
 
   int round_trip = 20;
   int link_percent = 100;
+  int burst = 1;
+  int group_left [16];
   int cycle = 0;
   int errors = 0;
   int last_issue = -10;
@@ -118,6 +120,11 @@ module trf_lane_feeder (
     link_percent = percent;
   endtask
 
+  // Reserve blocks in groups, so that the flits of a group's reads reach the lane back to back
+  task automatic configure_burst(input int blocks);
+    burst = blocks;
+  endtask
+
   task automatic fail(input string message);
     errors++;
     if (errors <= 10)
@@ -134,6 +141,7 @@ module trf_lane_feeder (
       free[c] = 0;
       held[c] = 0;
       reserved[c] = 0;
+      group_left[c] = 0;
       maturing[c].delete();
       remaining[c] = 0;
       padding[c] = 1'b0;
@@ -247,6 +255,7 @@ module trf_lane_feeder (
         if (command.start) begin
           running[c] = 1'b1;
           sent[c] = 0;
+          group_left[c] = 0;
           free[c] = words[c];
           maturing[c].delete();
           remaining[c] = 0;
@@ -262,23 +271,29 @@ module trf_lane_feeder (
         end
       end
 
-      // Reserve the next block of a context, as a read of four words
+      // Reserve the next block of a context, as a read of four words. The first block of a
+      // group also waits for the words of the rest of the group.
       if (cycle - last_issue >= 2) begin
         for (int k = 0; k < 16; k++) begin
           int c;
           int count;
+          int needed;
           c = (next_ctx + k) % 16;
           count = length[c] - sent[c];
           if (count > 4)
             count = 4;
-          if (running[c] && count > 0 && free[c] >= count && cycle >= start_cycle[c] + START_GAP)
+          needed = count;
+          if (group_left[c] == 0)
+            needed = length[c] - sent[c] < 4 * burst ? length[c] - sent[c] : 4 * burst;
+          if (running[c] && count > 0 && free[c] >= needed && cycle >= start_cycle[c] + START_GAP)
           begin
             free[c] -= count;
             reserved[c] += count;
             sent[c] += count;
             link.push_back('{ctx: c, flits: count});
             last_issue = cycle;
-            next_ctx = (c + 1) % 16;
+            group_left[c] = group_left[c] == 0 ? burst - 1 : group_left[c] - 1;
+            next_ctx = group_left[c] == 0 ? (c + 1) % 16 : c;
             break;
           end
         end

@@ -69,6 +69,21 @@ module trf_lane_tb;
   int window_start_count = 0;
   int window_end_count = 0;
 
+  // Worst 1,000-cycle window of one context
+  bit rate_on = 1'b0;
+  bit rate_slot [1000];
+  int rate_ctx = 0;
+  int rate_sum = 0;
+  int rate_index = 0;
+  int rate_cycles = 0;
+  int rate_records = 0;
+  int rate_worst = -1;
+  int rate_worst_end = 0;
+  int rate_lowest = -1;
+
+  // Cycles without port activity that count as a hang, 0 for none
+  int hang_limit = 0;
+
   trf_lane dut (
     .clk           (clk),
     .rst_n         (rst_n),
@@ -312,6 +327,170 @@ module trf_lane_tb;
     end
   endtask
 
+  // Start the worst-window count of one context
+  task automatic rate_begin(input int c);
+    foreach (rate_slot[i])
+      rate_slot[i] = 1'b0;
+    rate_ctx = c;
+    rate_sum = 0;
+    rate_index = 0;
+    rate_cycles = 0;
+    rate_records = 0;
+    rate_worst = -1;
+    rate_on = 1'b1;
+  endtask
+
+  // Report the worst window, which must hold a record in every cycle
+  task automatic rate_end(input string name);
+    rate_on = 1'b0;
+    if (rate_cycles < 2000) begin
+      fail($sformatf("%s: measured %0d cycles, fewer than 2000", name, rate_cycles));
+    end else begin
+      phase($sformatf("%s: context %0d, %0d records in %0d cycles, worst 1,000-cycle window %0d records (cycles %0d to %0d)",
+                      name, rate_ctx, rate_records, rate_cycles, rate_worst, rate_worst_end - 999,
+                      rate_worst_end));
+      if (rate_lowest < 0 || rate_worst < rate_lowest)
+        rate_lowest = rate_worst;
+      if (rate_worst < 1000)
+        fail($sformatf("%s: context %0d presents %0d records in its worst 1,000-cycle window, below 1,000",
+                       name, rate_ctx, rate_worst));
+    end
+  endtask
+
+  // Count a context's records between 10% and 90% of its stream
+  task automatic measure(input int c, input string name);
+    while (emitted[c] < streams.length[c] / 10)
+      @(posedge clk);
+    rate_begin(c);
+    while (emitted[c] < streams.length[c] - streams.length[c] / 10)
+      @(posedge clk);
+    rate_end(name);
+  endtask
+
+  // Start a context and wait until the lane has the start, so that its count is cleared
+  task automatic start_now(input int c);
+    feeder.start(c);
+    while (!feeder.running[c])
+      @(posedge clk);
+    wait_cycles(2);
+  endtask
+
+  task automatic place(input int c, input int base, input int size);
+    feeder.base[c] = base;
+    feeder.size[c] = size;
+    feeder.words[c] = 4 * (size == 0 ? 64 : size);
+  endtask
+
+  // Stop every running context, then run the given ones in new regions
+  task automatic run_regions(input string name, input int contexts [$], input int bases [$],
+                             input int sizes [$]);
+    phase(name);
+    for (int c = 0; c < 16; c++)
+      if (feeder.running[c])
+        feeder.stop(c, 1'b0, 1'b0);
+    while (!feeder.settled())
+      @(posedge clk);
+    streams.restart();
+    for (int c = 0; c < 16; c++)
+      streams.set_mode(c, 0);
+    foreach (contexts[i]) begin
+      place(contexts[i], bases[i], sizes[i]);
+      streams.set_mode(contexts[i], 1);
+      feeder.start(contexts[i]);
+    end
+    wait_for_end(name);
+  endtask
+
+  // Run the case's regions, then every size from 1 to 63 steps beside its complement, then 64
+  task automatic run_region();
+    hang_limit = 2000;
+    phase("regions of the case");
+    run_plain();
+    for (int size = 1; size <= 32; size++)
+      run_regions($sformatf("regions of %0d and %0d steps", size, 64 - size),
+                  '{size % 16, (size + 8) % 16}, '{5 * size % 64, 6 * size % 64}, '{size, 64 - size});
+    run_regions("region of 64 steps", '{0}, '{37}, '{0});
+  endtask
+
+  // Measure context 11 while other contexts keep their credits with records still to decode
+  task automatic run_hold();
+    int base;
+    int size;
+    bit waiting;
+
+    phase("context 11, then context 3 in 16 steps with its credits kept");
+    base = feeder.base[3];
+    size = feeder.size[3];
+    for (int c = 0; c < 16; c++)
+      if (c != 3 && c != 11)
+        streams.set_mode(c, 0);
+    place(3, 48, 16);
+    pipeline.keep(3, 1'b1);
+    start_now(11);
+    wait_cycles(200);
+    start_now(3);
+    while (emitted[3] < 8)
+      @(posedge clk);
+    measure(11, "beside context 3");
+    pipeline.keep(3, 1'b0);
+    wait_for_end("context 3 released");
+
+    phase("context 11, then the other 15 contexts in one step each with their credits kept");
+    feeder.stop(3, 1'b0, 1'b0);
+    feeder.stop(11, 1'b0, 1'b0);
+    while (!feeder.settled())
+      @(posedge clk);
+    place(3, base, size);
+    streams.restart();
+    for (int c = 0; c < 16; c++)
+      streams.set_mode(c, 1);
+    start_now(11);
+    wait_cycles(200);
+    for (int c = 0; c < 16; c++) begin
+      if (c != 11) begin
+        pipeline.keep(c, 1'b1);
+        start_now(c);
+      end
+    end
+    waiting = 1'b1;
+    while (waiting) begin
+      @(posedge clk);
+      waiting = 1'b0;
+      for (int c = 0; c < 16; c++)
+        if (c != 11 && emitted[c] < 8)
+          waiting = 1'b1;
+    end
+    measure(11, "beside 15 contexts");
+    for (int c = 0; c < 16; c++)
+      pipeline.keep(c, 1'b0);
+    wait_for_end("15 contexts released");
+  endtask
+
+  // Run context 6 at a memory latency of 100 cycles, then of 480
+  task automatic run_mixed();
+    phase("latency 100");
+    feeder.start(6);
+    measure(6, "latency 100");
+    wait_for_end("latency 100");
+
+    phase("latency 480");
+    feeder.stop(6, 1'b0, 1'b0);
+    while (!feeder.settled())
+      @(posedge clk);
+    feeder.configure(490, 100);
+    streams.restart();
+    start_now(6);
+    measure(6, "latency 480");
+    wait_for_end("latency 480");
+  endtask
+
+  task automatic run_burst();
+    feeder.configure_burst(2);
+    feeder.start(13);
+    measure(13, "two reads back to back");
+    wait_for_end(test);
+  endtask
+
   // Run the long trace in context 9 alone, then in the other 15 contexts at once, so that
   // every context's copy of the rename half flags passes 32,768 and 65,536 records. The
   // starts are spread out, so that the contexts reach the half boundaries at different times.
@@ -485,9 +664,31 @@ module trf_lane_tb;
         window_end_count = records;
       end
 
+      // Slide the worst-window count by one cycle
+      if (rate_on) begin
+        bit hit;
+        hit = rec_valid && int'(rec_ctx) == rate_ctx;
+        rate_sum += int'(hit) - int'(rate_slot[rate_index]);
+        rate_slot[rate_index] = hit;
+        rate_index = (rate_index + 1) % 1000;
+        rate_cycles++;
+        rate_records += int'(hit);
+        if (rate_cycles >= 1000 && (rate_worst < 0 || rate_sum < rate_worst)) begin
+          rate_worst = rate_sum;
+          rate_worst_end = cycle;
+        end
+      end
+
       if (cycle % 5000 == 0)
         $display("cycle %0d: %0d records, %0d flits, %0d streams incomplete", cycle, records,
                  feeder.flit_count, streams.incomplete());
+
+      if (hang_limit > 0 && quiet >= hang_limit && streams.incomplete() != 0) begin
+        fail($sformatf("hang: nothing on the ports for %0d cycles, %0d streams incomplete", quiet,
+                       streams.incomplete()));
+        streams.check_complete("hang");
+        finish();
+      end
     end
 
     if (error_total() > ERROR_LIMIT) begin
@@ -530,9 +731,12 @@ module trf_lane_tb;
       watchdog = 1300000;
     if (test == "reset")
       watchdog = 60000;
+    if (test == "region")
+      watchdog = 100000;
     case (test)
-      "workload", "neighbours", "long", "stop", "reset", "bist": feeder.configure(30, 100);
-      "single": feeder.configure(110, 100);
+      "workload", "neighbours", "long", "stop", "reset", "bist", "region": feeder.configure(30, 100);
+      "single", "mixed", "burst": feeder.configure(110, 100);
+      "hold": feeder.configure(50, 100);
       "stalls": begin
         feeder.configure(40, 70);
         pipeline.configure(4, 60, 50);
@@ -556,11 +760,17 @@ module trf_lane_tb;
       "stop":  run_stop();
       "bist":  run_bist();
       "long":  run_long();
+      "region": run_region();
+      "hold":  run_hold();
+      "mixed": run_mixed();
+      "burst": run_burst();
       default: run_plain();
     endcase
 
     if (test == "workload" || test == "single" || test == "neighbours")
       report_figure();
+    if (rate_lowest >= 0)
+      $display("FIGURE records_per_kcycle %0d", rate_lowest);
     finish();
   end
 

@@ -27,6 +27,7 @@ module trf_timing_pipeline (
   int      credits [16];
   int      extra [16];
   bit      withheld [16];
+  bit      kept [16];
 
   int delay_min = 1;
   int delay_max = 1;
@@ -46,6 +47,7 @@ module trf_timing_pipeline (
       credits[c] = RESET_CREDITS;
       extra[c] = 0;
       withheld[c] = 1'b0;
+      kept[c] = 1'b0;
     end
   endtask
 
@@ -62,8 +64,13 @@ module trf_timing_pipeline (
     withheld[c] = 1'b1;
   endtask
 
+  // Keep every credit of one context back until released, while the others return as set
+  task automatic keep(input int c, input bit on);
+    kept[c] = on;
+  endtask
+
   function automatic bit can_return(input int c);
-    return !withheld[c] || credits[c] == 0;
+    return !kept[c] && (!withheld[c] || credits[c] == 0);
   endfunction
 
   always @(posedge clk) begin
