@@ -217,7 +217,8 @@ module trf_lane_decode #(
     // Give the shared slot back when its owner cannot decode, returning the words from the shared
     // slot onwards to the buffer for a later read, so that a context stalled on credits or memory
     // never keeps it
-    assign stalled = budget_q == 4'd8 || (!complete && !unread_any[c]);
+    // With nothing in flight, the record waits for memory only as the single word's crossing one
+    assign stalled = budget_q == 4'd8 || (words_q == 2'd1 && crosses && !unread_any[c]);
     assign shared_at = first_q == 2'd0 ? 2'd2 : first_q == 2'd1 ? 2'd1 : 2'd0;
     assign give_here = lent_q && running[c] && !stop_here && !in_l3 && !freed_q && held_q == words_q && held_q > shared_at && stalled;
     assign give_back[c] = give_here;
@@ -362,10 +363,12 @@ module trf_lane_decode #(
   end
 
   // Select the count of the words given back, from the one owner
+  // The owner's count is taken whether it gives back or not, to keep the late give out of the
+  // trace buffer's pointer arithmetic.
   always_comb begin
     give_words = '0;
     for (int c = 0; c < CONTEXTS; c++) begin
-      give_words = give_words | (given[c] & {2{give_back[c]}});
+      give_words = give_words | (given[c] & {2{lent[c]}});
     end
   end
 
