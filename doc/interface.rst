@@ -135,8 +135,11 @@ block is in reset ``axi_arvalid``, ``axi_rready``, ``rec_valid`` and
 
 ``trst_n`` resets the test access port alone. Test-Logic-Reset, reached by
 ``trst_n`` or by ``tms``, selects IDCODE and returns every data register of the
-port except MBIST_STATUS to its reset value. It must
-stay low for at least 3 ``tck`` cycles with ``tck`` running. It does not
+port except MBIST_STATUS to its reset value. ``trst_n`` acts at once, whether
+or not ``tck`` runs, and must stay low for at least 3 ``tck`` periods. The port
+stays in Test-Logic-Reset for the first two rising edges of ``tck`` after
+``trst_n`` rises, so you must hold ``tms`` at 1 for both and raise ``trst_n`` at
+least half a ``tck`` period before the first. A reset of the port does not
 disturb ``clk`` logic. In particular, clearing the MBIST start bit does not
 start a test, and the control-stream base that ``clk`` logic has already taken
 is kept.
@@ -153,9 +156,16 @@ After ``rst_n`` is released the block runs this start-up, in order:
 3. Fetching of the control stream from the base address held in the test
    access port's CTRL_BASE register (reset value 0).
 
-Steps 1 and 2 overlap. The control-stream base is taken in the cycle after
-``rst_n`` is released, so CTRL_BASE must be written before that and must not
-change while ``rst_n`` is high.
+Step 2 waits for the end of step 1, so that the lanes stay clamped and in
+reset while the regulator finishes a removal of ``VDD_RPL`` that it began
+before the reset (see Power sequence).
+
+The control-stream base is taken from CTRL_BASE while ``rst_n`` holds the
+block, for the last time in the second cycle after ``rst_n`` is released.
+CTRL_BASE must therefore be written before ``rst_n`` is released and must not
+change until that cycle has passed. A later change, by a write or by
+``trst_n``, takes effect at the next reset by ``rst_n``. The reset at the end
+of a memory test keeps the base.
 
 The record credit counters are reset to 8 for every lane context. A timing
 pipeline must therefore be reset together with the block.
@@ -404,6 +414,23 @@ records that leave before isolation are those that a lane can emit during the
 drain with the credits that the timing pipeline gives. Queued records, partial
 records and trace data still in a lane at isolation are lost, and a context
 restarted after power-on begins its trace again.
+
+A block reset drops ``pwr_off_req`` at once, even while the request still
+waits for ``pwr_good`` to fall. The regulator may then keep ``VDD_RPL``, or it
+may finish the removal and restore the rail later. If it finishes the removal,
+it must lower ``pwr_good`` within 1,024 cycles of seeing the request fall,
+because the lanes are held only until the post-reset interval is over.
+
+If ``pwr_good`` is seen low while the lanes are on, during the drain or during
+the power-on half, the top closes the clamps and resets the lanes. The lanes
+are then off as at step 4 of the power-off half, and a START that is still in
+progress is ignored. During the drain the power-off half goes on with
+isolation and waits for POWER_ON as usual. Otherwise the power-on half runs
+again once ``pwr_good`` is seen high, with no POWER_ON packet and with
+``pwr_off_req`` at 0. The clamps close at the fourth or fifth ``clk`` edge
+after ``pwr_good`` falls, so a regulator that removes ``VDD_RPL`` without a
+request must lower ``pwr_good`` at least 5 cycles before the rail leaves its
+range.
 
 ``pwr_off_req`` is 0 while ``scan_en`` is 1. While TEST_MODE is set,
 isolation is off and ``pwr_off_req`` is 0, whatever the sequencer state.

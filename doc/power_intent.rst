@@ -119,10 +119,10 @@ registers. ``pwr_good`` is seen through a two-stage synchronizer.
      - ``pwr_good`` seen low
      - ``lane_rst_n`` cleared, lanes off
    * - ``OFF``
-     - the parser takes POWER_ON
+     - the parser takes POWER_ON, or at once when ``request`` is clear
      - ``request`` cleared, ``pwr_off_req`` falls
    * - ``WAKE``
-     - ``pwr_good`` seen high
+     - ``pwr_good`` seen high and the post-reset interval over
      -
    * - ``HOLD``
      - 16 cycles
@@ -130,6 +130,12 @@ registers. ``pwr_good`` is seen through a two-stage synchronizer.
    * - ``RELEASE``
      - 1 cycle
      - ``isolate`` cleared, clamps open
+
+A ``pwr_good`` seen low in ``RUN``, ``HOLD`` or ``RELEASE`` sets ``isolate``
+and clears ``lane_rst_n`` at once. ``RUN`` then spends one cycle in ``OFF``
+without a request, so that every context ends, or goes to ``ISOLATE`` when the
+parser takes POWER_OFF in the same cycle. ``HOLD`` and ``RELEASE`` return to
+``WAKE``. In ``DRAIN`` a low ``pwr_good`` ends the drain at once.
 
 A block reset puts the sequencer in ``WAKE`` with ``isolate`` set and the
 lanes in reset, so every start-up runs the power-on half. The eight settled

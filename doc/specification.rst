@@ -274,8 +274,9 @@ insertion under 600 ps. SRAM clock pins hang on the register tree.
 
 ``tck`` (50 MHz) clocks the test access port and is asynchronous to ``clk``.
 The crossings are the MBIST start level (synchronizer, rising edge detected in
-``clk``), the status bits (one synchronizer each into ``tck``), and
-CTRL_BASE and TEST_MODE, which are static while ``clk`` logic uses them.
+``clk``), the status bits (one synchronizer each into ``tck``), CTRL_BASE,
+which the fetch engine copies only while ``rst_n`` holds the block, and
+TEST_MODE, which is static while ``clk`` logic uses it.
 
 In the shift mode ``scan_en`` is 1 and ``clk`` is the 100 MHz shift clock.
 
@@ -295,7 +296,7 @@ Resets
      - Every ``clk`` register of the top, the lanes through the sequencer
    * - ``trst_n``
      - ``tck``
-     - 3 ``tck`` cycles
+     - 3 ``tck`` periods
      - The test access port
    * - Lane ``rst_n``
      - ``clk``, in a lane
@@ -310,7 +311,10 @@ cleared by the lane reset, which the sequencer holds for 16 cycles, so that the
 16 per-context clock gates and the two-stage pipelines of the lane all see
 reset. A reset of one domain alone leaves the other running. The post-reset
 interval of 1,024 cycles (Madrone-TRF interface, Reset) discards read data of
-requests issued before a block reset.
+requests issued before a block reset, and the sequencer keeps the lanes clamped
+and in reset until it is over. ``trst_n`` clears the test access port
+asynchronously, and its release passes a two-stage synchronizer in ``tck``
+that holds the controller in Test-Logic-Reset for the first two rising edges.
 
 Power
 -----

@@ -3,6 +3,7 @@
 module trf_fetch (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            block_rst_n,
   input  logic [39:0]     ctrl_base,
   input  logic            lanes_on,
   input  logic            lanes_off,
@@ -77,6 +78,7 @@ module trf_fetch (
   logic         desc_read;
   logic [255:0] desc_wdata;
   logic         context_start;
+  logic         start_taken;
   logic         context_stop;
   logic         grant_hold;
   logic         slot_reserved;
@@ -127,6 +129,7 @@ module trf_fetch (
   logic [40:0]       ar_push;
   logic              ar_pop;
   logic              ar_rest;
+  logic [33:0]       control_base;
   logic [33:0]       control_address;
   logic [1:0]        control_outstanding;
   logic [3:0]        return_valid;
@@ -192,6 +195,11 @@ module trf_fetch (
   assign context_stop = (command == STOPPING) & ~grant_slot;
   assign context_start = (command == STORING) & grant_slot & ~writeback;
   assign cmd_done = desc_write | context_stop | context_start | ((command == DECIDE) & (is_start ? found_running : ~found_running));
+
+  // Drop a START that completes while the lanes are not on
+  // Only a loss of pwr_good while the lanes are on leaves a START in progress then, and the lane
+  // it would reach is held in reset, so neither side may count the context as started.
+  assign start_taken = context_start & lanes_on;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -265,7 +273,7 @@ module trf_fetch (
       ctl_base <= '0;
       ctl_size <= '0;
     end else begin
-      ctl_valid <= context_start | context_stop;
+      ctl_valid <= start_taken | context_stop;
       ctl_start <= context_start;
       ctl_lane <= cmd_ctx[5:4];
       ctl_ctx <= cmd_ctx[3:0];
@@ -301,7 +309,7 @@ module trf_fetch (
     logic stop_hit;
 
     assign issue_hit = grant_pick[ctx];
-    assign start_hit = context_start & cmd_hit[ctx];
+    assign start_hit = start_taken & cmd_hit[ctx];
     assign stop_hit = context_stop & cmd_hit[ctx];
 
     always_ff @(posedge clk) begin
@@ -442,9 +450,17 @@ module trf_fetch (
   // Count the control reads
   assign control_issue = grant_pick[CONTROL];
 
+  // Take the control-stream base only while rst_n holds the block
+  // The reset after a memory test restarts the stream from this copy, because the test access
+  // port may have cleared or rewritten CTRL_BASE since rst_n was released.
+  always_ff @(posedge clk) begin
+    if (!block_rst_n)
+      control_base <= ctrl_base[39:6];
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      control_address <= ctrl_base[39:6];
+      control_address <= control_base;
       control_outstanding <= '0;
     end else begin
       if (fill_valid && fill_control)

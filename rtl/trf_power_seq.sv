@@ -4,6 +4,7 @@ module trf_power_seq (
   input  logic       clk,
   input  logic       rst_n,
   input  logic       block_rst_n,
+  input  logic       interval_done,
   input  logic       pwr_good,
   input  logic       test_mode,
   input  logic       scan_en,
@@ -61,6 +62,10 @@ module trf_power_seq (
   end
 
   // Step through the power-off and power-on halves
+  // A block reset drops the request while the regulator may still finish the removal, so a
+  // start-up leaves WAKE only after the post-reset interval. A pwr_good seen low while the lanes
+  // may be live closes the clamps and resets the lanes at once. Outside the drain, OFF then lasts
+  // one cycle without a request, so that every context ends before the power-on half.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase <= WAKE;
@@ -72,12 +77,20 @@ module trf_power_seq (
       case (phase)
         RUN: begin
           count <= '0;
-          if (power_off)
+          if (!power_good) begin
+            isolate <= 1'b1;
+            lane_rst_n <= 1'b0;
+            if (power_off)
+              phase <= ISOLATE;
+            else
+              phase <= OFF;
+          end else if (power_off) begin
             phase <= DRAIN;
+          end
         end
         DRAIN: begin
           count <= count + 1'b1;
-          if ((settled && quiet == 3'd7) || &count) begin
+          if ((settled && quiet == 3'd7) || &count || !power_good) begin
             phase <= ISOLATE;
             isolate <= 1'b1;
             count <= '0;
@@ -97,26 +110,33 @@ module trf_power_seq (
           end
         end
         OFF: begin
-          if (power_on) begin
+          if (power_on || !request) begin
             phase <= WAKE;
             request <= 1'b0;
           end
         end
         WAKE: begin
           count <= '0;
-          if (power_good)
+          if (power_good && interval_done)
             phase <= HOLD;
         end
         HOLD: begin
           count <= count + 1'b1;
-          if (count[3:0] == 4'd15) begin
+          if (!power_good) begin
+            phase <= WAKE;
+          end else if (count[3:0] == 4'd15) begin
             phase <= RELEASE;
             lane_rst_n <= 1'b1;
           end
         end
         RELEASE: begin
-          phase <= RUN;
-          isolate <= 1'b0;
+          if (!power_good) begin
+            phase <= WAKE;
+            lane_rst_n <= 1'b0;
+          end else begin
+            phase <= RUN;
+            isolate <= 1'b0;
+          end
         end
       endcase
     end

@@ -110,8 +110,15 @@ module trf_tap (
     endcase
   end
 
-  always_ff @(posedge tck) begin
-    if (!tap_rst_n)
+  // Reset the controller at once from trst_n
+  // trst_n clears the port whether tck runs or not. The synchronized release holds the controller
+  // in Test-Logic-Reset for the first two rising edges after trst_n rises, so every flop that
+  // trst_n clears still loads its reset value as trst_n lets go, and the release is no recovery
+  // hazard.
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n)
+      state <= TEST_LOGIC_RESET;
+    else if (!tap_rst_n)
       state <= TEST_LOGIC_RESET;
     else
       state <= state_next;
@@ -170,16 +177,22 @@ module trf_tap (
   end
 
   // Update the instruction on the falling edge
-  always_ff @(negedge tck) begin
-    if (state == TEST_LOGIC_RESET)
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n)
+      ir <= IR_IDCODE;
+    else if (state == TEST_LOGIC_RESET)
       ir <= IR_IDCODE;
     else if (state == UPDATE_IR)
       ir <= ir_shift;
   end
 
-  // Load the data registers, and clear them in Test-Logic-Reset
-  always_ff @(negedge tck) begin
-    if (state == TEST_LOGIC_RESET) begin
+  // Load the data registers, and clear them with trst_n and in Test-Logic-Reset
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      mbist_start <= 1'b0;
+      ctrl_base <= '0;
+      test_mode <= 1'b0;
+    end else if (state == TEST_LOGIC_RESET) begin
       mbist_start <= 1'b0;
       ctrl_base <= '0;
       test_mode <= 1'b0;

@@ -207,6 +207,7 @@ module trf_top (
   trf_fetch u_fetch (
     .clk               (clk),
     .rst_n             (func_rst_n),
+    .block_rst_n       (block_rst_n),
     .ctrl_base         (ctrl_base),
     .lanes_on          (lanes_on),
     .lanes_off         (lanes_off),
@@ -339,6 +340,7 @@ module trf_top (
     .clk               (clk),
     .rst_n             (func_rst_n),
     .block_rst_n       (block_rst_n),
+    .interval_done     (settled),
     .pwr_good          (pwr_good),
     .test_mode         (test_mode),
     .scan_en           (scan_en),

@@ -112,10 +112,16 @@ to = ["u_tap.u_reset_sync.first_stage", "u_tap.u_reset_sync.rst_n"]
 reason = "trst_n resets the test access port through its own two-stage synchronizer in tck (Madrone-TRF specification, Resets)"
 
 [[crossing]]
+scheme = "other"
+from = ["trst_n"]
+to = ["u_tap.state", "u_tap.ir", "u_tap.mbist_start", "u_tap.ctrl_base", "u_tap.test_mode"]
+reason = "trst_n also clears the controller, the instruction register and the data registers of the test access port at once, so the port is reset while tck is stopped; the synchronized release holds the controller in Test-Logic-Reset for the first two rising edges, so each of these flops still loads its reset value as trst_n lets go (Madrone-TRF specification, Resets); not verified by sign-off"
+
+[[crossing]]
 scheme = "static"
 from = ["u_tap.ctrl_base"]
-to = ["u_fetch.control_address"]
-reason = "CTRL_BASE is written through the test access port while rst_n holds the block, and the fetch unit takes it once, at the release (Madrone-TRF specification, Clocking: static while clk logic uses it); not checked by sign-off, and the bench writes it only in reset"
+to = ["u_fetch.control_base"]
+reason = "CTRL_BASE is written through the test access port before rst_n is released, and the fetch unit copies it only while the synchronized rst_n holds the block, for the last time in the second cycle after the release, and keeps the copy through the reset after a memory test (Madrone-TRF interface, Reset; Madrone-TRF specification, Clocking); not checked by sign-off, and the bench changes it in traffic only by clearing it with trst_n or Test-Logic-Reset, which the copy ignores"
 
 [[crossing]]
 scheme = "static"
