@@ -11,16 +11,20 @@ TRF_RTL ?= rtl
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # ORFS's steps must run one after another, even under make -j.
+FLOW_CORES ?= 8
 ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
     WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) TRF_ROOT=. TRF_RTL=$(TRF_RTL) \
-    NUM_CORES=8 DONT_USE_CELLS='$(FLOW_DONT_USE)'
+    NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 LANE_ORFS = $(ORFS) DESIGN_CONFIG=flow/lane/config.mk
 TOP_ORFS = $(ORFS) DESIGN_CONFIG=flow/top/config.mk
 LANE_RESULTS = $(FLOW_WORK)/results/asap7/trf_lane/$(FLOW_VARIANT)
 
 # Inputs whose content decides each stage
 FLOW_RTL = $(sort $(wildcard $(TRF_RTL)/*.sv))
-LANE_SYNTH_INPUTS = $(FLOW_RTL) flow/lane/config.mk flow/sdc/trf_lane.sdc
+# The lane's synthesis reads every file but keeps only the lane's modules
+LANE_RTL = $(sort $(wildcard $(TRF_RTL)/trf_lane*.sv) $(addprefix $(TRF_RTL)/,trf_clock_gate.sv trf_mbist_march.sv \
+    trf_sram_sp256x128.sv trf_sram_rf128x64.sv))
+LANE_SYNTH_INPUTS = $(LANE_RTL) flow/lane/config.mk flow/sdc/trf_lane.sdc
 LANE_FLOORPLAN_INPUTS = flow/lane/floorplan.tcl flow/lane/pdn.tcl flow/common/scan_swap.tcl flow/common/unscanned.tcl
 LANE_PLACE_INPUTS = flow/lane/config.mk flow/common/scan_stitch.tcl
 LANE_CTS_INPUTS = flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/lane/config.mk
