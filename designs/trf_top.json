@@ -81,7 +81,8 @@
       "+test=resetmin",
       "+test=power",
       "+test=mbist",
-      "+test=pairs"
+      "+test=pairs",
+      "+test=powerup +verilator+rand+reset+2 +verilator+seed+5"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,7 +1,7 @@
 // IEEE 1149.1 test access port driver
 
 module trf_tap_driver (
-  output logic tck,
+  output logic tck = 1'b0,
   output logic tms,
   output logic tdi,
   output logic trst_n,
@@ -14,14 +14,33 @@ module trf_tap_driver (
   localparam realtime HALF_PERIOD = 10ns;
 
   int errors = 0;
+  bit running = 1'b1;
 
+  // Start tck low by its declaration, since a low set at time 0 is a falling edge to Verilator
+  // when the variable starts at a random 1
   initial begin
-    tck = 1'b0;
     tms = 1'b1;
     tdi = 1'b0;
     trst_n = 1'b1;
-    forever #(HALF_PERIOD) tck = ~tck;
+    forever begin
+      #(HALF_PERIOD);
+      if (running || tck)
+        tck = ~tck;
+    end
   end
+
+  // Stop tck low and assert trst_n, with tms and tdi at 0, as at power-up
+  task automatic hold_in_reset();
+    running = 1'b0;
+    tms = 1'b0;
+    tdi = 1'b0;
+    trst_n = 1'b0;
+  endtask
+
+  task automatic start_clock();
+    tms = 1'b1;
+    running = 1'b1;
+  endtask
 
   task automatic fail(input string message);
     errors++;
@@ -56,6 +75,14 @@ module trf_tap_driver (
     @(negedge tck);
     trst_n = 1'b1;
     repeat (4)
+      step(1'b1, 1'b0, ignored);
+    step(1'b0, 1'b0, ignored);
+  endtask
+
+  // Reach Test-Logic-Reset with tms high alone, then go to Run-Test/Idle
+  task automatic tms_reset(input int cycles);
+    logic ignored;
+    repeat (cycles)
       step(1'b1, 1'b0, ignored);
     step(1'b0, 1'b0, ignored);
   endtask

@@ -163,6 +163,14 @@ module trf_top_tb;
   bit           rready_watch = 1'b0;
   int           rready_low = 0;
 
+  // Start-up checks of the control-stream base and of VDD_RPL
+  logic [39:0]  control_base = '0;
+  bit           base_pending = 1'b0;
+  bit           rail_watch = 1'b0;
+  bit           rail_pending = 1'b0;
+  bit           rail_record_seen = 1'b0;
+  bit           rail_read_seen = 1'b0;
+
   trf_top dut (
     .clk         (clk),
     .rst_n       (rst_n),
@@ -941,6 +949,7 @@ module trf_top_tb;
     block_reset(8);
     wait_cycles(20);
     power_busy_link();
+    power_reset();
   endtask
 
   // Stop a context and power off while its lane's beats pour in, with lane 0 keeping the drain busy
@@ -977,6 +986,214 @@ module trf_top_tb;
     if (rready_low == 0)
       fail("power_busy_link: the beat FIFO of lane 1 never filled");
     wait_for_end("power_busy_link");
+  endtask
+
+  // Reset the block at points through a power sequence, with a regulator that finishes every
+  // removal that it has begun
+  // The rail comes back 1,200 cycles after the request falls, past the post-reset interval, so a
+  // block that releases the lanes on the pwr_good of a going rail fetches while VDD_RPL is off.
+  // The first point keeps the usual 60 cycles, which shows only in the four-state run.
+  task automatic power_reset();
+    string point_name [4] = '{"the drain began", "pwr_off_req rose", "pwr_off_req fell",
+                              "pwr_good rose"};
+    int    point [10] = '{1, 0, 1, 1, 1, 1, 1, 1, 2, 3};
+    int    offset [10] = '{4, 300, 0, 4, 30, 38, 41, 100, 20, 8};
+    int    return_cycles [10] = '{60, 1200, 1200, 1200, 1200, 1200, 1200, 1200, 1200, 1200};
+    int    base;
+    int    seen;
+    string rail;
+    int    modes [64];
+    watchdog = cycle + 40000;
+    memory.configure(20, 40, 100, 100, 1'b0);
+    g_pipeline[0].pipeline.configure(1, 20, 100);
+    g_pipeline[1].pipeline.configure(1, 20, 100);
+    g_pipeline[2].pipeline.configure(1, 20, 100);
+    g_pipeline[3].pipeline.configure(1, 20, 100);
+    regulator.finish_removals(1'b1);
+
+    // Build a stream that powers the lanes off and on between two runs of four contexts
+    for (int k = 0; k < 2; k++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        add_desc(16 * lane + 2, -1);
+        add(OP_START, 16 * lane + 2, 0);
+      end
+      if (k == 0) begin
+        add(OP_WAIT, 0, 600);
+        add(OP_POWER_OFF, 0, 0);
+        add(OP_WAIT, 0, 200);
+        add(OP_POWER_ON, 0, 0);
+      end
+    end
+    allocate(script.size() + 1, base);
+    play("power_reset", base);
+    walk_control(base, modes);
+    expect_base(40'(base) << 5);
+    rail_watch = 1'b1;
+
+    foreach (point[k]) begin
+      rail_record_seen = 1'b0;
+      rail_read_seen = 1'b0;
+
+      // Keep lane 0 busy, so that the drain runs to its limit
+      if (point[k] == 0)
+        pipeline_hold[0] = 1'b1;
+
+      // Wait for the point of the sequence after the POWER_OFF of this pass, then for the offset
+      while (!(drain_from >= 0 && rst_n))
+        @(posedge clk);
+      if (point[k] == 0) begin
+        while (!(cycle >= drain_from + offset[k]))
+          @(posedge clk);
+      end else begin
+        while (!pwr_off_req)
+          @(posedge clk);
+        if (point[k] == 2)
+          while (pwr_off_req)
+            @(posedge clk);
+        if (point[k] == 3) begin
+          while (pwr_good)
+            @(posedge clk);
+          while (!pwr_good)
+            @(posedge clk);
+        end
+      end
+      seen = point[k] == 0 ? drain_from : cycle;
+      regulator.configure(40, return_cycles[k]);
+      if (point[k] != 0)
+        repeat (offset[k])
+          @(posedge clk);
+
+      // Reset the block for its minimum
+      rst_n <= 1'b0;
+      rail_pending = pwr_off_req || regulator.removing || !regulator_good;
+      rail = !regulator_good ? "off" : rail_pending ? "going" : "on";
+      phase($sformatf("power_reset: rst_n low %0d cycles after %s, VDD_RPL %s, back %0d cycles %s",
+                      cycle - seen, point_name[point[k]], rail, return_cycles[k],
+                      "after the request falls"));
+      wait_cycles(4);
+      rst_n <= 1'b1;
+      pipeline_hold = '0;
+      streams.restart();
+      foreach (modes[c])
+        streams.set_mode(c, modes[c]);
+      end_delivered = 1'b0;
+      control_reads_after_end = 0;
+      expect_base(40'(base) << 5);
+    end
+    wait_for_end("power_reset");
+    rail_watch = 1'b0;
+    regulator.finish_removals(1'b0);
+    regulator.configure(40, 60);
+  endtask
+
+  // Expect the next start-up to read the control stream from this base first
+  task automatic expect_base(input logic [39:0] base);
+    control_base = base;
+    base_pending = 1'b1;
+  endtask
+
+  // Check that the POWER_OFF of the control stream raises pwr_off_req, which TEST_MODE holds low
+  task automatic check_power_off(input string name);
+    int deadline;
+    deadline = cycle + 6000;
+    while (!(axi_rvalid && axi_rready && axi_rid == 7'h40 && axi_rresp == 2'b00
+             && axi_rdata[7:0] == OP_POWER_OFF) && cycle < deadline)
+      @(posedge clk);
+    if (cycle >= deadline) begin
+      fail($sformatf("%s: no POWER_OFF packet read", name));
+      return;
+    end
+    deadline = cycle + max_wait + 1100;
+    while (!pwr_off_req && cycle < deadline)
+      @(posedge clk);
+    if (pwr_off_req)
+      phase($sformatf("%s: POWER_OFF raised pwr_off_req", name));
+    else
+      fail($sformatf("%s: POWER_OFF did not raise pwr_off_req", name));
+  endtask
+
+  // Power up with trst_n low and tck stopped, so that only trst_n can clear the test access port
+  // Both resets fall 1 ps after time 0, behind the driver's own initial values, so that trst_n
+  // has a certain falling edge for a port that clears on it.
+  task automatic run_powerup();
+    watchdog = 15000;
+    phase("tap_idle: trst_n low from power-up, tck stopped, rst_n for 8 cycles");
+    #1ps;
+    rst_n = 1'b0;
+    tap.hold_in_reset();
+    regulator.present();
+    wait_cycles(8);
+    rst_n <= 1'b1;
+    started = 1'b1;
+    check_start_up = 1'b1;
+    watch_scan = 1'b1;
+    expect_base('0);
+    check_power_off("tap_idle");
+    wait_for_end("tap_idle");
+    base_kept();
+  endtask
+
+  // Fetch from a base written in reset, then reset the test access port alone and run a memory
+  // test, whose block reset must fetch from that base again
+  task automatic base_kept();
+    watchdog = cycle + 12000;
+    phase("base_kept: tck started, CTRL_BASE written in reset");
+    tap.start_clock();
+    move_control();
+    fork
+      tap.reset(5);
+      @(posedge clk) rst_n <= 1'b0;
+    join
+    tap.check_idcode();
+    tap.write(IR_CTRL_BASE, 64'(MOVED_BASE), 40);
+    phase($sformatf("base_kept: CTRL_BASE written with %h", MOVED_BASE));
+    @(posedge clk);
+    rst_n <= 1'b1;
+    expect_full_rerun();
+    expect_base(MOVED_BASE);
+    wait_for_end("base_kept");
+    bist_after_port_reset("base_kept_trst", 1'b0);
+    bist_after_port_reset("base_kept_tms", 1'b1);
+  endtask
+
+  // Reset the test access port alone, then run a memory test from the idle block
+  task automatic bist_after_port_reset(input string name, input bit by_tms);
+    logic [63:0] value;
+    logic [32:0] status;
+    int request_cycle;
+    watchdog = cycle + 16000;
+
+    // Reach Test-Logic-Reset with the block idle
+    if (by_tms) begin
+      phase($sformatf("%s: tms high for five tck cycles", name));
+      tap.tms_reset(5);
+    end else begin
+      phase($sformatf("%s: trst_n low for three tck cycles", name));
+      tap.reset(3);
+    end
+    tap.read(IR_CTRL_BASE, 40, value);
+    if (value[39:0] != '0)
+      fail($sformatf("%s: CTRL_BASE reads %h after the reset of the port", name, value[39:0]));
+
+    // Run a memory test, which resets the block at its end
+    phase($sformatf("%s: MBIST request with the block idle", name));
+    expect_full_rerun();
+    expect_base(MOVED_BASE);
+    bist_request();
+    clear_fetch_model();
+    request_cycle = cycle;
+    bist_quiet_until = cycle + 3000;
+    status = '0;
+    for (int poll = 0; poll < 40 && !status[0]; poll++) begin
+      tap.idle(20);
+      bist_status(status);
+    end
+    if (!status[0] || status[30:1] != '0 || status[32])
+      fail($sformatf("%s: memory test did not finish clean", name));
+    phase($sformatf("%s: memory test done within %0d cycles of the request", name,
+                    cycle - request_cycle));
+    tap.write(IR_MBIST_CTRL, 64'd0, 1);
+    wait_for_end(name);
   endtask
 
   task automatic run_mbist();
@@ -1137,6 +1354,32 @@ module trf_top_tb;
       since_release++;
     end
 
+    // First control-stream read of a start-up
+    if (base_pending && rst_n && axi_arvalid && axi_arid == 7'h40) begin
+      base_pending = 1'b0;
+      if (axi_araddr != control_base)
+        fail($sformatf("first control-stream read at %h, CTRL_BASE was %h", axi_araddr,
+                       control_base));
+      else
+        phase($sformatf("first control-stream read at %h", axi_araddr));
+    end
+
+    // VDD_RPL off after a block reset in the power sequence
+    if (rail_watch) begin
+      if (base_pending && good_seen && !pwr_good)
+        rail_pending = 1'b1;
+      if (!pwr_good && rec_valid != '0 && !rail_record_seen) begin
+        rail_record_seen = 1'b1;
+        fail("record while VDD_RPL is off");
+      end
+      if (rail_pending && axi_arvalid && !rail_read_seen) begin
+        rail_read_seen = 1'b1;
+        fail($sformatf("read request at %h after the reset, before VDD_RPL returned", axi_araddr));
+      end
+      if (pwr_good && !good_seen)
+        rail_pending = 1'b0;
+    end
+
     // Scan and power request pins
     if (watch_scan) begin
       if (!scan_en && scan_out != '0)
@@ -1193,7 +1436,9 @@ module trf_top_tb;
         for (int k = 0; k < 256; k++)
           drain_returns += recent_returns[k];
       end
-      if (!pwr_off_req && off_request_seen) begin
+      if (!pwr_off_req && off_request_seen && !rst_n)
+        phase("pwr_off_req fell in reset");
+      if (!pwr_off_req && off_request_seen && rst_n) begin
         phase("pwr_off_req fell");
         if (good_low_since < 0 || cycle - good_low_since < 2)
           fail("pwr_off_req fell before pwr_good was low");
@@ -1256,6 +1501,7 @@ module trf_top_tb;
     case (test)
       "resetmin": directory = "tests/cases/top_latency";
       "pairs":    directory = "tests/cases/top_workload";
+      "powerup":  directory = "tests/cases/top_mbist";
       default:    directory = {"tests/cases/top_", test};
     endcase
     $display("test %s, case %s, clk period %0.3f ns", test, directory, period_ns);
@@ -1281,6 +1527,7 @@ module trf_top_tb;
       "power":    memory.configure(30, 60, 100, 100, 1'b0);
       "mbist":    memory.configure(30, 50, 100, 100, 1'b0);
       "pairs":    memory.configure(10, 30, 100, 100, 1'b0);
+      "powerup":  memory.configure(30, 50, 100, 100, 1'b0);
       default: begin
         fail($sformatf("unknown test %s", test));
         finish();
@@ -1308,6 +1555,7 @@ module trf_top_tb;
       "power":    run_power();
       "mbist":    run_mbist();
       "pairs":    run_pairs();
+      "powerup":  run_powerup();
       default:    run_plain();
     endcase
 

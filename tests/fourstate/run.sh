@@ -31,7 +31,7 @@ gcc -O2 -fPIC -Wall $include -o "$out/trf_fourstate.vpi" tests/fourstate/trf_fou
 
 view=rtl
 sources=(rtl/*.sv macros/*.v tb/models/asap7_cells.v)
-tests=${FOURSTATE_TESTS:-upf reset power power_late}
+tests=${FOURSTATE_TESTS:-upf reset reset_idle power power_late power_reset}
 
 # List the design names in the UPF
 echo "fourstate: reading $upf"

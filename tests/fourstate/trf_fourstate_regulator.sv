@@ -15,13 +15,34 @@ module trf_fourstate_regulator #(
   int count = ON_DELAY;
   int rises = 0;
   int falls = 0;
+  bit finishing = 1'b0;
+  bit removing = 1'b0;
+  int low_cycles = 0;
 
   initial
     pwr_good = 1'b0;
 
   // Follow the request after a delay, changing between clock edges
+  // With finishing set, a removal once begun is carried through even if the request falls, and
+  // the rail returns ON_DELAY cycles after the request is seen low, never before it has gone.
   always @(negedge clk) begin
-    if (^pwr_off_req !== 1'bx) begin
+    if (^pwr_off_req !== 1'bx && finishing) begin
+      low_cycles = pwr_off_req ? 0 : low_cycles + 1;
+      if (pwr_good && (pwr_off_req || removing)) begin
+        removing = 1'b1;
+        if (count > 0) begin
+          count--;
+        end else begin
+          pwr_good = 1'b0;
+          removing = 1'b0;
+          falls++;
+        end
+      end else if (!pwr_good && low_cycles > ON_DELAY) begin
+        pwr_good = 1'b1;
+        count = OFF_DELAY;
+        rises++;
+      end
+    end else if (^pwr_off_req !== 1'bx) begin
       if (pwr_good == pwr_off_req) begin
         if (count > 0) begin
           count--;

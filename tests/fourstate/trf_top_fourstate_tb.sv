@@ -94,12 +94,19 @@ module trf_top_fourstate_tb;
   bit rail_back = 1'b0;
   int power_cycles = 0;
   int power_returns = 0;
+  int returns_needed = 1;
   int credits_off = 0;
+  bit tck_running = 1'b1;
+  bit base_seen = 1'b0;
+  bit power_test = 1'b0;
+  int reset_edges = 0;
   logic [3:0][150:0] pattern;
   bit   [7:0] closed;
 
   always #0.5 clk = ~clk;
-  always #10 tck = ~tck;
+  always #10
+    if (tck_running)
+      tck = ~tck;
 
   trf_top dut (
     .clk         (clk),
@@ -183,16 +190,29 @@ module trf_top_fourstate_tb;
       $display("ERROR cycle %0d: %s", cycle, message);
   endtask
 
-  always @(posedge clk)
+  always @(posedge clk) begin
     cycle++;
+    reset_edges = rst_n === 1'b0 ? reset_edges + 1 : 0;
+  end
 
   // Reset the TAP first, so that CTRL_BASE is 0 before the block leaves reset
+  // The idle run instead keeps tck stopped and trst_n low, which alone must clear the port. Its
+  // trst_n starts unknown and falls at 1 ns, as at power-up.
   initial begin
-    repeat (TAP_RESET_CYCLES) @(posedge tck);
-    @(negedge tck);
-    trst_n = 1'b1;
-    tap_reset_acted = 1'b1;
-    $display("cycle %0d: trst_n released after %0d tck cycles", cycle, TAP_RESET_CYCLES);
+    if ($test$plusargs("test=reset_idle")) begin
+      tck_running = 1'b0;
+      tms = 1'b0;
+      trst_n = 1'bx;
+      #1;
+      trst_n = 1'b0;
+      $display("cycle %0d: trst_n low with tck stopped", cycle);
+    end else begin
+      repeat (TAP_RESET_CYCLES) @(posedge tck);
+      @(negedge tck);
+      trst_n = 1'b1;
+      tap_reset_acted = 1'b1;
+      $display("cycle %0d: trst_n released after %0d tck cycles", cycle, TAP_RESET_CYCLES);
+    end
 
     // Pulse rst_n for its minimum, mid-cycle
     @(negedge clk);
@@ -218,7 +238,7 @@ module trf_top_fourstate_tb;
         fail($sformatf("pwr_off_req is %b", pwr_off_req));
       if (unknown(scan_out))
         fail($sformatf("scan_out is %b", scan_out));
-      if (!rst_n && {axi_arvalid, axi_rready, rec_valid, pwr_off_req} !== '0)
+      if (reset_edges > 0 && {axi_arvalid, axi_rready, rec_valid, pwr_off_req} !== '0)
         fail("a handshake output is not 0 in reset");
       if (axi_arvalid === 1'b1 && unknown({axi_araddr, axi_arid, axi_arlen}))
         fail($sformatf("AR request with address %h, ID %h, length %h", axi_araddr, axi_arid,
@@ -226,6 +246,17 @@ module trf_top_fourstate_tb;
       for (int lane = 0; lane < 4; lane++) begin
         if (rec_valid[lane] === 1'b1 && unknown({rec_ctx[4*lane +: 4], rec_data[128*lane +: 128]}))
           fail($sformatf("lane %0d record with unknown context or data", lane));
+      end
+
+      // Expect every start-up to read the control stream from address 0 first
+      if (rst_n !== 1'b1) begin
+        base_seen = 1'b0;
+      end else if (!base_seen && axi_arvalid === 1'b1 && axi_arid === 7'h40) begin
+        base_seen = 1'b1;
+        if (axi_araddr !== 40'h0)
+          fail($sformatf("first control-stream read at %h, not at CTRL_BASE 0", axi_araddr));
+        else
+          $display("cycle %0d: first control-stream read at %h", cycle, axi_araddr);
       end
     end
     if (tap_reset_acted && unknown(tdo))
@@ -262,7 +293,7 @@ module trf_top_fourstate_tb;
 
   // Follow VDD_RPL: off from the request until power is good again
   always @(posedge clk) begin
-    if (test == "power" && reset_acted) begin
+    if (power_test && reset_acted) begin
       if (!rail_off && pwr_off_req === 1'b1) begin
         rail_off = 1'b1;
         rail_down = 1'b0;
@@ -302,6 +333,29 @@ module trf_top_fourstate_tb;
       $fourstate_scramble(dut.u_lane1);
       $fourstate_scramble(dut.u_lane2);
       $fourstate_scramble(dut.u_lane3);
+    end
+  end
+
+  // Reset the block 4 cycles after the first power-off request, with a regulator that still
+  // removes the rail
+  // The restart reads the control stream again and powers off a second time, with no reset.
+  initial begin
+    if ($test$plusargs("test=power_reset")) begin
+      regulator.finishing = 1'b1;
+      returns_needed = 2;
+      wait (reset_acted && rst_n === 1'b1);
+      @(posedge clk);
+      while (pwr_off_req !== 1'b1)
+        @(posedge clk);
+      $display("cycle %0d: pwr_off_req rose", cycle);
+      repeat (3) @(posedge clk);
+      @(negedge clk);
+      rst_n = 1'b0;
+      repeat (RESET_CYCLES) @(posedge clk);
+      @(negedge clk);
+      rst_n = 1'b1;
+      $display("cycle %0d: rst_n released after %0d cycles in the power-off request", cycle,
+               RESET_CYCLES);
     end
   end
 
@@ -365,6 +419,7 @@ module trf_top_fourstate_tb;
     g_credits[1].credits.delay = credit_delay;
     g_credits[2].credits.delay = credit_delay;
     g_credits[3].credits.delay = credit_delay;
+    power_test = test == "power" || test == "power_reset";
 
 `ifndef GATE_LEVEL
     // Compare each clamp of the UPF with its lane port or its clamp value
@@ -401,6 +456,20 @@ module trf_top_fourstate_tb;
     $display("fourstate %s: case %s, credits returned after %0d cycles", test, directory,
              credit_delay);
 
+    // Start tck only once the block has run past its first control-stream read
+    if (test == "reset_idle") begin
+      wait (cycle >= cycles);
+      $display("cycle %0d: control outputs checked since rst_n release with tck stopped", cycle);
+      tms = 1'b1;
+      tck_running = 1'b1;
+      repeat (TAP_RESET_CYCLES) @(posedge tck);
+      @(negedge tck);
+      trst_n = 1'b1;
+      tap_reset_acted = 1'b1;
+      $display("cycle %0d: tck started, trst_n released after %0d tck cycles", cycle,
+               TAP_RESET_CYCLES);
+    end
+
     // Hold TMS high for five tck cycles first, because the TAP releases trst_n through a
     // two-stage synchronizer and ignores TMS on the first two edges after it.
     wait (tap_reset_acted);
@@ -410,11 +479,13 @@ module trf_top_fourstate_tb;
     if (test == "reset") begin
       wait (cycle >= cycles);
       $display("cycle %0d: control outputs checked since rst_n release", cycle);
-    end else if (test == "power") begin
+    end else if (test == "reset_idle") begin
+      $display("cycle %0d: test access port usable after trst_n", cycle);
+    end else if (power_test) begin
       wait (cycle >= 16);
       start_watch();
       // Stop early once the run has clearly failed, since a netlist run to the limit takes an hour
-      wait ((power_returns > 0 && !rail_off && records.unfinished_since_mark() == 0) ||
+      wait ((power_returns >= returns_needed && !rail_off && records.unfinished_since_mark() == 0) ||
             cycle >= limit || errors + checker_errors() > 1000);
       if (errors + checker_errors() > 1000)
         $display("cycle %0d: stopped after more than 1000 errors", cycle);
@@ -426,8 +497,9 @@ module trf_top_fourstate_tb;
       $display("cycle %0d: %0d power cycles, regulator fell %0d and rose %0d times", cycle,
                power_cycles, regulator.falls, regulator.rises);
       $display("cycle %0d: %0d credits returned while VDD_RPL was off", cycle, credits_off);
-      if (power_returns == 0)
-        fail("VDD_RPL was never switched off and on");
+      if (power_returns < returns_needed)
+        fail($sformatf("VDD_RPL was switched off and on %0d times, not %0d", power_returns,
+                       returns_needed));
       $display("cycle %0d: %0d signals of the top went unknown", cycle, $fourstate_offenders());
     end else begin
       fail($sformatf("unknown test %s", test));
