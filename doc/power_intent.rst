@@ -270,6 +270,16 @@ each timing pipeline returns a credit 6 cycles after the record (60 cycles in
        at zero credit, the drain ends on its 1,024-cycle limit and credits
        return while the lanes are off
      - as ``power``
+   * - ``reset_idle``
+     - ``reset`` with ``tck`` stopped and ``trst_n`` low from power-up for
+       3,000 cycles, then ``tck`` started and IDCODE read
+     - any failure of ``reset``, or a first control-stream read that is not
+       at address 0
+   * - ``power_reset``
+     - ``power`` with ``rst_n`` low for 4 cycles, 4 cycles after the first
+       ``pwr_off_req`` rises, and a regulator that finishes every removal
+       that it has begun
+     - as ``power``
 
 The design review findings L1, L3 and L5 are covered as follows.
 
@@ -301,8 +311,10 @@ The design review findings L1, L3 and L5 are covered as follows.
 Results
 -------
 
-The figures below are from the runs of this revision. ``run.sh`` and
-``run_netlist.sh`` compile ``rtl/`` unchanged.
+The RTL figures below are from the runs of this revision, and the netlist
+figures from the netlists of the RTL before its repairs of the test access
+port's reset and the power sequence, which ``run_netlist.sh`` had not yet run
+again. ``run.sh`` and ``run_netlist.sh`` compile ``rtl/`` unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -318,17 +330,27 @@ The figures below are from the runs of this revision. ``run.sh`` and
    * - ``reset``
      - RTL
      - pass
-     - 3,000 cycles, 465 reads, 4,497 records, 0 errors
+     - 3,000 cycles, 465 reads, 4,478 records, 0 errors
+   * - ``reset_idle``
+     - RTL
+     - pass
+     - 3,900 cycles, 465 reads, 4,764 records, first control-stream read at
+       address 0 with ``tck`` stopped, 0 errors
    * - ``power``
      - RTL
      - pass
-     - 3,324 cycles, 4,764 records, rail off at cycle 1,980, 470 top
+     - 3,328 cycles, 4,764 records, rail off at cycle 1,990, 471 top
        registers watched, none turns X
    * - ``power_late``
      - RTL
      - pass
-     - 6,257 cycles, 3,780 records, rail off at cycle 2,728, 50 credits
+     - 6,275 cycles, 3,781 records, rail off at cycle 2,746, 49 credits
        returned while off, none turns X
+   * - ``power_reset``
+     - RTL
+     - pass
+     - 5,260 cycles, 7,146 records, two power cycles (rail off at cycles
+       1,990 and 3,922), none turns X
    * - ``reset``
      - netlists
      - pass

@@ -10,7 +10,7 @@ top=auto
 lane=auto
 lane_rtl=rtl
 require_flow=0
-runs="reset power power_late"
+runs="reset reset_idle power power_late power_reset"
 reset_cycles=1500
 power_limit=30000
 
@@ -21,7 +21,7 @@ fail() {
 }
 
 usage() {
-    echo "usage: $0 [--top FILE] [--lane FILE|rtl] [--lane-rtl DIR] [--runs 'reset power power_late'] [--require-flow]"
+    echo "usage: $0 [--top FILE] [--lane FILE|rtl] [--lane-rtl DIR] [--runs 'reset reset_idle power power_late power_reset'] [--require-flow]"
     exit 2
 }
 
@@ -38,7 +38,7 @@ done
 
 [ -n "$runs" ] || fail "no run selected"
 for name in $runs; do
-    case $name in reset|power|power_late) ;; *) fail "no run $name" ;; esac
+    case $name in reset|reset_idle|power|power_late|power_reset) ;; *) fail "no run $name" ;; esac
 done
 
 mkdir -p "$out"
@@ -200,7 +200,7 @@ grep -v 'sorry:\|simple binary +/-\|timescale\|Timing checks are not supported' 
     | awk '!seen[$0]++' | head -n 20
 [ $status -eq 0 ] || fail "the netlist does not compile (see $out/gate.compile.log)"
 
-# Run the tests in two streams, reset and power in one and the late power run in the other
+# Run the tests in three streams: the resets and power, the late power run, and the reset in the power sequence
 # The late run returns each credit 60 cycles after its record, so that the drain ends on its
 # 1,024-cycle limit with records held at zero credit, and credits return while the lanes are off.
 simulate() {
@@ -213,14 +213,16 @@ simulate() {
 }
 rm -f "$out"/gate.*.log "$out"/gate.*.status
 {
-    for name in reset power; do
+    for name in reset reset_idle power; do
         [[ " $runs " == *" $name "* ]] && simulate $name $name 6
     done
 } &
 first=$!
 [[ " $runs " == *" power_late "* ]] && simulate power_late power 60 &
 second=$!
-wait $first $second
+[[ " $runs " == *" power_reset "* ]] && simulate power_reset power_reset 6 &
+third=$!
+wait $first $second $third
 
 for name in $runs; do
     test=${name%_late}
