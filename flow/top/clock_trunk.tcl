@@ -345,6 +345,18 @@ dict for {group list} $members {
 }
 puts "clock_trunk: [dict size $members] groups, [llength $tap_nets] nets left to the tree builder"
 
+# Remove the shared delay of a station that feeds no group
+# Placement decides which stations have registers beside them, and a buffer
+# left without a load would be kept by its dont_touch below.
+for {set station 0} {$station < [llength $late_nets]} {incr station} {
+    set net [$block findNet [lindex $late_nets $station]]
+    if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} continue
+    odb::dbInst_destroy [$block findInst trunk_late_$station]
+    odb::dbNet_destroy $net
+    dict unset trunk::groups late$station
+    puts "clock_trunk: station $station feeds no group, its shared delay removed"
+}
+
 # Pad the lanes to the last one, and the other groups to the lanes' pins
 # plus their own insertion
 # Each station's shared delay takes what all its groups need, and each
