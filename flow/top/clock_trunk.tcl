@@ -195,6 +195,38 @@ for {set i 1} {$i < [llength $lanes]} {incr i} {
 }
 set channels [concat [expr {[lindex $lane_left 0] - 2.0}] $trunk::lane_edges [expr {[lindex $lane_right end] + 4.0}]]
 
+# Move each clock gate beside its registers
+# The placer can leave a gate tens of microns from the registers that it
+# clocks, and the tree below it then comes later than the trunk allows for a
+# gate. A gate farther than 15 um from the centre of its sinks goes onto the
+# sink nearest that centre, and the placement is legalized.
+set moved_gates 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    set points {}
+    foreach iterm [$gated getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lappend points [concat [[$iterm getInst] getLocation] [list [$iterm getInst]]]
+    }
+    if {![llength $points]} continue
+    set cx [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points])}]
+    set cy [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points])}]
+    lassign [$inst getLocation] gx gy
+    if {hypot($gx - $cx, $gy - $cy) <= 15.0 * $dbu} continue
+    set nearest [lindex [lsort -real -index 3 [lmap point $points {list {*}[lrange $point 0 1] [lindex $point 2] \
+        [expr {hypot([lindex $point 0] - $cx, [lindex $point 1] - $cy)}]}]] 0]
+    puts [format "clock_trunk: %s moved %.1f um to its %d sinks" [$inst getName] \
+        [expr {hypot($gx - $cx, $gy - $cy) / $dbu}] [llength $points]]
+    $inst setLocation [lindex $nearest 0] [lindex $nearest 1]
+    incr moved_gates
+}
+if {$moved_gates} {
+    detailed_placement
+}
+puts "clock_trunk: $moved_gates clock gates moved beside their sinks"
+
 # Put a root buffer at the clk port
 set port_box [[$block findBTerm clk] getBBox]
 set root_x [expr {[$port_box xMin] / double($dbu) + 0.5}]
