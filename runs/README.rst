@@ -1192,6 +1192,86 @@ after it, so they are shown only for comparison.
      - 29,167, 4,591, 3,608, 266, 59, 36, 13 and 13 markers after passes 0 to 7 (38, 53, 50, 29, 12 and 20 minutes for passes 0 to 5; 25.9 GB peak); still routing when this record was written
      - not read
      - from lane-g3
+   * - lane-p5
+     - ``trf_lane``
+     - synthesis and placement of the repaired lane RTL (early refill, early free of a waiting head word, give-back of the shared slot, port priority), 8 threads
+     - 81df708
+     - -86.0 (ideal clocks, ``extra_valid`` from ``field_q`` through the new span test and the read arbiter)
+     - -12,414.6
+     - not read
+     - not run
+     - 62%
+     - stopped at its tree; the trace buffer address at -39.9
+   * - lane-p6
+     - ``trf_lane``
+     - placement with the cross and end flags of each decode point in flops
+     - 3ae5048
+     - -32.9 (``read_q`` from ``fill_select`` through the give-back count)
+     - -635.1
+     - not read
+     - not run
+     - 62%
+     - stopped at its tree
+   * - lane-p7
+     - ``trf_lane``
+     - placement with the give-back judged from flops alone
+     - af540cf
+     - -7.5
+     - -14.2
+     - not read
+     - not run
+     - 62%
+     - 67,586 cells at synthesis (11,978 um2); sign-off's early check on 3_place.odb passes (52,512 timed endpoints)
+   * - lane-c5
+     - ``trf_lane``
+     - clock tree and repair of lane-p7, chains by clock leaf, a leaf buffer per SRAM
+     - af540cf
+     - +0.27 (362 endpoints at -85.0 before repair)
+     - 0
+     - 1,417 endpoints at first; 0 after 3,448 buffers (worst +10.0)
+     - not run
+     - 64%
+     - 69,128; 4 chains of 3,137 flops; own clock check (checks-c5) lane own insertion 322.1 ps against 250 ps, skew 56.4 ps
+   * - lane-g4
+     - ``trf_lane``
+     - global route and repair of lane-c5, 9 threads
+     - af540cf
+     - -21.3 (``u_rename/g_flags[4].u_gate/u_icg/SE``, ``scan_en`` into clock-gate test enables, the flow's own mode only)
+     - -21.3 (3 endpoints)
+     - 189 endpoints; 0 after 215 buffers
+     - 0 on every layer (M2 56.2%, M3 54.2%, M4 27.8%, M5 12.1%)
+     - 65%
+     - 72,888
+   * - top-c14
+     - ``trf_top``
+     - synthesis, placement and tree of the repaired top RTL against lane-c5's early views, 6 threads
+     - 5a87d9f
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not read
+     - stopped in the tree stage on ODB-0362: the scan stitch tried to remove trunk_late_4, a shared delay that fed no group (dont_touch)
+   * - top-c15
+     - ``trf_top``
+     - tree stage with unused shared delays removed
+     - 6d4bc25
+     - +19.0
+     - 0
+     - 1,208 endpoints at first; 0 after 1,741 buffers (worst +3.7)
+     - not run
+     - 81% with lanes (placement)
+     - 41,053 cells at synthesis; own clock check: top registers 534.2 to 635.3 ps (skew 101.1 ps), the latest the distributor's ``repeat_data``
+   * - top-c16
+     - ``trf_top``
+     - tree stage with each clock gate moved beside its registers before the trunk (26 gates)
+     - 2cad5f4
+     - +16.5
+     - 0
+     - 979 endpoints at first; 0 after 1,228 buffers (worst +2.3)
+     - not run
+     - 81% with lanes (placement)
+     - 53,159; own clock check: top registers 527.6 to 617.4 ps (skew 89.8 ps), trunk to the farthest lane pin 265.2 ps; 0 far-sink tck buffers, 2 SRAM leaf buffers
 
 Utilization counts cells, taps and macros over the core. The top's figure
 counts the four lane abstracts as macros. The lane's core is 98.5 x 202.0 um

@@ -49,3 +49,52 @@ which leaves little for the clock tree and routing. Flow files changed
 between the runs as well (scan swap refactored, hold margin 20 to 10 ps), so
 the comparison is not purely one of RTL. Hold and everything after placement
 were not checked.
+
+The repaired lane RTL (lane-p5 to lane-p7)
+------------------------------------------
+
+The lane was synthesized and placed again after four repairs of its decoder,
+trace buffer and input FIFO (early refill of a window slot, early free of a
+waiting head word, give-back of the shared slot, port priority). The first
+placement (lane-p5, 81df708) read -86.0 ps before the tree, with ideal
+clocks, because the early refill put the add of a context's offset and
+length into the read pick::
+
+    u_decode/g_ctx[11].field_q[0]  ->  _31362_ OA211 .. MAJx2 .. OR3  ->  u_tbuf/u_read_arbiter  ->  u_decode/extra_valid   -86.0
+    u_tbuf/u_sram/u_macro/addr_in[6]                                                                                   -39.9
+
+The decoder now keeps whether the record at each decode point crosses or
+ends its word in two flops, loaded beside the offset and length from the L3
+datapath, where each of the 32 view bytes gives its own pair (3ae5048). That
+placement (lane-p6) read -32.9 ps, from ``fill_select`` through the owner's
+readiness and the count of words given back into the trace buffer's
+``read_q``. A give needs every read landed, so its stall test now reads the
+words held and the cross flag, and the count is taken from the owner
+whether it gives back or not (af540cf).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL at
+     - WNS (ps)
+     - TNS (ps)
+   * - lane-p5
+     - 81df708
+     - -86.0
+     - -12,414.6
+   * - lane-p6
+     - 3ae5048
+     - -32.9
+     - -635.1
+   * - lane-p7
+     - af540cf
+     - -7.5
+     - -14.2
+
+From lane-p7 the tree stage (lane-c5) met setup at +0.27 ps after repair
+and hold with 3,448 buffers, and global route (lane-g4) had no overflow. Its
+setup repair left -21.3 ps at three test-enable pins of clock gates, reached
+from ``scan_en``, which the flow times at the functional period and sign-off
+holds by case analysis (func) or times at the shift period. The lane bench
+passed all twelve runs at each step.

@@ -235,3 +235,54 @@ with 1,475 buffers; setup misses only at ``scan_out[19]`` (-35.5 ps), which
 the flow times at the functional period and sign-off at the shift period.
 The top has not been routed from this tree: its route reads the routed
 lane's abstract, and the lane was still in its detailed route.
+
+The repaired top RTL (top-c14 to top-c16)
+-----------------------------------------
+
+The top was synthesized and placed again after its repairs of the test
+access port's reset, the control-stream base and the power sequencer, on
+lane-c5's early views. Its tree stage (top-c14) stopped in the scan stitch::
+
+    [ERROR ODB-0362] Attempt to destroy dont_touch instance trunk_late_4
+
+The new placement left no register group at station 4, so that station's
+shared delay drove nothing, and the stitch removes buffers without loads.
+The trunk now removes such a buffer and its net before padding (6d4bc25).
+
+top-c15 then met setup (+19.0 ps) and hold (1,741 buffers), but the own
+clock check read the top's registers at 534.2 to 635.3 ps (skew 101.1 ps)
+with placement estimates. The latest were the distributor's 256
+``repeat_data`` registers. Their gate stood 71 um from the centre of its
+registers, and the distributor's other gates 27 to 62 um from theirs, while
+the trunk allows for a gate's tree by its load alone. Before the trunk is
+built, a gate farther than 15 um from the centre of its sinks now goes onto
+the sink nearest that centre, and the placement is legalized (2cad5f4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-c15
+     - top-c16
+   * - Gates moved
+     - 0
+     - 26
+   * - Top registers (ps, own check)
+     - 534.2 to 635.3
+     - 527.6 to 617.4
+   * - Skew (ps)
+     - 101.1
+     - 89.8
+   * - Setup after repair (ps)
+     - +19.0
+     - +16.5
+   * - Hold buffers
+     - 1,741
+     - 1,228
+
+The ``repeat_data`` registers stay the latest, since they spread over
+55 x 110 um of the west column, and the top's own insertion still misses
+600 ps by 17.4 ps with placement estimates. After the run, the comment in
+flow/top/clock_trunk.tcl that described the case was shortened, which
+changed the stage's checksum, so its stamp was refreshed by hand; the
+database is the one of the run. The tree has not been routed.
