@@ -13,7 +13,7 @@ SIGNOFF_CORES ?= 8
 -include tests/fourstate/fourstate.mk
 -include scripts/checks/checks.mk
 
-.PHONY: help ci function function-lane function-top early early-lane early-top floorplan-check signoff signoff-lane \
+.PHONY: help ci function function-lane function-top early early-lane early-top floorplan-check sdc-modes signoff signoff-lane \
     signoff-top unit macro-views
 
 help:
@@ -62,7 +62,11 @@ early-top: top-synth-placed macro-views
 floorplan-check: lane-place
 	FLOORPLAN_DB=$(LANE_RESULTS)/3_place.odb openroad -exit -no_splash scripts/check_floorplan.tcl
 
-ci: model-test function lane-place floorplan-check early
+# The constraints of each mode on the synthesis netlists
+sdc-modes: lane-synth top-synth-placed macro-views
+	$(MAKE) --no-print-directory check-sdc-modes
+
+ci: model-test function lane-place floorplan-check early sdc-modes
 
 # Whole sign-off, every level
 # The top's run needs the lane's whole run, on the same GDS and RTL, in

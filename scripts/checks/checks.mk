@@ -38,7 +38,7 @@ endif
 CHECK_FLAT = $(CHECK_TOOLS) TOP_NETLIST=$(CHECK_TOP_NETLIST) LANE_NETLIST=$(CHECK_LANE_NETLIST)
 
 .PHONY: own-checks own-checks-fail check-flat-timing check-clock check-clock-lane check-clock-top check-vt \
-    check-floorplan-figures
+    check-floorplan-figures check-sdc-modes
 
 # Setup and hold of the flat die, both modes at both corners
 check-flat-timing:
@@ -67,6 +67,33 @@ check-floorplan-figures:
 	LANE_DB=$(CHECK_LANE_DB) TOP_DB=$(CHECK_TOP_DB) LANE_SYNTH_DB=$(CHECK_LANE_RESULTS)/1_synth.odb \
 	    TOP_SYNTH_DB=$(CHECK_TOP_RESULTS)/1_synth.odb $(OPENROAD_CHECK) scripts/checks/floorplan_figures.tcl
 
+# Port drivers, clock period and scan enable of each mode, on the synthesis netlists
+# Each level's SDC is read as the timing views read it (LANE_VIEW) and as
+# sign-off reads it in the func and shift modes.
+SDC_LANE_NETLIST ?= $(LANE_RESULTS)/1_2_yosys.v
+SDC_TOP_NETLIST ?= $(TOP_PLACED_NETLIST)
+SDC_TOP_LIBERTY ?= $(LANE_PLACED_VIEWS)/trf_lane_slow.lib
+CHECK_SDC_TOP ?= flow/sdc/trf_top.sdc
+check-sdc-modes:
+	@out=$${CHECK_OUT:-build/checks}; mkdir -p $$out; failed=0; pids=""; \
+	for config in view func shift; do \
+	    SDC_LEVEL=trf_lane SDC_CONFIG=$$config SDC_NETLIST=$(SDC_LANE_NETLIST) CHECK_OUT=$$out \
+	        CHECK_REPORT=check_sdc_lane_$$config $(CHECK_TOOLS) sta -no_splash -exit scripts/checks/sdc_modes.tcl \
+	        > $$out/check_sdc_lane_$$config.log 2>&1 & pids="$$pids $$!"; \
+	    SDC_LEVEL=trf_top SDC_CONFIG=$$config SDC_NETLIST=$(SDC_TOP_NETLIST) SDC_FILE=$(CHECK_SDC_TOP) \
+	        SDC_LIBERTY=$(SDC_TOP_LIBERTY) CHECK_OUT=$$out CHECK_REPORT=check_sdc_top_$$config \
+	        $(CHECK_TOOLS) sta -no_splash -exit scripts/checks/sdc_modes.tcl > $$out/check_sdc_top_$$config.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
+	for level in lane top; do for config in view func shift; do \
+	    report=$$out/check_sdc_$${level}_$$config.txt; \
+	    if [ -s $$report ]; then cat $$report; else echo "FAIL no report $$report"; failed=1; fi; \
+	done; done > $$out/check_sdc_modes.txt; \
+	grep -h "ok   \|FAIL" $$out/check_sdc_modes.txt; \
+	if [ $$failed -ne 0 ]; then echo "check-sdc-modes: FAIL"; exit 1; fi; \
+	echo "check-sdc-modes: every item passed"
+
 # Every own check, each run even when an earlier one fails
 own-checks:
 	@failed=""; \
@@ -91,7 +118,8 @@ CHECK_BAD_CASES = \
     check-clock:CHECK_LANE_NETLIST=$(CHECK_BARS)/missing.v \
     check-flat-timing:CHECK_SLACK_PS=5000 \
     check-flat-timing:CHECK_TOP_SPEF_SLOW=$(CHECK_BARS)/cut.spef,CHECK_TOP_SPEF_FAST=$(CHECK_BARS)/cut.spef \
-    check-flat-timing:CHECK_LANE_SPEF_SLOW=$(CHECK_BARS)/holes.spef,CHECK_LANE_SPEF_FAST=$(CHECK_BARS)/holes.spef
+    check-flat-timing:CHECK_LANE_SPEF_SLOW=$(CHECK_BARS)/holes.spef,CHECK_LANE_SPEF_FAST=$(CHECK_BARS)/holes.spef \
+    check-sdc-modes:CHECK_SDC_TOP=$(abspath $(CHECK_BARS))/driver.sdc
 
 $(CHECK_BARS)/cut.spef: $(wildcard $(CHECK_TOP_SPEF_SLOW))
 	mkdir -p $(@D)
@@ -102,7 +130,13 @@ $(CHECK_BARS)/holes.spef: $(wildcard $(CHECK_LANE_SPEF_SLOW))
 	mkdir -p $(@D)
 	$(PYTHON) scripts/checks/spef_holes.py $(CHECK_LANE_SPEF_SLOW) $@ 200
 
-own-checks-fail: $(CHECK_BARS)/cut.spef $(CHECK_BARS)/holes.spef
+# The top's constraints with a port driver that the timing views would carry
+$(CHECK_BARS)/driver.sdc: flow/sdc/trf_top.sdc
+	mkdir -p $(@D)
+	{ echo 'source $(abspath flow/sdc/trf_top.sdc)'; \
+	  echo 'set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]'; } > $@
+
+own-checks-fail: $(CHECK_BARS)/cut.spef $(CHECK_BARS)/holes.spef $(CHECK_BARS)/driver.sdc
 	@mkdir -p $(CHECK_BARS); wrong=""; index=0; \
 	for entry in $(CHECK_BAD_CASES); do \
 	    index=$$((index + 1)); check=$${entry%%:*}; settings=$$(echo $${entry#*:} | tr , ' '); \

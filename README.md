@@ -13,49 +13,62 @@ macros.
 
 ![trf_lane routed after its threshold-swap and route ECOs, run lane-f12](runs/images/trf_lane_routed.png)
 
-**Status: not signed off.** The RTL is frozen (see below). The figures
-below come from the last complete runs (lane-s9, top-s16). The flow has
-since changed in its tree stages, and no level has been signed off with
-those changes: each SRAM now gets a leaf buffer of its own (the cure for the
-lane's clock slew misses, flow/common/post_cts.tcl), the lane's chains are
-stitched again by clock leaf after the tree, and the top's stack-pair move
-leaves the test clock's tree alone while the far tck sinks get a copy of
-their leaf buffer (the cure for the top's tck slew miss, flow/top/post_cts.tcl).
-From an empty build/ the lane was rebuilt through global route with them
-(lane-c4, lane-g3: setup and hold met, no overflow) and the top through its
-tree (top-c13); the full chain to both sign-off runs takes longer than one
-eight-hour session on this machine (doc/floorplan.rst, Running the flow). The lane is
+**Status: not signed off.** Six faults were repaired after the RTL freeze
+(see RTL freeze below), so both levels are being laid out again from
+synthesis, and the figures in the tables below that name lane-s9, top-s16 or
+checks-s16 are those of the RTL before the repairs. On the repaired RTL the
+function checks pass at both levels (lane-m5, top-cm3: bench, coverage and
+mutants), as do `make fourstate-rtl` and sign-off's early checks of both
+levels. The lane has been placed, clocked and routed globally with no
+overflow (lane-p7, lane-c5, lane-g4: setup +0.27 ps after the tree, hold
+met), and its detailed route (lane-r5) was still running when this revision
+landed. The top has been placed and clocked on the lane's early views
+(top-c16: setup +16.5 ps, hold met, own clock check 527.6 to 617.4 ps). The
+top's route needs the routed lane's abstract, and the chain from there to
+both sign-off runs takes longer than one eight-hour session on this machine
+(doc/floorplan.rst, Running the flow), so neither level has been signed off
+on the repaired RTL. The tree stages carry the cures for the two clock slew
+rows of signoff/pending (a leaf buffer for each SRAM, flow/common/post_cts.tcl,
+and a copy of the leaf buffer for far tck sinks, flow/top/post_cts.tcl),
+which no routed run has yet confirmed.
+
+The last complete runs on the earlier RTL were these. The lane is
 routed, and its final stage swaps thresholds, then adds a slew buffer and
 buffers for two bare scan ports and routes them (flow/lane/eco_route.tcl,
 with the clock nets' non-default rules off for that route), then swaps
 thresholds once more (lane-er8, runs/lane_eco.rst). Its latest whole
 `signoff run` (lane-s9, runs/lane_signoff.rst) ends SIGNOFF OPEN: setup is
-met by 0.96 ps and hold by 2.8 ps, slew and port buffers now pass, and
-what stays open is clock slew (99 ps against 60 ps at 13 of 12,484 clock
-pins) and the throughput goal. The top was
-rebuilt with its own clock trunk, two-cut grid stacks and a 25% slew
-margin; its tree stage now also moves every strong clock buffer onto a
-VDD and VSS via stack pair (flow/top/clock_snap.tcl), and it was run again
-from there and routed clean (top-c11, top-r8, runs/top_signoff.rst). Its
-final stage (top-f12, runs/top_eco.rst and runs/top_signoff.rst) swaps
-thresholds on sign-off's own extraction, routes 23 hold delay cells in
-place, and adds M8 and M9 supply straps where the grid left the north strip
-and the west column short of metal. Its whole run on that GDS (top-s16,
-runs/top_signoff.rst) passes 26 groups, IR among them now (VDD 1.11%, VSS
+met by 0.96 ps and hold by 2.8 ps, slew and port buffers pass, and what
+stays open is clock slew (99 ps against 60 ps at 13 of 12,484 clock pins)
+and the throughput goal. The top's whole run (top-s16,
+runs/top_signoff.rst) passes 26 groups, IR among them (VDD 1.11%, VSS
 0.94%, VDD_RPL 0.57% against 1.2%), with setup met by 24.3 ps and hold by
-5.0 ps, and ends SIGNOFF FAIL on one new miss: the test clock's slew at
-three TAP flops (67.1 ps against 60 ps at TT; 56.4 ps before the buffers
-moved), which then got its pending row (the clocks group alone, top-s16c,
-reads OPEN). It stays open on the goal and on the lane's own OPEN.
-The open items are in [signoff/pending](signoff/pending)
-and below. Hand-off views are written by `make handoff` (build/handoff).
+5.0 ps, and ends SIGNOFF FAIL on the test clock's slew at three TAP flops
+(67.1 ps against 60 ps at TT), which has its pending row, and stays open on
+the goal and on the lane's own OPEN. The open items are in
+[signoff/pending](signoff/pending) and below. Hand-off views are written by
+`make handoff` (build/handoff, see Hand-off views).
 
 ## RTL freeze
 
-The RTL (rtl/ and macros/) is frozen at a43a213, with 63,831 cells in the
-lane and 40,891 in the top at synthesis (lane-p4, top-p3). From here an RTL
+The RTL (rtl/ and macros/) was frozen at a43a213, with 63,831 cells in the
+lane and 40,891 in the top at synthesis (lane-p4, top-p3). From there an RTL
 change needs a reason from a report, a review or a failing test, named in
-its commit. Coverage runs in CI with the sign-off `function` checks.
+its commit. Six faults have been repaired since, each with a test of the
+project's own that failed before and passes after:
+
+| Fault | Level | Commits | Test |
+|---|---|---|---|
+| `trst_n` did not reset the test access port while `tck` was stopped | top | 5a87d9f | `trf_top_tb +test=powerup`, four-state `reset_idle` |
+| a memory test after a port reset restarted the control stream from address 0 | top | 5a87d9f | `trf_top_tb +test=powerup` |
+| a block reset during the power-off request released the lanes on a rail still being removed | top | 5a87d9f | `trf_top_tb +test=power` (phase `power_reset`), four-state `power_reset` |
+| a region of one step hung on a record across a 64-byte block | lane | 81df708 | `trf_lane_tb +test=region` |
+| a lane fell below one record per cycle (a stalled owner of the shared slot, two crossing records in a row, paired reads) | lane | 81df708, 3ae5048, af540cf | `trf_lane_tb +test=hold`, `mixed`, `burst` |
+| the top's hand-off Liberty carried a port driver, and its SDC was the flow's own mode | flow | b0b8464 | `make sdc-modes` (in CI); the hand-off itself not yet run |
+
+The repaired RTL has 67,586 cells in the lane and 41,053 in the top at
+synthesis (lane-p7, top-c14). Coverage runs in CI with the sign-off
+`function` checks.
 
 ## Targets
 
@@ -63,8 +76,8 @@ its commit. Coverage runs in CI with the sign-off `function` checks.
 |---|---|---|---|
 | Clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | lane routed +0.96 ps after its ECOs; top +24.3 ps after its ECO; flat die +2.0 ps between registers (func SS) | lane-s9, top-s16, checks-s16 |
 | Hold at FF | met | lane routed +2.83 ps; top +5.0 ps (beat_data[201] to repeat_data[201]) after its ECO and 23 delay cells; flat die +2.8 ps between registers (func) | lane-s9, top-s16, checks-s16 |
-| Records per 1,000 cycles, block | at least 4,000 in every run without back-pressure | 4,000 (single), 3,926 (workload) | `trf_top_tb`, 9efe495 |
-| Records per 1,000 cycles, lane | at least 1,000 | 1,000 (single, neighbours, long), 994 (workload) | `trf_lane_tb`, 9efe495 |
+| Records per 1,000 cycles, block | at least 4,000 in every run without back-pressure | 4,000 (single), 3,958 (workload) | sign-off bench, top-cm3 |
+| Records per 1,000 cycles, lane | at least 1,000 | 1,000 (single, neighbours, long, and the worst 1,000-cycle window of hold, mixed and burst), 994 (workload) | sign-off bench, lane-m5 |
 | AXI accept to north port | at most 20 cycles | 13 cycles | `trf_top_tb +test=latency` |
 | Lane size | 22,000 instances estimated | 63,831 cells at synthesis, 79,516 at global route | lane-p4, lane-g2 |
 | Top size | 15,000 instances estimated | 40,891 cells at synthesis, 52,281 after the tree with lanes as abstracts | top-p3, top-c4 |
@@ -91,8 +104,9 @@ The checks that run on every landing:
 which installs what it needs and runs `make -j4 ci`: the reference model's
 self-checks and case check, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the lane through
-placement, the floorplan check on the placed lane, and `signoff run --early`
-at both levels. The top's early check reads a netlist synthesized against
+placement, the floorplan check on the placed lane, `signoff run --early`
+at both levels, and the check of each level's SDC in the timing views and in
+the func and shift modes (`make sdc-modes`, scripts/checks/README.rst). The top's early check reads a netlist synthesized against
 timing views of the placed lane (`make top-synth-placed`, its own flow
 variant), so CI builds no clock tree and paths through the lanes are judged
 with the placed lane's arcs. Other targets:
@@ -200,8 +214,8 @@ for `make model`, rumur.
   because the core height is cut to whole rows (own floorplan check), and
   the lane's routed utilization is 65.8% against the placement density of
   62%.
-- The workload runs miss their throughput goals (994 and 3,926 records per
-  1,000 cycles): each pad record takes a decode cycle and emits nothing
+- The workload runs miss their throughput goals (994 and 3,958 records per
+  1,000 cycles, lane-m5 and top-cm3): each pad record takes a decode cycle and emits nothing
   (Madrone-TRF specification, Lane pipeline).
 - `CONTEXTS` is 16. Twelve would come nearer the size estimates, but the
   rename and output-queue units are not yet parameterized for fewer
