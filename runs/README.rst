@@ -1272,6 +1272,26 @@ after it, so they are shown only for comparison.
      - not run
      - 81% with lanes (placement)
      - 53,159; own clock check: top registers 527.6 to 617.4 ps (skew 89.8 ps), trunk to the farthest lane pin 265.2 ps; 0 far-sink tck buffers, 2 SRAM leaf buffers
+   * - lane-m5
+     - ``trf_lane``
+     - sign-off lock, design, bench, coverage and mutants on the repaired lane RTL (``make function-lane``), 5 threads
+     - af540cf
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - bench 15 of 15, mutants 26 of 30 and 16 of 20 (pass), survivors 0, 8, 14, 21, 90, 95, 99 and 103; workload 994 records per 1,000 cycles
+   * - top-cm3
+     - ``trf_top``
+     - sign-off lock, design, bench, coverage and mutants on the repaired RTL of both levels (``make function-top``), 3 threads
+     - 1a8991c
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - bench 16 of 16, mutants 27 of 30 and 14 of 20 (pass, the control limit is 70%), survivors 2, 5, 18, 92, 99, 100, 103, 104 and 109; workload 3,958 records per 1,000 cycles
 
 Utilization counts cells, taps and macros over the core. The top's figure
 counts the four lane abstracts as macros. The lane's core is 98.5 x 202.0 um
