@@ -1292,6 +1292,16 @@ after it, so they are shown only for comparison.
      - not run
      - not run
      - bench 16 of 16, mutants 27 of 30 and 14 of 20 (pass, the control limit is 70%), survivors 2, 5, 18, 92, 99, 100, 103, 104 and 109; workload 3,958 records per 1,000 cycles
+   * - top-gt3
+     - ``trf_top``
+     - global route trial of top-c16 in a variant of its own, on lane-c5's early abstract (the lane was still routing), 4 threads
+     - 2cad5f4
+     - 0
+     - 0
+     - 21 endpoints; 0 after 21 buffers
+     - 0 on every layer after extra iterations (M2 20.8%, M3 17.9%, M4 20.1%, M5 9.3%, M6 14.4%, M7 1.9%); 9 minutes
+     - not read
+     - not used further
 
 Utilization counts cells, taps and macros over the core. The top's figure
 counts the four lane abstracts as macros. The lane's core is 98.5 x 202.0 um
@@ -1303,8 +1313,9 @@ top_clock_tree.rst, lane_route.rst, lane_signoff.rst, lane_eco.rst, top_route.rs
 damaged database in floorplan_check.rst. The placed pictures are
 images/trf_lane_placed.png (lane-p3) and images/trf_top_placed.png (top-p2),
 and the congestion map images/trf_top_congestion.png (top-g1). The pictures
-after the clock tree are images/trf_lane_clock_tree.png (lane-c2) and
-images/trf_top_clock_tree.png (top-c4).
+after the clock tree are images/trf_lane_clock_tree.png (lane-c5) and
+images/trf_top_clock_tree.png (top-c16, with the lanes as lane-c5's early
+abstract).
 
 lane-p4 to lane-r1 and top-p3 to top-r1 ran with 8 threads, two flows side
 by side. The placed lane's own report of lane-p4 was lost when a later make
