@@ -28,7 +28,7 @@ LANE_SYNTH_INPUTS = $(LANE_RTL) flow/lane/config.mk flow/sdc/trf_lane.sdc
 LANE_FLOORPLAN_INPUTS = flow/lane/floorplan.tcl flow/lane/pdn.tcl flow/common/scan_swap.tcl flow/common/unscanned.tcl
 LANE_PLACE_INPUTS = flow/lane/config.mk flow/common/scan_stitch.tcl
 LANE_CTS_INPUTS = flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/lane/config.mk
-LANE_ROUTE_INPUTS = flow/lane/config.mk
+LANE_ROUTE_INPUTS = flow/lane/config.mk flow/lane/pre_detail_route.tcl
 LANE_FINAL_INPUTS = flow/lane/config.mk flow/common/eco.tcl flow/common/eco_apply.tcl flow/lane/eco_route.tcl \
     flow/lane/access_pins.txt
 LANE_ABSTRACT_INPUTS = flow/common/abstract.tcl flow/sdc/trf_lane.sdc
@@ -122,7 +122,7 @@ LANE_ROUTE_CORES = 14
 lane-route: $(FLOW_STAMPS)/lane-route.done
 $(FLOW_STAMPS)/lane-route.done: $(FLOW_STAMPS)/lane-cts.done $(FLOW_STAMPS)/lane-route.sum
 	@echo "flow: routing trf_lane"
-	$(LANE_ORFS) NUM_CORES=$(LANE_ROUTE_CORES) clean_route do-route
+	$(LANE_ORFS) NUM_CORES=$(LANE_ROUTE_CORES) PRE_DETAIL_ROUTE_TCL=$(abspath flow/lane/pre_detail_route.tcl) clean_route do-route
 	touch $@
 
 # The lane's supply is VDD_RPL, and the final report's drop analysis would
