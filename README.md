@@ -137,6 +137,22 @@ for `make model`, rumur.
 
 ## Open items
 
+- The repaired RTL has not been routed at the top nor signed off at either
+  level (see Status). Its lane was routed again from its global route with
+  the tree's non-default rules taken off (lane-r6,
+  flow/lane/pre_detail_route.tcl), since the lane's clk pin stands one M5
+  track (0.024 um) from the port pins beside it, where the tree's
+  double-spacing rule can never be met (lane-r5 kept 7 markers). The
+  floorplan still places the other port pins that close to clk; keeping
+  them a few tracks away is not done, because it would change the lane's
+  floorplan.
+- With placement estimates, the lane's own clock insertion reads 322.1 ps
+  against 250 ps (checks-c5), and the top's registers 527.6 to 617.4 ps
+  (top-c16), the latest being the distributor's 256 `repeat_data`
+  registers, spread over 55 x 110 um of the west column. The lane's global
+  route leaves -21.3 ps at three clock-gate test enables reached from
+  `scan_en`, in the flow's own mode only (lane-g4).
+
 - Lane (lane-s9): clock slew 99.0 ps at 13 pins at the ends of seven long
   leaf wires, and the throughput goal. The lane's first ECO swaps
   thresholds only (the kit's L, R and SL cells share outline and pins). The
