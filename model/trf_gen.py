@@ -584,6 +584,22 @@ def top_single(case):
     case.op(END)
 
 
+def top_mixed(case):
+    first = range(7, 64, 16)
+    second = range(9, 64, 16)
+    for context in (*first, *second):
+        case.add(context, spread_trace(case.rng, context, 4000, 1, 11))
+    case.place()
+    for context in first:
+        case.desc(context, 0, 32)
+    start_all(case, first)
+    case.wait(4800)
+    for context in second:
+        case.desc(context, 32, 32)
+    start_all(case, second)
+    case.op(END)
+
+
 def top_latency(case):
     case.add(0, latency_trace(case.rng, 0, 32))
     case.place()
@@ -813,6 +829,10 @@ CASES = (
     ("top_single", top_single, 102,
      "Context 0 of every lane runs 4,500 records of exactly 8 bytes with the whole "
      "trace buffer as its region (size 0). The region of lane 2 starts at word 64 and wraps."),
+    ("top_mixed", top_mixed, 110,
+     "Context 7 of every lane runs 4,000 records of 1 to 11 bytes, drawn uniformly, in words 0 "
+     "to 127. After a WAIT of 4,800 cycles context 9 of every lane runs the same kind of trace "
+     "in words 128 to 255."),
     ("top_latency", top_latency, 103,
      "Context 0 of lane 0 runs 32 blocks. Each block holds one record at byte 0 and "
      "pad records after it, so every record is complete in the first beat of its read."),

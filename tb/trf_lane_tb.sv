@@ -464,6 +464,43 @@ module trf_lane_tb;
     for (int c = 0; c < 16; c++)
       pipeline.keep(c, 1'b0);
     wait_for_end("15 contexts released");
+
+    // Leave context 14 waiting for a block with the shared slot, then measure context 11
+    // Context 14 runs the trace of context 11, cut short after a number of blocks, so that its
+    // last record crosses into a word that never comes. It must give up the slot, which context
+    // 11 needs for a record in every cycle. The slot that holds the last word depends on where
+    // the trace is cut, so three cuts are run.
+    for (int blocks = 6; blocks <= 8; blocks++) begin
+      string name;
+      name = $sformatf("context 14 cut after %0d blocks", blocks);
+      phase($sformatf("%s as owner of the shared slot, then context 11", name));
+      for (int c = 0; c < 16; c++)
+        if (feeder.running[c])
+          feeder.stop(c, 1'b0, 1'b0);
+      while (!feeder.settled())
+        @(posedge clk);
+      streams.restart();
+      for (int c = 0; c < 16; c++)
+        streams.set_mode(c, 0);
+      streams.set_mode(11, 1);
+      streams.set_mode(14, 3);
+      place(14, 48, 16);
+      feeder.first[14] = feeder.first[11];
+      feeder.length[14] = 4 * blocks;
+      streams.first[14] = streams.first[11];
+      streams.length[14] = streams.length[11];
+
+      start_now(14);
+      while (!(feeder.sent[14] == 4 * blocks && feeder.reserved[14] == 0))
+        @(posedge clk);
+      wait_cycles(100);
+      start_now(11);
+      measure(11, name);
+      while (!streams.complete(11))
+        @(posedge clk);
+      feeder.stop(14, 1'b0, 1'b0);
+      wait_for_end(name);
+    end
   endtask
 
   // Run context 6 at a memory latency of 100 cycles, then of 480

@@ -122,6 +122,17 @@ module trf_top_tb;
   int window_start_count = 0;
   int window_end_count = 0;
 
+  // Worst 1,000-cycle window of one context in each lane
+  bit rate_on [4];
+  bit rate_slot [4][1000];
+  int rate_ctx [4];
+  int rate_sum [4];
+  int rate_index [4];
+  int rate_cycles [4];
+  int rate_records [4];
+  int rate_worst [4];
+  int rate_worst_end [4];
+
   // Power sequence tracking
   logic off_request_seen = 1'b0;
   logic good_seen = 1'b0;
@@ -619,6 +630,97 @@ module trf_top_tb;
   task automatic run_plain();
     start_up();
     wait_for_end(test);
+  endtask
+
+  // Take the steady-window figure of the records so far
+  task automatic report_figure();
+    if (window_end - window_start < 2000) begin
+      fail($sformatf("steady window of %0d cycles is shorter than 2000", window_end - window_start));
+    end else begin
+      $display("steady window: cycles %0d to %0d, %0d records", window_start, window_end,
+               window_end_count - window_start_count);
+      $display("FIGURE records_per_kcycle %0d",
+               ((window_end_count - window_start_count) * 1000 + (window_end - window_start) / 2)
+               / (window_end - window_start));
+    end
+  endtask
+
+  // Count one context's records in its worst 1,000-cycle window, from 40% to 90% of its stream
+  // The count starts late because the four trace buffers fill on the AXI surplus, and a lane that
+  // receives a flit in every cycle meanwhile gives the trace-buffer port to writes.
+  task automatic measure(input int c, input string name);
+    int lane;
+    lane = c / 16;
+    while (streams.position[c] < streams.length[c] * 2 / 5)
+      @(posedge clk);
+    for (int i = 0; i < 1000; i++)
+      rate_slot[lane][i] = 1'b0;
+    rate_ctx[lane] = c;
+    rate_sum[lane] = 0;
+    rate_index[lane] = 0;
+    rate_cycles[lane] = 0;
+    rate_records[lane] = 0;
+    rate_worst[lane] = -1;
+    rate_on[lane] = 1'b1;
+    while (streams.position[c] < streams.length[c] - streams.length[c] / 10)
+      @(posedge clk);
+    rate_on[lane] = 1'b0;
+    if (rate_cycles[lane] < 2000) begin
+      fail($sformatf("%s: measured %0d cycles of context %0d:%0d, fewer than 2000", name,
+                     rate_cycles[lane], lane, c % 16));
+    end else begin
+      phase($sformatf("%s: context %0d:%0d, %0d records in %0d cycles, worst 1,000-cycle window %0d records (cycles %0d to %0d)",
+                      name, lane, c % 16, rate_records[lane], rate_cycles[lane], rate_worst[lane],
+                      rate_worst_end[lane] - 999, rate_worst_end[lane]));
+      if (rate_worst[lane] < 1000)
+        fail($sformatf("%s: context %0d:%0d presents %0d records in its worst 1,000-cycle window, below 1,000",
+                       name, lane, c % 16, rate_worst[lane]));
+    end
+  endtask
+
+  // Run the single case, then top_mixed, where contexts 7 and then 9 of every lane run alone on
+  // records of 1 to 11 bytes and must still present a record in every cycle. Context 9 then fills
+  // its output queue, takes ten extra credits and must stop at the capped count while its queue
+  // drains back to back with four records in flight.
+  task automatic run_single();
+    run_plain();
+    report_figure();
+
+    phase("case top_mixed, contexts 7 and 9 of every lane alone");
+    started = 1'b0;
+    check_start_up = 1'b0;
+    memory.load("tests/cases/top_mixed");
+    streams.load("tests/cases/top_mixed", 64);
+    parse_control();
+    watchdog = cycle + 30000;
+    block_reset(12);
+    end_delivered = 1'b0;
+    control_reads_after_end = 0;
+    started = 1'b1;
+    check_start_up = 1'b1;
+    fork
+      measure(7, "top_mixed");
+      measure(23, "top_mixed");
+      measure(39, "top_mixed");
+      measure(55, "top_mixed");
+    join
+    g_pipeline[0].pipeline.configure(3, 3, 100);
+    g_pipeline[1].pipeline.configure(3, 3, 100);
+    g_pipeline[2].pipeline.configure(3, 3, 100);
+    g_pipeline[3].pipeline.configure(3, 3, 100);
+    fork
+      measure(9, "top_mixed, credits back after 3 cycles");
+      measure(25, "top_mixed, credits back after 3 cycles");
+      measure(41, "top_mixed, credits back after 3 cycles");
+      measure(57, "top_mixed, credits back after 3 cycles");
+    join
+    phase("top_mixed: credits held for 200 cycles, then 10 extra on context 9 of every lane");
+    pipeline_hold = 4'hF;
+    wait_cycles(200);
+    pipeline_hold = 4'h0;
+    for (int lane = 0; lane < 4; lane++)
+      grant_extra(lane, 9);
+    wait_for_end("top_mixed");
   endtask
 
   // Fetch the control stream from a written CTRL_BASE, and keep it through a trst_n in traffic
@@ -1473,6 +1575,24 @@ module trf_top_tb;
         window_end_count = records;
       end
 
+      // Slide the worst-window counts by one cycle
+      for (int lane = 0; lane < 4; lane++) begin
+        if (rate_on[lane]) begin
+          bit hit;
+          hit = rec_valid[lane] && 16 * lane + int'(rec_ctx[4*lane +: 4]) == rate_ctx[lane];
+          rate_sum[lane] += int'(hit) - int'(rate_slot[lane][rate_index[lane]]);
+          rate_slot[lane][rate_index[lane]] = hit;
+          rate_index[lane] = (rate_index[lane] + 1) % 1000;
+          rate_cycles[lane]++;
+          rate_records[lane] += int'(hit);
+          if (rate_cycles[lane] >= 1000
+              && (rate_worst[lane] < 0 || rate_sum[lane] < rate_worst[lane])) begin
+            rate_worst[lane] = rate_sum[lane];
+            rate_worst_end[lane] = cycle;
+          end
+        end
+      end
+
       if (cycle % 5000 == 0)
         $display("cycle %0d: %0d records, %0d reads, %0d outstanding, %0d streams incomplete",
                  cycle, records, memory.read_count, outstanding(), streams.incomplete());
@@ -1496,6 +1616,8 @@ module trf_top_tb;
   initial begin
     foreach (recent_returns[k])
       recent_returns[k] = 0;
+    foreach (rate_on[lane])
+      rate_on[lane] = 1'b0;
     void'($value$plusargs("test=%s", test));
     measure_latency = test == "latency";
     case (test)
@@ -1556,22 +1678,13 @@ module trf_top_tb;
       "mbist":    run_mbist();
       "pairs":    run_pairs();
       "powerup":  run_powerup();
+      "single":   run_single();
       default:    run_plain();
     endcase
 
     // Figures
-    if (test == "workload" || test == "single") begin
-      if (window_end - window_start < 2000) begin
-        fail($sformatf("steady window of %0d cycles is shorter than 2000",
-                       window_end - window_start));
-      end else begin
-        $display("steady window: cycles %0d to %0d, %0d records", window_start, window_end,
-                 window_end_count - window_start_count);
-        $display("FIGURE records_per_kcycle %0d",
-                 ((window_end_count - window_start_count) * 1000
-                  + (window_end - window_start) / 2) / (window_end - window_start));
-      end
-    end
+    if (test == "workload")
+      report_figure();
     if (test == "latency") begin
       $display("%0d records measured", latency.measured);
       if (latency.measured == 0)
