@@ -152,6 +152,12 @@ for `make model`, rumur.
   registers, spread over 55 x 110 um of the west column. The lane's global
   route leaves -21.3 ps at three clock-gate test enables reached from
   `scan_en`, in the flow's own mode only (lane-g4).
+- A probe in a scratch run (not a bench run) gave one context with 1- to
+  11-byte records and the flits of two reads back to back 999 records in
+  its worst 1,000-cycle window: in a stretch of long records the input FIFO
+  fills and writes take the trace-buffer port. The runs `mixed` (single
+  reads) and `burst` (4 to 8 bytes, paired reads) each hold 1,000
+  (tb/README.rst, What is not checked).
 
 - Lane (lane-s9): clock slew 99.0 ps at 13 pins at the ends of seven long
   leaf wires, and the throughput goal. The lane's first ECO swaps
