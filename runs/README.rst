@@ -1302,6 +1302,26 @@ after it, so they are shown only for comparison.
      - 0 on every layer after extra iterations (M2 20.8%, M3 17.9%, M4 20.1%, M5 9.3%, M6 14.4%, M7 1.9%); 9 minutes
      - not read
      - not used further
+   * - lane-r5
+     - ``trf_lane``
+     - detailed route of lane-g4, 9 threads, beside the top's stages and a CI run
+     - af540cf
+     - not reached
+     - not read
+     - not read
+     - 30,028, 4,181, 2,971 and 7 markers after passes 0 to 3, then 7 through the seventh pass: M5 spacing between ``clk`` (double-spacing rule) and the port pins one track beside it, M4 spacing between leaf clock nets and the VDD_RPL straps
+     - not read
+     - stopped in its eighth pass; the cause is in the commit 822cb81
+   * - lane-r6
+     - ``trf_lane``
+     - detailed route from lane-g4's global route with the tree's non-default rules taken off (flow/lane/pre_detail_route.tcl), 14 threads, run as ORFS's route steps by hand and its stamp refreshed, since the global route is the flow's own
+     - af540cf
+     - not read
+     - not read
+     - not read
+     - 28,168, 3,454, 2,586, 88, 6, 5, 5 and 0 markers after passes 0 to 7 (25.7 minutes, 25.6 GB peak); 0 antenna violations
+     - not read
+     - 806,867 vias
 
 Utilization counts cells, taps and macros over the core. The top's figure
 counts the four lane abstracts as macros. The lane's core is 98.5 x 202.0 um
