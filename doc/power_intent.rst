@@ -311,10 +311,8 @@ The design review findings L1, L3 and L5 are covered as follows.
 Results
 -------
 
-The RTL figures below are from the runs of this revision, and the netlist
-figures from the netlists of the RTL before its repairs of the test access
-port's reset and the power sequence, which ``run_netlist.sh`` had not yet run
-again. ``run.sh`` and ``run_netlist.sh`` compile ``rtl/`` unchanged.
+The figures below are from the runs of this revision (run fourstate-n1 for
+the netlists). ``run.sh`` and ``run_netlist.sh`` compile ``rtl/`` unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -354,24 +352,35 @@ again. ``run.sh`` and ``run_netlist.sh`` compile ``rtl/`` unchanged.
    * - ``reset``
      - netlists
      - pass
-     - 1,500 cycles, 148 reads, 867 records, 0 errors
+     - 1,500 cycles, 139 reads, 796 records, 0 errors
+   * - ``reset_idle``
+     - netlists
+     - pass
+     - 2,400 cycles, 281 reads, 2,482 records, 0 errors
    * - ``power``
      - netlists
      - pass
-     - 3,324 cycles, 4,764 records, rail off at cycle 1,980, 9,311 top flops
-       watched, 13,654 variables and memory words set to X in each lane, none
-       turns X
+     - 3,328 cycles, 4,764 records, rail off at cycle 1,990, 9,345 top
+       registers watched, 13,718 variables and memory words set to X in each
+       lane, none turns X
    * - ``power_late``
      - netlists
      - pass
-     - 6,257 cycles, 3,780 records, rail off at cycle 2,728, 50 credits
+     - 6,275 cycles, 3,781 records, rail off at cycle 2,746, 49 credits
        returned while off, none turns X
+   * - ``power_reset``
+     - netlists
+     - pass
+     - 5,260 cycles, 7,146 records, two power cycles (rail off at cycles
+       1,990 and 3,922), none turns X
 
-The netlist runs above used the flow's synthesis netlists of both levels,
-with the lanes as the lane netlist. They were run again on the routed
-``6_final.v`` netlists of run top-f1 (top) and lane-f1 (lane), with their scan
-flops, clock gates and clock trees (``make fourstate-netlist
-FOURSTATE_NETLIST_ARGS=--require-flow``, run fourstate-f1):
+The netlist runs above used the flow's synthesis netlists of both levels of
+the repaired RTL, with the lanes as the lane netlist. The RTL before its
+repairs was also run on the routed ``6_final.v`` netlists of run top-f1 (top)
+and lane-f1 (lane), with their scan flops, clock gates and clock trees
+(``make fourstate-netlist FOURSTATE_NETLIST_ARGS=--require-flow``, run
+fourstate-f1), without ``reset_idle`` and ``power_reset``, which did not exist
+then. The repaired RTL has not yet been routed at the top:
 
 .. list-table::
    :header-rows: 1
@@ -402,12 +411,12 @@ FOURSTATE_NETLIST_ARGS=--require-flow``, run fourstate-f1):
    * - Part
      - Netlist
      - sha256, first 12 digits
-   * - Top, synthesis
+   * - Top, synthesis (fourstate-n1)
      - ``build/flow/results/asap7/trf_top/base/1_2_yosys.v``
-     - ``b9998db47e76``
-   * - Lane, synthesis
+     - ``6e9874a3d15b``
+   * - Lane, synthesis (fourstate-n1)
      - ``build/flow/results/asap7/trf_lane/base/1_2_yosys.v``
-     - ``9ea756269793``
+     - ``3fab70eb89df``
    * - Top, routed (top-f1)
      - ``build/flow/results/asap7/trf_top/base/6_final.v``
      - ``fbc273c3f63c``

@@ -1322,6 +1322,16 @@ after it, so they are shown only for comparison.
      - 28,168, 3,454, 2,586, 88, 6, 5, 5 and 0 markers after passes 0 to 7 (25.7 minutes, 25.6 GB peak); 0 antenna violations
      - not read
      - 806,867 vias
+   * - fourstate-n1
+     - die
+     - four-state netlist runs (``make fourstate-netlist``) on the synthesis netlists of both levels of the repaired RTL: reset, reset_idle, power, power_late and power_reset
+     - ffabf6d
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - every run passes, no top signal or register turns X (doc/power_intent.rst, Results)
 
 Utilization counts cells, taps and macros over the core. The top's figure
 counts the four lane abstracts as macros. The lane's core is 98.5 x 202.0 um
