@@ -123,9 +123,10 @@ with the placed lane's arcs. Other targets:
 | `make macro-views` | writes the kit's memory Liberty views without their power tables to build/macros, which sign-off reads so that each memory counts at the specification's power (the sign-off targets run it first) |
 | `make own-checks` | flat timing, die-wide clock insertion and skew, SLVT share and floorplan figures (scripts/checks/README.rst) |
 
-The four-state netlist runs passed on the routed `6_final.v` netlists of
-top-f1 and lane-f1 (fourstate-f1) as they had on the synthesis netlists
-(Madrone-TRF power intent, Results).
+The four-state netlist runs pass on the synthesis netlists of the repaired
+RTL (fourstate-n1). On the RTL before the repairs they had also passed on
+the routed `6_final.v` netlists of top-f1 and lane-f1 (fourstate-f1); the
+repaired RTL has no routed top yet (Madrone-TRF power intent, Results).
 
 ## Required tools
 
