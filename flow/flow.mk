@@ -30,7 +30,7 @@ LANE_PLACE_INPUTS = flow/lane/config.mk flow/common/scan_stitch.tcl
 LANE_CTS_INPUTS = flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/lane/config.mk
 LANE_ROUTE_INPUTS = flow/lane/config.mk flow/lane/pre_detail_route.tcl
 LANE_FINAL_INPUTS = flow/lane/config.mk flow/common/eco.tcl flow/common/eco_apply.tcl flow/lane/eco_route.tcl \
-    flow/lane/access_pins.txt
+    flow/lane/access_pins.txt flow/lane/port_names.tcl
 LANE_ABSTRACT_INPUTS = flow/common/abstract.tcl flow/sdc/trf_lane.sdc
 TOP_SYNTH_INPUTS = $(FLOW_RTL) flow/top/config.mk flow/sdc/trf_top.sdc
 TOP_FLOORPLAN_INPUTS = flow/top/floorplan.tcl flow/top/pdn.tcl flow/common/scan_swap.tcl flow/common/unscanned.tcl \
@@ -153,6 +153,7 @@ $(FLOW_STAMPS)/lane-final.done: $(FLOW_STAMPS)/lane-route.done $(FLOW_STAMPS)/la
 	$(LANE_FINAL_ORFS) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco_2 TRF_ECO_MOVES=vt_swap
 	$(LANE_FINAL_ORFS) run RUN_SCRIPT=flow/common/eco_apply.tcl RUN_LOG_NAME_STEM=6_eco_apply_2
 	cp $(LANE_RESULTS)/6_eco.odb $(LANE_RESULTS)/6_1_fill.odb
+	$(LANE_FINAL_ORFS) run RUN_SCRIPT=flow/lane/port_names.tcl RUN_LOG_NAME_STEM=6_port_names
 	$(LANE_FINAL_ORFS) do-6_report do-gds
 	touch $@
 

@@ -11,7 +11,7 @@ macros.
 
 ![trf_top routed with its own clock trunk, delay cells and the added M8 and M9 supply straps, run top-f12](runs/images/trf_top_routed.png)
 
-![trf_lane routed after its threshold-swap and route ECOs, run lane-f12](runs/images/trf_lane_routed.png)
+![trf_lane of the repaired RTL routed after its threshold-swap and route ECOs, run lane-f14](runs/images/trf_lane_routed.png)
 
 **Status: not signed off.** Six faults were repaired after the RTL freeze
 (see RTL freeze below), so both levels are being laid out again from
