@@ -1332,6 +1332,46 @@ after it, so they are shown only for comparison.
      - not run
      - not run
      - every run passes, no top signal or register turns X (doc/power_intent.rst, Results)
+   * - lane-f13
+     - ``trf_lane``
+     - final stage of lane-r6: final report, threshold-swap ECO, route ECO
+     - af540cf
+     - -36.2 with the flow's SPEF before the swaps (``scan_en`` into clock-gate test enables, flow mode)
+     - not read
+     - not read
+     - not run
+     - not read
+     - stopped in the route ECO on DRT-1231 at ``u_decode/g_ctx[7].g_slot[1].slot_q[25]$_DFF_P_/SE``, which joined flow/lane/access_pins.txt
+   * - lane-f14
+     - ``trf_lane``
+     - final stage again with the new access pin; the port-name step (flow/lane/port_names.tcl) run by hand after it, then the last report and GDS, and the stamp refreshed
+     - af540cf
+     - -39.5 (flow mode, ``u_rename/g_flags[14].u_gate/u_icg/SE``)
+     - -192.9
+     - not read
+     - not run
+     - 65.5% (13,531 um2 of cells and macros)
+     - 72,891; route ECO clean after 9 passes; 28 and 15 threshold swaps, 2 port buffers; 1 net renamed (``scan_out[0]`` to ``port_left_0``)
+   * - lane-s10
+     - ``trf_lane``
+     - ``signoff run`` on lane-f14, 11 threads (a first attempt before the port-name step was stopped by hand once structure failed on ``scan_out[0]`` with two drivers)
+     - af540cf
+     - -12.8 (func SS, 7 of 26,105 endpoints, ``u_decode/free_ctx[0]`` to ``u_decode/l4_bytes[82]``)
+     - -41.4
+     - +5.3
+     - not run
+     - not read
+     - SIGNOFF FAIL: 25 groups pass (IR, DRC, LVS, routing, electrical, gatesim, mutants among them); clocks fail only because nothing fails under the clock slew pending row; slack fails; record fails on the figures that the repair moved; goal open
+   * - top-g5
+     - ``trf_top``
+     - global route of top-c16 on lane-f14's routed abstract (``make top-groute``), 3 threads
+     - af540cf
+     - 0
+     - 0
+     - 21 endpoints; 0 after 21 buffers
+     - 0 on every layer (M2 20.8%, M3 17.9%, M4 20.1%, M5 9.3%, M6 14.4%, M7 1.9%)
+     - not read
+     - the top's detailed route not started (it would outlast the session)
 
 Utilization counts cells, taps and macros over the core. The top's figure
 counts the four lane abstracts as macros. The lane's core is 98.5 x 202.0 um
