@@ -1372,6 +1372,16 @@ after it, so they are shown only for comparison.
      - 0 on every layer (M2 20.8%, M3 17.9%, M4 20.1%, M5 9.3%, M6 14.4%, M7 1.9%)
      - not read
      - the top's detailed route not started (it would outlast the session)
+   * - lane-s11
+     - ``trf_lane``
+     - ``signoff run --record`` on lane-f14 with the clock slew row taken out of signoff/pending, 14 threads
+     - af540cf
+     - -12.8 (func SS, 7 endpoints, as lane-s10)
+     - -41.4
+     - +5.3
+     - not run
+     - 65.5%
+     - SIGNOFF FAIL on slack alone: 26 groups pass, clock slew 46.2 ps at TT (``u_decode/g_ctx[7].pc_q[5]``; 99.0 ps in lane-s9), port skew 26.3 ps, power 33.2 mW; goal open; figures written to runs/signoff.csv
 
 Utilization counts cells, taps and macros over the core. The top's figure
 counts the four lane abstracts as macros. The lane's core is 98.5 x 202.0 um

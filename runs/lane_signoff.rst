@@ -308,3 +308,61 @@ With both rows removed, the whole run again (``--record``, -j 6, lane-s9,
 
 The record check wrote the new figures to runs/signoff.csv.
 images/trf_lane_routed.png is now the flow's rendering of lane-f12.
+
+The repaired lane (lane-s10, lane-s11)
+--------------------------------------
+
+The lane was rebuilt from synthesis after the repairs of its decoder, trace
+buffer and input FIFO, with each SRAM on a leaf buffer of its own in the
+tree stage (lane-c5) and the detailed route under the default rules
+(lane-r6). The first sign-off attempt stopped on structure::
+
+    fail drivers: 1 nets with drivers that can fight not listed under [[allow]] what = "drivers": scan_out[0]
+
+The scan stitch after the tree had moved the port onto its chain's new end,
+and the net it left, still named ``scan_out[0]``, kept a repair buffer from
+placement, so the written netlist gave the port two drivers. The final stage
+now renames such a net (flow/lane/port_names.tcl). On the renamed database
+(lane-s10) every group but slack, clocks and record passed, and clocks
+failed only because nothing failed under the clock slew pending row::
+
+    fail pending/slew/*: nothing fails under the pending row trf_lane:clocks:slew/*: remove the row
+
+With the row taken out, lane-s11 (``--record``) ends::
+
+    SIGNOFF FAIL trf_lane (not signed off): 26 passed; failed: slack; open: goals
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - lane-s9 (RTL before the repairs)
+     - lane-s11
+   * - Clock slew at TT (ps)
+     - 99.0 at 13 pins
+     - 46.2, no pin over 60
+   * - Setup, func SS (ps)
+     - +0.96
+     - -12.8 (7 of 26,105 endpoints, -41.4 in all)
+   * - Hold (ps)
+     - +2.8
+     - +5.3
+   * - Port skew (ps)
+     - not read here
+     - 26.3
+   * - Cells at synthesis
+     - 63,824
+     - 67,579
+   * - Power (mW)
+     - 32.7
+     - 33.2
+
+The seven setup misses run from the L3 context register (``free_ctx[0]``
+after synthesis merged it) through the view select into ``l4_bytes``, the
+path that the repaired decoder loads with a cross and end test on each of
+the 32 view bytes. The final stage's threshold-swap ECO did not reach them:
+it times the flow's own mode, in which the worst paths are ``scan_en`` into
+the test enables of clock gates (-35.9 ps there), and sign-off holds
+``scan_en`` by case analysis in func. An ECO round that times the func mode
+on sign-off's parasitics, as the top's ECO does, is the next step; it was
+not run in this session.

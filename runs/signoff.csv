@@ -1,17 +1,17 @@
 name,figure,value
 trf_lane,bench_records_per_kcycle,994
-trf_lane,cell_area_um2,10700.5
-trf_lane,core_area_um2,19892.3
-trf_lane,die_area_um2,20520.7
+trf_lane,cell_area_um2,10364.8
+trf_lane,core_area_um2,20664.5
+trf_lane,die_area_um2,21319.3
 trf_lane,excepted_endpoints,0
 trf_lane,exceptions,2
-trf_lane,hold_slack_ns,0.00283
+trf_lane,hold_slack_ns,0.005263
 trf_lane,period_ns,1
-trf_lane,power_mw,32.7474
-trf_lane,setup_slack_ns,0.000964
-trf_lane,synth_cells,63824
-trf_lane,timed_endpoints,52256
-trf_lane,wire_length_um,398710
+trf_lane,power_mw,33.164
+trf_lane,setup_slack_ns,-0.012825
+trf_lane,synth_cells,67579
+trf_lane,timed_endpoints,52512
+trf_lane,wire_length_um,442407
 trf_top,bench_latency_cycles,13
 trf_top,bench_records_per_kcycle,3926
 trf_top,cell_area_um2,6778.33
