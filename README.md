@@ -14,23 +14,25 @@ macros.
 ![trf_lane of the repaired RTL routed after its threshold-swap and route ECOs, run lane-f14](runs/images/trf_lane_routed.png)
 
 **Status: not signed off.** Six faults were repaired after the RTL freeze
-(see RTL freeze below), so both levels are being laid out again from
-synthesis, and the figures in the tables below that name lane-s9, top-s16 or
+(see RTL freeze below), and both levels are being laid out again from
+synthesis. Figures in the tables below that name lane-s9, top-s16 or
 checks-s16 are those of the RTL before the repairs. On the repaired RTL the
 function checks pass at both levels (lane-m5, top-cm3: bench, coverage and
-mutants), as do `make fourstate-rtl` and sign-off's early checks of both
-levels. The lane has been placed, clocked and routed globally with no
-overflow (lane-p7, lane-c5, lane-g4: setup +0.27 ps after the tree, hold
-met), and its detailed route (lane-r5) was still running when this revision
-landed. The top has been placed and clocked on the lane's early views
-(top-c16: setup +16.5 ps, hold met, own clock check 527.6 to 617.4 ps). The
-top's route needs the routed lane's abstract, and the chain from there to
-both sign-off runs takes longer than one eight-hour session on this machine
-(doc/floorplan.rst, Running the flow), so neither level has been signed off
-on the repaired RTL. The tree stages carry the cures for the two clock slew
-rows of signoff/pending (a leaf buffer for each SRAM, flow/common/post_cts.tcl,
-and a copy of the leaf buffer for far tck sinks, flow/top/post_cts.tcl),
-which no routed run has yet confirmed.
+mutants), as do `make fourstate-rtl`, the four-state netlist runs on the
+synthesis netlists (fourstate-n1) and sign-off's early checks of both levels.
+The repaired lane is routed and through its final stage (lane-f14), and its
+whole `signoff run` (lane-s11, runs/lane_signoff.rst) ends SIGNOFF FAIL on
+slack alone: 26 groups pass, the clock slew is 46.2 ps at TT (99.0 ps in
+lane-s9, so the SRAM leaf buffers cure that miss and its pending row is
+gone), hold is met by 5.3 ps, and setup misses by 12.8 ps at 7 endpoints of
+the decoder's L3 view select, which has a pending row. The top has been
+placed and clocked on the lane's early views and routed globally on the
+routed lane's abstract with no overflow (top-c16, top-g5: setup and hold
+met, own clock check 527.6 to 617.4 ps), but its detailed route, final stage
+and sign-off would have outlasted this session and were not run. The tree
+stage also carries the cure for the top's tck slew row (a copy of the leaf
+buffer for far tck sinks, flow/top/post_cts.tcl), which no routed top has
+yet confirmed.
 
 The last complete runs on the earlier RTL were these. The lane is
 routed, and its final stage swaps thresholds, then adds a slew buffer and
@@ -74,12 +76,12 @@ synthesis (lane-p7, top-c14). Coverage runs in CI with the sign-off
 
 | Target | Specification | Measured | Run or commit |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | lane routed +0.96 ps after its ECOs; top +24.3 ps after its ECO; flat die +2.0 ps between registers (func SS) | lane-s9, top-s16, checks-s16 |
-| Hold at FF | met | lane routed +2.83 ps; top +5.0 ps (beat_data[201] to repeat_data[201]) after its ECO and 23 delay cells; flat die +2.8 ps between registers (func) | lane-s9, top-s16, checks-s16 |
+| Clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | repaired lane -12.8 ps at 7 endpoints after its ECOs (lane-s11); before the repairs lane +0.96 ps, top +24.3 ps, flat die +2.0 ps between registers (func SS) | lane-s11, lane-s9, top-s16, checks-s16 |
+| Hold at FF | met | repaired lane +5.3 ps (lane-s11); before the repairs lane +2.83 ps; top +5.0 ps (beat_data[201] to repeat_data[201]) after its ECO and 23 delay cells; flat die +2.8 ps between registers (func) | lane-s11, lane-s9, top-s16, checks-s16 |
 | Records per 1,000 cycles, block | at least 4,000 in every run without back-pressure | 4,000 (single), 3,958 (workload) | sign-off bench, top-cm3 |
 | Records per 1,000 cycles, lane | at least 1,000 | 1,000 (single, neighbours, long, and the worst 1,000-cycle window of hold, mixed and burst), 994 (workload) | sign-off bench, lane-m5 |
 | AXI accept to north port | at most 20 cycles | 13 cycles | `trf_top_tb +test=latency` |
-| Lane size | 22,000 instances estimated | 63,831 cells at synthesis, 79,516 at global route | lane-p4, lane-g2 |
+| Lane size | 22,000 instances estimated | repaired RTL 67,586 cells at synthesis, 72,891 routed; before the repairs 63,831 and 79,516 at global route | lane-p7, lane-f14, lane-p4, lane-g2 |
 | Top size | 15,000 instances estimated | 40,891 cells at synthesis, 52,281 after the tree with lanes as abstracts | top-p3, top-c4 |
 | Utilization | 53% to start | lane 52.1% at synthesis, 65.8% routed; top logic 21.3% at synthesis, 26.6% routed | own check, checks-s16 |
 | Outline | about 2:1 | 494.3 x 235.1 um (2.10:1) | own check, top-c4 |
@@ -91,7 +93,7 @@ synthesis (lane-p7, top-c14). Coverage runs in CI with the sign-off
 | Coverage | 90% of lines and branches | lane 99.6% and 99.5%, top 99.7% and 99.6% | sign-off `coverage`, lane-s4, top-cm1 |
 | Mutants caught | 26 of 30, 14 of 20 in control | lane 26 and 16, top 28 and 15 | sign-off `mutants`, lane-m4, top-cm2 |
 | Scan chains | 4 per lane, 4 in the top | lane 4 x 3,121 flops, top 4 x 2,280 or 2,281 | lane-p4, top-c4 |
-| Power at the workload | (estimate, finding B4) | lane 32.7 mW, of it 15.2 mW in its memories at the specification's power; top 152.6 mW with the four lanes | lane-s9, top-s16 |
+| Power at the workload | (estimate, finding B4) | repaired lane 33.2 mW (lane-s11); before the repairs lane 32.7 mW, of it 15.2 mW in its memories at the specification's power; top 152.6 mW with the four lanes | lane-s11, lane-s9, top-s16 |
 
 Run names refer to the table in [runs/README.rst](runs/README.rst).
 
@@ -160,29 +162,17 @@ for `make model`, rumur.
   reads) and `burst` (4 to 8 bytes, paired reads) each hold 1,000
   (tb/README.rst, What is not checked).
 
-- Lane (lane-s9): clock slew 99.0 ps at 13 pins at the ends of seven long
-  leaf wires, and the throughput goal. The lane's first ECO swaps
-  thresholds only (the kit's L, R and SL cells share outline and pins). The
-  route ECO after it (lane-er8) took the 35 slew misses of one `u_rebuild`
-  net and the bare `scan_in[3]` and `scan_out[0]` away. Earlier forms of it
-  stopped on DRT-1231 (a pin without access point) or kept 341 M1 and 519
-  M2 spacing markers through every pass; all of those lay on clock nets
-  with the tree's non-default rule (ediag), which the stage now takes off
-  for its route. The stage still frees the wires at three listed pins, since
-  without that (lane-er7) the first of them stopped the route again, and a
-  second round of swaps mends the 0.04 ps of setup that the route cost
-  (runs/lane_eco.rst). The seven slow leaves are exactly those that also
-  carry the 13 SRAM clock pins, which the tree stage hangs on the nearest
-  register leaf (slew-p1). A trial of the route ECO that gives those pins a
-  leaf buffer of their own (lane-er9, not applied) routed clean and read
-  39.4 ps at worst with our own TT probe (tt-p1, which reads 98.99 ps on
-  the lane as it is, as sign-off does), but left 9 hold misses down to
-  -5.94 ps (those that our FF probe found are at scan-in pins), which the
-  lane's final stage has no delay cells to mend. The trial also showed that eco_route.tcl counts a
-  port whose only load is an HB delay cell as bare: run on its own result,
-  it tried to make a second port_buffer_0 and stopped. The flow runs it
-  once, on the database before it, so the stage is not affected; the
-  trial's copy counted HB cells as buffers.
+- Lane: the clock slew of lane-s9 (99.0 ps at the 13 SRAM clock pins'
+  leaves) is cured by a leaf buffer for each SRAM (46.2 ps, lane-s11). The
+  lane's final stage swaps thresholds, buffers bare scan ports and routes
+  them (flow/lane/eco_route.tcl, with the clock nets' non-default rules off
+  and the wires freed at the pins listed in flow/lane/access_pins.txt, each
+  of which once stopped an incremental route on DRT-1231), swaps thresholds
+  again and renames nets left with a port's name (runs/lane_eco.rst). Its
+  threshold swaps time the flow's own mode, in which `scan_en` into
+  clock-gate test enables is worst, so they left lane-s11's 7 setup misses
+  in func. eco_route.tcl counts a port whose only load is an HB delay cell
+  as bare when run on its own result; the flow runs it once.
 - Top routing (top-r6 to top-r7): the earlier route ended after eight
   passes with 44 M3 shorts and 35 M3 spacing faults against the 0.5 um M3
   landings of the grid's M2-to-M7 stacks. With two cuts a level in those
