@@ -140,8 +140,8 @@ for `make model`, rumur.
 
 ## Open items
 
-- The repaired RTL has not been routed at the top nor signed off at either
-  level (see Status). Its lane was routed again from its global route with
+- The repaired RTL has not been routed at the top, and its lane's sign-off
+  fails on slack (see Status). The lane was routed again from its global route with
   the tree's non-default rules taken off (lane-r6,
   flow/lane/pre_detail_route.tcl), since the lane's clk pin stands one M5
   track (0.024 um) from the port pins beside it, where the tree's
