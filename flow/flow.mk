@@ -30,7 +30,7 @@ LANE_PLACE_INPUTS = flow/lane/config.mk flow/common/scan_stitch.tcl
 LANE_CTS_INPUTS = flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/lane/config.mk
 LANE_ROUTE_INPUTS = flow/lane/config.mk flow/lane/pre_detail_route.tcl
 LANE_FINAL_INPUTS = flow/lane/config.mk flow/common/eco.tcl flow/common/eco_apply.tcl flow/lane/eco_route.tcl \
-    flow/lane/access_pins.txt flow/lane/port_names.tcl
+    flow/lane/access_pins.txt flow/lane/port_names.tcl flow/common/eco_signoff.tcl flow/sdc/trf_lane.sdc
 LANE_ABSTRACT_INPUTS = flow/common/abstract.tcl flow/sdc/trf_lane.sdc
 TOP_SYNTH_INPUTS = $(FLOW_RTL) flow/top/config.mk flow/sdc/trf_top.sdc
 TOP_FLOORPLAN_INPUTS = flow/top/floorplan.tcl flow/top/pdn.tcl flow/common/scan_swap.tcl flow/common/unscanned.tcl \
@@ -48,7 +48,7 @@ TOP_ROUTE_INPUTS = flow/top/config.mk flow/top/pre_grt.tcl
 LANE_EARLY_VIEWS = $(LANE_RESULTS)/early
 TOP_EARLY_ORFS = $(TOP_ORFS) TRF_LANE_VIEWS=$(abspath $(LANE_EARLY_VIEWS))
 LANE_EARLY_INPUTS = flow/common/abstract.tcl flow/sdc/trf_lane.sdc
-TOP_ECO_INPUTS = flow/top/eco.tcl flow/common/eco_apply.tcl flow/top/eco_hold.tcl flow/top/config.mk flow/top/pre_final.tcl flow/top/lane_view.tcl \
+TOP_ECO_INPUTS = flow/common/eco_signoff.tcl flow/common/eco_apply.tcl flow/top/eco_hold.tcl flow/top/config.mk flow/top/pre_final.tcl flow/top/lane_view.tcl \
     flow/top/grid_eco.tcl
 
 # Rewrite a checksum file only when the listed files or settings change, so
@@ -74,7 +74,7 @@ FLOW_lane_place_FILES = $(LANE_PLACE_INPUTS)
 FLOW_lane_cts_FILES = $(LANE_CTS_INPUTS)
 FLOW_lane_route_FILES = $(LANE_ROUTE_INPUTS)
 FLOW_lane_final_FILES = $(LANE_FINAL_INPUTS)
-FLOW_lane_final_SETTINGS = TRF_ECO_MOVES=$(LANE_ECO_MOVES)
+FLOW_lane_final_SETTINGS = TRF_ECO_MOVES=$(LANE_ECO_MOVES) TRF_ECO_SETUP_MARGIN=$(LANE_ECO_SETUP_MARGIN)
 FLOW_lane_abstract_FILES = $(LANE_ABSTRACT_INPUTS) $(LANE_RESULTS)/6_final.odb
 FLOW_lane_views_early_FILES = $(LANE_EARLY_INPUTS) $(LANE_RESULTS)/4_cts.odb
 FLOW_lane_views_placed_FILES = $(LANE_EARLY_INPUTS) $(LANE_RESULTS)/3_place.odb
@@ -134,9 +134,17 @@ LANE_FINAL_ORFS = $(LANE_ORFS) PWR_NETS_VOLTAGES='VDD_RPL $$(VOLTAGE)'
 # ECO (flow/lane/eco_route.tcl) repairs slew, buffers the bare ports and
 # routes those changes, on 10 threads. Its report then gives the
 # parasitics for a second round of swaps (setup -0.04 ps after the route in
-# lane-er8, +0.96 ps after one more swap), whose report and GDS are the
-# lane's.
+# lane-er8, +0.96 ps after one more swap). Those rounds time the flow's own
+# mode on the flow's extraction, in which scan_en into the clock gates' test
+# enables is the worst path; sign-off's func mode then still missed setup by
+# 12.8 ps at 7 endpoints (lane-s11). The last round therefore times the
+# func mode on sign-off's own extraction of the lane, as the top's ECO
+# does (flow/common/eco_signoff.tcl): on lane-f14 with lane-s11's
+# parasitics it read -12.8 ps, as sign-off did, and 19 swaps took it to
+# +5.4 ps with hold unchanged at +4.9 ps. Its report and GDS are the lane's.
 LANE_ECO_MOVES = vt_swap
+LANE_ECO_RC = build/signoff/trf_lane.eco_rc
+LANE_ECO_SETUP_MARGIN = 5
 LANE_ROUTE_ECO_CORES = 10
 lane-final: $(FLOW_STAMPS)/lane-final.done
 $(FLOW_STAMPS)/lane-final.done: $(FLOW_STAMPS)/lane-route.done $(FLOW_STAMPS)/lane-final.sum
@@ -154,6 +162,13 @@ $(FLOW_STAMPS)/lane-final.done: $(FLOW_STAMPS)/lane-route.done $(FLOW_STAMPS)/la
 	$(LANE_FINAL_ORFS) run RUN_SCRIPT=flow/common/eco_apply.tcl RUN_LOG_NAME_STEM=6_eco_apply_2
 	cp $(LANE_RESULTS)/6_eco.odb $(LANE_RESULTS)/6_1_fill.odb
 	$(LANE_FINAL_ORFS) run RUN_SCRIPT=flow/lane/port_names.tcl RUN_LOG_NAME_STEM=6_port_names
+	$(LANE_FINAL_ORFS) do-6_report
+	$(SIGNOFF) run signoff/trf_lane.toml -j 4 --only parasitics --out $(LANE_ECO_RC)
+	$(LANE_FINAL_ORFS) run RUN_SCRIPT=flow/common/eco_signoff.tcl RUN_LOG_NAME_STEM=6_eco_3 \
+	    TRF_ECO_PARASITICS=$(abspath $(LANE_ECO_RC))/parasitics TRF_ECO_GUIDE=$(abspath $(LANE_RESULTS))/6_named.guide \
+	    TRF_ECO_SETUP_MARGIN=$(LANE_ECO_SETUP_MARGIN)
+	$(LANE_FINAL_ORFS) run RUN_SCRIPT=flow/common/eco_apply.tcl RUN_LOG_NAME_STEM=6_eco_apply_3
+	cp $(LANE_RESULTS)/6_eco.odb $(LANE_RESULTS)/6_1_fill.odb
 	$(LANE_FINAL_ORFS) do-6_report do-gds
 	touch $@
 
@@ -249,8 +264,9 @@ top-groute: $(FLOW_STAMPS)/top-cts.done $(FLOW_STAMPS)/lane-abstract.done
 # to sign-off's DRC.
 TOP_ROUTE_END_ITERATION = 7
 # The detailed route took 2 h 39 min on 8 threads (top-r6) at a 20.9 GB
-# peak, and runs alone on 14.
-TOP_ROUTE_CORES = 14
+# peak and 1 h 13 min on 14 (top-r8). It runs on 10, which leaves five
+# threads for the lane's final stage beside it.
+TOP_ROUTE_CORES = 10
 top-route: $(FLOW_STAMPS)/top-route.done
 $(FLOW_STAMPS)/top-route.done: $(FLOW_STAMPS)/top-cts.done $(FLOW_STAMPS)/lane-abstract.done $(FLOW_STAMPS)/top-route.sum
 	@echo "flow: routing trf_top"
@@ -258,7 +274,7 @@ $(FLOW_STAMPS)/top-route.done: $(FLOW_STAMPS)/top-cts.done $(FLOW_STAMPS)/lane-a
 	    clean_route do-route
 	touch $@
 
-# The top's ECO first swaps thresholds (flow/top/eco.tcl), timed on
+# The top's ECO first swaps thresholds (flow/common/eco_signoff.tcl), timed on
 # sign-off's own extraction of the routed top (the script says why), which
 # sign-off's parasitics group writes in a run of its own. Hold misses that
 # no swap mends then get delay cells (flow/top/eco_hold.tcl): a fast-corner
@@ -277,7 +293,7 @@ $(FLOW_STAMPS)/top-final.done: $(FLOW_STAMPS)/top-route.done $(FLOW_STAMPS)/lane
 	$(TOP_ORFS) run RUN_SCRIPT=flow/top/lane_view.tcl RUN_LOG_NAME_STEM=6_0_lane_read TRF_LANE_VIEW_STEP=read
 	$(TOP_ORFS) clean_finish do-finish
 	$(SIGNOFF) run signoff/trf_top.toml -j 4 --only parasitics --out $(TOP_ECO_RC)
-	$(TOP_ORFS) run RUN_SCRIPT=flow/top/eco.tcl RUN_LOG_NAME_STEM=6_eco TRF_ECO_PARASITICS=$(abspath $(TOP_ECO_RC))/parasitics
+	$(TOP_ORFS) run RUN_SCRIPT=flow/common/eco_signoff.tcl RUN_LOG_NAME_STEM=6_eco TRF_ECO_PARASITICS=$(abspath $(TOP_ECO_RC))/parasitics
 	$(TOP_ORFS) run RUN_SCRIPT=flow/common/eco_apply.tcl RUN_LOG_NAME_STEM=6_eco_apply
 	$(TOP_ORFS) run RUN_SCRIPT=flow/top/eco_hold.tcl RUN_LOG_NAME_STEM=6_eco_hold_select CORNERS=fast \
 	    TRF_ECO_HOLD_STEP=select TRF_ECO_PARASITICS=$(abspath $(TOP_ECO_RC))/parasitics

@@ -1,6 +1,8 @@
-# Threshold-swap ECO of the top, timed on sign-off's extraction
+# Threshold-swap ECO of a level, timed on sign-off's extraction
 #
-# The flow's own extraction (6_final.spef) and sign-off's differ at the top:
+# The top's final stage runs it, and the lane's final stage runs it last on
+# the routed lane. The flow's own extraction (6_final.spef) and sign-off's
+# differ at the top:
 # on the routed top of run top-f3 the flow read hold -47.4 ps on 1,442
 # endpoints and setup +6.7 ps, while sign-off (run top-s6) read hold -9.9 ps
 # on 4 endpoints and setup -95.2 ps on 34. One data path
@@ -38,7 +40,9 @@ load_design 6_final.odb 6_final.sdc
 
 # A swap tells the global router that the cell's nets changed; with no
 # global route in memory that call crashed (signal 11 in addDirtyNet).
-read_guides $::env(RESULTS_DIR)/route.guide
+# A level whose final stage renamed nets after the route names its renamed
+# copy of the guides (TRF_ECO_GUIDE).
+read_guides [expr {[info exists ::env(TRF_ECO_GUIDE)] ? $::env(TRF_ECO_GUIDE) : "$::env(RESULTS_DIR)/route.guide"}]
 global_route -start_incremental
 
 # Names as sign-off writes them
@@ -139,17 +143,20 @@ set_propagated_clock [all_clocks]
 # crd_ctx input paths into that branch's registers, which the hold stage
 # (eco_hold.tcl) mends with delay cells. Each is a swap in place, so no
 # wire moves; the trunk's cells are otherwise left alone (do-not-touch).
-set clock_swaps {}
-foreach index {1 2 3 4 5} {
-    set name trunk_branch_north3_$index
-    set inst [$block findInst $name]
-    if {$inst eq "NULL" || [[$inst getMaster] getName] ne "BUFx24_ASAP7_75t_SL"} {
-        error "eco: $name is not a BUFx24_ASAP7_75t_SL of the clock trunk"
+# The lane has no trunk.
+if {$::env(DESIGN_NAME) eq "trf_top"} {
+    set clock_swaps {}
+    foreach index {1 2 3 4 5} {
+        set name trunk_branch_north3_$index
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [[$inst getMaster] getName] ne "BUFx24_ASAP7_75t_SL"} {
+            error "eco: $name is not a BUFx24_ASAP7_75t_SL of the clock trunk"
+        }
+        replace_cell [get_cells $name] BUFx24_ASAP7_75t_R
+        lappend clock_swaps $name
     }
-    replace_cell [get_cells $name] BUFx24_ASAP7_75t_R
-    lappend clock_swaps $name
+    puts "eco: [llength $clock_swaps] trunk buffers of the north3 branch at R for port skew"
 }
-puts "eco: [llength $clock_swaps] trunk buffers of the north3 branch at R for port skew"
 
 set_dont_use $::env(DONT_USE_CELLS)
 if {[info exists ::env(TRF_HOLD_CELLS)]} {
@@ -158,8 +165,9 @@ if {[info exists ::env(TRF_HOLD_CELLS)]} {
 
 # The margins cover the difference from sign-off's own view: on the top of
 # run top-s6 this script read the scan_in[12] path 20 ps better than
-# sign-off did, and its worst hold 6 ps worse.
-set setup_margin 25.0
+# sign-off did, and its worst hold 6 ps worse. A level may give its own
+# setup margin (TRF_ECO_SETUP_MARGIN, ps).
+set setup_margin [expr {[info exists ::env(TRF_ECO_SETUP_MARGIN)] ? double($::env(TRF_ECO_SETUP_MARGIN)) : 25.0}]
 set hold_margin 2.0
 
 namespace eval eco {}
