@@ -48,7 +48,7 @@ TOP_ROUTE_INPUTS = flow/top/config.mk flow/top/pre_grt.tcl
 LANE_EARLY_VIEWS = $(LANE_RESULTS)/early
 TOP_EARLY_ORFS = $(TOP_ORFS) TRF_LANE_VIEWS=$(abspath $(LANE_EARLY_VIEWS))
 LANE_EARLY_INPUTS = flow/common/abstract.tcl flow/sdc/trf_lane.sdc
-TOP_ECO_INPUTS = flow/common/eco_signoff.tcl flow/common/eco_apply.tcl flow/top/eco_hold.tcl flow/top/config.mk flow/top/pre_final.tcl flow/top/lane_view.tcl \
+TOP_ECO_INPUTS = flow/common/eco_signoff.tcl flow/common/eco_apply.tcl flow/top/eco_resize.tcl flow/top/eco_hold.tcl flow/top/config.mk flow/top/pre_final.tcl flow/top/lane_view.tcl \
     flow/top/grid_eco.tcl
 
 # Rewrite a checksum file only when the listed files or settings change, so
@@ -295,6 +295,7 @@ $(FLOW_STAMPS)/top-final.done: $(FLOW_STAMPS)/top-route.done $(FLOW_STAMPS)/lane
 	$(SIGNOFF) run signoff/trf_top.toml -j 4 --only parasitics --out $(TOP_ECO_RC)
 	$(TOP_ORFS) run RUN_SCRIPT=flow/common/eco_signoff.tcl RUN_LOG_NAME_STEM=6_eco TRF_ECO_PARASITICS=$(abspath $(TOP_ECO_RC))/parasitics
 	$(TOP_ORFS) run RUN_SCRIPT=flow/common/eco_apply.tcl RUN_LOG_NAME_STEM=6_eco_apply
+	$(TOP_ORFS) run RUN_SCRIPT=flow/top/eco_resize.tcl RUN_LOG_NAME_STEM=6_eco_resize TRF_ECO_PARASITICS=$(abspath $(TOP_ECO_RC))/parasitics
 	$(TOP_ORFS) run RUN_SCRIPT=flow/top/eco_hold.tcl RUN_LOG_NAME_STEM=6_eco_hold_select CORNERS=fast \
 	    TRF_ECO_HOLD_STEP=select TRF_ECO_PARASITICS=$(abspath $(TOP_ECO_RC))/parasitics
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=flow/top/eco_hold.tcl RUN_LOG_NAME_STEM=6_eco_hold_route CORNERS=slow \

@@ -19,6 +19,34 @@ source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_eco.odb
 
+# The swaps and resizes of the resize stage (eco_resize.tcl), as instance
+# and master, go onto the database first, so that both sessions time them.
+# A threshold swap keeps the outline and every wire; a resized cell is
+# legalized and routed with the delay cells in the route session.
+set resizes {}
+set resized_insts {}
+set in [open $::env(RESULTS_DIR)/6_eco_resize.txt]
+while {[gets $in line] >= 0} {
+    lappend resizes $line
+}
+close $in
+foreach entry $resizes {
+    lassign $entry name master_name
+    set inst [[ord::get_db_block] findInst $name]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL"} {
+        error "eco_hold: no instance $name or no master $master_name from the resize stage"
+    }
+    set old_name [[$inst getMaster] getName]
+    regsub {_ASAP7_75t_(L|R|SL)$} $old_name {} old_cell
+    regsub {_ASAP7_75t_(L|R|SL)$} $master_name {} new_cell
+    $inst swapMaster $master
+    if {$old_cell ne $new_cell} {
+        lappend resized_insts $inst
+    }
+    puts "eco_hold: $name $old_name to $master_name from the resize stage"
+}
+
 set step $::env(TRF_ECO_HOLD_STEP)
 set corner [lindex $::env(CORNERS) 0]
 if {[llength $::env(CORNERS)] != 1 || [dict get {select fast route slow} $step] ne $corner} {
@@ -211,11 +239,11 @@ while {[gets $in line] >= 0} {
     lappend plan $line
 }
 close $in
-if {[llength $plan] == 0} {
+if {[llength $plan] == 0 && [llength $resized_insts] == 0} {
     foreach {object name} $renamed {
         $object rename $name
     }
-    puts "eco_hold: no endpoint under $hold_margin ps, nothing routed"
+    puts "eco_hold: no endpoint under $hold_margin ps and no resized cell, nothing routed"
     write_db $::env(RESULTS_DIR)/6_eco_hold.odb
     exit
 }
@@ -240,9 +268,13 @@ foreach {object name} $renamed {
     $object rename $name
 }
 
-# Legalize the new cells alone
+# Legalize the new and resized cells alone
 remove_fillers
 set changed {}
+foreach inst $resized_insts {
+    $inst setPlacementStatus PLACED
+    lappend changed $inst
+}
 foreach name $new_cells {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
