@@ -366,3 +366,62 @@ the test enables of clock gates (-35.9 ps there), and sign-off holds
 ``scan_en`` by case analysis in func. An ECO round that times the func mode
 on sign-off's parasitics, as the top's ECO does, is the next step; it was
 not run in this session.
+
+The func-mode round (lane-f15, lane-s13)
+----------------------------------------
+
+The final stage now ends with one more threshold-swap round
+(flow/common/eco_signoff.tcl, the top's swap script made common): after
+the port-name step and a report, ``signoff run --only parasitics`` extracts
+the lane, and the round reads that SPEF for each corner and the SDC in the
+func mode, as sign-off does. Its setup margin for the lane is 5 ps. The
+port-name step also writes the global route's guides under the new net
+names (6_named.guide), which the round reads back; with route.guide it
+stopped on GRT-0234 (net ``scan_out[0]``).
+
+A trial of the round on lane-f14 with lane-s11's parasitics read -12.8 ps
+at func SS, as sign-off had, with 25 endpoints under the margin. In
+lane-f15 (``make lane-final``, 61 minutes) the earlier rounds repeated
+lane-f14's result exactly (28 and 15 swaps, the same route ECO), and the
+round made 22 swaps on 21 cells, 11 from L to SL (buffers among them) and
+11 from R to L (OA211, NAND2 and OR gates among them)::
+
+    eco: before, setup -12.8 ps at 25 endpoints under 5.0 ps, hold 4.9 ps at 0 under 2.0 ps
+    eco: setup round 1, 25 endpoints, 22 swaps, worst 5.4 ps
+    eco: after, setup 5.4 ps at 0 endpoints under 5.0 ps, hold 4.9 ps at 0 under 2.0 ps
+
+lane-s12 failed slack only on the stale pending row and was stopped; with
+the row gone, lane-s13 (``--record``, 5 threads, 33 minutes) ends::
+
+    SIGNOFF OPEN trf_lane (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - lane-s11
+     - lane-s13
+   * - Setup, func SS (ps)
+     - -12.8 (7 endpoints)
+     - +5.4 (``u_decode/free_ctx[0]`` to ``u_decode/g_ctx[4].ends_q``)
+   * - Hold, func FF (ps)
+     - +5.3
+     - +5.3
+   * - Clock slew at TT (ps)
+     - 46.2
+     - 46.2
+   * - Port skew (ps)
+     - 26.3
+     - 26.3
+   * - IR drop (VDD_RPL, VSS)
+     - not read here
+     - 0.71%, 0.78%
+   * - Power (mW)
+     - 33.2
+     - 33.2
+   * - Mutants caught
+     - not read here
+     - 90%, 80% in control
+
+The lane's abstract written from lane-f15 is byte-identical to lane-f14's,
+so the top's route (top-r9) stands; its Liberty views and GDS are new.

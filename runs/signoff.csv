@@ -7,8 +7,8 @@ trf_lane,excepted_endpoints,0
 trf_lane,exceptions,2
 trf_lane,hold_slack_ns,0.005263
 trf_lane,period_ns,1
-trf_lane,power_mw,33.164
-trf_lane,setup_slack_ns,-0.012825
+trf_lane,power_mw,33.1661
+trf_lane,setup_slack_ns,0.005378
 trf_lane,synth_cells,67579
 trf_lane,timed_endpoints,52512
 trf_lane,wire_length_um,442407

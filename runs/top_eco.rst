@@ -294,3 +294,54 @@ The grid step then added its straps::
 The grid step was corrected while this run was in its threshold-swap step
 (runs/top_signoff.rst, top-gt1), so the run used the committed form; the
 stage's input checksum was then written again for it.
+
+The repaired RTL's top (top-f13, top-s17, top-f14)
+--------------------------------------------------
+
+top-f13 ran the final stage on top-r9 (the repaired RTL's top, routed on
+lane-f14's abstract) and lane-f15's views and GDS. The swap stage read
+setup -1.4 ps at 5 endpoints under its 25 ps margin and hold -5.9 ps at 6
+under 2 ps, and left +26.3 ps and +2.2 ps (20 swaps, the north3 trunk
+buffers at R, and place6534 from BUFx3 L to SL for the slew at
+place6533/A). The hold stage's fast session chose 12 endpoints under 5 ps,
+nine of them the distributor's ``repeat_data`` registers, and the route of
+their 365 nets ended clean.
+
+Sign-off on top-f13 (top-s17, ``--record``, 10 threads) was stopped by hand
+after 25 groups had ended, before drc, mutants, levels and goals: 22 passed,
+slack (48 of 48 items), routing and LVS among them, and three faults were
+known that need the final stage again::
+
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/SS: 5 pins over; worst place6533/A 0.3302 ns (at most 0.32), u_distributor/g_lane[0].u_slice/g_slot[2].beat[57]$_DFF_P_/D 0.33 ns (at most 0.32)
+    FAIL  clocks       15 of 17 items passed
+            fail port_skew/func/SS/clk: 0.06068 ns (at most 0.05), g_clamp[2].u_north_enable/enable$_DFF_PN0_/CLK at 0.465, mean 0.5257; 7 of 340 port registers over
+            fail pending/slew/*: nothing fails under the pending row trf_top:clocks:slew/*: remove the row
+    ERROR ir           0 of 3 items passed
+            error drop/VDD: power.sources: ['M9', 252.816, 3.8] lies on no wire of VDD
+
+- The slew: the swap to SL was not enough for place6534's net (the pin
+  read 330 ps with place6534 at SL).
+- Port skew: the seven early registers (the north clamp enables of lanes 2
+  and 3, and ``u_record_credits`` return registers) hang on four leaf
+  buffers of the north2_5 branch, BUFx12 at SL that the tree builder fed
+  straight from the branch's root.
+- IR: the bump sources in signoff/trf_top.toml came from top-f12's DEF;
+  the grid step places its M9 straps where each layout leaves room, so
+  they must be written again from the new DEF (``make top-bumps``).
+- The test clock's slew passes (the far sinks' own leaf buffer,
+  flow/top/post_cts.tcl), so its pending row went.
+
+The new stage flow/top/eco_resize.tcl runs after the swaps are applied. On
+top-f13's swapped database with top-s17's parasitics it read 418 port
+registers (343 of them clocked by clk) with the worst 60.7 ps from the
+mean, as sign-off did, and took each of the four leaf buffers to L and
+then to R, ending at 47.7 ps; each step moved its registers about 5 and 8
+ps later at SS, and hold at those registers' inputs stayed at 12.6 ps or
+more. A first form of the stage judged a step by the worst offset of all
+port registers, which the next early leaf still held, and kept nothing;
+the form committed judges the register's own offset and lets no other
+port register end farther out by more than 0.5 ps. It then took
+place6534 to BUFx4 at SL, which left no pin over its slew limit. Those five
+changes go to the hold stage, which applies them in both sessions (the
+four swaps in place, place6534 legalized and routed with the delay cells).
