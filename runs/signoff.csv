@@ -13,17 +13,17 @@ trf_lane,synth_cells,67579
 trf_lane,timed_endpoints,52512
 trf_lane,wire_length_um,442407
 trf_top,bench_latency_cycles,13
-trf_top,bench_records_per_kcycle,3926
-trf_top,cell_area_um2,6778.33
-trf_top,core_area_um2,114557
-trf_top,die_area_um2,116178
-trf_top,excepted_endpoints,328
+trf_top,bench_records_per_kcycle,3958
+trf_top,cell_area_um2,6852.92
+trf_top,core_area_um2,118379
+trf_top,die_area_um2,119975
+trf_top,excepted_endpoints,576
 trf_top,exceptions,10
-trf_top,hold_slack_ns,0.005008
+trf_top,hold_slack_ns,0.005181
 trf_top,max_delays_ns,11
 trf_top,period_ns,1
-trf_top,power_mw,152.646
-trf_top,setup_slack_ns,0.02429
-trf_top,synth_cells,40885
-trf_top,timed_endpoints,40807
-trf_top,wire_length_um,417215
+trf_top,power_mw,154.503
+trf_top,setup_slack_ns,0.028321
+trf_top,synth_cells,41047
+trf_top,timed_endpoints,41067
+trf_top,wire_length_um,434224

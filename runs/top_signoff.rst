@@ -932,3 +932,72 @@ which read ``OPEN  clocks  14 of 16 items passed``, both slew items open
 under the row.
 The IR maps were drawn again from top-s16, and images/trf_top_routed.png
 is the flow's rendering of top-f12, scaled down.
+
+The repaired RTL's top (top-s18)
+--------------------------------
+
+top-s18 is the whole ``signoff run --record`` on top-f14 (the repaired
+RTL's top, runs/top_eco.rst) with lane-s13's files in
+build/signoff/trf_lane, 13 threads, 32 minutes, after the bump sources in
+signoff/trf_top.toml were written again from top-f14's DEF (``make
+top-bumps``). It ends::
+
+    SIGNOFF FAIL trf_top (not signed off): 26 passed; failed: ir; open: levels, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-s16 (RTL before the repairs)
+     - top-s18
+   * - Setup, func SS (ps)
+     - +24.3
+     - +28.3 (``scan_in[8]`` to ``u_lane2/scan_in[0]``)
+   * - Hold, func FF (ps)
+     - +5.0
+     - +5.2 (``u_distributor/repeat_ctx[2]`` to ``g_lane[0].u_slice/g_slot[2].beat[258]``)
+   * - Port skew, SS (ps)
+     - 49.9
+     - 47.6 (``g_clamp[2].u_north_enable/enable`` at 478.1 ps, mean 525.7 ps)
+   * - Clock slew at TT (ps)
+     - 67.1 at 3 TAP flops (failed)
+     - 36.6, no pin over 60
+   * - IR drop VDD, VSS, VDD_RPL
+     - 1.11%, 0.94%, 0.57%
+     - 1.80% (fails), 1.00%, 0.56%
+   * - Power (mW)
+     - 152.6
+     - 154.5
+   * - Mutants caught
+     - not read here
+     - 27 of 30, 16 of 20
+   * - DRC, LVS
+     - pass
+     - pass
+
+The IR group's failure::
+
+    fail drop/VDD: 1.8021 % (at most 1.2), 11.4 mV at trunk_branch_north1_2 (166.32, 80.19)
+
+Sign-off's VDD voltages (ir/VDD.voltage.csv, read by scripts/ir_map.py for
+images/trf_top_ir_VDD.png) put 1.80% at ``trunk_branch_north0_2`` and
+``trunk_branch_north1_2``, two BUFx24 of the clock trunk in the channel
+between ``u_lane0`` (x 59.0 to 161.5 um) and ``u_lane1`` (from 169.5 um),
+in rows 292 and 293 with their VDD terminal at the same point, (166.32,
+80.19) um, and the cells around them. The next worst cells are that pair's
+partners at 156.3 um up the same channel (1.28%), the north2_5 branch root
+in the north strip (1.24%) and the trunk's gate pair at the die's corner
+(1.20%). The channel has no VDD bump of its own: the bumps over the lanes
+carry VSS and VDD_RPL. The trunk's buffers are fixed by the trunk builder,
+so the snap step that moved the tree's strong buffers onto stack pairs in
+top-s15 leaves them alone. A pending row names the item. The same group
+alone with the row in place (top-s18ir, own folder) is listed in the run
+table.
+
+The test clock's slew passes: the far ``tck`` sinks have a leaf buffer of
+their own (flow/top/post_cts.tcl), and the test clock's buffers are no
+longer moved by the snap step. Port skew passes after the resize stage
+slowed four leaf buffers of the north2_5 branch (runs/top_eco.rst).
+
+The IR maps were drawn again from top-s18, and images/trf_top_routed.png
+is the flow's rendering of top-f14.
