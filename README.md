@@ -35,6 +35,11 @@ on the repaired RTL and signed off with the whole `signoff run`:
   fourstate-rtl` and the four-state runs on the routed netlists of both
   levels (fourstate-n3). `make handoff` wrote the hand-off views of both
   levels from top-f14 and lane-f15 (handoff-h3).
+- The project's own checks (checks-s18) pass flat timing and the SLVT
+  share, and fail on the die's clock (insertion 604.2 ps against 600 ps,
+  skew 105.4 ps against 100 ps, each lane's own insertion about 301 ps
+  against 250 ps) and on the north strip (7.78 um against 8 um), as listed
+  under Open items.
 
 The open items are in [signoff/pending](signoff/pending) and below. Figures
 in the tables below that name lane-s9, top-s16 or checks-s16 are those of
@@ -72,12 +77,12 @@ synthesis (lane-p7, top-c14). Coverage runs in CI with the sign-off
 | AXI accept to north port | at most 20 cycles | 13 cycles | `trf_top_tb +test=latency` |
 | Lane size | 22,000 instances estimated | repaired RTL 67,579 cells at synthesis, 70,249 placed cells and 72,891 instances routed; before the repairs 63,831 and 79,516 at global route | lane-s13, lane-f15, lane-p4, lane-g2 |
 | Top size | 15,000 instances estimated | repaired RTL 41,047 cells at synthesis, 44,328 placed cells and 54,485 instances routed, with lanes as abstracts; before the repairs 40,891 and 52,281 after the tree | top-s18, top-f14, top-p3, top-c4 |
-| Utilization | 53% to start | lane 52.1% at synthesis, 65.8% routed; top logic 21.3% at synthesis, 26.6% routed | own check, checks-s16 |
-| Outline | about 2:1 | 494.3 x 235.1 um (2.10:1) | own check, top-c4 |
-| Channels between lanes | at most 12 um | 8.01, 8.01 and 7.96 um | own check, top-c4 |
-| Clock insertion | at most 600 ps to every flop and macro | die 627.5 ps at a top register (routed, SS, flat with sign-off's SPEF; 616.4 ps in checks-s13, 596.9 ps on the earlier top, checks-s6); lanes' own 315.1 to 318.0 ps against 250 ps (Madrone-TRF specification, Clocking) | own check, checks-s16 |
-| Clock skew | at most 100 ps | die 133.3 ps (124.9 ps in checks-s13); each lane 70.9 ps; the top's own registers 103.2 ps; sign-off's top figure 98.4 ps | own check, checks-s16, top-s16 |
-| SLVT share | at most 32% of cells | lane 22.1%, top 16.7%, die 21.4% (routed) | own check, checks-s16 |
+| Utilization | 53% to start | lane 52.2% at synthesis, 60.9% at its final stage (65.5% in sign-off's count, which takes the macros in); top logic 20.9% at synthesis, 26.3% routed | own check, checks-s18, lane-s13 |
+| Outline | about 2:1 | 502.0 x 239.0 um die (2.10:1) | own check, checks-s18 |
+| Channels between lanes | at most 12 um | 8.00, 8.00 and 8.00 um; west column to lane 0 8.01 um | own check, checks-s18 |
+| Clock insertion | at most 600 ps to every flop and macro | die **604.2 ps** at a top register (routed, SS, flat with sign-off's SPEF; 627.5 ps before the repairs, checks-s16); lanes' own **300.6 to 301.7 ps** against 250 ps (Madrone-TRF specification, Clocking); trunk to the farthest lane pin 265.8 ps | own check, checks-s18 |
+| Clock skew | at most 100 ps | die **105.4 ps** (133.3 ps in checks-s16); each lane 54.7 ps; the top's own registers 102.8 ps (501.3 to 604.2 ps); sign-off's top figure 100.5 ps | own check, checks-s18, top-s18 |
+| SLVT share | at most 32% of cells | lane 25.8%, top 16.6%, die 24.5% (routed) | own check, checks-s18 |
 | Static IR drop | 1.2% per level | lane VDD_RPL 0.71%, VSS 0.78% over its own M6 pins; top with the bumps VDD **1.80%** (fails: two trunk buffers on one rail point in the channel between lanes 0 and 1, pending row), VSS 1.00%, VDD_RPL 0.56% (runs/images/trf_top_ir_*.png; the VDD_RPL map holds only the four lanes' pins); before the repairs top VDD 1.11% | lane-s13, top-s18, top-s16 |
 | Coverage | 90% of lines and branches | lane 99.7% and 99.6%, top 99.3% and 99.3% | sign-off `coverage`, lane-s13, top-s18 |
 | Mutants caught | 26 of 30, 14 of 20 in control | lane 27 and 16, top 27 and 16 | sign-off `mutants`, lane-s13, top-s18 |
@@ -185,10 +190,21 @@ for `make model`, rumur.
   waits for the post-reset interval. Top mutant 18 (CTRL_BASE bit 5 stuck)
   survives because the interface does not say whether ignored bits read
   back.
-- The north strip is 7.68 um against the 8 um of the floorplan document,
-  because the core height is cut to whole rows (own floorplan check), and
-  the lane's routed utilization is 65.5% against the placement density of
-  62%.
+- The die's clock with the trunk (own clock check, checks-s18, on top-f14
+  and lane-f15 with sign-off's SPEF): insertion 604.2 ps at a top register
+  (limit 600) and skew 105.4 ps (limit 100); the top's own registers span
+  501.3 to 604.2 ps, and each lane's own insertion is 300.6 to 301.7 ps
+  against 250 ps (Madrone-TRF specification, Clocking). With placement
+  estimates the lane read 322.1 ps (checks-c5). The flat timing check
+  judges the paths between registers and macros, which pass in every
+  session (setup +6.5 ps at func SS, hold +5.2 ps at func FF), and prints
+  the port paths apart: in the flat die their budget counts from a lane
+  register, not from sign-off's reference, so their hold reads down to
+  -10.9 ps there (func, FF) while sign-off passes them.
+- The north strip is 7.78 um against the 8 um of the floorplan document,
+  because the core height is cut to whole rows (own floorplan check,
+  checks-s18), and the lane's routed utilization is 65.5% in sign-off's
+  count against the placement density of 62%.
 - `CONTEXTS` is 16. Twelve would come nearer the size estimates, but the
   rename and output-queue units are not yet parameterized for fewer
   contexts.
