@@ -375,12 +375,18 @@ the netlists). ``run.sh`` and ``run_netlist.sh`` compile ``rtl/`` unchanged.
        1,990 and 3,922), none turns X
 
 The netlist runs above used the flow's synthesis netlists of both levels of
-the repaired RTL, with the lanes as the lane netlist. The RTL before its
+the repaired RTL, with the lanes as the lane netlist. The same five runs
+pass on the routed ``6_final.v`` netlists of the repaired RTL, top-f14 with
+lane-f15 (``make fourstate-netlist FOURSTATE_NETLIST_ARGS=--require-flow``,
+run fourstate-n3), with the cycles, reads and records of the synthesis
+netlist runs above; in ``power`` 9,347 top registers were watched and
+13,714 variables and memory words set to X in each lane, and none turned X.
+fourstate-n2 passed them on top-f13, the top before its last ECO. The RTL before its
 repairs was also run on the routed ``6_final.v`` netlists of run top-f1 (top)
 and lane-f1 (lane), with their scan flops, clock gates and clock trees
 (``make fourstate-netlist FOURSTATE_NETLIST_ARGS=--require-flow``, run
 fourstate-f1), without ``reset_idle`` and ``power_reset``, which did not exist
-then. The repaired RTL has not yet been routed at the top:
+then:
 
 .. list-table::
    :header-rows: 1
@@ -423,6 +429,12 @@ then. The repaired RTL has not yet been routed at the top:
    * - Lane, routed (lane-f1)
      - ``build/flow/results/asap7/trf_lane/base/6_final.v``
      - ``5106098b2384``
+   * - Top, routed (top-f14, fourstate-n3)
+     - ``build/flow/results/asap7/trf_top/base/6_final.v``
+     - ``79492777244c``
+   * - Lane, routed (lane-f15, fourstate-n3)
+     - ``build/flow/results/asap7/trf_lane/base/6_final.v``
+     - ``a4880368d6db``
 
 The routed lane of these runs is lane-f1, before the lane's ECO.
 
