@@ -33,8 +33,9 @@ on the repaired RTL and signed off with the whole `signoff run`:
 - The function checks pass at both levels (lane-m5, top-cm3, and again in
   lane-s13 and top-s18: bench, coverage, mutants), as do `make
   fourstate-rtl` and the four-state runs on the routed netlists of both
-  levels (fourstate-n3). `make handoff` wrote the hand-off views of both
-  levels from top-f14 and lane-f15 (handoff-h3).
+  levels (fourstate-n3), and the scan shift simulation passes on both
+  levels' routed netlists (scan-s18). `make handoff` wrote the hand-off
+  views of both levels from top-f14 and lane-f15 (handoff-h3).
 - The project's own checks (checks-s18) pass flat timing and the SLVT
   share, and fail on the die's clock (insertion 604.2 ps against 600 ps,
   skew 105.4 ps against 100 ps, each lane's own insertion about 301 ps
@@ -213,8 +214,7 @@ for `make model`, rumur.
   numbers; gatesim passes it on both netlists.
 - `make signoff` has not been run end to end; its parts were run one by
   one (lane-final, top-final, the two whole sign-off runs, own checks,
-  handoff, fourstate-netlist). The scan shift simulation was not run on the
-  repaired layout.
+  handoff, fourstate-netlist, scan-shift).
 
 ## Hand-off views
 
