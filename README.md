@@ -87,7 +87,7 @@ synthesis (lane-p7, top-c14). Coverage runs in CI with the sign-off
 | Static IR drop | 1.2% per level | lane VDD_RPL 0.71%, VSS 0.78% over its own M6 pins; top with the bumps VDD **1.80%** (fails: two trunk buffers on one rail point in the channel between lanes 0 and 1, pending row), VSS 1.00%, VDD_RPL 0.56% (runs/images/trf_top_ir_*.png; the VDD_RPL map holds only the four lanes' pins); before the repairs top VDD 1.11% | lane-s13, top-s18, top-s16 |
 | Coverage | 90% of lines and branches | lane 99.7% and 99.6%, top 99.3% and 99.3% | sign-off `coverage`, lane-s13, top-s18 |
 | Mutants caught | 26 of 30, 14 of 20 in control | lane 27 and 16, top 27 and 16 | sign-off `mutants`, lane-s13, top-s18 |
-| Scan chains | 4 per lane, 4 in the top | lane 4 x 3,121 flops, top 4 x 2,280 or 2,281 | lane-p4, top-c4 |
+| Scan chains | 4 per lane, 4 in the top | lane 4 x 3,137 flops, top 4 x 2,289 (repaired RTL, each measured by the shift simulation); before the repairs lane 4 x 3,121, top 4 x 2,280 or 2,281 | scan-s18, lane-p4, top-c4 |
 | Power at the workload | (estimate, finding B4) | lane 33.2 mW, of it 15.2 mW in its memories at the specification's power; top 154.5 mW with the four lanes; before the repairs lane 32.7 mW, top 152.6 mW | lane-s13, top-s18, lane-s9, top-s16 |
 
 Run names refer to the table in [runs/README.rst](runs/README.rst).
