@@ -15,7 +15,7 @@ macros.
 
 **Status: not signed off.** Six faults were repaired after the RTL freeze
 (see RTL freeze below), and both levels were laid out again from synthesis
-on the repaired RTL and signed off with the whole `signoff run`:
+on the repaired RTL and judged by the whole `signoff run`:
 
 - The lane (lane-f15, lane-s13, runs/lane_signoff.rst) ends SIGNOFF OPEN:
   all 27 groups that judge it pass, and only its throughput goal is open
