@@ -143,11 +143,15 @@ for `make model`, rumur.
   and the trunk's gate pair in the die's corner (1.20%)
   (runs/images/trf_top_ir_VDD.png). The channels' VDD comes only from the
   bumps of the north and south strips, since the bumps over the lanes carry
-  VSS and VDD_RPL. The snap step (flow/top/clock_snap.tcl) moves the tree's
-  strong buffers onto stack pairs but leaves the trunk's own buffers, which
-  are fixed, where the trunk builder put them, two to a rail point. Placing
-  the two branches' buffers on different stacks, or VDD straps on M8 and M9
-  along the channels, is the cure; neither is built. In top-s16, on the
+  VSS and VDD_RPL. The trunk builder (flow/top/clock_trunk.tcl) climbs
+  the north0 and north1 branches up that one channel with buffers at the
+  same heights, so the legalizer sets each pair in adjacent rows at one x,
+  and the snap step (flow/top/clock_snap.tcl), which moves the tree's
+  strong buffers onto stack pairs, leaves the trunk's fixed buffers where
+  they are. Staggering the two branches' buffers onto different stacks, or
+  VDD straps on M8 and M9 along the channels, is the cure; neither is built,
+  since a new tree stage, route and sign-off would not have ended in this
+  session. In top-s16, on the
   RTL before the repairs, VDD read 1.11%.
 - The lane's clk pin stands one M5 track (0.024 um) from the port pins
   beside it, where the tree's double-spacing rule can never be met (lane-r5
