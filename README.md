@@ -22,10 +22,11 @@ on the repaired RTL and judged by the whole `signoff run`:
   (994 records in the worst 1,000 cycles of the workload run, goal 1,000).
   Setup is met by 5.4 ps and hold by 5.3 ps; the final stage's last
   threshold-swap round times the func mode on sign-off's own extraction.
-- The top (top-f14, top-s18, runs/top_signoff.rst) ends SIGNOFF FAIL on
-  static IR drop alone: VDD reads 1.80% against 1.2% at two clock trunk
-  buffers that stand on one rail point in the channel between lanes 0 and 1
-  (pending row written; the cure is not built). The other 26 groups pass,
+- The top (top-f14, top-s18, runs/top_signoff.rst) fails static IR drop
+  alone: VDD reads 1.80% against 1.2% at two clock trunk buffers that
+  stand on one rail point in the channel between lanes 0 and 1. The cure is
+  not built; with that item in signoff/pending the whole run ends SIGNOFF
+  OPEN (top-s19), not PASS. The other 26 groups pass,
   DRC, LVS, slack (setup +28.3 ps, hold +5.2 ps), clocks (port skew 47.6 ps
   after four leaf buffers were slowed, test clock slew cured) and
   electrical among them; levels and goals are open (the lane's OPEN and the
@@ -71,7 +72,7 @@ synthesis (lane-p7, top-c14). Coverage runs in CI with the sign-off
 
 | Target | Specification | Measured | Run or commit |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | lane +5.4 ps (func SS), top +28.3 ps; before the repairs lane +0.96 ps, top +24.3 ps, flat die +2.0 ps between registers (func SS) | lane-s13, top-s18, lane-s9, top-s16, checks-s16 |
+| Clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | lane +5.4 ps (func SS), top +28.3 ps (top-s18 and top-s19); before the repairs lane +0.96 ps, top +24.3 ps, flat die +2.0 ps between registers (func SS) | lane-s13, top-s18, lane-s9, top-s16, checks-s16 |
 | Hold at FF | met | lane +5.3 ps, top +5.2 ps (`repeat_ctx[2]` to a slot's `beat[258]`) after its ECO and 12 delay cells; before the repairs lane +2.83 ps, top +5.0 ps, flat die +2.8 ps between registers (func) | lane-s13, top-s18, lane-s9, top-s16, checks-s16 |
 | Records per 1,000 cycles, block | at least 4,000 in every run without back-pressure | 4,000 (single), 3,958 (workload) | sign-off bench, top-cm3 |
 | Records per 1,000 cycles, lane | at least 1,000 | 1,000 (single, neighbours, long, and the worst 1,000-cycle window of hold, mixed and burst), 994 (workload) | sign-off bench, lane-m5 |
