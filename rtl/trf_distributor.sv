@@ -134,6 +134,8 @@ module trf_distributor (
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     logic [2:0] occupancy;
     logic [1:0] backlog;
+    logic [2:0] spare;
+    logic       unspaced;
     logic       from_repeater;
     logic       from_register;
     logic       from_port;
@@ -147,6 +149,7 @@ module trf_distributor (
       .beat_ctx        (repeat_ctx),
       .beat_data       (repeat_data),
       .occupancy       (occupancy),
+      .unspaced        (unspaced),
       .busy            (slice_busy[lane]),
       .cmd_valid       (cmd_valid & (cmd_lane == 2'(lane))),
       .cmd_start       (cmd_start),
@@ -179,9 +182,11 @@ module trf_distributor (
 
     // Bound the FIFO fill for one more beat
     // The beats in the repeater, in the R register and on the port this cycle can all still
-    // land, and the next beat lands three cycles on. A busy FIFO sends a beat at least every
-    // two cycles, so two of the beats it holds now are gone by then.
-    assign backlog = occupancy > 3'd2 ? 2'(occupancy - 3'd2) : 2'd0;
+    // land, and the next beat lands three cycles on. A busy FIFO that sends a flit in each of
+    // those cycles is rid of two of the beats it holds now by then, and one whose flits may be
+    // spaced only of one.
+    assign backlog = occupancy > spare ? 2'(occupancy - spare) : 2'd0;
+    assign spare = unspaced ? 3'd2 : 3'd1;
     assign from_repeater = repeat_valid & (repeat_lane == 2'(lane));
     assign from_register = beat_valid & ~beat_id[6] & (beat_id[5:4] == 2'(lane));
     assign from_port = accept & ~axi_rid[6] & (axi_rid[5:4] == 2'(lane));
