@@ -600,6 +600,37 @@ def top_mixed(case):
     case.op(END)
 
 
+# Contexts of the burst cases by lane
+BURST_LANES = ((1, (0,)), (2, (0, 8)), (3, (0, 4, 8, 12)), (0, range(16)))
+
+
+def burst_case(case, lone_trace):
+    contexts = []
+    for lane, numbers in BURST_LANES:
+        for ctx in numbers:
+            context = lane * model.CONTEXTS + ctx
+            if lane == 1:
+                case.add(context, lone_trace(case.rng, context, 4400))
+            else:
+                case.add(context, spread_trace(case.rng, context, 4800 // len(numbers), 6, 6))
+            contexts.append(context)
+    case.place()
+    for lane, numbers in BURST_LANES:
+        steps = 4 * model.CONTEXTS // len(numbers)
+        for ctx in numbers:
+            case.desc(lane * model.CONTEXTS + ctx, 4 * ctx, steps % 64)
+    start_all(case, contexts)
+    case.op(END)
+
+
+def top_burst(case):
+    burst_case(case, lambda rng, context, records: spread_trace(rng, context, records, 6, 6))
+
+
+def top_burst_eight(case):
+    burst_case(case, eight_byte_trace)
+
+
 def top_latency(case):
     case.add(0, latency_trace(case.rng, 0, 32))
     case.place()
@@ -833,6 +864,13 @@ CASES = (
      "Context 7 of every lane runs 4,000 records of 1 to 11 bytes, drawn uniformly, in words 0 "
      "to 127. After a WAIT of 4,800 cycles context 9 of every lane runs the same kind of trace "
      "in words 128 to 255."),
+    ("top_burst", top_burst, 111,
+     "Context 1:0 runs 4,400 records of exactly 6 bytes with the whole trace buffer as its "
+     "region. Lanes 2, 3 and 0 run 2, 4 and 16 contexts of 6-byte records at the same time, "
+     "4,800 records per lane, so about 75% of the AXI bandwidth is used."),
+    ("top_burst_eight", top_burst_eight, 112,
+     "As top_burst, but context 1:0 runs 4,400 records of exactly 8 bytes, so about 81% of "
+     "the AXI bandwidth is used."),
     ("top_latency", top_latency, 103,
      "Context 0 of lane 0 runs 32 blocks. Each block holds one record at byte 0 and "
      "pad records after it, so every record is complete in the first beat of its read."),

@@ -131,6 +131,15 @@ module trf_axi_memory (
     return count;
   endfunction
 
+  // Count the reads of one ID whose first beat is due
+  function automatic int due_of(input logic [6:0] id);
+    int count = 0;
+    for (int i = 0; i < reads.size(); i++)
+      if (reads[i].id == id && reads[i].ready <= cycle)
+        count++;
+    return count;
+  endfunction
+
   // Pick the next beat among the oldest ready read of each ID
   function automatic int pick();
     bit [127:0] seen = '0;

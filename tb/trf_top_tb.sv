@@ -133,6 +133,11 @@ module trf_top_tb;
   int rate_worst [4];
   int rate_worst_end [4];
 
+  // Beat holds of context 1:0 in the burst run
+  localparam logic [6:0] BURST_ID = 7'h10;
+  bit burst_on = 1'b0;
+  int burst_holds = 0;
+
   // Power sequence tracking
   logic off_request_seen = 1'b0;
   logic good_seen = 1'b0;
@@ -681,23 +686,13 @@ module trf_top_tb;
   // Run the single case, then top_mixed, where contexts 7 and then 9 of every lane run alone on
   // records of 1 to 11 bytes and must still present a record in every cycle. Context 9 then fills
   // its output queue, takes ten extra credits and must stop at the capped count while its queue
-  // drains back to back with four records in flight.
+  // drains back to back with four records in flight. The burst cases follow.
   task automatic run_single();
     run_plain();
     report_figure();
 
     phase("case top_mixed, contexts 7 and 9 of every lane alone");
-    started = 1'b0;
-    check_start_up = 1'b0;
-    memory.load("tests/cases/top_mixed");
-    streams.load("tests/cases/top_mixed", 64);
-    parse_control();
-    watchdog = cycle + 30000;
-    block_reset(12);
-    end_delivered = 1'b0;
-    control_reads_after_end = 0;
-    started = 1'b1;
-    check_start_up = 1'b1;
+    next_case("top_mixed");
     fork
       measure(7, "top_mixed");
       measure(23, "top_mixed");
@@ -721,6 +716,76 @@ module trf_top_tb;
     for (int lane = 0; lane < 4; lane++)
       grant_extra(lane, 9);
     wait_for_end("top_mixed");
+    burst_phases();
+  endtask
+
+  // Keep back the beats of context 1:0 for 48 cycles in every 300 while bursts are on
+  // The context frees a read's four words in about 11 cycles at 6 bytes a record, so four or more
+  // of its reads are due at each release and their beats return back to back.
+  task automatic hold_bursts();
+    forever begin
+      wait_cycles(252);
+      if (burst_on) begin
+        int due;
+        memory.hold_id(BURST_ID, 1'b1);
+        wait_cycles(48);
+        due = memory.due_of(BURST_ID);
+        memory.hold_id(BURST_ID, 1'b0);
+        if (rate_on[1]) begin
+          phase($sformatf("%0d reads of context 1:0 released after 48 cycles", due));
+          if (due >= 4)
+            burst_holds++;
+        end
+      end
+    end
+  endtask
+
+  // Load a case of the single run and restart the block on it
+  task automatic next_case(input string name);
+    started = 1'b0;
+    check_start_up = 1'b0;
+    memory.load({"tests/cases/", name});
+    streams.load({"tests/cases/", name}, 64);
+    parse_control();
+    watchdog = cycle + 30000;
+    block_reset(12);
+    end_delivered = 1'b0;
+    control_reads_after_end = 0;
+    started = 1'b1;
+    check_start_up = 1'b1;
+  endtask
+
+  // Run top_burst with the beats of context 1:0 held and released, then top_burst_eight
+  // The last read of a trace is issued about 680 cycles before its end at 6 bytes a record, so
+  // the holds near the end of the measured cycles release none and only four are required.
+  // No beats are held in top_burst_eight. At 8 bytes a record the trace-buffer port is fully
+  // used, so a lane cannot write a held backlog faster than it decodes and each hold costs its
+  // lead for good.
+  task automatic burst_phases();
+    memory.configure(100, 100, 100, 100, 1'b0);
+    g_pipeline[0].pipeline.configure(1, 1, 100);
+    g_pipeline[1].pipeline.configure(1, 1, 100);
+    g_pipeline[2].pipeline.configure(1, 1, 100);
+    g_pipeline[3].pipeline.configure(1, 1, 100);
+    fork
+      hold_bursts();
+    join_none
+
+    phase("case top_burst, context 1:0 alone on its lane, its beats held for 48 cycles in every 300");
+    next_case("top_burst");
+    burst_on = 1'b1;
+    measure(16, "top_burst");
+    burst_on = 1'b0;
+    phase($sformatf("top_burst: %0d holds released four or more reads of context 1:0",
+                    burst_holds));
+    if (burst_holds < 4)
+      fail("top_burst: fewer than four holds released four or more reads of context 1:0");
+    wait_for_end("top_burst");
+
+    phase("case top_burst_eight, context 1:0 on records of 8 bytes");
+    next_case("top_burst_eight");
+    measure(16, "top_burst_eight");
+    wait_for_end("top_burst_eight");
   endtask
 
   // Fetch the control stream from a written CTRL_BASE, and keep it through a trst_n in traffic
