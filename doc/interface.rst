@@ -572,5 +572,10 @@ every cycle when the timing pipeline returns each credit no later than 3
 cycles after its record.
 
 A flit arrives only for a word that the lane has freed, so the link needs no
-other flow control. A ``ctl`` stop and a flit of the same context can arrive in
-one cycle: the stop is taken first and the flit is dropped and freed.
+other flow control. Once eight flits of one context have arrived in a row, a
+further flit of that context arrives only after a cycle without a flit, until a
+flit of another context comes. The top saves a cycle of such a run in which
+the link was free and had no flit, up to three, and may spend each on a flit
+directly after another. A ``ctl`` stop and a flit of the same context can
+arrive in one cycle: the stop is taken first and the flit is dropped and
+freed.

@@ -60,8 +60,16 @@ The distributor takes every R beat into a register at the west edge. The R bus
 along the south strip under the lanes, with one repeater register midway. Under
 each lane a distributor slice takes the beats of its lane into a 4-beat FIFO,
 which is bypassed when empty, and sends each beat as two 128-bit flits over the
-lane's link. Control-stream beats go to the parser, which has four beats of
-buffer and executes one configuration packet at a time.
+lane's link. Once eight flits of one context have gone in a row, the slice sends
+that context's further flits only every other cycle. A lane that decodes one
+context alone has no other context's window to bridge a run of writes, and the
+spacing leaves its trace-buffer port every other cycle for the decoder's reads,
+however the memory spaces and orders the beats. A turn of the spaced link that
+finds no flit is saved, up to three, and a saved turn lets a flit follow the
+previous one directly, so that a short gap in the beats is made good. The R
+channel's ready allows for the slower drain of a slice whose flits may be
+spaced. Control-stream beats go to the parser, which has four beats of buffer
+and executes one configuration packet at a time.
 
 In the lane, each flit is written into the trace buffer at its context's write
 pointer. The decoder reads words of the context that it schedules into that
@@ -129,11 +137,14 @@ Lane pipeline
    * - Stage
      - Work
    * - L0
-     - Link input register at the south edge, flit into a 4-entry input FIFO
+     - Link input register at the south edge, flit into a 4-entry input FIFO.
+       After eight flits of one context in a row, a flit of that context
+       arrives every other cycle at most, but for up to three saved turns
    * - L1
      - Trace buffer, one write or one read per cycle. The decoder reads first
-       unless the FIFO is full and a flit arrives. A slot that L3 leaves is
-       read for again in the same cycle
+       unless the FIFO is full and a flit arrives, so a spaced run of flits
+       leaves it every other cycle. A slot that L3 leaves is read for again in
+       the same cycle
    * - L2
      - Read data into the context's window. Each context has two 16-byte
        slots, and one third slot per lane is lent to the context that is
@@ -222,7 +233,11 @@ needs a mean below 8 bytes. One context per lane holds it up to 8 bytes. The
 trace buffer port carries writes
 and reads of 16 bytes, so it is fully used at a mean of 8 bytes. The fetch
 engine issues at most one read every two cycles, which is also 32 bytes per
-cycle. The record format keeps the common records at 4 to 8 bytes.
+cycle. The record format keeps the common records at 4 to 8 bytes. One
+context's flits come spaced at 16 bytes every other cycle once eight have gone
+in a row, which carries its full rate at 8-byte records while the decoder takes
+the other half of the port. At 8 bytes that leaves no lead to gain, so the
+three saved turns are what make good a short gap in the memory's beats.
 
 Single-context rate. With one context on a lane, the context takes the whole
 trace buffer (256 words, 4 KB), which holds 512 cycles of 8-byte records. A
@@ -242,14 +257,16 @@ consumes half a word per cycle.
      - L + 1
    * - R register, repeater, distributor slice and link register
      - 3
+   * - Spacing of the read's four flits, one context alone
+     - 3
    * - Lane input register, trace-buffer write, read and window
      - 4
    * - Total
-     - L + 14
+     - L + 17
 
-Full rate holds while the words consumed in the round trip, ``(L + 14) / 2``,
+Full rate holds while the words consumed in the round trip, ``(L + 17) / 2``,
 fit in the region less one read of four words and the three words that the
-window can hold: ``(L + 14) / 2 <= 249``, so ``L <= 484`` cycles. The
+window can hold: ``(L + 17) / 2 <= 249``, so ``L <= 481`` cycles. The
 specification states full rate for one context up to an AXI read latency of
 480 cycles, and the testbench runs the single-context case at 100 cycles or
 more. With 16 contexts each region is 16 words, and the same sum gives the
