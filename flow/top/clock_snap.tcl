@@ -197,8 +197,18 @@ proc trf_snap::run {} {
             }
         }
     }
+    # A soft blockage keeps out only buffers from beyond it
+    # The channels between the lanes are soft blockages, and the trunk
+    # builder climbs its north branches up them. Taking the channels whole
+    # left those buffers off the channels' own stack pairs (top-s18: 1.80%
+    # of VDD drop where two of them shared one rail).
+    set soft_boxes {}
     foreach blockage [$block getBlockages] {
         set box [$blockage getBBox]
+        if {[$blockage isSoft]} {
+            lappend soft_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            continue
+        }
         foreach y $row_ys {
             if {$y + $row_height > [$box yMin] && $y < [$box yMax]} {
                 trf_snap::take $y [$box xMin] [$box xMax]
@@ -252,6 +262,13 @@ proc trf_snap::run {} {
         set box [$inst getBBox]
         set cx [expr {([$box xMin] + [$box xMax]) / 2}]
         set cy [$box yMin]
+        set outside {}
+        foreach soft $soft_boxes {
+            lassign $soft bx0 by0 bx1 by1
+            if {$cx < $bx0 || $cx > $bx1 || $cy < $by0 || $cy >= $by1} {
+                lappend outside $soft
+            }
+        }
         set best ""
         set best_cost 0
         foreach y $row_ys {
@@ -274,6 +291,14 @@ proc trf_snap::run {} {
                     set worst [expr {max(abs($mid - $xa), abs($mid - $xb))}]
                     if {$worst > $limit * $dbu} continue
                     if {[dict exists $used $y,$xa] || [dict exists $used $top_y,$xb]} continue
+                    set blocked 0
+                    foreach soft $outside {
+                        lassign $soft bx0 by0 bx1 by1
+                        if {$x0 < $bx1 && $x1 > $bx0 && $top_y > $by0 && $y < $by1} {
+                            set blocked 1
+                        }
+                    }
+                    if {$blocked} continue
                     # One site either side stays free for the legalizer's padding
                     if {![trf_snap::free $y [expr {$x0 - $site_width}] [expr {$x1 + $site_width}]]} continue
                     set cost [expr {abs($mid - $cx) + abs($y - $cy) + 2 * $worst}]

@@ -240,8 +240,12 @@ foreach iterm [$clock_net getITerms] {
 
 # Run the trunk east along the south strip, with a station at each lane pin
 set station_nets [list [$root_net getName]]
-set station_x [list $root_x]
-set station_y [list [expr {$core_bottom + 0.5}]]
+# Set the root's station 10 um in from the corner
+# Its shared delay, pads and branch heads, about 150 uW of buffers, stood in
+# the corner rows, which the grid feeds from one side only, and read 1.20% of
+# VDD drop there (top-s18).
+set station_x [list [expr {$root_x + 10.0}]]
+set station_y [list [expr {$core_bottom + 10.0}]]
 set net $root_net
 set x $root_x
 set index 0

@@ -138,7 +138,23 @@ if {![llength $column_straps]} {
 # The column's 12.8 um pitch holds a VDD and a VSS strap and the same room,
 # and its VDD drop was the die's worst (1.84% in top-s12), so it gets two
 # more straps in the same way.
-foreach {net_name offset} {VDD 6400 VSS 9600} {
+# Over the lanes two of every three 9.6 um slots carry VDD instead of VSS.
+# The north strip's VDD comes from the south strip's bumps, 220 um away,
+# while its VSS has bumps over the lanes' north ends. On top-f14, our drop
+# probe read 1.24% of VDD and 0.96% of VSS with a VSS strap in every slot,
+# 1.14% and 0.99% with every other one, and 1.08% and 1.09% with every third.
+set slots {}
+set index 0
+foreach strap $lane_straps {
+    set x [lindex $strap 2]
+    lappend slots [list VDD [expr {$x + 6400}]] [list [expr {$index % 3 == 2 ? "VSS" : "VDD"}] [expr {$x + 9600}]]
+    incr index
+}
+foreach strap $column_straps {
+    set x [lindex $strap 2]
+    lappend slots [list VDD [expr {$x + 6400}]] [list VSS [expr {$x + 9600}]]
+}
+foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
     set rails [lsearch -all -inline -index 0 [lsearch -all -inline -index 1 $m8_boxes wire] $net_name]
     set y0 [tcl::mathfunc::min {*}[lmap rail $rails {lindex $rail 3}]]
@@ -146,8 +162,9 @@ foreach {net_name offset} {VDD 6400 VSS 9600} {
     set wire [odb::dbSWire_create $net ROUTED]
     set straps 0
     set vias 0
-    foreach strap [concat $lane_straps $column_straps] {
-        set x0 [expr {[lindex $strap 2] + $offset}]
+    foreach slot $slots {
+        lassign $slot slot_net x0
+        if {$slot_net ne $net_name} continue
         set x1 [expr {$x0 + $strap_width}]
 
         # Line up with a strap of the net that the new one would overlap
