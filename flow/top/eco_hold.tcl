@@ -382,17 +382,22 @@ foreach {name net} $touched {
 
 # Route, retrying a pin that lacks an access point with its net's wires off
 # The router's report lists each marker as a "violation type" line; a
-# missing report fails.
+# missing report fails. The error itself carries only its code, so the
+# router's output is captured to find the pin, and printed after each try
+# (top-f15 stopped here on DRT-1231 with the pin in the log alone).
 set drc_report $::env(REPORTS_DIR)/6_eco_hold_drc.rpt
 set attempts 0
 while {1} {
     file delete -force $drc_report
+    utl::redirectStringBegin
     set failed [catch {
         detailed_route -output_drc $drc_report -verbose 1 -drc_report_iter_step 5 -droute_end_iter 7
     } message]
+    set output [utl::redirectStringEnd]
+    puts $output
     if {!$failed} break
     incr attempts
-    if {$attempts > 4 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+    if {$attempts > 4 || ![regexp {Pin (\S+) does not have access point} "$output $message" -> pin_name]} {
         error "eco_hold: detailed route failed: $message"
     }
     set iterm [$block findITerm [string map {\\ {}} $pin_name]]

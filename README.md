@@ -13,30 +13,31 @@ macros.
 
 ![trf_lane of the repaired RTL routed after its threshold-swap and route ECOs, run lane-f15](runs/images/trf_lane_routed.png)
 
-**Status: not signed off.** Six faults were repaired after the RTL freeze
-(see RTL freeze below), and both levels were laid out again from synthesis
-on the repaired RTL and judged by the whole `signoff run`:
+**Status: not signed off.** Seven faults were repaired after the RTL freeze
+(see RTL freeze below). The last one, a lane with one context that lost a
+cycle when the flits of several reads came back to back, is mended in the
+top's distributor (44ca3ae), and the block testbench's `single` run now
+holds two burst phases that fail on the RTL before the mend (947) and pass
+on it (bench-b1 and bench-b3, runs/top_link_spacing.rst). The lane's RTL is
+unchanged by it.
 
-- The lane (lane-f15, lane-s13, runs/lane_signoff.rst) ends SIGNOFF OPEN:
+- The lane (lane-f15, whole sign-off again as lane-s14) ends SIGNOFF OPEN:
   all 27 groups that judge it pass, and only its throughput goal is open
   (994 records in the worst 1,000 cycles of the workload run, goal 1,000).
-  Setup is met by 5.4 ps and hold by 5.3 ps; the final stage's last
-  threshold-swap round times the func mode on sign-off's own extraction.
-- The top (top-f14, top-s18, runs/top_signoff.rst) fails static IR drop
-  alone: VDD reads 1.80% against 1.2% at two clock trunk buffers that
-  stand on one rail point in the channel between lanes 0 and 1. The cure is
-  not built; with that item in signoff/pending the whole run ends SIGNOFF
-  OPEN (top-s19), not PASS. The other 26 groups pass,
-  DRC, LVS, slack (setup +28.3 ps, hold +5.2 ps), clocks (port skew 47.6 ps
-  after four leaf buffers were slowed, test clock slew cured) and
-  electrical among them; levels and goals are open (the lane's OPEN and the
-  top's throughput goal, 3,958).
-- The function checks pass at both levels (lane-m5, top-cm3, and again in
-  lane-s13 and top-s18: bench, coverage, mutants), as do `make
-  fourstate-rtl` and the four-state runs on the routed netlists of both
-  levels (fourstate-n3), and the scan shift simulation passes on both
-  levels' routed netlists (scan-s18). `make handoff` wrote the hand-off
-  views of both levels from top-f14 and lane-f15 (handoff-h3).
+  Setup is met by 5.4 ps and hold by 5.3 ps.
+- The top was laid out again on the mended RTL with three fixes for its
+  VDD drop (eb44d21): top-c17 and top-r10 (routed with no marker) ran, and
+  its final stage (top-f15) was still running when this landed, so the top
+  has no sign-off run on this RTL yet. The last signed-off top (top-f14,
+  top-s18 and top-s19, RTL af540cf) failed static IR alone, VDD 1.80%
+  against 1.2% at two trunk buffers on one rail point, and ended SIGNOFF
+  OPEN with that item pending; its other 26 groups passed (setup +28.3 ps,
+  hold +5.2 ps, port skew 47.6 ps, DRC and LVS).
+- The function checks pass at both levels on this RTL (a CI run in a clean
+  clone of eb44d21: bench, coverage and mutants at both levels). The
+  four-state runs, the scan shift simulation, the hand-off and the own
+  checks were last run on top-f14 (fourstate-n3, scan-s18, handoff-h3,
+  checks-s18), and their figures below are that layout's.
 - The project's own checks (checks-s18) pass flat timing and the SLVT
   share, and fail on the die's clock (insertion 604.2 ps against 600 ps,
   skew 105.4 ps against 100 ps, each lane's own insertion about 301 ps
@@ -52,7 +53,7 @@ the RTL before the repairs.
 The RTL (rtl/ and macros/) was frozen at a43a213, with 63,831 cells in the
 lane and 40,891 in the top at synthesis (lane-p4, top-p3). From there an RTL
 change needs a reason from a report, a review or a failing test, named in
-its commit. Six faults have been repaired since, each with a test of the
+its commit. Seven faults have been repaired since, each with a test of the
 project's own that failed before and passes after:
 
 | Fault | Level | Commits | Test |
@@ -63,6 +64,7 @@ project's own that failed before and passes after:
 | a region of one step hung on a record across a 64-byte block | lane | 81df708 | `trf_lane_tb +test=region` |
 | a lane fell below one record per cycle (a stalled owner of the shared slot, two crossing records in a row, paired reads) | lane | 81df708, 3ae5048, af540cf | `trf_lane_tb +test=hold`, `mixed`, `burst` |
 | the top's hand-off Liberty carried a port driver, and its SDC was the flow's own mode | flow | b0b8464 | `make sdc-modes` (in CI); `make handoff` run on the repaired layout (handoff-h3) |
+| a lane with one context lost a cycle when the flits of several reads came back to back, since writes took every cycle of its trace-buffer port (the distributor now spaces such flits) | top | 44ca3ae | `trf_top_tb +test=single` (phases `top_burst` and `top_burst_eight`, runs/top_link_spacing.rst) |
 
 The repaired RTL has 67,586 cells in the lane and 41,053 in the top at
 synthesis (lane-p7, top-c14). Coverage runs in CI with the sign-off
@@ -74,7 +76,7 @@ synthesis (lane-p7, top-c14). Coverage runs in CI with the sign-off
 |---|---|---|---|
 | Clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | lane +5.4 ps (func SS), top +28.3 ps (top-s18 and top-s19); before the repairs lane +0.96 ps, top +24.3 ps, flat die +2.0 ps between registers (func SS) | lane-s13, top-s18, lane-s9, top-s16, checks-s16 |
 | Hold at FF | met | lane +5.3 ps, top +5.2 ps (`repeat_ctx[2]` to a slot's `beat[258]`) after its ECO and 12 delay cells; before the repairs lane +2.83 ps, top +5.0 ps, flat die +2.8 ps between registers (func) | lane-s13, top-s18, lane-s9, top-s16, checks-s16 |
-| Records per 1,000 cycles, block | at least 4,000 in every run without back-pressure | 4,000 (single), 3,958 (workload) | sign-off bench, top-cm3 |
+| Records per 1,000 cycles, block | at least 4,000 in every run without back-pressure | 4,000 (single), 3,955 (workload); context 1:0 alone 1,000 in the worst window of `top_burst` and `top_burst_eight` | sign-off bench, bench-b3 |
 | Records per 1,000 cycles, lane | at least 1,000 | 1,000 (single, neighbours, long, and the worst 1,000-cycle window of hold, mixed and burst), 994 (workload) | sign-off bench, lane-m5 |
 | AXI accept to north port | at most 20 cycles | 13 cycles | `trf_top_tb +test=latency` |
 | Lane size | 22,000 instances estimated | repaired RTL 67,579 cells at synthesis, 70,249 placed cells and 72,891 instances routed; before the repairs 63,831 and 79,516 at global route | lane-s13, lane-f15, lane-p4, lane-g2 |
@@ -136,24 +138,17 @@ for `make model`, rumur.
 
 ## Open items
 
-- Top IR drop (pending row): VDD reads 1.80% against 1.2% in top-s18 at
+- Top IR drop (pending row): VDD read 1.80% against 1.2% in top-s18 at
   `trunk_branch_north0_2` and `trunk_branch_north1_2`, two BUFx24 of the
-  clock trunk in the channel between lanes 0 and 1 that stand on one VDD
-  rail point in adjacent rows; the next worst are their pair higher up the
-  same channel (1.28%), the north strip at the north2_5 branch root (1.24%)
-  and the trunk's gate pair in the die's corner (1.20%)
-  (runs/images/trf_top_ir_VDD.png). The channels' VDD comes only from the
-  bumps of the north and south strips, since the bumps over the lanes carry
-  VSS and VDD_RPL. The trunk builder (flow/top/clock_trunk.tcl) climbs
-  the north0 and north1 branches up that one channel with buffers at the
-  same heights, so the legalizer sets each pair in adjacent rows at one x,
-  and the snap step (flow/top/clock_snap.tcl), which moves the tree's
-  strong buffers onto stack pairs, leaves the trunk's fixed buffers where
-  they are. Staggering the two branches' buffers onto different stacks, or
-  VDD straps on M8 and M9 along the channels, is the cure; neither is built,
-  since a new tree stage, route and sign-off would not have ended in this
-  session. In top-s16, on the
-  RTL before the repairs, VDD read 1.11%.
+  clock trunk in the channel between lanes 0 and 1 that stood on one VDD
+  rail point; the next worst were their pair higher up the channel (1.28%),
+  the north strip (1.24%) and the root's corner (1.20%). The snap step
+  (flow/top/clock_snap.tcl) took the channel's soft blockage as taken rows
+  and so left the climbing buffers off its stack pairs. The flow now snaps
+  them, sets the root's station 10 um in from the corner, and gives VDD two
+  of every three spare M9 slots over the lanes (flow/top/grid_eco.tcl); our
+  probe of these on top-f14 read VDD 1.08% and VSS 1.09% (not a sign-off
+  figure). The layout that carries them has not been signed off.
 - The lane's clk pin stands one M5 track (0.024 um) from the port pins
   beside it, where the tree's double-spacing rule can never be met (lane-r5
   kept 7 markers), so the lane's detailed route drops the tree's
@@ -183,12 +178,18 @@ for `make model`, rumur.
 - The top's routes end after eight passes (top-r9: 10 markers after the
   fourth to seventh, none after the eighth), since the router's ninth pass
   outgrew this machine's memory on earlier tops.
-- A probe in a scratch run (not a bench run) gave one context with 1- to
-  11-byte records and the flits of two reads back to back 999 records in
-  its worst 1,000-cycle window: in a stretch of long records the input FIFO
-  fills and writes take the trace-buffer port. The runs `mixed` (single
-  reads) and `burst` (4 to 8 bytes, paired reads) each hold 1,000
-  (tb/README.rst, What is not checked).
+- A lone context still misses cycles when the memory holds its beats
+  back for long stretches, again and again: in scratch trials with holds of
+  48 cycles in every 300, 7-byte records gave 953 records in the worst
+  1,000-cycle window and 8-byte records 824, and 1- to 11-byte records with
+  holds of 96 cycles gave 876 (tb/README.rst, What is not checked). The
+  spaced link carries 8 bytes a cycle, so it makes up a hold slowly. Flow
+  control from the lane's input FIFO to its distributor slice would let the
+  writes take every cycle that the decoder leaves; it needs a new lane port
+  and is not built. At 8-byte records the trace-buffer port is fully used,
+  so no design makes up such a hold (Madrone-TRF specification, Budgets).
+  The lane testbench still sends flits one a cycle without the top's
+  spacing, so its runs drive the link harder than the top does.
 - The workload runs miss their throughput goals (994 and 3,958 records per
   1,000 cycles, lane-s13 and top-s18): each pad record takes a decode cycle
   and emits nothing (Madrone-TRF specification, Lane pipeline).
