@@ -9,7 +9,7 @@ module trf_dist_slice (
   input  logic [3:0]   beat_ctx,
   input  logic [255:0] beat_data,
   output logic [2:0]   occupancy,
-  output logic         unspaced,
+  output logic [1:0]   spare,
   output logic         busy,
   input  logic         cmd_valid,
   input  logic         cmd_start,
@@ -18,6 +18,7 @@ module trf_dist_slice (
   input  logic [5:0]   cmd_size,
   input  logic         lane_reset_n,
   input  logic         test_start,
+  input  logic         lane_credit,
   input  logic         lane_free_valid,
   input  logic [3:0]   lane_free_ctx,
   input  logic         lane_idle,
@@ -48,12 +49,7 @@ module trf_dist_slice (
   logic              draining;
   logic              pop;
   logic              send;
-  logic [3:0]        next_ctx;
-  logic [3:0]        run_ctx;
-  logic [3:0]        run_length;
-  logic              steady;
-  logic [1:0]        saved;
-  logic              spend;
+  logic [3:0]        credits;
   logic [259:0]      head;
   logic [127:0]      flit;
   logic              link_clk;
@@ -82,42 +78,26 @@ module trf_dist_slice (
   // The beat is still written, with its upper half left to send.
   assign head = entry[read_ptr];
   assign draining = count != 3'd0;
-  assign next_ctx = draining ? head[259:256] : beat_ctx;
-
-  // Space the flits of one context once it has had two whole reads in a row
-  // A lane that decodes one context alone has only that context's window to bridge a run of
-  // writes, so such a run gets every other cycle and the trace-buffer port keeps the rest for
-  // the decoder's reads. A turn that finds no flit is saved, up to three, and spent on a flit
-  // straight after another, since at 8-byte records the spaced link only just keeps up and a
-  // lost turn would never be made good.
-  assign steady = next_ctx == run_ctx && run_length[3];
-  assign spend = lk_valid & steady & (saved != 2'd0);
-  assign send = (draining | beat_valid) & ~(lk_valid & steady & ~spend);
   assign pop = draining & upper & send;
+  // A flit goes only on a credit of the lane's input FIFO
+  assign send = (draining | beat_valid) & (credits != 4'd0 | lane_credit);
 
+  // Count the lane's free input-FIFO entries
+  // The lane has eight and returns a credit as each leaves, four cycles after the send at the
+  // soonest, so the link carries a flit in every cycle while the lane writes them, and stops
+  // when the lane holds eight.
   always_ff @(posedge clk) begin
-    if (!rst_n || !lanes_live) begin
-      run_ctx <= '0;
-      run_length <= '0;
-      saved <= '0;
-    end else if (send) begin
-      run_ctx <= next_ctx;
-      if (next_ctx != run_ctx) begin
-        run_length <= 4'd1;
-        saved <= '0;
-      end else begin
-        if (!run_length[3])
-          run_length <= run_length + 4'd1;
-        if (spend)
-          saved <= saved - 2'd1;
-      end
-    end else if (run_length[3] && !lk_valid && saved != 2'd3) begin
-      saved <= saved + 2'd1;
-    end
+    if (!rst_n || !lanes_live)
+      credits <= 4'd8;
+    else
+      credits <= credits + 4'(lane_credit) - 4'(send);
   end
 
-  // Four more flits can follow back to back before spacing may begin
-  assign unspaced = run_length <= 4'd4;
+  // The beats that the credits in hand are sure to take out of the FIFO within four cycles
+  logic [2:0] sure;
+
+  assign sure = (credits > 4'd3 ? 3'd4 : 3'(credits)) + 3'(upper);
+  assign spare = sure[2] ? 2'd2 : {1'b0, sure[1]};
 
   always_comb begin
     if (!draining)
@@ -156,7 +136,7 @@ module trf_dist_slice (
       lk_ctx <= '0;
     end else begin
       lk_valid <= send;
-      lk_ctx <= next_ctx;
+      lk_ctx <= draining ? head[259:256] : beat_ctx;
     end
   end
 

@@ -26,6 +26,7 @@ module trf_distributor (
   input  logic [5:0]          cmd_size,
   input  logic                lane_reset_n,
   input  logic                test_start,
+  input  logic [3:0]          lane_credit,
   input  logic [3:0]          lane_free_valid,
   input  logic [3:0][3:0]     lane_free_ctx,
   input  logic [3:0]          lane_idle,
@@ -133,9 +134,8 @@ module trf_distributor (
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     logic [2:0] occupancy;
-    logic [1:0] backlog;
-    logic [2:0] spare;
-    logic       unspaced;
+    logic [2:0] backlog;
+    logic [1:0] spare;
     logic       from_repeater;
     logic       from_register;
     logic       from_port;
@@ -149,7 +149,7 @@ module trf_distributor (
       .beat_ctx        (repeat_ctx),
       .beat_data       (repeat_data),
       .occupancy       (occupancy),
-      .unspaced        (unspaced),
+      .spare           (spare),
       .busy            (slice_busy[lane]),
       .cmd_valid       (cmd_valid & (cmd_lane == 2'(lane))),
       .cmd_start       (cmd_start),
@@ -158,6 +158,7 @@ module trf_distributor (
       .cmd_size        (cmd_size),
       .lane_reset_n    (lane_reset_n),
       .test_start      (test_start),
+      .lane_credit     (lane_credit[lane]),
       .lane_free_valid (lane_free_valid[lane]),
       .lane_free_ctx   (lane_free_ctx[lane]),
       .lane_idle       (lane_idle[lane]),
@@ -182,15 +183,13 @@ module trf_distributor (
 
     // Bound the FIFO fill for one more beat
     // The beats in the repeater, in the R register and on the port this cycle can all still
-    // land, and the next beat lands three cycles on. A busy FIFO that sends a flit in each of
-    // those cycles is rid of two of the beats it holds now by then, and one whose flits may be
-    // spaced only of one.
-    assign backlog = occupancy > spare ? 2'(occupancy - spare) : 2'd0;
-    assign spare = unspaced ? 3'd2 : 3'd1;
+    // land, and the next beat lands three cycles on. By then the FIFO is rid of the beats that
+    // the lane's credits in hand are sure to take, two at most.
+    assign backlog = occupancy > 3'(spare) ? occupancy - 3'(spare) : 3'd0;
     assign from_repeater = repeat_valid & (repeat_lane == 2'(lane));
     assign from_register = beat_valid & ~beat_id[6] & (beat_id[5:4] == 2'(lane));
     assign from_port = accept & ~axi_rid[6] & (axi_rid[5:4] == 2'(lane));
-    assign lane_ready[lane] = {1'b0, backlog} + {2'b00, from_repeater} + {2'b00, from_register} + {2'b00, from_port} <= 3'd3;
+    assign lane_ready[lane] = backlog + {2'b00, from_repeater} + {2'b00, from_register} + {2'b00, from_port} <= 3'd3;
   end
 
   // Register the read data ready

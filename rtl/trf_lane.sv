@@ -11,6 +11,7 @@ module trf_lane #(
   input  logic [127:0] lk_data,
   output logic         lk_free_valid,
   output logic [3:0]   lk_free_ctx,
+  output logic         lk_credit,
 
   input  logic         ctl_valid,
   input  logic         ctl_start,
@@ -131,8 +132,9 @@ module trf_lane #(
   logic                head_valid;
   logic [3:0]          head_ctx;
   logic [127:0]        head_data;
-  logic                fifo_full;
   logic                head_take;
+  logic                crowded;
+  logic                several_ready;
   logic                link_busy;
   logic                start_valid;
   logic                stop_valid;
@@ -158,7 +160,8 @@ module trf_lane #(
     .head_valid  (head_valid),
     .head_ctx    (head_ctx),
     .head_data   (head_data),
-    .fifo_full   (fifo_full),
+    .crowded     (crowded),
+    .lk_credit   (lk_credit),
     .head_take   (head_take),
     .link_busy   (link_busy),
     .start_valid (start_valid),
@@ -192,7 +195,8 @@ module trf_lane #(
     .head_valid    (head_valid),
     .head_ctx      (head_ctx),
     .head_data     (head_data),
-    .fifo_full     (fifo_full),
+    .several_ready (several_ready),
+    .crowded       (crowded),
     .head_take     (head_take),
     .start_valid   (start_valid),
     .stop_valid    (stop_valid),
@@ -287,6 +291,7 @@ module trf_lane #(
     .dec_seq      (dec_seq),
     .dec_pc       (dec_pc),
     .dec_addr     (dec_addr),
+    .several_ready (several_ready),
     .decode_busy  (decode_busy)
   );
 

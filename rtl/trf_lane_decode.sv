@@ -44,7 +44,8 @@ module trf_lane_decode #(
   input  logic [15:0]         dec_seq,
   input  logic [47:0]         dec_pc,
   input  logic [47:0]         dec_addr,
-  output logic                decode_busy
+  output logic                decode_busy,
+  output logic                several_ready
 );
 
   // Per-context state, read side
@@ -390,8 +391,11 @@ module trf_lane_decode #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       l3_valid <= 1'b0;
+      several_ready <= 1'b0;
     end else begin
       l3_valid <= grant_valid;
+      // Three or more contexts can decode, registered for the trace-buffer port share
+      several_ready <= $countones(ready) >= 3;
     end
   end
 

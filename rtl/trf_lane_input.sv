@@ -21,8 +21,9 @@ module trf_lane_input #(
   output logic                head_valid,
   output logic [3:0]          head_ctx,
   output logic [127:0]        head_data,
-  output logic                fifo_full,
+  output logic                crowded,
   input  logic                head_take,
+  output logic                lk_credit,
   output logic                link_busy,
 
   output logic                start_valid,
@@ -52,22 +53,22 @@ module trf_lane_input #(
     link_data <= lk_data;
   end
 
-  // Input FIFO, four entries
-  logic [1:0]   write_slot;
-  logic [1:0]   read_slot;
-  logic [2:0]   count;
-  logic [3:0]   entry_ctx  [4];
-  logic [127:0] entry_data [4];
+  // Input FIFO, eight entries
+  logic [2:0]   write_slot;
+  logic [2:0]   read_slot;
+  logic [3:0]   count;
+  logic [3:0]   entry_ctx  [8];
+  logic [127:0] entry_data [8];
   logic         pop;
 
   assign pop = head_take & head_valid;
 
-  for (genvar e = 0; e < 4; e++) begin : g_entry
+  for (genvar e = 0; e < 8; e++) begin : g_entry
     logic entry_clk;
 
     trf_clock_gate u_gate (
       .clk         (clk),
-      .enable      (!rst_n || (link_valid && write_slot == 2'(e))),
+      .enable      (!rst_n || (link_valid && write_slot == 3'(e))),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -90,16 +91,42 @@ module trf_lane_input #(
       read_slot <= '0;
       count <= '0;
     end else begin
-      write_slot <= write_slot + 2'(link_valid);
-      read_slot <= read_slot + 2'(pop);
-      count <= count + 3'(link_valid) - 3'(pop);
+      write_slot <= write_slot + 3'(link_valid);
+      read_slot <= read_slot + 3'(pop);
+      count <= count + 4'(link_valid) - 4'(pop);
     end
   end
 
   assign head_valid = count != '0;
+
+  // Half full or more
+  assign crowded = count >= 4'd4;
   assign head_ctx = entry_ctx[read_slot];
   assign head_data = entry_data[read_slot];
-  assign fifo_full = count[2] & link_valid;
+
+  // Return a credit for each entry that leaves the FIFO and each flit that the hold drops
+  // The distributor slice starts with one credit per entry and sends a flit only on a credit,
+  // so the FIFO never overflows. A drop and a pop in one cycle leave a credit owed for later.
+  logic       dropped;
+  logic [2:0] owed;
+  logic       give;
+  logic       spend;
+
+  assign spend = !pop && !dropped && owed != '0;
+  assign give = pop | dropped | (owed != '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dropped <= 1'b0;
+      owed <= '0;
+      lk_credit <= 1'b0;
+    end else begin
+      dropped <= lk_valid & hold;
+      owed <= owed + 3'(pop & dropped) - 3'(spend);
+      lk_credit <= give;
+    end
+  end
+
   assign link_busy = link_valid | head_valid;
 
   // Control register

@@ -11,7 +11,8 @@ module trf_lane_tbuf #(
   input  logic                head_valid,
   input  logic [3:0]          head_ctx,
   input  logic [127:0]        head_data,
-  input  logic                fifo_full,
+  input  logic                crowded,
+  input  logic                several_ready,
   output logic                head_take,
 
   input  logic                start_valid,
@@ -95,8 +96,33 @@ module trf_lane_tbuf #(
     .grant_valid (read_any)
   );
 
-  // Reads go first unless the FIFO is full with a flit arriving
-  assign read_valid = read_any & ~(fifo_full & write_wanted);
+  // Share the port between the decoder's reads and the FIFO's writes
+  // The link sends a flit only on a credit of a free FIFO entry, so no flit is ever written in
+  // place of a read for want of room, and a full FIFO holds the link back instead. A write goes
+  // first while three or more contexts can decode, since a read can then wait without a lost
+  // cycle. With two or more contexts running and the FIFO half full, a write takes every other
+  // turn, so that the link keeps draining the distributor. Otherwise reads go first, and a lane
+  // that runs one context alone gets every read that it asks for.
+  logic refused;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      refused <= 1'b0;
+    else
+      refused <= read_any & ~read_valid;
+  end
+
+  // Two or more contexts running, registered
+  logic several_running;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      several_running <= 1'b0;
+    else
+      several_running <= |(running & (running - 1'b1));
+  end
+
+  assign read_valid = read_any & ~(write_wanted & (several_ready | (several_running & crowded & ~refused)));
   assign read_select = read_grant & {CONTEXTS{read_valid}};
   assign write_go = write_wanted & ~read_valid;
   assign head_take = drop | write_go;

@@ -112,6 +112,7 @@ module trf_top (
   logic [3:0]          lane_rst_n;
   logic [3:0]          lane_bist_start;
   logic [3:0][47:0]    crd_count;
+  logic [3:0]          raw_credit;
   logic [3:0]          raw_free_valid;
   logic [3:0][3:0]     raw_free_ctx;
   logic [3:0]          raw_idle;
@@ -121,6 +122,7 @@ module trf_top (
   logic [3:0]          raw_rec_valid;
   logic [3:0][3:0]     raw_rec_ctx;
   logic [3:0][127:0]   raw_rec_data;
+  logic [3:0]          lane_credit;
   logic [3:0]          lane_free_valid;
   logic [3:0][3:0]     lane_free_ctx;
   logic [3:0]          lane_idle;
@@ -304,6 +306,7 @@ module trf_top (
     .cmd_size        (command_size),
     .lane_reset_n    (lane_reset_n),
     .test_start      (lane_test_start),
+    .lane_credit     (lane_credit),
     .lane_free_valid (lane_free_valid),
     .lane_free_ctx   (lane_free_ctx),
     .lane_idle       (lane_idle),
@@ -391,11 +394,11 @@ module trf_top (
     );
 
     trf_iso_and #(
-      .WIDTH (18)
+      .WIDTH (19)
     ) u_south (
-      .d      ({raw_free_valid[lane], raw_free_ctx[lane], raw_idle[lane], raw_bist_done[lane], raw_bist_fail[lane], raw_scan_out[lane]}),
+      .d      ({raw_credit[lane], raw_free_valid[lane], raw_free_ctx[lane], raw_idle[lane], raw_bist_done[lane], raw_bist_fail[lane], raw_scan_out[lane]}),
       .enable (south_enable),
-      .q      ({lane_free_valid[lane], lane_free_ctx[lane], lane_idle[lane], lane_bist_done[lane], lane_bist_fail[lane], lane_scan_out[lane]})
+      .q      ({lane_credit[lane], lane_free_valid[lane], lane_free_ctx[lane], lane_idle[lane], lane_bist_done[lane], lane_bist_fail[lane], lane_scan_out[lane]})
     );
   end
 
@@ -415,6 +418,7 @@ module trf_top (
     .lk_ctx        (lk_ctx[0]),
     .lk_data       (lk_data[0]),
     .lk_free_valid (raw_free_valid[0]),
+    .lk_credit     (raw_credit[0]),
     .lk_free_ctx   (raw_free_ctx[0]),
     .ctl_valid     (ctl_valid[0]),
     .ctl_start     (ctl_start[0]),
@@ -441,6 +445,7 @@ module trf_top (
     .lk_ctx        (lk_ctx[1]),
     .lk_data       (lk_data[1]),
     .lk_free_valid (raw_free_valid[1]),
+    .lk_credit     (raw_credit[1]),
     .lk_free_ctx   (raw_free_ctx[1]),
     .ctl_valid     (ctl_valid[1]),
     .ctl_start     (ctl_start[1]),
@@ -467,6 +472,7 @@ module trf_top (
     .lk_ctx        (lk_ctx[2]),
     .lk_data       (lk_data[2]),
     .lk_free_valid (raw_free_valid[2]),
+    .lk_credit     (raw_credit[2]),
     .lk_free_ctx   (raw_free_ctx[2]),
     .ctl_valid     (ctl_valid[2]),
     .ctl_start     (ctl_start[2]),
@@ -493,6 +499,7 @@ module trf_top (
     .lk_ctx        (lk_ctx[3]),
     .lk_data       (lk_data[3]),
     .lk_free_valid (raw_free_valid[3]),
+    .lk_credit     (raw_credit[3]),
     .lk_free_ctx   (raw_free_ctx[3]),
     .ctl_valid     (ctl_valid[3]),
     .ctl_start     (ctl_start[3]),

@@ -108,7 +108,7 @@ place_pin -pin_name clk -layer M5 -location [list $middle 0] -pin_size {0.024 0.
 # Keep the south and north pins over the centre column
 set centre_x0 [expr {$core_x0 + $buffer_width + $halo_x}]
 set centre_x1 [expr {$east_x - $halo_x}]
-set_io_pin_constraint -region bottom:$centre_x0-$centre_x1 -pin_names {lk_valid lk_ctx* lk_data* lk_free_valid lk_free_ctx*
+set_io_pin_constraint -region bottom:$centre_x0-$centre_x1 -pin_names {lk_valid lk_ctx* lk_data* lk_credit lk_free_valid lk_free_ctx*
     ctl_valid ctl_start ctl_ctx* ctl_base* ctl_size* idle bist_start bist_done bist_fail* rst_n
     scan_en scan_in* scan_out*}
 set_io_pin_constraint -region top:$centre_x0-$centre_x1 -pin_names {rec_valid rec_ctx* rec_data* crd_count*}

@@ -47,8 +47,8 @@ set from_top [get_ports {rst_n lk_valid lk_ctx lk_data ctl_* bist_start crd_coun
 set_input_delay {*}$outside -max 200 $from_top
 set_input_delay {*}$outside -min 0 $from_top
 
-# Word credits, idle and memory-test status into top registers
-set to_top [get_ports {lk_free_* idle bist_done bist_fail}]
+# FIFO and word credits, idle and memory-test status into the top
+set to_top [get_ports {lk_credit lk_free_* idle bist_done bist_fail}]
 set_output_delay {*}$outside -max 200 $to_top
 set_output_delay {*}$outside -min 0 $to_top
 

@@ -51,6 +51,7 @@ set clamp_map {
   north 132 rec_valid     1
   north 128 rec_ctx       4
   north 0   rec_data      128
+  south 18  lk_credit     1
   south 17  lk_free_valid 1
   south 13  lk_free_ctx   4
   south 12  idle          1

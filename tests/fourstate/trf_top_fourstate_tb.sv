@@ -1,6 +1,7 @@
 // Four-state testbench of the block
 
 `define LANE_UNKNOWN(lane) \
+  force dut.lane.lk_credit = 'x; \
   force dut.lane.lk_free_valid = 'x; \
   force dut.lane.lk_free_ctx = 'x; \
   force dut.lane.idle = 'x; \
@@ -12,6 +13,7 @@
   force dut.lane.rec_data = 'x;
 
 `define LANE_RELEASE(lane) \
+  release dut.lane.lk_credit; \
   release dut.lane.lk_free_valid; \
   release dut.lane.lk_free_ctx; \
   release dut.lane.idle; \
@@ -23,6 +25,7 @@
   release dut.lane.rec_data;
 
 `define LANE_PATTERN(lane, bits) \
+  force dut.lane.lk_credit = bits[151]; \
   force dut.lane.lk_free_valid = bits[150]; \
   force dut.lane.lk_free_ctx = bits[149:146]; \
   force dut.lane.idle = bits[145]; \
@@ -100,7 +103,7 @@ module trf_top_fourstate_tb;
   bit base_seen = 1'b0;
   bit power_test = 1'b0;
   int reset_edges = 0;
-  logic [3:0][150:0] pattern;
+  logic [3:0][151:0] pattern;
   bit   [7:0] closed;
 
   always #0.5 clk = ~clk;
