@@ -631,6 +631,41 @@ def top_burst_eight(case):
     burst_case(case, eight_byte_trace)
 
 
+# One context on each lane, each with the whole trace buffer as its region
+INTERLEAVE_CONTEXTS = (9, 16 + 14, 32 + 12, 48 + 0)
+
+
+def top_interleave(case):
+    for context in INTERLEAVE_CONTEXTS:
+        case.add(context, spread_trace(case.rng, context, 4400, 7, 7))
+    case.place()
+    for context in INTERLEAVE_CONTEXTS:
+        case.desc(context, 0, 0)
+    start_all(case, INTERLEAVE_CONTEXTS)
+    case.op(END)
+
+
+# Contexts of the pair case by lane: two on lane 1, each with half of the trace buffer
+PAIR_LANES = ((1, (0, 1)), (0, (0,)), (2, (0, 4, 8, 12)), (3, range(16)))
+
+
+def top_pair(case):
+    contexts = []
+    for lane, numbers in PAIR_LANES:
+        for ctx in numbers:
+            context = lane * model.CONTEXTS + ctx
+            case.add(context, spread_trace(case.rng, context, 4800 // len(numbers), 6, 6))
+            contexts.append(context)
+    case.place()
+    for lane, numbers in PAIR_LANES:
+        steps = 4 * model.CONTEXTS // len(numbers)
+        for ctx in numbers:
+            base = 32 * ctx if lane == 1 else 4 * ctx
+            case.desc(lane * model.CONTEXTS + ctx, base, steps % 64)
+    start_all(case, contexts)
+    case.op(END)
+
+
 def top_latency(case):
     case.add(0, latency_trace(case.rng, 0, 32))
     case.place()
@@ -871,6 +906,14 @@ CASES = (
     ("top_burst_eight", top_burst_eight, 112,
      "As top_burst, but context 1:0 runs 4,400 records of exactly 8 bytes, so about 81% of "
      "the AXI bandwidth is used."),
+    ("top_interleave", top_interleave, 113,
+     "Context 9 of lane 0, 14 of lane 1, 12 of lane 2 and 0 of lane 3 each run 4,400 records of "
+     "exactly 7 bytes with the whole trace buffer as its region, so about 88% of the AXI "
+     "bandwidth is used."),
+    ("top_pair", top_pair, 114,
+     "Contexts 1:0 and 1:1 each run 2,400 records of exactly 6 bytes, each with half of the "
+     "trace buffer as its region. Lanes 0, 2 and 3 run 1, 4 and 16 contexts of 6-byte records "
+     "at the same time, 4,800 records per lane, so about 75% of the AXI bandwidth is used."),
     ("top_latency", top_latency, 103,
      "Context 0 of lane 0 runs 32 blocks. Each block holds one record at byte 0 and "
      "pad records after it, so every record is complete in the first beat of its read."),

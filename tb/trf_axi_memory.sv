@@ -140,6 +140,15 @@ module trf_axi_memory (
     return count;
   endfunction
 
+  // Count the reads whose first beat is due
+  function automatic int reads_due();
+    int count = 0;
+    for (int i = 0; i < reads.size(); i++)
+      if (reads[i].ready <= cycle)
+        count++;
+    return count;
+  endfunction
+
   // Pick the next beat among the oldest ready read of each ID
   function automatic int pick();
     bit [127:0] seen = '0;

@@ -7,6 +7,8 @@ module trf_lane_feeder (
   output logic         lk_valid,
   output logic [3:0]   lk_ctx,
   output logic [127:0] lk_data,
+  input  logic         lane_rst_n,
+  input  logic         lk_credit,
   input  logic         lk_free_valid,
   input  logic [3:0]   lk_free_ctx,
   output logic         ctl_valid,
@@ -68,6 +70,11 @@ module trf_lane_feeder (
   int last_issue = -10;
   int next_ctx = 0;
   int flit_count = 0;
+
+  // Free entries of the lane's input FIFO, as the distributor slice counts them
+  localparam int FIFO_ENTRIES = 8;
+  int credits = FIFO_ENTRIES;
+  int credit_stalls = 0;
   int free_count = 0;
   int stops = 0;
   int stops_with_flit = 0;
@@ -205,6 +212,15 @@ module trf_lane_feeder (
     ctl_valid <= 1'b0;
     lk_valid <= 1'b0;
 
+    // Take a credit back, and start again from a full count while the lane is in reset
+    if (!lane_rst_n) begin
+      credits = FIFO_ENTRIES;
+    end else if (lk_credit) begin
+      credits++;
+      if (credits > FIFO_ENTRIES)
+        fail($sformatf("credit beyond the %0d FIFO entries", FIFO_ENTRIES));
+    end
+
     // Take freed words back after the fetch round trip
     if (lk_free_valid && checking) begin
       int c;
@@ -299,8 +315,10 @@ module trf_lane_feeder (
         end
       end
 
-      // Send one flit of the oldest block, even for a context that has just stopped
-      if (link.size() > 0 && int'($urandom_range(99)) < link_percent) begin
+      // Send one flit of the oldest block on a credit, even for a context that has just stopped
+      if (link.size() > 0 && credits == 0)
+        credit_stalls++;
+      if (link.size() > 0 && credits > 0 && int'($urandom_range(99)) < link_percent) begin
         int c;
         int index;
         c = link[0].ctx;
@@ -312,6 +330,7 @@ module trf_lane_feeder (
         reserved[c]--;
         held[c]++;
         flit_count++;
+        credits--;
         link[0].flits--;
         if (link[0].flits == 0)
           void'(link.pop_front());

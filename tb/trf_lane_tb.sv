@@ -24,6 +24,7 @@ module trf_lane_tb;
   logic         lk_valid;
   logic [3:0]   lk_ctx;
   logic [127:0] lk_data;
+  logic         lk_credit;
   logic         lk_free_valid;
   logic [3:0]   lk_free_ctx;
   logic         ctl_valid;
@@ -90,6 +91,7 @@ module trf_lane_tb;
     .lk_valid      (lk_valid),
     .lk_ctx        (lk_ctx),
     .lk_data       (lk_data),
+    .lk_credit     (lk_credit),
     .lk_free_valid (lk_free_valid),
     .lk_free_ctx   (lk_free_ctx),
     .ctl_valid     (ctl_valid),
@@ -114,9 +116,11 @@ module trf_lane_tb;
     .clk           (clk),
     .active        (active),
     .checking      (started && rst_n),
+    .lane_rst_n    (rst_n),
     .lk_valid      (lk_valid),
     .lk_ctx        (lk_ctx),
     .lk_data       (lk_data),
+    .lk_credit     (lk_credit),
     .lk_free_valid (lk_free_valid),
     .lk_free_ctx   (lk_free_ctx),
     .ctl_valid     (ctl_valid),

@@ -135,8 +135,11 @@ module trf_top_tb;
 
   // Beat holds of context 1:0 in the burst run
   localparam logic [6:0] BURST_ID = 7'h10;
+  localparam logic [6:0] INTERLEAVE_HELD_ID = 7'h30;
   bit burst_on = 1'b0;
   int burst_holds = 0;
+  // Count the records of every context of a lane, not only the measured one
+  bit [3:0] rate_lane_wide = '0;
 
   // Power sequence tracking
   logic off_request_seen = 1'b0;
@@ -786,6 +789,42 @@ module trf_top_tb;
     next_case("top_burst_eight");
     measure(16, "top_burst_eight");
     wait_for_end("top_burst_eight");
+    interleave_phases();
+  endtask
+
+  // Run top_interleave and top_pair on a memory that returns the beats of due reads of different
+  // IDs in random order, each ID in order
+  // In top_interleave the beats of context 3:0 are held once for 20 cycles while the four trace
+  // buffers fill, so that reads of all four lanes fall due together and their beats interleave.
+  // Each lane must then still present a record in every cycle: the R channel may wait on a lane
+  // only while that lane's decoder needs the trace-buffer port. In top_pair, lane 1 runs two
+  // contexts and counts the records of both.
+  task automatic interleave_phases();
+    memory.configure(100, 100, 100, 100, 1'b1);
+
+    phase("case top_pair, contexts 1:0 and 1:1 on lane 1, beats interleaved");
+    next_case("top_pair");
+    rate_lane_wide[1] = 1'b1;
+    measure(16, "top_pair, both contexts of lane 1");
+    rate_lane_wide[1] = 1'b0;
+    wait_for_end("top_pair");
+
+    phase("case top_interleave, one context on each lane, beats interleaved, 3:0 held once");
+    next_case("top_interleave");
+    fork
+      begin
+        wait_cycles(1800);
+        memory.hold_id(INTERLEAVE_HELD_ID, 1'b1);
+        wait_cycles(20);
+        memory.hold_id(INTERLEAVE_HELD_ID, 1'b0);
+        phase($sformatf("top_interleave: %0d reads due after the hold", memory.reads_due()));
+      end
+      measure(9, "top_interleave");
+      measure(30, "top_interleave");
+      measure(44, "top_interleave");
+      measure(48, "top_interleave");
+    join
+    wait_for_end("top_interleave");
   endtask
 
   // Fetch the control stream from a written CTRL_BASE, and keep it through a trst_n in traffic
@@ -1644,7 +1683,7 @@ module trf_top_tb;
       for (int lane = 0; lane < 4; lane++) begin
         if (rate_on[lane]) begin
           bit hit;
-          hit = rec_valid[lane] && 16 * lane + int'(rec_ctx[4*lane +: 4]) == rate_ctx[lane];
+          hit = rec_valid[lane] && (rate_lane_wide[lane] || 16 * lane + int'(rec_ctx[4*lane +: 4]) == rate_ctx[lane]);
           rate_sum[lane] += int'(hit) - int'(rate_slot[lane][rate_index[lane]]);
           rate_slot[lane][rate_index[lane]] = hit;
           rate_index[lane] = (rate_index[lane] + 1) % 1000;
