@@ -524,6 +524,10 @@ with an AND gate, so while the lanes are isolated the top sees 0 on each.
      - in
      - 1, 4, 128
      - One 16-byte flit of a context's trace, in trace order per context
+   * - ``lk_credit``
+     - out
+     - 1
+     - One entry of the input FIFO is free (a link credit)
    * - ``lk_free_valid``, ``lk_free_ctx``
      - out
      - 1, 4
@@ -571,11 +575,12 @@ records that can be in the loop, so one context alone can present a record in
 every cycle when the timing pipeline returns each credit no later than 3
 cycles after its record.
 
-A flit arrives only for a word that the lane has freed, so the link needs no
-other flow control. Once eight flits of one context have arrived in a row, a
-further flit of that context arrives only after a cycle without a flit, until a
-flit of another context comes. The top saves a cycle of such a run in which
-the link was free and had no flit, up to three, and may spend each on a flit
-directly after another. A ``ctl`` stop and a flit of the same context can
-arrive in one cycle: the stop is taken first and the flit is dropped and
-freed.
+A flit arrives only for a word that the lane has freed, and only on a link
+credit: the sender starts with eight, one for each entry of the lane's input
+FIFO, spends one on each flit and takes one back in each cycle in which
+``lk_credit`` is 1. The lane returns a credit for each entry that leaves its
+FIFO and for each flit that it drops while its memory test runs, at most one
+per cycle, and holds the link back by keeping them while its decoder needs the
+trace-buffer port. After a lane reset the sender again holds eight. A ``ctl``
+stop and a flit of the same context can arrive in one cycle: the stop is taken
+first and the flit is dropped and freed.

@@ -71,9 +71,9 @@ the north ports.
      - ``rec_valid``, ``rec_ctx``, ``rec_data``
    * - ``g_clamp[i].u_south``
      - ``g_clamp[i].u_south_enable``
-     - 18
-     - ``lk_free_valid``, ``lk_free_ctx``, ``idle``, ``bist_done``,
-       ``bist_fail``, ``scan_out``
+     - 19
+     - ``lk_credit``, ``lk_free_valid``, ``lk_free_ctx``, ``idle``,
+       ``bist_done``, ``bist_fail``, ``scan_out``
 
 The UPF has one isolation strategy for each of the eight groups, named
 ``iso_lane<i>_north`` and ``iso_lane<i>_south``. Each one lists the group's

@@ -60,16 +60,13 @@ The distributor takes every R beat into a register at the west edge. The R bus
 along the south strip under the lanes, with one repeater register midway. Under
 each lane a distributor slice takes the beats of its lane into a 4-beat FIFO,
 which is bypassed when empty, and sends each beat as two 128-bit flits over the
-lane's link. Once eight flits of one context have gone in a row, the slice sends
-that context's further flits only every other cycle. A lane that decodes one
-context alone has no other context's window to bridge a run of writes, and the
-spacing leaves its trace-buffer port every other cycle for the decoder's reads,
-however the memory spaces and orders the beats. A turn of the spaced link that
-finds no flit is saved, up to three, and a saved turn lets a flit follow the
-previous one directly, so that a short gap in the beats is made good. The R
-channel's ready allows for the slower drain of a slice whose flits may be
-spaced. Control-stream beats go to the parser, which has four beats of buffer
-and executes one configuration packet at a time.
+lane's link. The lane's input FIFO has eight entries, and the slice holds one
+credit for each: it sends a flit only on a credit, and the lane returns one on
+``lk_credit`` as each entry leaves its FIFO. A lane whose decoder needs the
+trace-buffer port therefore holds its link back instead of writing a flit over
+a read, and its slice fills. The R channel's ready allows for a slice that the
+credits in hand will not drain. Control-stream beats go to the parser, which
+has four beats of buffer and executes one configuration packet at a time.
 
 In the lane, each flit is written into the trace buffer at its context's write
 pointer. The decoder reads words of the context that it schedules into that
@@ -137,14 +134,14 @@ Lane pipeline
    * - Stage
      - Work
    * - L0
-     - Link input register at the south edge, flit into a 4-entry input FIFO.
-       After eight flits of one context in a row, a flit of that context
-       arrives every other cycle at most, but for up to three saved turns
+     - Link input register at the south edge, flit into an 8-entry input FIFO.
+       A credit returns to the distributor slice as each entry leaves
    * - L1
-     - Trace buffer, one write or one read per cycle. The decoder reads first
-       unless the FIFO is full and a flit arrives, so a spaced run of flits
-       leaves it every other cycle. A slot that L3 leaves is read for again in
-       the same cycle
+     - Trace buffer, one write or one read per cycle. A write goes first while
+       three or more contexts can decode; with two or more contexts running
+       and the FIFO half full, a write takes every other turn; otherwise the
+       decoder reads first. A slot that L3 leaves is read for again in the
+       same cycle
    * - L2
      - Read data into the context's window. Each context has two 16-byte
        slots, and one third slot per lane is lent to the context that is
@@ -233,11 +230,12 @@ needs a mean below 8 bytes. One context per lane holds it up to 8 bytes. The
 trace buffer port carries writes
 and reads of 16 bytes, so it is fully used at a mean of 8 bytes. The fetch
 engine issues at most one read every two cycles, which is also 32 bytes per
-cycle. The record format keeps the common records at 4 to 8 bytes. One
-context's flits come spaced at 16 bytes every other cycle once eight have gone
-in a row, which carries its full rate at 8-byte records while the decoder takes
-the other half of the port. At 8 bytes that leaves no lead to gain, so the
-three saved turns are what make good a short gap in the memory's beats.
+cycle. The record format keeps the common records at 4 to 8 bytes. The link
+carries a flit in every cycle while the lane writes them, which is twice a
+lane's share of AXI, so a lane makes up a gap in its beats at up to the share
+of the port that its decoder leaves. A lane whose decoder needs the port holds
+its link back by its credits, and only then may its slice hold the R channel
+for every lane.
 
 Single-context rate. With one context on a lane, the context takes the whole
 trace buffer (256 words, 4 KB), which holds 512 cycles of 8-byte records. A
@@ -257,7 +255,7 @@ consumes half a word per cycle.
      - L + 1
    * - R register, repeater, distributor slice and link register
      - 3
-   * - Spacing of the read's four flits, one context alone
+   * - The read's four flits waiting in the input FIFO behind the decoder's reads, one context alone
      - 3
    * - Lane input register, trace-buffer write, read and window
      - 4
