@@ -13,22 +13,29 @@ macros.
 
 ![trf_lane of the repaired RTL routed after its threshold-swap and route ECOs, run lane-f15](runs/images/trf_lane_routed.png)
 
-**Status: not signed off.** Seven faults were repaired after the RTL freeze
-(see RTL freeze below). The last one, a lane with one context that lost a
-cycle when the flits of several reads came back to back, is mended in the
-top's distributor (44ca3ae), and the block testbench's `single` run now
-holds two burst phases that fail on the RTL before the mend (947) and pass
-on it (bench-b1 and bench-b3, runs/top_link_spacing.rst). The lane's RTL is
-unchanged by it.
+**Status: not signed off, and neither level is laid out on the current
+RTL.** Eight faults were repaired after the RTL freeze (see RTL freeze
+below). The last two share one cause, a lane that could not hold its link
+back: a lone context's flits spaced by the distributor throttled the whole R
+channel, and a lane of two contexts lost a cycle when flits came back to
+back. The lane now returns a credit for each entry of its input FIFO and the
+distributor sends a flit only on one (39fe9a4, runs/lane_link_credits.rst).
+The block testbench's `single` run holds two new phases, `top_pair` and
+`top_interleave`, that fail on the RTL before the mend and pass on it. The
+lane testbench's `hold` run fails on the new RTL and is listed under Open
+items. The figures below that name lane-f15, lane-s14, top-f14, top-s18 or
+checks-s18 are those of the RTL before the credits and the spaced link
+(af540cf at both levels).
 
 - The lane (lane-f15, whole sign-off again as lane-s14) ends SIGNOFF OPEN:
   all 27 groups that judge it pass, and only its throughput goal is open
   (994 records in the worst 1,000 cycles of the workload run, goal 1,000).
-  Setup is met by 5.4 ps and hold by 5.3 ps.
-- The top was laid out again on the mended RTL with three fixes for its
+  Setup is met by 5.4 ps and hold by 5.3 ps. Its flow was started again on
+  the credit RTL (lane-f16) and had not finished when this landed.
+- The top was laid out again on the spaced-link RTL with three fixes for its
   VDD drop (eb44d21): top-c17 and top-r10 (routed with no marker) ran, and
-  its final stage (top-f15) was still running when this landed, so the top
-  has no sign-off run on this RTL yet. The last signed-off top (top-f14,
+  its final stage (top-f15) stopped at the hold stage's route with 527
+  markers, so that layout has no sign-off run. The last signed-off top (top-f14,
   top-s18 and top-s19, RTL af540cf) failed static IR alone, VDD 1.80%
   against 1.2% at two trunk buffers on one rail point, and ended SIGNOFF
   OPEN with that item pending; its other 26 groups passed (setup +28.3 ps,
@@ -53,7 +60,7 @@ the RTL before the repairs.
 The RTL (rtl/ and macros/) was frozen at a43a213, with 63,831 cells in the
 lane and 40,891 in the top at synthesis (lane-p4, top-p3). From there an RTL
 change needs a reason from a report, a review or a failing test, named in
-its commit. Seven faults have been repaired since, each with a test of the
+its commit. Eight faults have been repaired since, each with a test of the
 project's own that failed before and passes after:
 
 | Fault | Level | Commits | Test |
@@ -64,7 +71,8 @@ project's own that failed before and passes after:
 | a region of one step hung on a record across a 64-byte block | lane | 81df708 | `trf_lane_tb +test=region` |
 | a lane fell below one record per cycle (a stalled owner of the shared slot, two crossing records in a row, paired reads) | lane | 81df708, 3ae5048, af540cf | `trf_lane_tb +test=hold`, `mixed`, `burst` |
 | the top's hand-off Liberty carried a port driver, and its SDC was the flow's own mode | flow | b0b8464 | `make sdc-modes` (in CI); `make handoff` run on the repaired layout (handoff-h3) |
-| a lane with one context lost a cycle when the flits of several reads came back to back, since writes took every cycle of its trace-buffer port (the distributor now spaces such flits) | top | 44ca3ae | `trf_top_tb +test=single` (phases `top_burst` and `top_burst_eight`, runs/top_link_spacing.rst) |
+| a lane lost a cycle when the flits of several reads came back to back, since writes took every cycle of its trace-buffer port (the lane now holds its link back by credits) | top, lane | 44ca3ae, 39fe9a4 | `trf_top_tb +test=single` (phases `top_burst`, `top_burst_eight` and `top_pair`, runs/lane_link_credits.rst) |
+| the distributor's spacing of a lone context's flits let one lane throttle the R channel for every lane | top | 39fe9a4 | `trf_top_tb +test=single` (phase `top_interleave`) |
 
 The repaired RTL has 67,586 cells in the lane and 41,053 in the top at
 synthesis (lane-p7, top-c14). Coverage runs in CI with the sign-off
@@ -178,18 +186,23 @@ for `make model`, rumur.
 - The top's routes end after eight passes (top-r9: 10 markers after the
   fourth to seventh, none after the eighth), since the router's ninth pass
   outgrew this machine's memory on earlier tops.
-- A lone context still misses cycles when the memory holds its beats
-  back for long stretches, again and again: in scratch trials with holds of
-  48 cycles in every 300, 7-byte records gave 953 records in the worst
-  1,000-cycle window and 8-byte records 824, and 1- to 11-byte records with
-  holds of 96 cycles gave 876 (tb/README.rst, What is not checked). The
-  spaced link carries 8 bytes a cycle, so it makes up a hold slowly. Flow
-  control from the lane's input FIFO to its distributor slice would let the
-  writes take every cycle that the decoder leaves; it needs a new lane port
-  and is not built. At 8-byte records the trace-buffer port is fully used,
-  so no design makes up such a hold (Madrone-TRF specification, Budgets).
-  The lane testbench still sends flits one a cycle without the top's
-  spacing, so its runs drive the link harder than the top does.
+- The lane testbench's `hold` run fails on the credit RTL: context 11, on
+  8-byte records, presents 761 records in its worst 1,000-cycle window
+  beside context 3 and 624 beside the other 15 contexts. At 8 bytes one
+  context fills the trace-buffer port, so each word that its neighbours
+  write or read inside the measured cycles costs it a record; the
+  specification promises full rate with several contexts only below 8 bytes
+  (Budgets). The run stays in as a listed miss (tb/README.rst).
+- The top `workload` figure fell with the credits: 3,756 with the default
+  seed and a mean of 3,888 over six other seeds, against about 3,942 before
+  (Verilator builds outside sign-off, runs/lane_link_credits.rst). A lane
+  of 16 contexts that fills its input FIFO while fewer than three contexts
+  can decode gives the port to reads, holds its link back and drops
+  `axi_rready` for every lane.
+- Neither level has been laid out on the credit RTL: the lane flow
+  (lane-f16) was started, and the top flow, sign-off at both levels, the
+  own checks, the four-state netlist runs and the hand-off wait for it. The
+  top's VDD drop fixes (eb44d21) are therefore unproven as well.
 - The workload runs miss their throughput goals (994 and 3,958 records per
   1,000 cycles, lane-s13 and top-s18): each pad record takes a decode cycle
   and emits nothing (Madrone-TRF specification, Lane pipeline).
