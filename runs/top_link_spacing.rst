@@ -1,6 +1,9 @@
 Spaced lane links for a lone context (bench-b1 to bench-b3)
 ===========================================================
 
+The spacing recorded here was removed in 39fe9a4, which gives the lane link
+credits instead (runs/lane_link_credits.rst).
+
 A lane that decodes one context has only that context's window, two or
 three words, to bridge a run of trace-buffer writes. When the flits of
 several reads of the context reached the lane back to back, the input FIFO
