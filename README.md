@@ -40,11 +40,19 @@ checks-s18 are those of the RTL before the credits and the spaced link
   against 1.2% at two trunk buffers on one rail point, and ended SIGNOFF
   OPEN with that item pending; its other 26 groups passed (setup +28.3 ps,
   hold +5.2 ps, port skew 47.6 ps, DRC and LVS).
-- The function checks pass at both levels on this RTL (a CI run in a clean
-  clone of eb44d21: bench, coverage and mutants at both levels). The
-  four-state runs, the scan shift simulation, the hand-off and the own
-  checks were last run on top-f14 (fourstate-n3, scan-s18, handoff-h3,
-  checks-s18), and their figures below are that layout's.
+- The function checks on the credit RTL (39fe9a4): at the top all five
+  groups pass (bench-b4: bench, coverage, mutants 27 of 30 and 17 of 20);
+  at the lane the `hold` run fails, so coverage and mutants cannot run
+  (lane-b4), and the three stand as open rows in signoff/pending. The floor
+  plan check, the early constraint checks of both levels and the per-mode
+  SDC check pass on the lane's new placement and the top's synthesis
+  (ci-parts-18). The top was placed and its tree built on the lane's
+  tree-stage views (top-c18: setup +32.9 ps at placement; the snap step put
+  1,176 of 1,178 strong clock buffers on stack pairs and left two trunk
+  buffers of the north3 branch where they were). The four-state runs, the
+  scan shift simulation, the hand-off and the own checks were last run on
+  top-f14 (fourstate-n3, scan-s18, handoff-h3, checks-s18), and their
+  figures below are that layout's.
 - The project's own checks (checks-s18) pass flat timing and the SLVT
   share, and fail on the die's clock (insertion 604.2 ps against 600 ps,
   skew 105.4 ps against 100 ps, each lane's own insertion about 301 ps
