@@ -46,7 +46,7 @@ checks-s18 are those of the RTL before the credits and the spaced link
   (lane-b4), and the three stand as open rows in signoff/pending. The floor
   plan check, the early constraint checks of both levels and the per-mode
   SDC check pass on the lane's new placement and the top's synthesis
-  (ci-parts-18). The top was placed and its tree built on the lane's
+  (ci-parts-18), and a CI run in a clean clone passed (ci-18). The top was placed and its tree built on the lane's
   tree-stage views (top-c18: setup +32.9 ps at placement; the snap step put
   1,176 of 1,178 strong clock buffers on stack pairs and left two trunk
   buffers of the north3 branch where they were). The four-state runs, the
