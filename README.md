@@ -30,8 +30,9 @@ checks-s18 are those of the RTL before the credits and the spaced link
 - The lane (lane-f15, whole sign-off again as lane-s14) ends SIGNOFF OPEN:
   all 27 groups that judge it pass, and only its throughput goal is open
   (994 records in the worst 1,000 cycles of the workload run, goal 1,000).
-  Setup is met by 5.4 ps and hold by 5.3 ps. Its flow was started again on
-  the credit RTL (lane-f16) and had not finished when this landed.
+  Setup is met by 5.4 ps and hold by 5.3 ps. Its flow was run again on the
+  credit RTL (lane-f16): routed with no marker after eight passes, and its
+  final stage was still running when this landed.
 - The top was laid out again on the spaced-link RTL with three fixes for its
   VDD drop (eb44d21): top-c17 and top-r10 (routed with no marker) ran, and
   its final stage (top-f15) stopped at the hold stage's route with 527
