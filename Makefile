@@ -23,7 +23,7 @@ help:
 	@echo "make model       protocol models (rumur, outside CI)"
 	@echo "make lane-place  lane through global placement; lane-cts, lane-route, lane-final likewise"
 	@echo "make top-final   top to GDS, after the lane; top-place, top-cts, top-route likewise"
-	@echo "make signoff     every level from RTL to GDS, the sign-off runs and the own checks"
+	@echo "make signoff     every level from RTL to GDS, both sign-off runs, scan shift, own checks, hand-off and four-state netlist runs"
 	@echo "make handoff     GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff"
 
 # Function checks of both levels
@@ -70,13 +70,58 @@ ci: model-test function lane-place floorplan-check early sdc-modes
 
 # Whole sign-off, every level
 # The top's run needs the lane's whole run, on the same GDS and RTL, in
-# build/signoff/trf_lane.
+# build/signoff/trf_lane, and bump sources that match the final top's grid
+# (make check-bumps). SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
+SIGNOFF_LANE_RUN = $(SIGNOFF) run signoff/trf_lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
+SIGNOFF_TOP_RUN = $(SIGNOFF) run signoff/trf_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
+
 signoff-lane: lane-final macro-views
-	$(SIGNOFF) run signoff/trf_lane.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF_LANE_RUN)
 
-signoff-top: top-final signoff-lane macro-views
-	$(SIGNOFF) run signoff/trf_top.toml -j $(SIGNOFF_CORES)
+signoff-top: top-final signoff-lane macro-views check-bumps
+	$(SIGNOFF_TOP_RUN)
 
-signoff: signoff-lane signoff-top
-	$(MAKE) scan-shift own-checks handoff
-	$(MAKE) fourstate-netlist FOURSTATE_NETLIST_ARGS=--require-flow
+# Every part of the sign-off, each run even when another fails
+# Each part keeps its exit status in build/signoff/status/PART, and the
+# target fails unless every part ended with 0. Under make -j2 the lane's
+# sign-off runs beside the top's route. The top's sign-off waits for the
+# lane's run to have ended, whatever its verdict, since the top's levels
+# check reads that verdict, and runs only with bump sources that match the
+# final top's grid.
+SIGNOFF_STATUS = build/signoff/status
+SIGNOFF_PARTS = signoff-lane-run check-bumps-run signoff-top-run scan-shift-run own-checks-run handoff-run \
+    fourstate-netlist-run
+.PHONY: $(SIGNOFF_PARTS)
+define signoff_part
+	@mkdir -p $(SIGNOFF_STATUS); rm -f $(SIGNOFF_STATUS)/$@; echo "signoff: $@ begins"; \
+	{ $(1); }; status=$$?; echo $$status > $(SIGNOFF_STATUS)/$@; echo "signoff: $@ ended with $$status"
+endef
+signoff_ok = test "$$(cat $(SIGNOFF_STATUS)/$(1) 2>/dev/null)" = 0
+
+signoff-lane-run: lane-final macro-views
+	$(call signoff_part,$(SIGNOFF_LANE_RUN))
+
+check-bumps-run: top-final
+	$(call signoff_part,$(MAKE) --no-print-directory check-bumps)
+
+signoff-top-run: top-final macro-views signoff-lane-run check-bumps-run
+	$(call signoff_part,{ $(call signoff_ok,check-bumps-run) || { echo "signoff-top-run: not run as the bump sources differ"; false; }; } \
+	    && $(SIGNOFF_TOP_RUN))
+
+scan-shift-run: top-final
+	$(call signoff_part,$(MAKE) --no-print-directory scan-shift)
+
+own-checks-run: signoff-lane-run signoff-top-run
+	$(call signoff_part,$(MAKE) --no-print-directory own-checks)
+
+handoff-run: top-final
+	$(call signoff_part,$(MAKE) --no-print-directory handoff)
+
+fourstate-netlist-run: top-final
+	$(call signoff_part,$(MAKE) --no-print-directory fourstate-netlist FOURSTATE_NETLIST_ARGS=--require-flow)
+
+signoff: $(SIGNOFF_PARTS)
+	@failed=""; for part in $(SIGNOFF_PARTS); do $(call signoff_ok,$$part) || failed="$$failed $$part"; done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL$$failed (exit status in $(SIGNOFF_STATUS))"; exit 1; fi; \
+	echo "signoff: every part passed"

@@ -30,7 +30,8 @@ LANE_PLACE_INPUTS = flow/lane/config.mk flow/common/scan_stitch.tcl
 LANE_CTS_INPUTS = flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/lane/config.mk
 LANE_ROUTE_INPUTS = flow/lane/config.mk flow/lane/pre_detail_route.tcl
 LANE_FINAL_INPUTS = flow/lane/config.mk flow/common/eco.tcl flow/common/eco_apply.tcl flow/lane/eco_route.tcl \
-    flow/lane/access_pins.txt flow/lane/port_names.tcl flow/common/eco_signoff.tcl flow/sdc/trf_lane.sdc
+    flow/lane/access_pins.txt flow/lane/port_names.tcl flow/common/eco_signoff.tcl flow/sdc/trf_lane.sdc \
+    scripts/macro_liberty.py
 LANE_ABSTRACT_INPUTS = flow/common/abstract.tcl flow/sdc/trf_lane.sdc
 TOP_SYNTH_INPUTS = $(FLOW_RTL) flow/top/config.mk flow/sdc/trf_top.sdc
 TOP_FLOORPLAN_INPUTS = flow/top/floorplan.tcl flow/top/pdn.tcl flow/common/scan_swap.tcl flow/common/unscanned.tcl \
@@ -49,7 +50,7 @@ LANE_EARLY_VIEWS = $(LANE_RESULTS)/early
 TOP_EARLY_ORFS = $(TOP_ORFS) TRF_LANE_VIEWS=$(abspath $(LANE_EARLY_VIEWS))
 LANE_EARLY_INPUTS = flow/common/abstract.tcl flow/sdc/trf_lane.sdc
 TOP_ECO_INPUTS = flow/common/eco_signoff.tcl flow/common/eco_apply.tcl flow/top/eco_resize.tcl flow/top/eco_hold.tcl flow/top/config.mk flow/top/pre_final.tcl flow/top/lane_view.tcl \
-    flow/top/grid_eco.tcl
+    flow/top/grid_eco.tcl scripts/macro_liberty.py
 
 # Rewrite a checksum file only when the listed files or settings change, so
 # that stages follow content, not dates. A stage's own settings, where it has
@@ -142,12 +143,14 @@ LANE_FINAL_ORFS = $(LANE_ORFS) PWR_NETS_VOLTAGES='VDD_RPL $$(VOLTAGE)'
 # does (flow/common/eco_signoff.tcl): on lane-f14 with lane-s11's
 # parasitics it read -12.8 ps, as sign-off did, and 19 swaps took it to
 # +5.4 ps with hold unchanged at +4.9 ps. Its report and GDS are the lane's.
+# Sign-off's parasitics run reads the whole configuration, the memories'
+# views in build/macros among it, so the stage writes them first.
 LANE_ECO_MOVES = vt_swap
 LANE_ECO_RC = build/signoff/trf_lane.eco_rc
 LANE_ECO_SETUP_MARGIN = 5
 LANE_ROUTE_ECO_CORES = 10
 lane-final: $(FLOW_STAMPS)/lane-final.done
-$(FLOW_STAMPS)/lane-final.done: $(FLOW_STAMPS)/lane-route.done $(FLOW_STAMPS)/lane-final.sum
+$(FLOW_STAMPS)/lane-final.done: $(FLOW_STAMPS)/lane-route.done $(FLOW_STAMPS)/lane-final.sum | macro-views
 	@echo "flow: final report, timing ECO, route ECO and GDS of trf_lane"
 	$(LANE_FINAL_ORFS) clean_finish do-finish
 	$(LANE_FINAL_ORFS) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco TRF_ECO_MOVES=$(LANE_ECO_MOVES)
@@ -264,9 +267,10 @@ top-groute: $(FLOW_STAMPS)/top-cts.done $(FLOW_STAMPS)/lane-abstract.done
 # to sign-off's DRC.
 TOP_ROUTE_END_ITERATION = 7
 # The detailed route took 2 h 39 min on 8 threads (top-r6) at a 20.9 GB
-# peak and 1 h 13 min on 14 (top-r8). It runs on 10, which leaves five
-# threads for the lane's final stage beside it.
-TOP_ROUTE_CORES = 10
+# peak and 1 h 13 min on 14 (top-r8). It runs on 12: under make -j2 signoff
+# the lane's sign-off runs beside it, and the lane's final stage is done
+# before it starts.
+TOP_ROUTE_CORES = 12
 top-route: $(FLOW_STAMPS)/top-route.done
 $(FLOW_STAMPS)/top-route.done: $(FLOW_STAMPS)/top-cts.done $(FLOW_STAMPS)/lane-abstract.done $(FLOW_STAMPS)/top-route.sum
 	@echo "flow: routing trf_top"
@@ -284,10 +288,12 @@ $(FLOW_STAMPS)/top-route.done: $(FLOW_STAMPS)/top-cts.done $(FLOW_STAMPS)/lane-a
 # visits the whole die. Last, M8 and M9 supply straps are added where the
 # grid left the north strip and the west column short of metal
 # (flow/top/grid_eco.tcl); no signal uses those layers.
+# The parasitics run reads the memories' views in build/macros, as the
+# lane's final stage does.
 TOP_ECO_RC = build/signoff/trf_top.eco_rc
 SIGNOFF ?= signoff
 top-final: $(FLOW_STAMPS)/top-final.done
-$(FLOW_STAMPS)/top-final.done: $(FLOW_STAMPS)/top-route.done $(FLOW_STAMPS)/lane-abstract.done $(FLOW_STAMPS)/top-final.sum
+$(FLOW_STAMPS)/top-final.done: $(FLOW_STAMPS)/top-route.done $(FLOW_STAMPS)/lane-abstract.done $(FLOW_STAMPS)/top-final.sum | macro-views
 	@echo "flow: final report, timing ECO on the routed lane's views, and GDS of trf_top"
 	$(TOP_ORFS) run RUN_SCRIPT=flow/top/lane_view.tcl RUN_LOG_NAME_STEM=6_0_lane_write TRF_LANE_VIEW_STEP=write
 	$(TOP_ORFS) run RUN_SCRIPT=flow/top/lane_view.tcl RUN_LOG_NAME_STEM=6_0_lane_read TRF_LANE_VIEW_STEP=read
@@ -334,7 +340,7 @@ handoff: $(FLOW_STAMPS)/top-final.done
 
 # Reports on the latest databases
 # These run on request and leave the stages alone.
-.PHONY: lane-report top-report top-bumps lane-picture top-picture
+.PHONY: lane-report top-report top-bumps check-bumps lane-picture top-picture
 TOP_RESULTS = $(FLOW_WORK)/results/asap7/trf_top/$(FLOW_VARIANT)
 FLOW_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
     asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeregfile_128x64.lef \
@@ -351,6 +357,13 @@ top-report: $(FLOW_STAMPS)/top-place.done
 top-bumps: $(FLOW_STAMPS)/top-final.done
 	python3 scripts/bumps.py $(TOP_RESULTS)/6_final.def $(LANE_RESULTS)/trf_lane.lef > $(TOP_RESULTS)/bumps.toml
 	@echo "flow: bump sources in $(TOP_RESULTS)/bumps.toml"
+
+# The bump sources in signoff/trf_top.toml against those of the final top's
+# grid; the top's sign-off runs only when they are the same. After a change
+# to the grid, paste the sources that 'make top-bumps' prints.
+BUMPS_CONFIG ?= signoff/trf_top.toml
+check-bumps: $(FLOW_STAMPS)/top-final.done
+	python3 scripts/bumps.py --check $(BUMPS_CONFIG) $(TOP_RESULTS)/6_final.def $(LANE_RESULTS)/trf_lane.lef
 
 lane-picture: $(FLOW_STAMPS)/lane-place.done
 	rm -f $(LANE_RESULTS)/3_place.odb.def
