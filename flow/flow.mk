@@ -69,6 +69,16 @@ flow-force:
 $(FLOW_STAMPS)/%.sum: flow-force
 	$(call flow_checksum,$*,$(FLOW_$(subst -,_,$*)_FILES),$(FLOW_$(subst -,_,$*)_SETTINGS))
 
+# A checksum that reads an earlier stage's results is taken only once that
+# stage is done; taken before, it would read the files as missing and call
+# the stage changed on the next make.
+$(FLOW_STAMPS)/lane-views-placed.sum: $(FLOW_STAMPS)/lane-place.done
+$(FLOW_STAMPS)/lane-views-early.sum: $(FLOW_STAMPS)/lane-cts.done
+$(FLOW_STAMPS)/lane-abstract.sum: $(FLOW_STAMPS)/lane-final.done
+$(FLOW_STAMPS)/top-cts.sum: $(FLOW_STAMPS)/lane-views-early.done
+$(FLOW_STAMPS)/top-route.sum: $(FLOW_STAMPS)/lane-abstract.done
+$(FLOW_STAMPS)/top-final.sum: $(FLOW_STAMPS)/lane-abstract.done
+
 FLOW_lane_synth_FILES = $(LANE_SYNTH_INPUTS)
 FLOW_lane_floorplan_FILES = $(LANE_FLOORPLAN_INPUTS)
 FLOW_lane_place_FILES = $(LANE_PLACE_INPUTS)
