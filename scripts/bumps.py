@@ -120,20 +120,32 @@ def main():
     missing = []
     for row, y in enumerate(row_list):
         for column, x in enumerate(column_list):
+            # The pad meets each strap under it along its whole height, so
+            # each such strap takes a row of feed points 1.6 um apart (the
+            # width of sign-off's feed box on a 1.6 um strap) from one edge
+            # of the pad to the other.
+            def feed(net):
+                return [(sx, y + STEP * (k + 0.5)) for sx, sy0, sy1 in straps[net]
+                        if abs(sx - x) <= PAD / 2 and sy0 <= y <= sy1
+                        for k in range(-int(PAD / 2 / STEP), int(PAD / 2 / STEP))
+                        if sy0 <= y + STEP * (k + 0.5) <= sy1]
+
             if (row + column) % 2 == 0:
                 net = "VSS"
             elif any(b[0] <= x <= b[2] and b[1] <= y <= b[3] for b in boxes):
                 net = "VDD_RPL"
             else:
                 net = "VDD"
-            # The pad meets each strap under it along its whole height, so
-            # each such strap takes a row of feed points 1.6 um apart (the
-            # width of sign-off's feed box on a 1.6 um strap) from one edge
-            # of the pad to the other.
-            points = [(sx, y + STEP * (k + 0.5)) for sx, sy0, sy1 in straps[net]
-                      if abs(sx - x) <= PAD / 2 and sy0 <= y <= sy1
-                      for k in range(-int(PAD / 2 / STEP), int(PAD / 2 / STEP))
-                      if sy0 <= y + STEP * (k + 0.5) <= sy1]
+            points = feed(net)
+            # A supply pad over a lane's edge that meets no VDD_RPL strap
+            # (the lane's straps lie 12.8 um apart) feeds the VDD straps
+            # under it instead.
+            if net == "VDD_RPL" and not points:
+                net = "VDD"
+                points = feed(net)
+                if points:
+                    print(f"bumps: the pad at ({x:.1f}, {y:.1f}) meets no VDD_RPL strap and feeds VDD",
+                          file=sys.stderr)
             if not points:
                 missing.append(f"{net} at ({x:.1f}, {y:.1f})")
             sources[net].extend(points)

@@ -136,7 +136,8 @@ with the placed lane's arcs. Other targets:
 | `make unit` | unit tests of the March engine and the TAP |
 | `make fourstate-rtl` | four-state Icarus checks of the UPF names, reset and the power cycle on the RTL (2 minutes) |
 | `make fourstate-netlist` | the reset and power-cycle checks on the top netlist with the lanes filled in (13 minutes with lane netlists) |
-| `make signoff` | every level to GDS, the full sign-off at both levels, the scan shift simulation, the own checks, the hand-off views and the four-state netlist run |
+| `make signoff` | every level to GDS, then the full sign-off at both levels, the check of the top's bump sources (`make check-bumps`), the scan shift simulation, the own checks, the hand-off views and the four-state netlist run on the routed netlists; each part runs even when another fails, its exit status goes to build/signoff/status, and the target fails if any part failed. `make -j2 signoff` runs the lane's sign-off beside the top's route; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
+| `make check-bumps` | compares the bump sources in signoff/trf_top.toml with those that scripts/bumps.py derives from the final top's grid (`make top-bumps` prints them) |
 | `make macro-views` | writes the kit's memory Liberty views without their power tables to build/macros, which sign-off reads so that each memory counts at the specification's power (the sign-off targets run it first) |
 | `make own-checks` | flat timing, die-wide clock insertion and skew, SLVT share and floorplan figures (scripts/checks/README.rst) |
 
