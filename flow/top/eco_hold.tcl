@@ -380,11 +380,15 @@ foreach {name net} $touched {
     }
 }
 
-# Route, retrying a pin that lacks an access point with its net's wires off
+# Route; on a pin that lacks an access point, route every signal net again
 # The router's report lists each marker as a "violation type" line; a
 # missing report fails. The error itself carries only its code, so the
-# router's output is captured to find the pin, and printed after each try
-# (top-f15 stopped here on DRT-1231 with the pin in the log alone).
+# router's output is captured to find the pin, and printed after each try.
+# Retrying with only that pin's net unrouted found a new pin each time, and
+# on the credit RTL's top the third try, which had unrouted the scan enable
+# net of 152 guides, left 775 markers that its last five passes did not
+# move (top-f16). So the first such error takes the wires off every signal
+# net, keeps their guides, and routes the whole top again.
 set drc_report $::env(REPORTS_DIR)/6_eco_hold_drc.rpt
 set attempts 0
 while {1} {
@@ -397,21 +401,40 @@ while {1} {
     puts $output
     if {!$failed} break
     incr attempts
-    if {$attempts > 4 || ![regexp {Pin (\S+) does not have access point} "$output $message" -> pin_name]} {
+    if {$attempts > 1 || ![regexp {Pin (\S+) does not have access point} "$output $message" -> pin_name]} {
         error "eco_hold: detailed route failed: $message"
     }
-    set iterm [$block findITerm [string map {\\ {}} $pin_name]]
-    if {$iterm eq "NULL"} {
-        set iterm [$block findITerm $pin_name]
+    set unrouted 0
+    set bare {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr unrouted
+        }
+        if {[llength [$net getGuides]] == 0 && [$net getITermCount] + [$net getBTermCount] > 1} {
+            dict set bare [$net getName] $net
+        }
     }
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error "eco_hold: no net found for $pin_name"
+    # Nets without guides take theirs from the global route's file, read once
+    set restored 0
+    if {[dict size $bare] > 0} {
+        set tech [[$block getDataBase] getTech]
+        set file [open $::env(RESULTS_DIR)/route.guide]
+        while {[gets $file line] >= 0} {
+            if {![dict exists $bare $line]} continue
+            set net [dict get $bare $line]
+            gets $file line
+            while {[gets $file line] >= 0 && $line ne ")"} {
+                lassign $line x1 y1 x2 y2 layer
+                set guide_layer [$tech findLayer $layer]
+                odb::dbGuide_create $net $guide_layer $guide_layer [odb::new_Rect $x1 $y1 $x2 $y2] 0
+            }
+            incr restored
+        }
+        close $file
     }
-    set net [$iterm getNet]
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    puts "eco_hold: $pin_name lacks an access point; net [$net getName] routed again with [restore_guides $block $net] guides"
+    puts "eco_hold: $pin_name lacks an access point; $unrouted nets unrouted, [dict size $bare] without guides, $restored of them given their guides from the route's file; every signal net routed again"
 }
 if {![file exists $drc_report]} {
     error "eco_hold: the detailed route wrote no report $drc_report"
