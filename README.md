@@ -13,52 +13,42 @@ macros.
 
 ![trf_lane of the repaired RTL routed after its threshold-swap and route ECOs, run lane-f15](runs/images/trf_lane_routed.png)
 
-**Status: not signed off, and neither level is laid out on the current
-RTL.** Eight faults were repaired after the RTL freeze (see RTL freeze
-below). The last two share one cause, a lane that could not hold its link
-back: a lone context's flits spaced by the distributor throttled the whole R
-channel, and a lane of two contexts lost a cycle when flits came back to
-back. The lane now returns a credit for each entry of its input FIFO and the
-distributor sends a flit only on one (39fe9a4, runs/lane_link_credits.rst).
-The block testbench's `single` run holds two new phases, `top_pair` and
-`top_interleave`, that fail on the RTL before the mend and pass on it. The
-lane testbench's `hold` run fails on the new RTL and is listed under Open
-items. The figures below that name lane-f15, lane-s14, top-f14, top-s18 or
-checks-s18 are those of the RTL before the credits and the spaced link
-(af540cf at both levels).
+**Status: not signed off.** `make signoff` was run once in an empty build
+on the credit RTL (39fe9a4; run signoff-m1) and exited with 2: the lane was
+laid out and signed off, and the top's final stage stopped at its hold
+stage's route, so the top's sign-off and the parts after it did not run.
+The flow now routes the whole top again when that route meets a pin
+without access point (c3fc728); that change had not been seen through at
+this landing.
 
-- The lane (lane-f15, whole sign-off again as lane-s14) ends SIGNOFF OPEN:
-  all 27 groups that judge it pass, and only its throughput goal is open
-  (994 records in the worst 1,000 cycles of the workload run, goal 1,000).
-  Setup is met by 5.4 ps and hold by 5.3 ps. Its flow was run again on the
-  credit RTL (lane-f16): routed with no marker after eight passes, and its
-  final stage was still running when this landed.
-- The top was laid out again on the spaced-link RTL with three fixes for its
-  VDD drop (eb44d21): top-c17 and top-r10 (routed with no marker) ran, and
-  its final stage (top-f15) stopped at the hold stage's route with 527
-  markers, so that layout has no sign-off run. The last signed-off top (top-f14,
-  top-s18 and top-s19, RTL af540cf) failed static IR alone, VDD 1.80%
-  against 1.2% at two trunk buffers on one rail point, and ended SIGNOFF
-  OPEN with that item pending; its other 26 groups passed (setup +28.3 ps,
-  hold +5.2 ps, port skew 47.6 ps, DRC and LVS).
+- The lane (lane-f17, whole sign-off lane-s15) met setup by 2.4 ps and hold
+  by 4.0 ps, with no router marker, DRC and LVS passing, static IR
+  VDD_RPL 0.90% and VSS 1.03%, clock slew 39.0 ps at TT, port skew 22.4 ps
+  and 34.2 mW at the workload. lane-s15 ended SIGNOFF FAIL on gatesim: the
+  testbench's `hold` run misses on the synthesis and routed netlists as it
+  does in RTL (761 and 624 records in the worst 1,000-cycle windows); with
+  that listed, a gatesim-only run reads open (lane-s15g). Open besides: the
+  `hold` bench run, coverage and mutants (they cannot run while `hold`
+  fails) and the throughput goal (992 records per 1,000 cycles, goal
+  1,000).
+- The top on the credit RTL (top-f16) was routed with no marker and its
+  ECO rounds read setup +26.3 ps and hold +2.2 ps on sign-off's extraction;
+  the hold stage's route of four delay cells then stopped twice on pins
+  without access points, and its third try left 775 markers. The last
+  signed-off top is top-f14 on the RTL before the credits (af540cf; top-s18
+  and top-s19): it failed static IR alone, VDD 1.80% against 1.2%, and its
+  other 26 groups passed.
 - The function checks on the credit RTL (39fe9a4): at the top all five
-  groups pass (bench-b4: bench, coverage, mutants 27 of 30 and 17 of 20);
-  at the lane the `hold` run fails, so coverage and mutants cannot run
-  (lane-b4), and the three stand as open rows in signoff/pending. The floor
-  plan check, the early constraint checks of both levels and the per-mode
-  SDC check pass on the lane's new placement and the top's synthesis
-  (ci-parts-18), and a CI run in a clean clone passed (ci-18). The top was placed and its tree built on the lane's
-  tree-stage views (top-c18: setup +32.9 ps at placement; the snap step put
-  1,176 of 1,178 strong clock buffers on stack pairs and left two trunk
-  buffers of the north3 branch where they were). The four-state runs, the
-  scan shift simulation, the hand-off and the own checks were last run on
-  top-f14 (fourstate-n3, scan-s18, handoff-h3, checks-s18), and their
-  figures below are that layout's.
-- The project's own checks (checks-s18) pass flat timing and the SLVT
-  share, and fail on the die's clock (insertion 604.2 ps against 600 ps,
-  skew 105.4 ps against 100 ps, each lane's own insertion about 301 ps
-  against 250 ps) and on the north strip (7.78 um against 8 um), as listed
-  under Open items.
+  groups pass (bench-b4: bench, coverage, mutants 27 of 30 and 17 of 20).
+  The four-state netlist runs, the scan shift simulation, the hand-off and
+  the own checks were last run on top-f14 (fourstate-n3, scan-s18,
+  handoff-h3, checks-s18), and their figures below are that layout's: the
+  own checks then failed on the die's clock (insertion 604.2 ps against
+  600 ps, skew 105.4 ps against 100 ps, each lane's own insertion about
+  301 ps against 250 ps) and on the north strip (7.78 um against 8 um).
+
+Figures below that name lane-f15, lane-s13, lane-s14, top-f14, top-s18 or
+checks-s18 are those of the RTL before the credits (af540cf).
 
 The open items are in [signoff/pending](signoff/pending) and below. Figures
 in the tables below that name lane-s9, top-s16 or checks-s16 are those of
@@ -91,24 +81,24 @@ synthesis (lane-p7, top-c14). Coverage runs in CI with the sign-off
 
 | Target | Specification | Measured | Run or commit |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | lane +5.4 ps (func SS), top +28.3 ps (top-s18 and top-s19); before the repairs lane +0.96 ps, top +24.3 ps, flat die +2.0 ps between registers (func SS) | lane-s13, top-s18, lane-s9, top-s16, checks-s16 |
-| Hold at FF | met | lane +5.3 ps, top +5.2 ps (`repeat_ctx[2]` to a slot's `beat[258]`) after its ECO and 12 delay cells; before the repairs lane +2.83 ps, top +5.0 ps, flat die +2.8 ps between registers (func) | lane-s13, top-s18, lane-s9, top-s16, checks-s16 |
+| Clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | credit RTL: lane +2.4 ps (func SS); RTL before the credits: lane +5.4 ps, top +28.3 ps (top-s18 and top-s19); before the repairs lane +0.96 ps, top +24.3 ps, flat die +2.0 ps between registers (func SS) | lane-s15, lane-s13, top-s18, lane-s9, top-s16, checks-s16 |
+| Hold at FF | met | credit RTL: lane +4.0 ps; RTL before the credits: lane +5.3 ps, top +5.2 ps (`repeat_ctx[2]` to a slot's `beat[258]`) after its ECO and 12 delay cells; before the repairs lane +2.83 ps, top +5.0 ps, flat die +2.8 ps between registers (func) | lane-s15, lane-s13, top-s18, lane-s9, top-s16, checks-s16 |
 | Records per 1,000 cycles, block | at least 4,000 in every run without back-pressure | 4,000 (single), 3,955 (workload); context 1:0 alone 1,000 in the worst window of `top_burst` and `top_burst_eight` | sign-off bench, bench-b3 |
-| Records per 1,000 cycles, lane | at least 1,000 | 1,000 (single, neighbours, long, and the worst 1,000-cycle window of hold, mixed and burst), 994 (workload) | sign-off bench, lane-m5 |
+| Records per 1,000 cycles, lane | at least 1,000 | credit RTL: 1,000 in single, neighbours, long, mixed and burst; `hold` **761** and **624** in its worst windows (context 11 on 8-byte records); 992 (workload); RTL before the credits: 1,000 in every run, 994 (workload) | sign-off bench, lane-s15, lane-m5 |
 | AXI accept to north port | at most 20 cycles | 13 cycles | `trf_top_tb +test=latency` |
-| Lane size | 22,000 instances estimated | repaired RTL 67,579 cells at synthesis, 70,249 placed cells and 72,891 instances routed; before the repairs 63,831 and 79,516 at global route | lane-s13, lane-f15, lane-p4, lane-g2 |
+| Lane size | 22,000 instances estimated | credit RTL 69,112 cells at synthesis and 71,275 placed cells in sign-off; RTL before the credits 67,579 cells at synthesis, 70,249 placed cells and 72,891 instances routed; before the repairs 63,831 and 79,516 at global route | lane-s15, lane-s13, lane-f15, lane-p4, lane-g2 |
 | Top size | 15,000 instances estimated | repaired RTL 41,047 cells at synthesis, 44,328 placed cells and 54,485 instances routed, with lanes as abstracts; before the repairs 40,891 and 52,281 after the tree | top-s18, top-f14, top-p3, top-c4 |
-| Utilization | 53% to start | lane 52.2% at synthesis, 60.9% at its final stage (65.5% in sign-off's count, which takes the macros in); top logic 20.9% at synthesis, 26.3% routed | own check, checks-s18, lane-s13 |
+| Utilization | 53% to start | credit RTL: lane 65.4% in sign-off's count, which takes the macros in (lane-s15); RTL before the credits: lane 52.2% at synthesis, 60.9% at its final stage (65.5% in sign-off's count); top logic 20.9% at synthesis, 26.3% routed | own check, checks-s18, lane-s13 |
 | Outline | about 2:1 | 502.0 x 239.0 um die (2.10:1) | own check, checks-s18 |
 | Channels between lanes | at most 12 um | 8.00, 8.00 and 8.00 um; west column to lane 0 8.01 um | own check, checks-s18 |
 | Clock insertion | at most 600 ps to every flop and macro | die **604.2 ps** at a top register (routed, SS, flat with sign-off's SPEF; 627.5 ps before the repairs, checks-s16); lanes' own **300.6 to 301.7 ps** against 250 ps (Madrone-TRF specification, Clocking); trunk to the farthest lane pin 265.8 ps | own check, checks-s18 |
 | Clock skew | at most 100 ps | die **105.4 ps** (133.3 ps in checks-s16); each lane 54.7 ps; the top's own registers 102.8 ps (501.3 to 604.2 ps); sign-off's top figure 100.5 ps | own check, checks-s18, top-s18 |
 | SLVT share | at most 32% of cells | lane 25.8%, top 16.6%, die 24.5% (routed) | own check, checks-s18 |
-| Static IR drop | 1.2% per level | lane VDD_RPL 0.71%, VSS 0.78% over its own M6 pins; top with the bumps VDD **1.80%** (fails: two trunk buffers on one rail point in the channel between lanes 0 and 1, pending row), VSS 1.00%, VDD_RPL 0.56% (runs/images/trf_top_ir_*.png; the VDD_RPL map holds only the four lanes' pins); before the repairs top VDD 1.11% | lane-s13, top-s18, top-s16 |
-| Coverage | 90% of lines and branches | lane 99.7% and 99.6%, top 99.3% and 99.3% | sign-off `coverage`, lane-s13, top-s18 |
-| Mutants caught | 26 of 30, 14 of 20 in control | lane 27 and 16, top 27 and 16 | sign-off `mutants`, lane-s13, top-s18 |
+| Static IR drop | 1.2% per level | credit RTL: lane VDD_RPL 0.90%, VSS 1.03% over its own M6 pins (lane-s15); RTL before the credits: lane VDD_RPL 0.71%, VSS 0.78%; top with the bumps VDD **1.80%** (fails: two trunk buffers on one rail point in the channel between lanes 0 and 1, pending row), VSS 1.00%, VDD_RPL 0.56% (runs/images/trf_top_ir_*.png; the VDD_RPL map holds only the four lanes' pins); before the repairs top VDD 1.11% | lane-s13, top-s18, top-s16 |
+| Coverage | 90% of lines and branches | credit RTL: top passes (bench-b4), lane cannot run while its `hold` run fails; RTL before the credits: lane 99.7% and 99.6%, top 99.3% and 99.3% | sign-off `coverage`, bench-b4, lane-s15, lane-s13, top-s18 |
+| Mutants caught | 26 of 30, 14 of 20 in control | credit RTL: top 27 and 17 (bench-b4), lane cannot run while its `hold` run fails; RTL before the credits: lane 27 and 16, top 27 and 16 | sign-off `mutants`, bench-b4, lane-s15, lane-s13, top-s18 |
 | Scan chains | 4 per lane, 4 in the top | lane 4 x 3,137 flops, top 4 x 2,289 (repaired RTL, each measured by the shift simulation); before the repairs lane 4 x 3,121, top 4 x 2,280 or 2,281 | scan-s18, lane-p4, top-c4 |
-| Power at the workload | (estimate, finding B4) | lane 33.2 mW, of it 15.2 mW in its memories at the specification's power; top 154.5 mW with the four lanes; before the repairs lane 32.7 mW, top 152.6 mW | lane-s13, top-s18, lane-s9, top-s16 |
+| Power at the workload | (estimate, finding B4) | credit RTL: lane 34.2 mW, of it 15.2 mW in its memories at the specification's power (lane-s15); RTL before the credits: lane 33.2 mW, top 154.5 mW with the four lanes; before the repairs lane 32.7 mW, top 152.6 mW | lane-s13, top-s18, lane-s9, top-s16 |
 
 Run names refer to the table in [runs/README.rst](runs/README.rst).
 
@@ -209,12 +199,17 @@ for `make model`, rumur.
   of 16 contexts that fills its input FIFO while fewer than three contexts
   can decode gives the port to reads, holds its link back and drops
   `axi_rready` for every lane.
-- Neither level has been laid out on the credit RTL: the lane flow
-  (lane-f16) was started, and the top flow, sign-off at both levels, the
-  own checks, the four-state netlist runs and the hand-off wait for it. The
-  top's VDD drop fixes (eb44d21) are therefore unproven as well.
-- The workload runs miss their throughput goals (994 and 3,958 records per
-  1,000 cycles, lane-s13 and top-s18): each pad record takes a decode cycle
+- The top has no finished layout on the credit RTL: its final stage's
+  hold route failed in top-f16 (775 markers after two pins without access
+  points), and the flow's answer to it, routing every signal net again
+  (c3fc728), had not ended at this landing. The top's sign-off, the own
+  checks, the four-state netlist runs, the scan shift simulation and the
+  hand-off wait for it, and the top's VDD drop fixes (eb44d21) are
+  unproven as well.
+- The lane's `hold` run also fails on both netlists in sign-off's gatesim
+  (lane-s15), as it does in RTL; two pending rows list it.
+- The workload runs miss their throughput goals (992 and 3,772 records per
+  1,000 cycles, lane-s15 and bench-b4, on the credit RTL): each pad record takes a decode cycle
   and emits nothing (Madrone-TRF specification, Lane pipeline).
 - The power sequencer now starts every power-on 18 cycles later, since it
   waits for the post-reset interval. Top mutant 18 (CTRL_BASE bit 5 stuck)
@@ -241,9 +236,8 @@ for `make model`, rumur.
 - The lane's `long` run takes 1.1 million cycles (22 s in RTL), so that
   every context's rename half flags pass both halves of the sequence
   numbers; gatesim passes it on both netlists.
-- `make signoff` has not been run end to end; its parts were run one by
-  one (lane-final, top-final, the two whole sign-off runs, own checks,
-  handoff, fourstate-netlist, scan-shift).
+- `make signoff` in an empty build (signoff-m1) exited with 2 at the top's
+  hold stage (top-f16), so it has not yet ended with every part run.
 
 ## Hand-off views
 
