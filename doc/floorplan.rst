@@ -281,16 +281,22 @@ Bumps
 
 The bumps sit at a 50 um pitch over the outline, ``VSS`` alternating with
 power. A power bump over a lane carries ``VDD_RPL``, and any other carries
-``VDD``. Sign-off takes each bump as feed points on the M9 straps of its net
-under a 16 um pad, so no pad cell is placed. ``scripts/bumps.py`` chooses the
-row offset that keeps every pad off the lanes' edges and the column offset
-that puts the columns deepest inside the lanes, and prints the ``[power]``
-sources for the sign-off configuration from the final DEF, whose straps
-include those of the grid step:
+``VDD``; a power bump over a lane's edge whose pad meets no ``VDD_RPL``
+strap carries ``VDD`` (two pads 1.7 um inside lane 2's east edge on the
+credit RTL's 505.6 x 240.9 um die, bumps-c1). Sign-off takes each bump as
+feed points on the M9 straps of its net under a 16 um pad, so no pad cell is
+placed. ``scripts/bumps.py`` chooses the row offset that keeps every pad off
+the lanes' edges and the column offset that puts the columns deepest inside
+the lanes, and prints the ``[power]`` sources for the sign-off configuration
+from the final DEF, whose straps include those of the grid step. The sources
+are pasted into ``signoff/trf_top.toml``, and ``make check-bumps``, which
+``make signoff`` runs before the top's sign-off, fails when they differ from
+the final DEF's:
 
 .. code-block:: sh
 
    make top-bumps
+   make check-bumps
 
 Scan
 ----
