@@ -302,9 +302,7 @@ foreach inst $changed {
     puts "eco_hold: [$inst getName] placed at [$inst getLocation]"
 }
 
-# Take the wires off the nets of the new cells and of their neighbours
-# A neighbour's old wire can leave its pin without an access point
-# (DRT-1231), as in the lane's routed ECO rounds.
+# Take the wires off the nets of the new and resized cells
 proc signal_nets {insts} {
     set nets [dict create]
     foreach inst $insts {
@@ -325,26 +323,89 @@ foreach {name net} $touched {
 }
 global_route -end_incremental
 
-set reach [expr {2 * [$block getDbUnitsPerMicron]}]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set nearby {}
-foreach inst $changed {
+# Take the wires off nets split on a pin at a gcell line
+# The first route leaves some wires cut in two where a worker's edge crossed
+# a pin, the inner piece starting exactly on the gcell line. A later worker
+# whose edge is that line takes the pin from the piece but finds none of its
+# access points inside, and stops with DRT-1231. On top-f16 this hit
+# u_fetch/outstanding[83] D and outstanding[49] SE (long M2 pins of SDFHx1)
+# far from every changed cell, so every such net is routed again instead.
+proc pin_shape_hit {iterm layer x y} {
+    set inst [$iterm getInst]
     set box [$inst getBBox]
-    foreach other [$block getInsts] {
-        set other_box [$other getBBox]
-        if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach} continue
-        if {[$other_box yMax] < [$box yMin] - $row_height || [$other_box yMin] > [$box yMax] + $row_height} continue
-        lappend nearby $other
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set orient [$inst getOrient]
+    if {$orient ni {R0 MX MY R180}} {
+        return 1
     }
-}
-foreach {name net} [signal_nets [lsort -unique $nearby]] {
-    if {[dict exists $touched $name] || [$net getSigType] eq "CLOCK"} continue
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach shape [$mpin getGeometry] {
+            set shape_layer [$shape getTechLayer]
+            if {$shape_layer eq "NULL" || [$shape_layer getName] ne $layer} continue
+            set x1 [$shape xMin]
+            set x2 [$shape xMax]
+            set y1 [$shape yMin]
+            set y2 [$shape yMax]
+            if {$orient in {MY R180}} {
+                lassign [list [expr {$width - $x2}] [expr {$width - $x1}]] x1 x2
+            }
+            if {$orient in {MX R180}} {
+                lassign [list [expr {$height - $y2}] [expr {$height - $y1}]] y1 y2
+            }
+            set dx [expr {$x - [$box xMin]}]
+            set dy [expr {$y - [$box yMin]}]
+            if {$dx >= $x1 && $dx <= $x2 && $dy >= $y1 && $dy <= $y2} {
+                return 1
+            }
+        }
     }
-    dict set touched $name $net
+    return 0
 }
-puts "eco_hold: [dict size $touched] nets to route again"
+
+set gcell_grid [$block getGCellGrid]
+set grid_x [dict create]
+foreach x [$gcell_grid getGridX] {
+    dict set grid_x $x 1
+}
+set grid_y [dict create]
+foreach y [$gcell_grid getGridY] {
+    dict set grid_y $y 1
+}
+set split_nets 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set points {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode != $odb::dbWireDecoder_POINT && $opcode != $odb::dbWireDecoder_POINT_EXT} continue
+        lassign [$decoder getPoint] x y
+        if {[dict exists $grid_x $x] || [dict exists $grid_y $y]} {
+            lappend points [list [[$decoder getLayer] getName] $x $y]
+        }
+    }
+    if {[llength $points] == 0} continue
+    set split_pin ""
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        foreach point $points {
+            lassign $point layer x y
+            if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} continue
+            if {[pin_shape_hit $iterm $layer $x $y]} {
+                set split_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] at $layer $x $y"
+                break
+            }
+        }
+        if {$split_pin ne ""} break
+    }
+    if {$split_pin eq ""} continue
+    puts "eco_hold: [$net getName] split on $split_pin, routed again"
+    odb::dbWire_destroy [$net getWire]
+    dict set touched [$net getName] $net
+    incr split_nets
+}
+puts "eco_hold: [dict size $touched] nets to route again, $split_nets of them split on a pin"
 
 # Guides of one net from the global route's file
 proc restore_guides {block net} {
@@ -380,65 +441,15 @@ foreach {name net} $touched {
     }
 }
 
-# Route; on a pin that lacks an access point, route every signal net again
-# The router's report lists each marker as a "violation type" line; a
-# missing report fails. The error itself carries only its code, so the
-# router's output is captured to find the pin, and printed after each try.
-# Retrying with only that pin's net unrouted found a new pin each time, and
-# on the credit RTL's top the third try, which had unrouted the scan enable
-# net of 152 guides, left 775 markers that its last five passes did not
-# move (top-f16). So the first such error takes the wires off every signal
-# net, keeps their guides, and routes the whole top again.
+# Route
 set drc_report $::env(REPORTS_DIR)/6_eco_hold_drc.rpt
-set attempts 0
-while {1} {
-    file delete -force $drc_report
-    utl::redirectStringBegin
-    set failed [catch {
-        detailed_route -output_drc $drc_report -verbose 1 -drc_report_iter_step 5 -droute_end_iter 7
-    } message]
-    set output [utl::redirectStringEnd]
-    puts $output
-    if {!$failed} break
-    incr attempts
-    if {$attempts > 1 || ![regexp {Pin (\S+) does not have access point} "$output $message" -> pin_name]} {
-        error "eco_hold: detailed route failed: $message"
-    }
-    set unrouted 0
-    set bare {}
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr unrouted
-        }
-        if {[llength [$net getGuides]] == 0 && [$net getITermCount] + [$net getBTermCount] > 1} {
-            dict set bare [$net getName] $net
-        }
-    }
-    # Nets without guides take theirs from the global route's file, read once
-    set restored 0
-    if {[dict size $bare] > 0} {
-        set tech [[$block getDataBase] getTech]
-        set file [open $::env(RESULTS_DIR)/route.guide]
-        while {[gets $file line] >= 0} {
-            if {![dict exists $bare $line]} continue
-            set net [dict get $bare $line]
-            gets $file line
-            while {[gets $file line] >= 0 && $line ne ")"} {
-                lassign $line x1 y1 x2 y2 layer
-                set guide_layer [$tech findLayer $layer]
-                odb::dbGuide_create $net $guide_layer $guide_layer [odb::new_Rect $x1 $y1 $x2 $y2] 0
-            }
-            incr restored
-        }
-        close $file
-    }
-    puts "eco_hold: $pin_name lacks an access point; $unrouted nets unrouted, [dict size $bare] without guides, $restored of them given their guides from the route's file; every signal net routed again"
-}
+file delete -force $drc_report
+detailed_route -output_drc $drc_report -verbose 1 -drc_report_iter_step 5 -droute_end_iter 7
 if {![file exists $drc_report]} {
     error "eco_hold: the detailed route wrote no report $drc_report"
 }
+
+# Count the markers left
 set markers 0
 set in [open $drc_report]
 while {[gets $in line] >= 0} {
