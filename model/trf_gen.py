@@ -645,6 +645,16 @@ def top_interleave(case):
     case.op(END)
 
 
+def top_interleave_eight(case):
+    for context in INTERLEAVE_CONTEXTS:
+        case.add(context, eight_byte_trace(case.rng, context, 4400))
+    case.place()
+    for context in INTERLEAVE_CONTEXTS:
+        case.desc(context, 0, 0)
+    start_all(case, INTERLEAVE_CONTEXTS)
+    case.op(END)
+
+
 # Contexts of the pair case by lane: two on lane 1, each with half of the trace buffer
 PAIR_LANES = ((1, (0, 1)), (0, (0,)), (2, (0, 4, 8, 12)), (3, range(16)))
 
@@ -910,6 +920,9 @@ CASES = (
      "Context 9 of lane 0, 14 of lane 1, 12 of lane 2 and 0 of lane 3 each run 4,400 records of "
      "exactly 7 bytes with the whole trace buffer as its region, so about 88% of the AXI "
      "bandwidth is used."),
+    ("top_interleave_eight", top_interleave_eight, 115,
+     "As top_interleave, but on records of exactly 8 bytes, so the four contexts need the whole "
+     "AXI bandwidth."),
     ("top_pair", top_pair, 114,
      "Contexts 1:0 and 1:1 each run 2,400 records of exactly 6 bytes, each with half of the "
      "trace buffer as its region. Lanes 0, 2 and 3 run 1, 4 and 16 contexts of 6-byte records "
@@ -1191,7 +1204,7 @@ def main():
         summary = write_case(name, builder, seed, arguments.out / name)
         summary["description"] = description
         summaries.append(summary)
-        print(f"{name:16} {summary['contexts']:3} contexts {summary['records']:7} records "
+        print(f"{name:20} {summary['contexts']:3} contexts {summary['records']:7} records "
               f"mean {summary['mean']:5.2f} bytes {summary['bytes'] / 1024:8.1f} KiB")
 
     # Describe them when all were generated

@@ -792,13 +792,23 @@ module trf_top_tb;
     interleave_phases();
   endtask
 
-  // Run top_interleave and top_pair on a memory that returns the beats of due reads of different
-  // IDs in random order, each ID in order
+  // Measure the lone context of every lane in the interleave cases
+  task automatic measure_interleave(input string name);
+    fork
+      measure(9, name);
+      measure(30, name);
+      measure(44, name);
+      measure(48, name);
+    join
+  endtask
+
+  // Run top_pair, top_interleave, both burst cases and top_interleave_eight on a memory that
+  // returns the beats of due reads of different IDs in random order, each ID in order
   // In top_interleave the beats of context 3:0 are held once for 20 cycles while the four trace
   // buffers fill, so that reads of all four lanes fall due together and their beats interleave.
-  // Each lane must then still present a record in every cycle: the R channel may wait on a lane
-  // only while that lane's decoder needs the trace-buffer port. In top_pair, lane 1 runs two
-  // contexts and counts the records of both.
+  // Each lane must then still present a record in every cycle. In top_pair, lane 1 runs two
+  // contexts and counts the records of both. No beats are held in the later phases, because a
+  // lane or an R channel that is fully used at 8 bytes a record never makes up a hold.
   task automatic interleave_phases();
     memory.configure(100, 100, 100, 100, 1'b1);
 
@@ -819,11 +829,40 @@ module trf_top_tb;
         memory.hold_id(INTERLEAVE_HELD_ID, 1'b0);
         phase($sformatf("top_interleave: %0d reads due after the hold", memory.reads_due()));
       end
-      measure(9, "top_interleave");
-      measure(30, "top_interleave");
-      measure(44, "top_interleave");
-      measure(48, "top_interleave");
+      measure_interleave("top_interleave");
     join
+    wait_for_end("top_interleave");
+
+    phase("case top_burst again, context 1:0 alone on its lane, beats interleaved");
+    next_case("top_burst");
+    measure(16, "top_burst, interleaved");
+    wait_for_end("top_burst");
+
+    phase("case top_burst_eight again, beats interleaved");
+    next_case("top_burst_eight");
+    measure(16, "top_burst_eight, interleaved");
+    wait_for_end("top_burst_eight");
+
+    phase("case top_interleave_eight, one context on each lane, 8 bytes, beats interleaved");
+    next_case("top_interleave_eight");
+    measure_interleave("top_interleave_eight");
+    wait_for_end("top_interleave_eight");
+    long_latency_phases();
+  endtask
+
+  // Run top_interleave_eight and top_interleave again at the longest latency that the block
+  // must cover, 480 cycles, with the beats still interleaved
+  task automatic long_latency_phases();
+    memory.configure(480, 480, 100, 100, 1'b1);
+
+    phase("case top_interleave_eight again, latency 480");
+    next_case("top_interleave_eight");
+    measure_interleave("top_interleave_eight, latency 480");
+    wait_for_end("top_interleave_eight");
+
+    phase("case top_interleave again, latency 480, no hold");
+    next_case("top_interleave");
+    measure_interleave("top_interleave, latency 480");
     wait_for_end("top_interleave");
   endtask
 
