@@ -580,7 +580,8 @@ credit: the sender starts with eight, one for each entry of the lane's input
 FIFO, spends one on each flit and takes one back in each cycle in which
 ``lk_credit`` is 1. The lane returns a credit for each entry that leaves its
 FIFO and for each flit that it drops while its memory test runs, at most one
-per cycle, and holds the link back by keeping them while its decoder needs the
-trace-buffer port. After a lane reset the sender again holds eight. A ``ctl``
+per cycle. It holds the link back by keeping them only while its decoder keeps
+the trace-buffer port, which it does for a half-full FIFO only when the head
+flit's context has 128 words or more unread. After a lane reset the sender again holds eight. A ``ctl``
 stop and a flit of the same context can arrive in one cycle: the stop is taken
 first and the flit is dropped and freed.

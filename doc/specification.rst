@@ -62,10 +62,13 @@ each lane a distributor slice takes the beats of its lane into a 4-beat FIFO,
 which is bypassed when empty, and sends each beat as two 128-bit flits over the
 lane's link. The lane's input FIFO has eight entries, and the slice holds one
 credit for each: it sends a flit only on a credit, and the lane returns one on
-``lk_credit`` as each entry leaves its FIFO. A lane whose decoder needs the
-trace-buffer port therefore holds its link back instead of writing a flit over
-a read, and its slice fills. The R channel's ready allows for a slice that the
-credits in hand will not drain. Control-stream beats go to the parser, which
+``lk_credit`` as each entry leaves its FIFO. Once its FIFO is half full, the
+lane writes flits ahead of its decoder's reads until the head flit's context
+has 128 words (half the trace buffer) unread, so a lane takes its beats at up
+to the link's rate while its trace buffer holds little. Only a lane whose
+decoder keeps the port for a context that far ahead holds its link back, and
+only its slice may then hold the R channel for every lane. The R channel's
+ready allows for a slice that the credits in hand will not drain. Control-stream beats go to the parser, which
 has four beats of buffer and executes one configuration packet at a time.
 
 In the lane, each flit is written into the trace buffer at its context's write
@@ -138,8 +141,8 @@ Lane pipeline
        A credit returns to the distributor slice as each entry leaves
    * - L1
      - Trace buffer, one write or one read per cycle. A write goes first while
-       three or more contexts can decode; with two or more contexts running
-       and the FIFO half full, a write takes every other turn; otherwise the
+       three or more contexts can decode, and while the FIFO is half full and
+       the head flit's context has fewer than 128 words unread; otherwise the
        decoder reads first. A slot that L3 leaves is read for again in the
        same cycle
    * - L2
@@ -232,10 +235,15 @@ and reads of 16 bytes, so it is fully used at a mean of 8 bytes. The fetch
 engine issues at most one read every two cycles, which is also 32 bytes per
 cycle. The record format keeps the common records at 4 to 8 bytes. The link
 carries a flit in every cycle while the lane writes them, which is twice a
-lane's share of AXI, so a lane makes up a gap in its beats at up to the share
-of the port that its decoder leaves. A lane whose decoder needs the port holds
-its link back by its credits, and only then may its slice hold the R channel
-for every lane.
+lane's share of AXI. A lane whose input FIFO is half full writes ahead of its
+decoder until the head flit's context has 128 words unread, so it makes up a
+gap in its beats at up to the link's rate while its trace buffer holds little,
+and builds a lead of up to 256 cycles of 8-byte records that bridges later
+bursts of other contexts' flits. The decoder can lose cycles while that lead
+builds, since at 8 bytes a record the port has no spare turn. Only a lane
+whose decoder keeps the port for a context that far ahead holds its link back
+by its credits, and only then may its slice hold the R channel for every
+lane.
 
 Single-context rate. With one context on a lane, the context takes the whole
 trace buffer (256 words, 4 KB), which holds 512 cycles of 8-byte records. A

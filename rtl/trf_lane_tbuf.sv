@@ -97,32 +97,18 @@ module trf_lane_tbuf #(
   );
 
   // Share the port between the decoder's reads and the FIFO's writes
-  // The link sends a flit only on a credit of a free FIFO entry, so no flit is ever written in
-  // place of a read for want of room, and a full FIFO holds the link back instead. A write goes
-  // first while three or more contexts can decode, since a read can then wait without a lost
-  // cycle. With two or more contexts running and the FIFO half full, a write takes every other
-  // turn, so that the link keeps draining the distributor. Otherwise reads go first, and a lane
-  // that runs one context alone gets every read that it asks for.
-  logic refused;
+  // A FIFO that stays full holds the link back by its credits and, through the distributor's
+  // fill bound, the R channel of every lane. A write therefore goes first while the FIFO is half
+  // full, unless its flit belongs to a context with half the buffer or more still unread, whose
+  // decoder keeps the port. A write also goes first while three or more contexts can decode,
+  // since a read can then wait without a lost cycle. Otherwise reads go first.
+  logic [CONTEXTS-1:0] ahead;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      refused <= 1'b0;
-    else
-      refused <= read_any & ~read_valid;
+  for (genvar c = 0; c < CONTEXTS; c++) begin : g_ahead
+    assign ahead[c] = |unread[c][8:7];
   end
 
-  // Two or more contexts running, registered
-  logic several_running;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      several_running <= 1'b0;
-    else
-      several_running <= |(running & (running - 1'b1));
-  end
-
-  assign read_valid = read_any & ~(write_wanted & (several_ready | (several_running & crowded & ~refused)));
+  assign read_valid = read_any & ~(write_wanted & (several_ready | (crowded & ~ahead[head_ctx])));
   assign read_select = read_grant & {CONTEXTS{read_valid}};
   assign write_go = write_wanted & ~read_valid;
   assign head_take = drop | write_go;
