@@ -13,39 +13,30 @@ macros.
 
 ![trf_lane of the repaired RTL routed after its threshold-swap and route ECOs, run lane-f15](runs/images/trf_lane_routed.png)
 
-**Status: not signed off.** `make signoff` was run once in an empty build
-on the credit RTL (39fe9a4; run signoff-m1) and exited with 2: the lane was
-laid out and signed off, and the top's final stage stopped at its hold
-stage's route, so the top's sign-off and the parts after it did not run.
-The flow now routes the whole top again when that route meets a pin
-without access point (c3fc728); that change had not been seen through at
-this landing.
+**Status: not signed off.** The RTL changed at 69fec56 (the lane's
+trace-buffer port share, below), so both levels are being laid out again by
+`make -j2 signoff SIGNOFF_ARGS=--record` (run signoff-m2, started at
+17:53 on 2026-12-29). Until it finishes, the last finished layouts are the
+lane's lane-f17 on 39fe9a4 and the top's top-f14 on af540cf, and the
+figures below that name them are of that RTL.
 
-- The lane (lane-f17, whole sign-off lane-s15) met setup by 2.4 ps and hold
-  by 4.0 ps, with no router marker, DRC and LVS passing, static IR
-  VDD_RPL 0.90% and VSS 1.03%, clock slew 39.0 ps at TT, port skew 22.4 ps
-  and 34.2 mW at the workload. lane-s15 ended SIGNOFF FAIL on gatesim: the
-  testbench's `hold` run misses on the synthesis and routed netlists as it
-  does in RTL (761 and 624 records in the worst 1,000-cycle windows); with
-  that listed, a gatesim-only run reads open (lane-s15g). Open besides: the
-  `hold` bench run, coverage and mutants (they cannot run while `hold`
-  fails) and the throughput goal (992 records per 1,000 cycles, goal
-  1,000).
-- The top on the credit RTL (top-f16) was routed with no marker and its
-  ECO rounds read setup +26.3 ps and hold +2.2 ps on sign-off's extraction;
-  the hold stage's route of four delay cells then stopped twice on pins
-  without access points, and its third try left 775 markers. The last
-  signed-off top is top-f14 on the RTL before the credits (af540cf; top-s18
-  and top-s19): it failed static IR alone, VDD 1.80% against 1.2%, and its
-  other 26 groups passed.
-- The function checks on the credit RTL (39fe9a4): at the top all five
-  groups pass (bench-b4: bench, coverage, mutants 27 of 30 and 17 of 20).
-  The four-state netlist runs, the scan shift simulation, the hand-off and
+- On 69fec56 the lane's testbench passes every run (lane-fn18, with
+  coverage and mutants), its `hold` run reading 1,000 records in every
+  worst window (761 and 624 before). The top's `single` run fails in three
+  worst windows of a lone context (999, 999 and 998 in top-fn22), so the
+  top's coverage and mutants cannot run; the other fifteen top runs pass.
+- The lane on 39fe9a4 (lane-f17, whole sign-off lane-s15) met setup by
+  2.4 ps and hold by 4.0 ps, with no router marker, DRC and LVS passing,
+  static IR VDD_RPL 0.90% and VSS 1.03%.
+- The top's final stage stopped at its hold stage's route on 39fe9a4
+  (top-f16). The route now takes the wires off the nets that the first
+  route split on a pin at a gcell line (d221657), and so routed a copy of
+  top-f16 with no marker. The last signed-off top is top-f14 on the RTL
+  before the credits (af540cf; top-s18 and top-s19): it failed static IR
+  alone, VDD 1.80% against 1.2%, and its other 26 groups passed.
+- The four-state netlist runs, the scan shift simulation, the hand-off and
   the own checks were last run on top-f14 (fourstate-n3, scan-s18,
-  handoff-h3, checks-s18), and their figures below are that layout's: the
-  own checks then failed on the die's clock (insertion 604.2 ps against
-  600 ps, skew 105.4 ps against 100 ps, each lane's own insertion about
-  301 ps against 250 ps) and on the north strip (7.78 um against 8 um).
+  handoff-h3, checks-s18), and their figures below are that layout's.
 
 Figures below that name lane-f15, lane-s13, lane-s14, top-f14, top-s18 or
 checks-s18 are those of the RTL before the credits (af540cf).
@@ -59,7 +50,7 @@ the RTL before the repairs.
 The RTL (rtl/ and macros/) was frozen at a43a213, with 63,831 cells in the
 lane and 40,891 in the top at synthesis (lane-p4, top-p3). From there an RTL
 change needs a reason from a report, a review or a failing test, named in
-its commit. Eight faults have been repaired since, each with a test of the
+its commit. Nine faults have been repaired since, each with a test of the
 project's own that failed before and passes after:
 
 | Fault | Level | Commits | Test |
@@ -72,6 +63,7 @@ project's own that failed before and passes after:
 | the top's hand-off Liberty carried a port driver, and its SDC was the flow's own mode | flow | b0b8464 | `make sdc-modes` (in CI); `make handoff` run on the repaired layout (handoff-h3) |
 | a lane lost a cycle when the flits of several reads came back to back, since writes took every cycle of its trace-buffer port (the lane now holds its link back by credits) | top, lane | 44ca3ae, 39fe9a4 | `trf_top_tb +test=single` (phases `top_burst`, `top_burst_eight` and `top_pair`, runs/lane_link_credits.rst) |
 | the distributor's spacing of a lone context's flits let one lane throttle the R channel for every lane | top | 39fe9a4 | `trf_top_tb +test=single` (phase `top_interleave`) |
+| a lane with little in its trace buffer took flits only as fast as it decoded, so its slice held the R channel for every lane, and a free context lost records beside contexts held by their credits | lane | 69fec56 | `trf_lane_tb +test=hold` (761 and 624 before, 1,000 after), runs/lane_port_share.rst; the new `single` phases on the interleaving memory (7ddd311) passed before as well |
 
 The repaired RTL has 67,586 cells in the lane and 41,053 in the top at
 synthesis (lane-p7, top-c14). Coverage runs in CI with the sign-off
@@ -83,8 +75,8 @@ synthesis (lane-p7, top-c14). Coverage runs in CI with the sign-off
 |---|---|---|---|
 | Clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | credit RTL: lane +2.4 ps (func SS); RTL before the credits: lane +5.4 ps, top +28.3 ps (top-s18 and top-s19); before the repairs lane +0.96 ps, top +24.3 ps, flat die +2.0 ps between registers (func SS) | lane-s15, lane-s13, top-s18, lane-s9, top-s16, checks-s16 |
 | Hold at FF | met | credit RTL: lane +4.0 ps; RTL before the credits: lane +5.3 ps, top +5.2 ps (`repeat_ctx[2]` to a slot's `beat[258]`) after its ECO and 12 delay cells; before the repairs lane +2.83 ps, top +5.0 ps, flat die +2.8 ps between registers (func) | lane-s15, lane-s13, top-s18, lane-s9, top-s16, checks-s16 |
-| Records per 1,000 cycles, block | at least 4,000 in every run without back-pressure | 4,000 (single), 3,955 (workload); context 1:0 alone 1,000 in the worst window of `top_burst` and `top_burst_eight` | sign-off bench, bench-b3 |
-| Records per 1,000 cycles, lane | at least 1,000 | credit RTL: 1,000 in single, neighbours, long, mixed and burst; `hold` **761** and **624** in its worst windows (context 11 on 8-byte records); 992 (workload); RTL before the credits: 1,000 in every run, 994 (workload) | sign-off bench, lane-s15, lane-m5 |
+| Records per 1,000 cycles, block | at least 4,000 in every run without back-pressure | 69fec56: 4,000 (single), 3,816 (workload); lone contexts **999**, **999** and **998** in three worst windows of `single` (top_mixed 3:9, top_interleave 2:12, top_burst_eight interleaved); RTL before the credits 3,955 (workload) | top-fn22, bench-b3 |
+| Records per 1,000 cycles, lane | at least 1,000 | 69fec56: 1,000 in every run, `hold` 1,000 in all five windows; 994 (workload) | lane-fn18 |
 | AXI accept to north port | at most 20 cycles | 13 cycles | `trf_top_tb +test=latency` |
 | Lane size | 22,000 instances estimated | credit RTL 69,112 cells at synthesis and 71,275 placed cells in sign-off; RTL before the credits 67,579 cells at synthesis, 70,249 placed cells and 72,891 instances routed; before the repairs 63,831 and 79,516 at global route | lane-s15, lane-s13, lane-f15, lane-p4, lane-g2 |
 | Top size | 15,000 instances estimated | repaired RTL 41,047 cells at synthesis, 44,328 placed cells and 54,485 instances routed, with lanes as abstracts; before the repairs 40,891 and 52,281 after the tree | top-s18, top-f14, top-p3, top-c4 |
@@ -186,31 +178,34 @@ for `make model`, rumur.
 - The top's routes end after eight passes (top-r9: 10 markers after the
   fourth to seventh, none after the eighth), since the router's ninth pass
   outgrew this machine's memory on earlier tops.
-- The lane testbench's `hold` run fails on the credit RTL: context 11, on
-  8-byte records, presents 761 records in its worst 1,000-cycle window
-  beside context 3 and 624 beside the other 15 contexts. At 8 bytes one
-  context fills the trace-buffer port, so each word that its neighbours
-  write or read inside the measured cycles costs it a record; the
-  specification promises full rate with several contexts only below 8 bytes
-  (Budgets). The run stays in as a listed miss (tb/README.rst).
-- The top `workload` figure fell with the credits: 3,756 with the default
-  seed and a mean of 3,888 over six other seeds, against about 3,942 before
-  (Verilator builds outside sign-off, runs/lane_link_credits.rst). A lane
-  of 16 contexts that fills its input FIFO while fewer than three contexts
-  can decode gives the port to reads, holds its link back and drops
-  `axi_rready` for every lane.
-- The top has no finished layout on the credit RTL: its final stage's
-  hold route failed in top-f16 (775 markers after two pins without access
-  points), and the flow's answer to it, routing every signal net again
-  (c3fc728), had not ended at this landing. The top's sign-off, the own
-  checks, the four-state netlist runs, the scan shift simulation and the
-  hand-off wait for it, and the top's VDD drop fixes (eb44d21) are
-  unproven as well.
-- The lane's `hold` run also fails on both netlists in sign-off's gatesim
-  (lane-s15), as it does in RTL; two pending rows list it.
-- The workload runs miss their throughput goals (992 and 3,772 records per
-  1,000 cycles, lane-s15 and bench-b4, on the credit RTL): each pad record takes a decode cycle
-  and emits nothing (Madrone-TRF specification, Lane pipeline).
+- The top `single` run fails on 69fec56 in three worst windows of a lone
+  context (top-fn22): `top_mixed` 3:9 with credits back after 3 cycles
+  999, `top_interleave` 2:12 999 and `top_burst_eight` on the interleaving
+  memory 1:0 998. A lone context with fewer than 128 words unread gives its
+  port to writes while its input FIFO is half full, and at 7 or 8 bytes a
+  record the port has no spare turn to make up the read. Every other rule
+  tried either kept the lane's `hold` run failing or missed more windows
+  (runs/lane_port_share.rst). The top's coverage and mutants cannot run
+  while `single` fails (pending rows).
+- The top `workload` figure is 3,816 with the default seed and 3,925 to
+  3,957 with seeds 1 to 6 (3,955 before the credits): a lane whose input
+  FIFO is full holds its link back, and its distributor slice's fill bound,
+  which counts only the credits in hand, then drops `axi_rready` for every
+  lane.
+- The new `single` phases on the interleaving memory (one context per lane
+  at 8 bytes at latencies 100 and 480, a lone context at 6 bytes beside
+  busy lanes) passed on the credit RTL as well, so the project has no test
+  that shows the fall of the R channel to 800 to 840 beats per 1,000 cycles
+  reported from another harness's memory, and does not know whether
+  69fec56 mends it.
+- The layouts of 69fec56 were started with `make -j2 signoff` (signoff-m2)
+  and had not finished at this landing; the top's VDD drop fixes (eb44d21)
+  and the hold route's fix (d221657) are unproven on a finished top until
+  then.
+- The workload runs miss their throughput goals (994 and 3,816 records per
+  1,000 cycles, lane-fn18 and top-fn22, on 69fec56): each pad record takes a
+  decode cycle and emits nothing (Madrone-TRF specification, Lane
+  pipeline).
 - The power sequencer now starts every power-on 18 cycles later, since it
   waits for the post-reset interval. Top mutant 18 (CTRL_BASE bit 5 stuck)
   survives because the interface does not say whether ignored bits read
@@ -236,38 +231,6 @@ for `make model`, rumur.
 - The lane's `long` run takes 1.1 million cycles (22 s in RTL), so that
   every context's rename half flags pass both halves of the sequence
   numbers; gatesim passes it on both netlists.
-- `make signoff` in an empty build (signoff-m1) exited with 2 at the top's
-  hold stage (top-f16), so it has not yet ended with every part run.
-
-## Hand-off views
-
-`make handoff` writes the views of both levels to build/handoff/LEVEL/ from
-the final databases.
-
-| File | Contents |
-|---|---|
-| LEVEL.gds | layout |
-| LEVEL.lef | abstract |
-| LEVEL_slow.lib, LEVEL_fast.lib, LEVEL_typical.lib | timing views per corner, without port drivers. The top's are written in the func mode, the lane's are those that the top reads (the flow's own mode) |
-| LEVEL.v | routed netlist |
-| LEVEL.spef | the flow's extraction, not sign-off's |
-| LEVEL_func.sdc | func mode: `scan_en` held at 0, `clk` at 1.0 GHz |
-| LEVEL_shift.sdc | shift mode: `scan_en` held at 1, `clk` at 100 MHz |
-
-Each SDC is the level's own constraints read with `SIGNOFF_MODE` set to the
-mode on the routed tree with its parasitics, and written out resolved
-(flow/common/handoff_sdc.tcl).
-
-## Layout of the repository
-
-| Folder | Contents |
-|---|---|
-| rtl/ | SystemVerilog, one module per file |
-| macros/ | the project's behavioural models of the three SRAM macros |
-| tb/ | the two testbenches and their models |
-| model/ | Python reference model, case generator, Murphi models |
-| tests/ | generated cases, unit tests, four-state checks |
-| flow/ | constraints, ORFS settings and the floorplan, grid, scan and report scripts |
-| signoff/ | sign-off configurations, locked limits, pending list |
-| doc/ | specification, interface, design review, floorplan, power intent, protocol models |
-| runs/ | the run table, run records and pictures |
+- `make signoff` has not yet ended with every part run: signoff-m1 (in an
+  empty build, on 39fe9a4) exited with 2 at the top's hold route, and
+  signoff-m2 (on 69fec56) was running at this landing.
