@@ -87,8 +87,8 @@ synthesis (lane-p7, top-c14). Coverage runs in CI with the sign-off
 | Clock skew | at most 100 ps | die **105.4 ps** (133.3 ps in checks-s16); each lane 54.7 ps; the top's own registers 102.8 ps (501.3 to 604.2 ps); sign-off's top figure 100.5 ps | own check, checks-s18, top-s18 |
 | SLVT share | at most 32% of cells | lane 25.8%, top 16.6%, die 24.5% (routed) | own check, checks-s18 |
 | Static IR drop | 1.2% per level | credit RTL: lane VDD_RPL 0.90%, VSS 1.03% over its own M6 pins (lane-s15); RTL before the credits: lane VDD_RPL 0.71%, VSS 0.78%; top with the bumps VDD **1.80%** (fails: two trunk buffers on one rail point in the channel between lanes 0 and 1, pending row), VSS 1.00%, VDD_RPL 0.56% (runs/images/trf_top_ir_*.png; the VDD_RPL map holds only the four lanes' pins); before the repairs top VDD 1.11% | lane-s13, top-s18, top-s16 |
-| Coverage | 90% of lines and branches | credit RTL: top passes (bench-b4), lane cannot run while its `hold` run fails; RTL before the credits: lane 99.7% and 99.6%, top 99.3% and 99.3% | sign-off `coverage`, bench-b4, lane-s15, lane-s13, top-s18 |
-| Mutants caught | 26 of 30, 14 of 20 in control | credit RTL: top 27 and 17 (bench-b4), lane cannot run while its `hold` run fails; RTL before the credits: lane 27 and 16, top 27 and 16 | sign-off `mutants`, bench-b4, lane-s15, lane-s13, top-s18 |
+| Coverage | 90% of lines and branches | 69fec56: lane 99.7% and 99.6% (lane-fn18), top cannot run while its `single` run fails (top-fn22); credit RTL: top passed (bench-b4); RTL before the credits: top 99.3% and 99.3% | sign-off `coverage`, lane-fn18, top-fn22, bench-b4, top-s18 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 69fec56: lane 27 and 16 (lane-fn18), top cannot run while its `single` run fails; credit RTL: top 27 and 17 (bench-b4); RTL before the credits: top 27 and 16 | sign-off `mutants`, lane-fn18, top-fn22, bench-b4, top-s18 |
 | Scan chains | 4 per lane, 4 in the top | lane 4 x 3,137 flops, top 4 x 2,289 (repaired RTL, each measured by the shift simulation); before the repairs lane 4 x 3,121, top 4 x 2,280 or 2,281 | scan-s18, lane-p4, top-c4 |
 | Power at the workload | (estimate, finding B4) | credit RTL: lane 34.2 mW, of it 15.2 mW in its memories at the specification's power (lane-s15); RTL before the credits: lane 33.2 mW, top 154.5 mW with the four lanes; before the repairs lane 32.7 mW, top 152.6 mW | lane-s13, top-s18, lane-s9, top-s16 |
 
