@@ -75,7 +75,7 @@ synthesis (lane-p7, top-c14). Coverage runs in CI with the sign-off
 |---|---|---|---|
 | Clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | credit RTL: lane +2.4 ps (func SS); RTL before the credits: lane +5.4 ps, top +28.3 ps (top-s18 and top-s19); before the repairs lane +0.96 ps, top +24.3 ps, flat die +2.0 ps between registers (func SS) | lane-s15, lane-s13, top-s18, lane-s9, top-s16, checks-s16 |
 | Hold at FF | met | credit RTL: lane +4.0 ps; RTL before the credits: lane +5.3 ps, top +5.2 ps (`repeat_ctx[2]` to a slot's `beat[258]`) after its ECO and 12 delay cells; before the repairs lane +2.83 ps, top +5.0 ps, flat die +2.8 ps between registers (func) | lane-s15, lane-s13, top-s18, lane-s9, top-s16, checks-s16 |
-| Records per 1,000 cycles, block | at least 4,000 in every run without back-pressure | 69fec56: 4,000 (single), 3,816 (workload); lone contexts **999**, **999** and **998** in three worst windows of `single` (top_mixed 3:9, top_interleave 2:12, top_burst_eight interleaved); RTL before the credits 3,955 (workload) | top-fn22, bench-b3 |
+| Records per 1,000 cycles, block | at least 4,000 in every run without back-pressure | 69fec56: 4,000 (single), 3,951 (workload; 3,816 at the default seed outside sign-off); lone contexts **999**, **999** and **998** in three worst windows of `single` (top_mixed 3:9, top_interleave 2:12, top_burst_eight interleaved); RTL before the credits 3,955 (workload) | top-fn22, bench-b3 |
 | Records per 1,000 cycles, lane | at least 1,000 | 69fec56: 1,000 in every run, `hold` 1,000 in all five windows; 994 (workload) | lane-fn18 |
 | AXI accept to north port | at most 20 cycles | 13 cycles | `trf_top_tb +test=latency` |
 | Lane size | 22,000 instances estimated | credit RTL 69,112 cells at synthesis and 71,275 placed cells in sign-off; RTL before the credits 67,579 cells at synthesis, 70,249 placed cells and 72,891 instances routed; before the repairs 63,831 and 79,516 at global route | lane-s15, lane-s13, lane-f15, lane-p4, lane-g2 |
@@ -202,7 +202,7 @@ for `make model`, rumur.
   and had not finished at this landing; the top's VDD drop fixes (eb44d21)
   and the hold route's fix (d221657) are unproven on a finished top until
   then.
-- The workload runs miss their throughput goals (994 and 3,816 records per
+- The workload runs miss their throughput goals (994 and 3,951 records per
   1,000 cycles, lane-fn18 and top-fn22, on 69fec56): each pad record takes a
   decode cycle and emits nothing (Madrone-TRF specification, Lane
   pipeline).
