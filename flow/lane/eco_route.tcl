@@ -260,6 +260,90 @@ while {[gets $in line] >= 0} {
 }
 close $in
 
+# Take the wires off nets split on a pin at a gcell line
+# The full route leaves some wires cut in two where a worker's edge crossed
+# a pin, the inner piece starting exactly on the gcell line. A later worker
+# whose edge is that line takes the pin from the piece but finds none of its
+# access points inside, and stops with DRT-1231, as on the top's hold stage
+# and here on u_decode/l4_reach[7] SE in signoff-m2. Every such net is
+# routed again with its guides.
+proc pin_shape_hit {iterm layer x y} {
+    set inst [$iterm getInst]
+    set box [$inst getBBox]
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set orient [$inst getOrient]
+    if {$orient ni {R0 MX MY R180}} {
+        return 1
+    }
+    foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach shape [$mpin getGeometry] {
+            set shape_layer [$shape getTechLayer]
+            if {$shape_layer eq "NULL" || [$shape_layer getName] ne $layer} continue
+            set x1 [$shape xMin]
+            set x2 [$shape xMax]
+            set y1 [$shape yMin]
+            set y2 [$shape yMax]
+            if {$orient in {MY R180}} {
+                lassign [list [expr {$width - $x2}] [expr {$width - $x1}]] x1 x2
+            }
+            if {$orient in {MX R180}} {
+                lassign [list [expr {$height - $y2}] [expr {$height - $y1}]] y1 y2
+            }
+            set dx [expr {$x - [$box xMin]}]
+            set dy [expr {$y - [$box yMin]}]
+            if {$dx >= $x1 && $dx <= $x2 && $dy >= $y1 && $dy <= $y2} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+set gcell_grid [$block getGCellGrid]
+set grid_x [dict create]
+foreach x [$gcell_grid getGridX] {
+    dict set grid_x $x 1
+}
+set grid_y [dict create]
+foreach y [$gcell_grid getGridY] {
+    dict set grid_y $y 1
+}
+set split_nets 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set points {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode != $odb::dbWireDecoder_POINT && $opcode != $odb::dbWireDecoder_POINT_EXT} continue
+        lassign [$decoder getPoint] x y
+        if {[dict exists $grid_x $x] || [dict exists $grid_y $y]} {
+            lappend points [list [[$decoder getLayer] getName] $x $y]
+        }
+    }
+    if {[llength $points] == 0} continue
+    set split_pin ""
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        foreach point $points {
+            lassign $point layer x y
+            if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} continue
+            if {[pin_shape_hit $iterm $layer $x $y]} {
+                set split_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] at $layer $x $y"
+                break
+            }
+        }
+        if {$split_pin ne ""} break
+    }
+    if {$split_pin eq ""} continue
+    puts "eco_route: [$net getName] split on $split_pin, routed again"
+    odb::dbWire_destroy [$net getWire]
+    dict set touched [$net getName] $net
+    incr split_nets
+}
+puts "eco_route: [dict size $touched] nets to route again, $split_nets of them split on a pin"
+
 # Route the clock nets' old wires under the default rules
 # The tree gave 279 clock nets a non-default rule (CTS_NDR_*, double
 # spacing). The full route ended with no marker, but in this incremental
