@@ -15,10 +15,14 @@ macros.
 
 **Status: not signed off.** The RTL changed at 69fec56 (the lane's
 trace-buffer port share, below), so both levels are being laid out again by
-`make -j2 signoff SIGNOFF_ARGS=--record` (run signoff-m2, started at
-17:53 on 2026-12-29). Until it finishes, the last finished layouts are the
-lane's lane-f17 on 39fe9a4 and the top's top-f14 on af540cf, and the
-figures below that name them are of that RTL.
+`make -j2 signoff SIGNOFF_ARGS=--record`. Its first run (signoff-m2)
+stopped in the lane's route ECO on a pin without access point (DRT-1231),
+the fault that the top's hold stage had shown; both stages now route again
+every net that the full route split on a pin at a gcell line (d221657,
+1f0a70a). The second run (signoff-m3, started 19:42) had routed the lane's
+ECO with no marker at this landing. Until it finishes, the last finished
+layouts are the lane's lane-f17 on 39fe9a4 and the top's top-f14 on
+af540cf, and the figures below that name them are of that RTL.
 
 - On 69fec56 the lane's testbench passes every run (lane-fn18, with
   coverage and mutants), its `hold` run reading 1,000 records in every
@@ -198,8 +202,8 @@ for `make model`, rumur.
   that shows the fall of the R channel to 800 to 840 beats per 1,000 cycles
   reported from another harness's memory, and does not know whether
   69fec56 mends it.
-- The layouts of 69fec56 were started with `make -j2 signoff` (signoff-m2)
-  and had not finished at this landing; the top's VDD drop fixes (eb44d21)
+- The layouts of 69fec56 were started with `make -j2 signoff` (signoff-m2,
+  then signoff-m3) and had not finished at this landing; the top's VDD drop fixes (eb44d21)
   and the hold route's fix (d221657) are unproven on a finished top until
   then.
 - The workload runs miss their throughput goals (994 and 3,951 records per
@@ -232,5 +236,6 @@ for `make model`, rumur.
   every context's rename half flags pass both halves of the sequence
   numbers; gatesim passes it on both netlists.
 - `make signoff` has not yet ended with every part run: signoff-m1 (in an
-  empty build, on 39fe9a4) exited with 2 at the top's hold route, and
-  signoff-m2 (on 69fec56) was running at this landing.
+  empty build, on 39fe9a4) exited with 2 at the top's hold route,
+  signoff-m2 (on 69fec56) with 2 at the lane's route ECO, and signoff-m3
+  was running at this landing.
