@@ -19,8 +19,11 @@ trace-buffer port share, below), so both levels are being laid out again by
 stopped in the lane's route ECO on a pin without access point (DRT-1231),
 the fault that the top's hold stage had shown; both stages now route again
 every net that the full route split on a pin at a gcell line (d221657,
-1f0a70a). The second run (signoff-m3, started 19:42) had routed the lane's
-ECO with no marker at this landing. Until it finishes, the last finished
+1f0a70a). The second run (signoff-m3, started 19:42) finished the lane's
+layout at 21:01 (lane-f18: route ECO with no marker, setup +5.3 ps and
+hold +5.5 ps in the final ECO round's view of sign-off's extraction, not a
+sign-off figure); at this landing the lane's sign-off (lane-s16) and the
+top's route were running. Until it finishes, the last finished
 layouts are the lane's lane-f17 on 39fe9a4 and the top's top-f14 on
 af540cf, and the figures below that name them are of that RTL.
 
