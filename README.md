@@ -11,7 +11,7 @@ macros.
 
 ![trf_top routed with its own clock trunk, delay cells and the added M8 and M9 supply straps, run top-f14](runs/images/trf_top_routed.png)
 
-![trf_lane of the repaired RTL routed after its threshold-swap and route ECOs, run lane-f15](runs/images/trf_lane_routed.png)
+![trf_lane of 69fec56 routed after its threshold-swap and route ECOs, the flow's own rendering, run lane-f18](runs/images/trf_lane_routed.png)
 
 **Status: not signed off.** The RTL changed at 69fec56 (the lane's
 trace-buffer port share, below), so both levels are being laid out again by
