@@ -1,17 +1,17 @@
 name,figure,value
-trf_lane,bench_records_per_kcycle,992
-trf_lane,cell_area_um2,10588
-trf_lane,core_area_um2,21045
-trf_lane,die_area_um2,21697.2
+trf_lane,bench_records_per_kcycle,994
+trf_lane,cell_area_um2,10720
+trf_lane,core_area_um2,21217.1
+trf_lane,die_area_um2,21887.3
 trf_lane,excepted_endpoints,0
 trf_lane,exceptions,2
-trf_lane,hold_slack_ns,0.003961
+trf_lane,hold_slack_ns,0.005542
 trf_lane,period_ns,1
-trf_lane,power_mw,34.239
-trf_lane,setup_slack_ns,0.002445
-trf_lane,synth_cells,69112
-trf_lane,timed_endpoints,54678
-trf_lane,wire_length_um,455152
+trf_lane,power_mw,33.2944
+trf_lane,setup_slack_ns,0.005263
+trf_lane,synth_cells,69745
+trf_lane,timed_endpoints,54670
+trf_lane,wire_length_um,458354
 trf_top,bench_latency_cycles,13
 trf_top,bench_records_per_kcycle,3958
 trf_top,cell_area_um2,6852.92

@@ -22,8 +22,11 @@ every net that the full route split on a pin at a gcell line (d221657,
 1f0a70a). The second run (signoff-m3, started 19:42) finished the lane's
 layout at 21:01 (lane-f18: route ECO with no marker, setup +5.3 ps and
 hold +5.5 ps in the final ECO round's view of sign-off's extraction, not a
-sign-off figure); at this landing the lane's sign-off (lane-s16) and the
-top's route were running. Until it finishes, the last finished
+sign-off figure). The lane's whole sign-off on it (lane-s16) reads SIGNOFF
+OPEN with 27 groups passing and only its throughput goal open (994
+against 1,000): setup +5.3 ps, hold +5.5 ps, static IR VDD_RPL 0.53% and
+VSS 0.48%, DRC and LVS passing, gatesim passing on both netlists, 33.3 mW
+at the workload. At this landing the top's route was running. Until it finishes, the last finished
 layouts are the lane's lane-f17 on 39fe9a4 and the top's top-f14 on
 af540cf, and the figures below that name them are of that RTL.
 
@@ -32,9 +35,6 @@ af540cf, and the figures below that name them are of that RTL.
   worst window (761 and 624 before). The top's `single` run fails in three
   worst windows of a lone context (999, 999 and 998 in top-fn22), so the
   top's coverage and mutants cannot run; the other fifteen top runs pass.
-- The lane on 39fe9a4 (lane-f17, whole sign-off lane-s15) met setup by
-  2.4 ps and hold by 4.0 ps, with no router marker, DRC and LVS passing,
-  static IR VDD_RPL 0.90% and VSS 1.03%.
 - The top's final stage stopped at its hold stage's route on 39fe9a4
   (top-f16). The route now takes the wires off the nets that the first
   route split on a pin at a gcell line (d221657), and so routed a copy of
