@@ -80,24 +80,24 @@ synthesis (lane-p7, top-c14). Coverage runs in CI with the sign-off
 
 | Target | Specification | Measured | Run or commit |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | credit RTL: lane +2.4 ps (func SS); RTL before the credits: lane +5.4 ps, top +28.3 ps (top-s18 and top-s19); before the repairs lane +0.96 ps, top +24.3 ps, flat die +2.0 ps between registers (func SS) | lane-s15, lane-s13, top-s18, lane-s9, top-s16, checks-s16 |
-| Hold at FF | met | credit RTL: lane +4.0 ps; RTL before the credits: lane +5.3 ps, top +5.2 ps (`repeat_ctx[2]` to a slot's `beat[258]`) after its ECO and 12 delay cells; before the repairs lane +2.83 ps, top +5.0 ps, flat die +2.8 ps between registers (func) | lane-s15, lane-s13, top-s18, lane-s9, top-s16, checks-s16 |
+| Clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | 69fec56: lane +5.3 ps (func SS, lane-s16); credit RTL: lane +2.4 ps; RTL before the credits: lane +5.4 ps, top +28.3 ps (top-s18 and top-s19); before the repairs lane +0.96 ps, top +24.3 ps, flat die +2.0 ps between registers (func SS) | lane-s16, lane-s15, lane-s13, top-s18, lane-s9, top-s16, checks-s16 |
+| Hold at FF | met | 69fec56: lane +5.5 ps (lane-s16); credit RTL: lane +4.0 ps; RTL before the credits: lane +5.3 ps, top +5.2 ps (`repeat_ctx[2]` to a slot's `beat[258]`) after its ECO and 12 delay cells; before the repairs lane +2.83 ps, top +5.0 ps, flat die +2.8 ps between registers (func) | lane-s16, lane-s15, lane-s13, top-s18, lane-s9, top-s16, checks-s16 |
 | Records per 1,000 cycles, block | at least 4,000 in every run without back-pressure | 69fec56: 4,000 (single), 3,951 (workload; 3,816 at the default seed outside sign-off); lone contexts **999**, **999** and **998** in three worst windows of `single` (top_mixed 3:9, top_interleave 2:12, top_burst_eight interleaved); RTL before the credits 3,955 (workload) | top-fn22, bench-b3 |
 | Records per 1,000 cycles, lane | at least 1,000 | 69fec56: 1,000 in every run, `hold` 1,000 in all five windows; 994 (workload) | lane-fn18 |
 | AXI accept to north port | at most 20 cycles | 13 cycles | `trf_top_tb +test=latency` |
-| Lane size | 22,000 instances estimated | credit RTL 69,112 cells at synthesis and 71,275 placed cells in sign-off; RTL before the credits 67,579 cells at synthesis, 70,249 placed cells and 72,891 instances routed; before the repairs 63,831 and 79,516 at global route | lane-s15, lane-s13, lane-f15, lane-p4, lane-g2 |
+| Lane size | 22,000 instances estimated | 69fec56: 69,745 cells at synthesis and 72,285 placed cells in sign-off (lane-s16); credit RTL 69,112 and 71,275; RTL before the credits 67,579 cells at synthesis, 70,249 placed cells and 72,891 instances routed; before the repairs 63,831 and 79,516 at global route | lane-s15, lane-s13, lane-f15, lane-p4, lane-g2 |
 | Top size | 15,000 instances estimated | repaired RTL 41,047 cells at synthesis, 44,328 placed cells and 54,485 instances routed, with lanes as abstracts; before the repairs 40,891 and 52,281 after the tree | top-s18, top-f14, top-p3, top-c4 |
-| Utilization | 53% to start | credit RTL: lane 65.4% in sign-off's count, which takes the macros in (lane-s15); RTL before the credits: lane 52.2% at synthesis, 60.9% at its final stage (65.5% in sign-off's count); top logic 20.9% at synthesis, 26.3% routed | own check, checks-s18, lane-s13 |
+| Utilization | 53% to start | 69fec56: lane 65.5% in sign-off's count, which takes the macros in (lane-s16); credit RTL 65.4%; RTL before the credits: lane 52.2% at synthesis, 60.9% at its final stage (65.5% in sign-off's count); top logic 20.9% at synthesis, 26.3% routed | own check, checks-s18, lane-s13 |
 | Outline | about 2:1 | 502.0 x 239.0 um die (2.10:1) | own check, checks-s18 |
 | Channels between lanes | at most 12 um | 8.00, 8.00 and 8.00 um; west column to lane 0 8.01 um | own check, checks-s18 |
 | Clock insertion | at most 600 ps to every flop and macro | die **604.2 ps** at a top register (routed, SS, flat with sign-off's SPEF; 627.5 ps before the repairs, checks-s16); lanes' own **300.6 to 301.7 ps** against 250 ps (Madrone-TRF specification, Clocking); trunk to the farthest lane pin 265.8 ps | own check, checks-s18 |
 | Clock skew | at most 100 ps | die **105.4 ps** (133.3 ps in checks-s16); each lane 54.7 ps; the top's own registers 102.8 ps (501.3 to 604.2 ps); sign-off's top figure 100.5 ps | own check, checks-s18, top-s18 |
 | SLVT share | at most 32% of cells | lane 25.8%, top 16.6%, die 24.5% (routed) | own check, checks-s18 |
-| Static IR drop | 1.2% per level | credit RTL: lane VDD_RPL 0.90%, VSS 1.03% over its own M6 pins (lane-s15); RTL before the credits: lane VDD_RPL 0.71%, VSS 0.78%; top with the bumps VDD **1.80%** (fails: two trunk buffers on one rail point in the channel between lanes 0 and 1, pending row), VSS 1.00%, VDD_RPL 0.56% (runs/images/trf_top_ir_*.png; the VDD_RPL map holds only the four lanes' pins); before the repairs top VDD 1.11% | lane-s13, top-s18, top-s16 |
+| Static IR drop | 1.2% per level | 69fec56: lane VDD_RPL 0.53%, VSS 0.48% over its own M6 pins (lane-s16); credit RTL: lane VDD_RPL 0.90%, VSS 1.03%; RTL before the credits: lane VDD_RPL 0.71%, VSS 0.78%; top with the bumps VDD **1.80%** (fails: two trunk buffers on one rail point in the channel between lanes 0 and 1, pending row), VSS 1.00%, VDD_RPL 0.56% (runs/images/trf_top_ir_*.png; the VDD_RPL map holds only the four lanes' pins); before the repairs top VDD 1.11% | lane-s13, top-s18, top-s16 |
 | Coverage | 90% of lines and branches | 69fec56: lane 99.7% and 99.6% (lane-fn18), top cannot run while its `single` run fails (top-fn22); credit RTL: top passed (bench-b4); RTL before the credits: top 99.3% and 99.3% | sign-off `coverage`, lane-fn18, top-fn22, bench-b4, top-s18 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 69fec56: lane 27 and 16 (lane-fn18), top cannot run while its `single` run fails; credit RTL: top 27 and 17 (bench-b4); RTL before the credits: top 27 and 16 | sign-off `mutants`, lane-fn18, top-fn22, bench-b4, top-s18 |
 | Scan chains | 4 per lane, 4 in the top | lane 4 x 3,137 flops, top 4 x 2,289 (repaired RTL, each measured by the shift simulation); before the repairs lane 4 x 3,121, top 4 x 2,280 or 2,281 | scan-s18, lane-p4, top-c4 |
-| Power at the workload | (estimate, finding B4) | credit RTL: lane 34.2 mW, of it 15.2 mW in its memories at the specification's power (lane-s15); RTL before the credits: lane 33.2 mW, top 154.5 mW with the four lanes; before the repairs lane 32.7 mW, top 152.6 mW | lane-s13, top-s18, lane-s9, top-s16 |
+| Power at the workload | (estimate, finding B4) | 69fec56: lane 33.3 mW (lane-s16); credit RTL: lane 34.2 mW, of it 15.2 mW in its memories at the specification's power; RTL before the credits: lane 33.2 mW, top 154.5 mW with the four lanes; before the repairs lane 32.7 mW, top 152.6 mW | lane-s13, top-s18, lane-s9, top-s16 |
 
 Run names refer to the table in [runs/README.rst](runs/README.rst).
 
