@@ -26,7 +26,10 @@ sign-off figure). The lane's whole sign-off on it (lane-s16) reads SIGNOFF
 OPEN with 27 groups passing and only its throughput goal open (994
 against 1,000): setup +5.3 ps, hold +5.5 ps, static IR VDD_RPL 0.53% and
 VSS 0.48%, DRC and LVS passing, gatesim passing on both netlists, 33.3 mW
-at the workload. At this landing the top's route was running. Until it finishes, the last finished
+at the workload. The top (top-c19) was then routed with no marker on
+lane-f18's views (22:18), and its final stage, with the hold route of
+d221657, was running at this landing; the top's sign-off, the own checks,
+the scan shift, the hand-off and the four-state runs wait for it. Until it finishes, the last finished
 layouts are the lane's lane-f17 on 39fe9a4 and the top's top-f14 on
 af540cf, and the figures below that name them are of that RTL.
 
