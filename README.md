@@ -27,9 +27,16 @@ OPEN with 27 groups passing and only its throughput goal open (994
 against 1,000): setup +5.3 ps, hold +5.5 ps, static IR VDD_RPL 0.53% and
 VSS 0.48%, DRC and LVS passing, gatesim passing on both netlists, 33.3 mW
 at the workload. The top (top-c19) was then routed with no marker on
-lane-f18's views (22:18), and its final stage, with the hold route of
-d221657, was running at this landing; the top's sign-off, the own checks,
-the scan shift, the hand-off and the four-state runs wait for it. Until it finishes, the last finished
+lane-f18's views (22:18), and its final stage finished, the hold route of
+d221657 leaving no marker. `make signoff` (signoff-m3) then ran every part
+and exited with 2 at 00:03 on 2026-12-30: the hand-off, four-state netlist
+and scan shift runs pass; the check of the top's bump sources fails,
+because the lane grew to 103.8 x 210.8 um and the die to 507.4 x 241.8 um,
+which moved the bump grid, so the top's sign-off was not run; the own
+checks fail on the north strip (7.71 um against 8 um) and on the clock
+(die insertion 601.2 ps against 600 ps, each lane's own 297.7 to 304.4 ps
+against 250 ps). The top's sources must be written again from
+`make top-bumps` before its sign-off can run. Until it finishes, the last finished
 layouts are the lane's lane-f17 on 39fe9a4 and the top's top-f14 on
 af540cf, and the figures below that name them are of that RTL.
 
@@ -244,4 +251,5 @@ for `make model`, rumur.
 - `make signoff` has not yet ended with every part run: signoff-m1 (in an
   empty build, on 39fe9a4) exited with 2 at the top's hold route,
   signoff-m2 (on 69fec56) with 2 at the lane's route ECO, and signoff-m3
-  was running at this landing.
+  ran every part and exited with 2 on the top's bump sources and the own
+  checks, so the top of 69fec56 has not been signed off.
