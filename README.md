@@ -98,10 +98,10 @@ synthesis (lane-p7, top-c14). Coverage runs in CI with the sign-off
 | Lane size | 22,000 instances estimated | 69fec56: 69,745 cells at synthesis and 72,285 placed cells in sign-off (lane-s16); credit RTL 69,112 and 71,275; RTL before the credits 67,579 cells at synthesis, 70,249 placed cells and 72,891 instances routed; before the repairs 63,831 and 79,516 at global route | lane-s15, lane-s13, lane-f15, lane-p4, lane-g2 |
 | Top size | 15,000 instances estimated | repaired RTL 41,047 cells at synthesis, 44,328 placed cells and 54,485 instances routed, with lanes as abstracts; before the repairs 40,891 and 52,281 after the tree | top-s18, top-f14, top-p3, top-c4 |
 | Utilization | 53% to start | 69fec56: lane 65.5% in sign-off's count, which takes the macros in (lane-s16); credit RTL 65.4%; RTL before the credits: lane 52.2% at synthesis, 60.9% at its final stage (65.5% in sign-off's count); top logic 20.9% at synthesis, 26.3% routed | own check, checks-s18, lane-s13 |
-| Outline | about 2:1 | 502.0 x 239.0 um die (2.10:1) | own check, checks-s18 |
-| Channels between lanes | at most 12 um | 8.00, 8.00 and 8.00 um; west column to lane 0 8.01 um | own check, checks-s18 |
-| Clock insertion | at most 600 ps to every flop and macro | die **604.2 ps** at a top register (routed, SS, flat with sign-off's SPEF; 627.5 ps before the repairs, checks-s16); lanes' own **300.6 to 301.7 ps** against 250 ps (Madrone-TRF specification, Clocking); trunk to the farthest lane pin 265.8 ps | own check, checks-s18 |
-| Clock skew | at most 100 ps | die **105.4 ps** (133.3 ps in checks-s16); each lane 54.7 ps; the top's own registers 102.8 ps (501.3 to 604.2 ps); sign-off's top figure 100.5 ps | own check, checks-s18, top-s18 |
+| Outline | about 2:1 | 69fec56: 507.4 x 241.8 um die (2.10:1); top-f14: 502.0 x 239.0 um | own check in signoff-m3, checks-s18 |
+| Channels between lanes | at most 12 um | 8.00, 8.00 and 8.00 um; west column to lane 0 8.01 um (69fec56 and top-f14) | own check in signoff-m3, checks-s18 |
+| Clock insertion | at most 600 ps to every flop and macro | 69fec56: die **601.2 ps** at a top register (routed, SS, flat with sign-off's SPEF of the lane, the flow's of the top); lanes' own **297.7 to 304.4 ps** against 250 ps (Madrone-TRF specification, Clocking); top-f14: 604.2 ps | own check in signoff-m3, checks-s18 |
+| Clock skew | at most 100 ps | 69fec56: die 92.8 ps; the top's own registers 85.3 ps (515.9 to 601.2 ps); each lane 49.9 ps; top-f14: 105.4 ps | own check in signoff-m3, checks-s18 |
 | SLVT share | at most 32% of cells | lane 25.8%, top 16.6%, die 24.5% (routed) | own check, checks-s18 |
 | Static IR drop | 1.2% per level | 69fec56: lane VDD_RPL 0.53%, VSS 0.48% over its own M6 pins (lane-s16); credit RTL: lane VDD_RPL 0.90%, VSS 1.03%; RTL before the credits: lane VDD_RPL 0.71%, VSS 0.78%; top with the bumps VDD **1.80%** (fails: two trunk buffers on one rail point in the channel between lanes 0 and 1, pending row), VSS 1.00%, VDD_RPL 0.56% (runs/images/trf_top_ir_*.png; the VDD_RPL map holds only the four lanes' pins); before the repairs top VDD 1.11% | lane-s13, top-s18, top-s16 |
 | Coverage | 90% of lines and branches | 69fec56: lane 99.7% and 99.6% (lane-fn18), top cannot run while its `single` run fails (top-fn22); credit RTL: top passed (bench-b4); RTL before the credits: top 99.3% and 99.3% | sign-off `coverage`, lane-fn18, top-fn22, bench-b4, top-s18 |
@@ -238,7 +238,7 @@ for `make model`, rumur.
   the port paths apart: in the flat die their budget counts from a lane
   register, not from sign-off's reference, so their hold reads down to
   -10.9 ps there (func, FF) while sign-off passes them.
-- The north strip is 7.78 um against the 8 um of the floorplan document,
+- The north strip is 7.71 um on 69fec56 (7.78 um on top-f14) against the 8 um of the floorplan document,
   because the core height is cut to whole rows (own floorplan check,
   checks-s18), and the lane's routed utilization is 65.5% in sign-off's
   count against the placement density of 62%.
