@@ -227,12 +227,12 @@ for `make model`, rumur.
   waits for the post-reset interval. Top mutant 18 (CTRL_BASE bit 5 stuck)
   survives because the interface does not say whether ignored bits read
   back.
-- The die's clock with the trunk (own clock check, checks-s18, on top-f14
-  and lane-f15 with sign-off's SPEF): insertion 604.2 ps at a top register
-  (limit 600) and skew 105.4 ps (limit 100); the top's own registers span
-  501.3 to 604.2 ps, and each lane's own insertion is 300.6 to 301.7 ps
-  against 250 ps (Madrone-TRF specification, Clocking). With placement
-  estimates the lane read 322.1 ps (checks-c5). The flat timing check
+- The die's clock with the trunk (own clock check in signoff-m3, on the
+  top and lane of 69fec56): insertion 601.2 ps at a top register (limit
+  600) with a die skew of 92.8 ps, which passes; the top's own registers
+  span 515.9 to 601.2 ps, and each lane's own insertion is 297.7 to 304.4 ps
+  against 250 ps (Madrone-TRF specification, Clocking). On top-f14 the
+  insertion was 604.2 ps and the skew 105.4 ps (checks-s18). The flat timing check
   judges the paths between registers and macros, which pass in every
   session (setup +6.5 ps at func SS, hold +5.2 ps at func FF), and prints
   the port paths apart: in the flat die their budget counts from a lane
