@@ -35,8 +35,14 @@ because the lane grew to 103.8 x 210.8 um and the die to 507.4 x 241.8 um,
 which moved the bump grid, so the top's sign-off was not run; the own
 checks fail on the north strip (7.71 um against 8 um) and on the clock
 (die insertion 601.2 ps against 600 ps, each lane's own 297.7 to 304.4 ps
-against 250 ps). The top's sources must be written again from
-`make top-bumps` before its sign-off can run. Until it finishes, the last finished
+against 250 ps). With the sources written again from `make top-bumps`
+(79f7dac), the top's whole sign-off (top-s20) passed 20 groups, among
+them slack, corners, clocks, equiv, routing and LVS, and failed static IR
+(VDD 1.23% and VSS 1.51% against 1.2%, at clock trunk buffers in the
+channel between lanes 0 and 1; VDD read 1.80% on top-f14), slew (13 to 32
+pins of one net in lane 3's distributor slice, worst 0.3453 ns against
+0.32 ns) and gatesim's `single` run, which misses as it does in RTL; each
+is a pending row. Until it finishes, the last finished
 layouts are the lane's lane-f17 on 39fe9a4 and the top's top-f14 on
 af540cf, and the figures below that name them are of that RTL.
 
