@@ -13,17 +13,17 @@ trf_lane,synth_cells,69745
 trf_lane,timed_endpoints,54670
 trf_lane,wire_length_um,458354
 trf_top,bench_latency_cycles,13
-trf_top,bench_records_per_kcycle,3958
-trf_top,cell_area_um2,6852.92
-trf_top,core_area_um2,118379
-trf_top,die_area_um2,119975
+trf_top,bench_records_per_kcycle,3951
+trf_top,cell_area_um2,6913.41
+trf_top,core_area_um2,121022
+trf_top,die_area_um2,122669
 trf_top,excepted_endpoints,576
 trf_top,exceptions,10
-trf_top,hold_slack_ns,0.005181
+trf_top,hold_slack_ns,0.003723
 trf_top,max_delays_ns,11
 trf_top,period_ns,1
-trf_top,power_mw,154.503
-trf_top,setup_slack_ns,0.028321
-trf_top,synth_cells,41047
-trf_top,timed_endpoints,41067
-trf_top,wire_length_um,434224
+trf_top,power_mw,155.424
+trf_top,setup_slack_ns,0.033083
+trf_top,synth_cells,43446
+trf_top,timed_endpoints,41131
+trf_top,wire_length_um,437530

@@ -36,8 +36,9 @@ which moved the bump grid, so the top's sign-off was not run; the own
 checks fail on the north strip (7.71 um against 8 um) and on the clock
 (die insertion 601.2 ps against 600 ps, each lane's own 297.7 to 304.4 ps
 against 250 ps). With the sources written again from `make top-bumps`
-(79f7dac), the top's whole sign-off (top-s20) passed 20 groups, among
-them slack, corners, clocks, equiv, routing and LVS, and failed static IR
+(79f7dac), the top's whole sign-off (top-s20) passed 21 groups, among
+them slack (setup +33.1 ps, hold +3.7 ps), corners, clocks, equiv,
+routing, DRC and LVS, and failed static IR
 (VDD 1.23% and VSS 1.51% against 1.2%, at clock trunk buffers in the
 channel between lanes 0 and 1; VDD read 1.80% on top-f14), slew (13 to 32
 pins of one net in lane 3's distributor slice, worst 0.3453 ns against
