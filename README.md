@@ -97,8 +97,8 @@ synthesis (lane-p7, top-c14). Coverage runs in CI with the sign-off
 
 | Target | Specification | Measured | Run or commit |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | 69fec56: lane +5.3 ps (func SS, lane-s16); credit RTL: lane +2.4 ps; RTL before the credits: lane +5.4 ps, top +28.3 ps (top-s18 and top-s19); before the repairs lane +0.96 ps, top +24.3 ps, flat die +2.0 ps between registers (func SS) | lane-s16, lane-s15, lane-s13, top-s18, lane-s9, top-s16, checks-s16 |
-| Hold at FF | met | 69fec56: lane +5.5 ps (lane-s16); credit RTL: lane +4.0 ps; RTL before the credits: lane +5.3 ps, top +5.2 ps (`repeat_ctx[2]` to a slot's `beat[258]`) after its ECO and 12 delay cells; before the repairs lane +2.83 ps, top +5.0 ps, flat die +2.8 ps between registers (func) | lane-s16, lane-s15, lane-s13, top-s18, lane-s9, top-s16, checks-s16 |
+| Clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | 69fec56: lane +5.3 ps (func SS, lane-s16), top +33.1 ps (top-s20); credit RTL: lane +2.4 ps; RTL before the credits: lane +5.4 ps, top +28.3 ps (top-s18 and top-s19); before the repairs lane +0.96 ps, top +24.3 ps, flat die +2.0 ps between registers (func SS) | lane-s16, lane-s15, lane-s13, top-s18, lane-s9, top-s16, checks-s16 |
+| Hold at FF | met | 69fec56: lane +5.5 ps (lane-s16), top +3.7 ps (top-s20); credit RTL: lane +4.0 ps; RTL before the credits: lane +5.3 ps, top +5.2 ps (`repeat_ctx[2]` to a slot's `beat[258]`) after its ECO and 12 delay cells; before the repairs lane +2.83 ps, top +5.0 ps, flat die +2.8 ps between registers (func) | lane-s16, lane-s15, lane-s13, top-s18, lane-s9, top-s16, checks-s16 |
 | Records per 1,000 cycles, block | at least 4,000 in every run without back-pressure | 69fec56: 4,000 (single), 3,951 (workload; 3,816 at the default seed outside sign-off); lone contexts **999**, **999** and **998** in three worst windows of `single` (top_mixed 3:9, top_interleave 2:12, top_burst_eight interleaved); RTL before the credits 3,955 (workload) | top-fn22, bench-b3 |
 | Records per 1,000 cycles, lane | at least 1,000 | 69fec56: 1,000 in every run, `hold` 1,000 in all five windows; 994 (workload) | lane-fn18 |
 | AXI accept to north port | at most 20 cycles | 13 cycles | `trf_top_tb +test=latency` |
@@ -110,11 +110,11 @@ synthesis (lane-p7, top-c14). Coverage runs in CI with the sign-off
 | Clock insertion | at most 600 ps to every flop and macro | 69fec56: die **601.2 ps** at a top register (routed, SS, flat with sign-off's SPEF of the lane, the flow's of the top); lanes' own **297.7 to 304.4 ps** against 250 ps (Madrone-TRF specification, Clocking); top-f14: 604.2 ps | own check in signoff-m3, checks-s18 |
 | Clock skew | at most 100 ps | 69fec56: die 92.8 ps; the top's own registers 85.3 ps (515.9 to 601.2 ps); each lane 49.9 ps; top-f14: 105.4 ps | own check in signoff-m3, checks-s18 |
 | SLVT share | at most 32% of cells | lane 25.8%, top 16.6%, die 24.5% (routed) | own check, checks-s18 |
-| Static IR drop | 1.2% per level | 69fec56: lane VDD_RPL 0.53%, VSS 0.48% over its own M6 pins (lane-s16); credit RTL: lane VDD_RPL 0.90%, VSS 1.03%; RTL before the credits: lane VDD_RPL 0.71%, VSS 0.78%; top with the bumps VDD **1.80%** (fails: two trunk buffers on one rail point in the channel between lanes 0 and 1, pending row), VSS 1.00%, VDD_RPL 0.56% (runs/images/trf_top_ir_*.png; the VDD_RPL map holds only the four lanes' pins); before the repairs top VDD 1.11% | lane-s13, top-s18, top-s16 |
+| Static IR drop | 1.2% per level | 69fec56: lane VDD_RPL 0.53%, VSS 0.48% over its own M6 pins (lane-s16); top with the bumps VDD **1.23%** and VSS **1.51%** at clock trunk buffers between lanes 0 and 1 (top-s20, pending rows); credit RTL: lane VDD_RPL 0.90%, VSS 1.03%; RTL before the credits: lane VDD_RPL 0.71%, VSS 0.78%; top with the bumps VDD **1.80%** (fails: two trunk buffers on one rail point in the channel between lanes 0 and 1, pending row), VSS 1.00%, VDD_RPL 0.56% (runs/images/trf_top_ir_*.png; the VDD_RPL map holds only the four lanes' pins); before the repairs top VDD 1.11% | lane-s13, top-s18, top-s16 |
 | Coverage | 90% of lines and branches | 69fec56: lane 99.7% and 99.6% (lane-fn18), top cannot run while its `single` run fails (top-fn22); credit RTL: top passed (bench-b4); RTL before the credits: top 99.3% and 99.3% | sign-off `coverage`, lane-fn18, top-fn22, bench-b4, top-s18 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 69fec56: lane 27 and 16 (lane-fn18), top cannot run while its `single` run fails; credit RTL: top 27 and 17 (bench-b4); RTL before the credits: top 27 and 16 | sign-off `mutants`, lane-fn18, top-fn22, bench-b4, top-s18 |
 | Scan chains | 4 per lane, 4 in the top | lane 4 x 3,137 flops, top 4 x 2,289 (repaired RTL, each measured by the shift simulation); before the repairs lane 4 x 3,121, top 4 x 2,280 or 2,281 | scan-s18, lane-p4, top-c4 |
-| Power at the workload | (estimate, finding B4) | 69fec56: lane 33.3 mW (lane-s16); credit RTL: lane 34.2 mW, of it 15.2 mW in its memories at the specification's power; RTL before the credits: lane 33.2 mW, top 154.5 mW with the four lanes; before the repairs lane 32.7 mW, top 152.6 mW | lane-s13, top-s18, lane-s9, top-s16 |
+| Power at the workload | (estimate, finding B4) | 69fec56: lane 33.3 mW (lane-s16), top 155.4 mW with the four lanes (top-s20); credit RTL: lane 34.2 mW, of it 15.2 mW in its memories at the specification's power; RTL before the credits: lane 33.2 mW, top 154.5 mW with the four lanes; before the repairs lane 32.7 mW, top 152.6 mW | lane-s13, top-s18, lane-s9, top-s16 |
 
 Run names refer to the table in [runs/README.rst](runs/README.rst).
 
